@@ -1,0 +1,83 @@
+# Ivinghoe-TCU build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+THREADS ?= 4
+FLOW_OUT ?= build/flow
+RTL_TOP ?= tcu
+N_INFLIGHT ?=
+FUNC_SDC ?= constraints/func.sdc
+SHIFT_SDC ?= constraints/shift.sdc
+SIGNOFF_CONFIG ?= signoff/tcu.toml
+
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || \
+	ls rtl/*_pkg.sv; ls rtl/*.sv | grep -v _pkg.sv)
+RTL_PARAMS := $(if $(N_INFLIGHT),N_INFLIGHT=$(N_INFLIGHT))
+
+export THREADS FLOW_OUT RTL_TOP RTL_FILES RTL_PARAMS FUNC_SDC
+export QT_QPA_PLATFORM ?= offscreen
+
+FLOW_COMMON := flow/settings.tcl flow/common.tcl
+OPENROAD := openroad -no_init -exit
+STAMP := scripts/stamp.sh
+
+.PHONY: all synth floorplan pdn scan global_place place image flow-ci check-floorplan check-cases signoff-early clean-flow FORCE
+FORCE:
+
+all: place
+
+# Synthesis
+$(FLOW_OUT)/synth.inputs: FORCE
+	@$(STAMP) $@ $(RTL_FILES) flow/synth.tcl flow/settings.tcl top=$(RTL_TOP) params=$(RTL_PARAMS)
+
+$(FLOW_OUT)/synth.v: $(FLOW_OUT)/synth.inputs
+	@mkdir -p $(FLOW_OUT)/logs $(FLOW_OUT)/reports
+	time yosys -c flow/synth.tcl > $(FLOW_OUT)/logs/synth.log
+	@grep -A3 "cells$$" $(FLOW_OUT)/reports/synth_stat.txt | head -1
+
+synth: $(FLOW_OUT)/synth.v
+
+# Physical stages, each from the database of the one before
+define stage
+$(FLOW_OUT)/$(1).inputs: $(2) FORCE
+	@$(STAMP) $$@ $(2) flow/$(1).tcl $(FLOW_COMMON) $(3)
+
+$(FLOW_OUT)/$(4).odb: $(FLOW_OUT)/$(1).inputs
+	@mkdir -p $(FLOW_OUT)/logs $(FLOW_OUT)/reports
+	time $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(FLOW_OUT)/logs/$(1).log | grep -v "STA-1212\|ODB-0" | grep -i "error\|wns\|tns\|check_\|utilization\|^core\|wrote"
+
+$(1): $(FLOW_OUT)/$(4).odb
+endef
+
+$(eval $(call stage,floorplan,$(FLOW_OUT)/synth.v,$(FUNC_SDC),floorplan))
+$(eval $(call stage,pdn,$(FLOW_OUT)/floorplan.odb,,pdn))
+$(eval $(call stage,scan,$(FLOW_OUT)/pdn.odb,,scan))
+$(eval $(call stage,global_place,$(FLOW_OUT)/scan.odb,$(FUNC_SDC),global_place))
+$(eval $(call stage,place,$(FLOW_OUT)/global_place.odb,$(FUNC_SDC),placed))
+
+# Layout picture
+$(FLOW_OUT)/placed.png: $(FLOW_OUT)/placed.odb flow/image.tcl
+	IMAGE_STAGE=placed $(OPENROAD) flow/image.tcl > $(FLOW_OUT)/logs/image.log 2>&1
+
+image: $(FLOW_OUT)/placed.png
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(FLOW_OUT)/global_place.odb
+	CHECK_PLACED_DB=$(FLOW_OUT)/global_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# Each check against its bad input in tests/cases
+check-cases: $(FLOW_OUT)/global_place.odb
+	scripts/run_cases.sh
+
+# Flow through global placement with its checks
+flow-ci: global_place check-floorplan
+
+# Constraints and taps before routing
+signoff-early: $(FLOW_OUT)/placed.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/placed.odb --out build/signoff-early
+
+clean-flow:
+	rm -rf $(FLOW_OUT)/*.inputs $(FLOW_OUT)/*.odb $(FLOW_OUT)/synth.v $(FLOW_OUT)/logs $(FLOW_OUT)/reports

@@ -1,0 +1,840 @@
+=========================
+Ivinghoe-TCU design plan
+=========================
+
+Ivinghoe-TCU commits control-plane table updates to the eight stage groups of
+one packet pipeline in a programmable switch. A transaction may write entries
+in all eight stage groups, and a lookup sees all of it or none of it. The unit
+is one flat ASAP7 block (level ``tcu``, top module ``tcu``) clocked at
+1.125 GHz (889 ps), with about 50,000 standard cells and 16 SRAM macros. It
+applies one entry per cycle, sustained.
+
+This document is the specification of the unit's structure, pipeline,
+clocking and floorplan, with the derivations of its main sizes and margins.
+The ports, registers, record format and the contract that the stage groups
+must meet are given in the Ivinghoe-TCU interface specification.
+
+Operation
+=========
+
+A transaction arrives on the update stream as consecutive records, one write
+each, and its last record carries the last flag. Ingest checks each record,
+writes its entry to a staging slot and sends its key to the dependency
+checker. Once the last record has been checked, the transaction waits until
+all older transactions that wrote one of its entries have been picked for
+issue. The commit sequencer then walks the transaction's records in
+stage-group order, west to east, and issues one WRITE per cycle over a single
+pipelined trunk to the eight stage-group ports. The trunk keeps issue order at
+each port, so two writes to one entry reach its stage in transaction order.
+
+Each stage answers each operation a fixed number of cycles later with an
+accept bit and the entry as it was before. The sequencer writes that old entry
+to the undo log at the slot of the write. Writes land in pending sets inside
+the stages and become visible only when the version output changes. Issued
+transactions are grouped in batches, and the version changes once per batch,
+when all responses of the batch are back. One batch is written while the one
+before it waits for its responses, which keeps the trunk busy between them.
+
+When a stage rejects a write, the unit stops issuing, restores the rejected
+transaction and all transactions issued after it, and issues those later
+transactions again. The rejected transaction's batch then flips without them.
+The dependency checker follows the last-writer history and recency filter of
+the commit unit in *Hardware Transactional Memory for GPU Architectures*
+(section "KILO TM: Speculative Validation"), and the sequencer groups writes
+by destination as in its section "Log Transfer".
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 56
+
+   * - Unit
+     - Modules
+     - Contents
+   * - Ingest
+     - ``tcu_ingest``
+     - input skid buffer at the west edge, record checks, discard mode, bank
+       choice, header chaining and header pool, close, tag release
+   * - Staging
+     - ``tcu_staging``
+     - four banks, each a ``fakeram_256x128`` for entries and a
+       ``fakeram_256x64`` for headers (1,024 slots)
+   * - Descriptors
+     - ``tcu_descriptors``
+     - two ``fakeram7_64x28`` indexed by tag, A (written at close) and B
+       (written at retirement), with port arbitration
+   * - Dependency checker
+     - ``tcu_checker``
+     - last-writer table in two ``fakeregfile_128x64``, 1,024-bit recency
+       filter, dependency and age matrices, in-flight IDs
+   * - Commit sequencer
+     - ``tcu_sequencer``
+     - walk, issue list, batches, response tracker, flip, retirement,
+       rollback and reissue
+   * - Undo log
+     - ``tcu_undo``
+     - four ``fakeram_256x128``, one per staging bank
+   * - Trunk
+     - ``tcu_trunk``, ``tcu_port_station``
+     - centre station, two quarter stations, eight port stations
+   * - Registers
+     - ``tcu_axi_lite``, ``tcu_regs``
+     - AXI4-Lite slave on ``clk_axi``, configuration and counters on ``clk``
+   * - Clocking
+     - ``tcu_clock_divider``, ``tcu_clock_gate``
+     - divide-by-two gate for ``clk_axi``, reset retiming, the clock gate wrapper
+
+Each SRAM is instantiated only in its wrapper (``tcu_ram_256x128``,
+``tcu_ram_256x64``, ``tcu_regfile_128x64``, ``tcu_ram_64x28``). Each clock gate
+is a ``tcu_clock_gate``, which wraps ``ICGx1_ASAP7_75t_R`` with its test enable
+on ``scan_en``. No register has an asynchronous reset, because no ASAP7 scan
+flop has one, and only control state is reset.
+
+Staging
+=======
+
+A slot is 10 bits, the bank in bits 9:8 and the row in bits 7:0. Each bank is
+a circular buffer of 256 rows with a write pointer and reclaim pointer
+(9 bits each, the top bit marking the wrap). A record's entry and its header
+sit at the same bank and row in the entry and header macros, and its undo
+entry sits at the same bank and row of the undo log.
+
+Bank choice
+-----------
+
+Ingest picks a bank for each record as it arrives. Each stage group g keeps
+``last_bank[g]``, which persists across transactions and resets to 0. The
+preferred banks are ``last_bank[g]`` + 1, + 2, + 3 and + 0, modulo 4, in that
+order. A bank is allowed when it is not full and is not the bank that the walk
+reads an entry from at the coming edge (``walk_entry_bank``, a register in the
+sequencer). The entry is written at once at the chosen bank's write pointer.
+When no bank is allowed, the record waits in the skid buffer.
+
+The rotation puts successive records of one group in different banks. This
+spreads the group-ordered walk over the banks for any record pattern and
+leaves each header macro free for the header pool in most cycles. Entry
+writes do not collide with the walk, because the walk's bank is excluded.
+
+Header chain
+------------
+
+The header of a record (64 bits) holds its group, table, index and byte mask,
+the slot of the next record in walk order and an end flag. Walk order is the
+records of group 0 in arrival order, then those of group 1, and so on to group
+7. The next slot of a group's last record points to the first record of the
+next group that has records, and the transaction's last record in walk order
+carries the end flag. The exact packing belongs to the staging RTL.
+
+Header writes are deferred, because a header is complete only when its next
+slot is known. Ingest holds the latest record of each group of the open transaction
+in a register. Its header is complete when the next record of that group
+arrives, or at close, when the next slot is the first record of the next
+nonempty group. Complete headers wait in a header pool, each tagged with its
+transaction's in-flight ID. The pool holds eight close entries (one per group)
+and a few middle entries. Each bank's header macro takes one pool entry per
+cycle, except in a cycle in which the walk reads a header from that bank. A
+full pool makes ingest wait.
+
+A transaction is ready for issue only when it is closed, no pool entry of its
+ID is waiting and its dependencies are clear. This keeps the walk from reading
+a header that is still in the pool.
+
+Close and reclaim
+-----------------
+
+At close, ingest writes descriptor A of the tag (head slot, record count less
+one, group mask) and passes the ID, head slot, tag, discard flag and cause to
+the checker. It also pushes the tag and the four banks' write pointers into a
+64-entry FIFO in arrival order. When the sequencer retires a tag, ingest marks
+it retired. The FIFO head is popped while its tag is retired, which moves each
+bank's reclaim pointer to the stored pointer and releases the tag. A tag is in
+flight from its first record to this release. Because release follows arrival
+order, a tag can stay in flight after its retirement until all older
+transactions have retired.
+
+A discarded transaction (see the interface specification, section "Protocol
+errors") is closed with the discard flag and whatever it had staged. It goes
+through the checker and sequencer like any other transaction and returns
+its ID, tag and slots in order.
+
+Dependency checker
+==================
+
+The key of a write is its group, table and index (21 bits). Each of the two
+ways of the last-writer table holds 128 rows of valid bit, key, writer ID and
+writer sequence stamp. A row is live while its writer ID is allocated with the
+same stamp. An ID is allocated at a transaction's first record, with its 4-bit
+stamp incremented, and freed when the sequencer picks the transaction. Its
+column of the dependency matrix clears in that cycle. Because the trunk keeps
+issue order, a dependent transaction needs only to be picked after its writer,
+not to wait for the writer's responses.
+
+The checker takes one record per cycle without stalls.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Work
+   * - C0
+     - Hash the key to a set (7 bits) and two filter positions. Present the
+       set to the read ports of both ways.
+   * - C1
+     - Rows arrive, with a bypass from the previous record's write when it
+       wrote the same set. Compare keys. Pick the hit way, else a free or dead
+       way, else evict the way whose writer is older. Write the new row with
+       this ID and stamp. Test the recency filter, with a bypass of the
+       previous record's insert. Insert an evicted live row into the filter's
+       active half and add its writer to that half's barrier.
+   * - C2
+     - Merge the dependency bits (the hit row's live writer and, on a filter
+       hit, all live IDs of that half's barrier) into the transaction's row
+       of the dependency matrix. Mask them with the IDs live in this cycle,
+       which excludes IDs freed in it, and do not set the transaction's own bit.
+
+The lookup, tag compare and update are one cycle (C1) with one bypass, so
+back-to-back records that hit one set cost no bubble.
+
+The recency filter has two halves of 512 bits. A key sets two positions, and a
+half hits when both are set. Each half has a barrier vector of the writer IDs
+inserted into it. A freed ID leaves both barriers, and a half whose barrier is
+empty is cleared. Inserts go to the active half, and the halves swap when the
+other half is clear.
+
+The age matrix sets ``older[i][j]`` when j is allocated while i is
+allocated. ID i is ready when it is allocated, closed (after the C2 of its
+last lookup), has no pool entry waiting and has ``dep[i] & live`` equal to
+zero. The pick is the oldest ready ID, presented in a register with its head
+slot, tag, discard flag and cause. The pick must sustain one one-record
+transaction per cycle, including a chain in which each transaction depends on
+the one before, where the dependent is picked in the cycle after its writer.
+
+Each dependency points to an older transaction, so the oldest waiting
+transaction is always ready and the checker cannot deadlock. The ready rule
+lets a younger independent transaction pass one whose header writes are still
+pending, but not a dependent one. Order between transactions that share an
+entry therefore rests on the checker alone.
+
+Commit sequencer
+================
+
+Walk and issue
+--------------
+
+The walk reads the header of slot s at one edge and the entry of s at the
+next. The next slot comes from the header output, a one-cycle loop through the
+header macros. While the walk is on the record with the end flag, the next
+header read is the head slot of the next pick, and back-to-back transactions
+issue without a bubble. Each walked record becomes one WRITE operation with its
+group, table, index, mask and data, and the ``ver`` bit of the open batch. The
+issue list, a circular list of 64 tags in issue order, records batch
+boundaries.
+
+Batches and flip
+----------------
+
+When no closed batch is waiting, the open batch's ``ver`` is the complement of
+the version in force. When one is waiting, it equals the version in force. A
+batch closes at a transaction boundary once the previous batch has flipped.
+At most one closed batch therefore waits.
+
+The response tracker is a delay line of valid, ``ver``, kind and slot for each
+issued operation, tapped at the round trip (4 + ``RTN_LATENCY`` + 3 cycles).
+It keeps an outstanding count for each value of ``ver``. Each WRITE
+response, accepted or rejected, writes ``rtn_data`` to the undo log at the
+write's slot.
+
+The version register toggles when the closed batch has no outstanding
+response, no rollback is in progress and ``FLIP_GAP`` cycles have passed since
+the last flip. The batch's transactions then retire one per cycle. Each
+retirement writes descriptor B of the tag (outcome, cause, group, batch
+number) and reports the tag to ingest. A discarded transaction issues nothing
+when it is picked. Its ID is freed, B is written with the protocol-error
+outcome and it retires at once.
+
+Rollback and reissue
+--------------------
+
+A WRITE answered with ``ok`` low starts a rollback. The sequencer stops issuing
+and waits for all outstanding responses. It then restores, in reverse issue
+order, the writes of the rejected transaction T and of all transactions
+issued after it, with RESTORE operations. A RESTORE carries the ``ver`` of the
+write it undoes, the undo entry at the write's slot and a full mask.
+
+Rejected writes get a RESTORE too, with the latest value that the stage
+returned for them. A reissued write can be rejected after an earlier RESTORE
+of the same entry has put a rolled-back transaction's bytes in its pending
+set, and only this RESTORE replaces them. It changes nothing in any other
+case, because the value it writes back is the value that the reverse walk has
+already restored at that point.
+
+Reverse order inside a transaction uses checkpoints. The sequencer walks the
+chain forward and saves every 32nd slot. For each segment from the last to the
+first, it walks the segment forward pushing slot and key into a 32-deep stack
+and then pops the stack. A rollback of a 1,024-record transaction therefore
+takes about three walks of it, which is acceptable because rollbacks are rare.
+The head slots of the transactions issued after T come from descriptor A,
+read through the descriptor unit's arbitration.
+
+The transactions issued after T are then issued again in their original order
+into the open batch, including one whose write was also rejected. Because no
+flip happens during a rollback, the open batch is still the one these
+transactions were in or the one after T's. T's batch flips without them, and
+T retires at that flip with the rejection outcome. A reissued write that is
+rejected again starts a new rollback.
+
+A RESTORE answered with ``ok`` low is fatal. The unit issues nothing more,
+changes the version no more, sets the fatal status and raises ``stat_irq``
+until ``rst_n``.
+
+Trunk
+=====
+
+The trunk carries one operation per cycle from the op register at the centre
+through the centre station, a quarter station and a port station to each
+port. All eight port stations receive each operation, and the one whose group
+matches drives it while the other seven drive idle. Each port station keeps
+a delay line of issued operations tapped at ``RTN_LATENCY`` and gates
+its return to zero in other cycles, which lets the return merge be an OR
+tree.
+The wide station registers are clocked through ``tcu_clock_gate``, enabled
+only when an operation is moving.
+
+Each path has the same number of register stages to all ports, and all
+eight ports see an operation and a version change in the same cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 12 12
+
+   * - Path
+     - Registers
+     - Cycles
+     - Limit
+   * - Staging read to write port
+     - read address (macro), op register, centre, quarter, port station
+     - 4
+     - 6
+   * - Version to port
+     - version register, centre, quarter, port station
+     - 3
+     - 5
+   * - Return to tracker
+     - port station, quarter, centre
+     - 3
+     -
+   * - Round trip
+     - 4 out, ``RTN_LATENCY`` at the stage, 3 back
+     - 9 to 22
+     -
+
+Both paths have two cycles of margin. Each hop between stations spans less than
+100 um (centre to quarter station is a quarter of the width, about 95 um, and
+a quarter station to its farthest port station three sixteenths, about
+71 um), about 45 ps of buffered wire in the 889 ps cycle. The first hop
+starts at the macro's clock-to-output time, 218 ps in the typical-only model
+and 240 ps with the 10% derate that the constraints apply to typical-only
+views. SRAM paths are
+estimates until a slow view exists.
+
+The write path is one cycle longer than the version path. A write issued after
+a flip decision therefore reaches the ports after that flip. This is what
+keeps the next batch's writes out of the pending set that the flip applies.
+
+Sizes and margins
+=================
+
+The figures below are derived from the structure above and the assumptions
+stated with them. The RTL fixes the small constants, and the testbench
+measures the rates.
+
+Largest transaction at one entry per cycle
+------------------------------------------
+
+Assume back-to-back transactions of L records arriving one per cycle. A
+transaction is staged whole before it issues and holds its slots from
+arrival until its tag is released. Let d be the cycles from the acceptance of
+a transaction's last record to the registration of its first entry-read
+address (6 assumed: skid buffer, C0 to C2, pick register, header read). Let
+R = ``RTN_LATENCY`` + 7 be the round trip, and allow three cycles from the
+last response to the release (flip, retirement, release).
+
+For L above the round trip, each transaction is alone in its batch. If its
+first record is accepted in cycle 0, the walk starts at L - 1 + d, the last
+write is registered at 2L + d - 2 and its slots are reclaimed at 2L + d + R + 1.
+All records accepted until then need a slot, so the rate holds when
+
+    2L + d + R + 1 <= 1,024, that is L <= (1,023 - d - R) / 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``RTN_LATENCY``
+     - R
+     - Largest L at one entry per cycle
+   * - 4
+     - 11
+     - 503
+   * - 15
+     - 22
+     - 497
+
+The bank choice keeps the four banks within a few slots of each other, and
+any imbalance lowers the figure by about half of it. Above the limit, ingest
+waits for reclaimed slots. For 512 <= L <= 1,024 the steady rate is
+L / (3L - 1,023 + d + R), which is about 0.75 at 600 records, 0.57 at 800 and
+0.50 at 1,024, where each transaction is admitted only after the previous one
+has flipped. Between the limit and 512 records the rate falls gradually from
+1.
+
+Tags for one-record transactions
+--------------------------------
+
+Assume one-record transactions, one per cycle, with ``FLIP_GAP`` no longer
+than the round trip. A batch stays open while the previous batch waits for its
+responses. It therefore spans R + 1 cycles of issue and flips R + 1 cycles after its
+last write. The first transaction of a batch is issued d cycles after it
+arrives. Its batch takes R more cycles of issue and flips R + 1 cycles after
+its last write. The transaction retires one cycle after the flip and is
+released one cycle after that. Its tag is therefore in flight for d + 2R + 3
+cycles, and the last transaction of a batch gives the same figure.
+
+With 64 tags in use round robin, a tag is offered again 64 cycles after its
+previous use, and the rate holds while d + 2R + 3 <= 64, that is up to
+``RTN_LATENCY`` = 20. The register range (2 to 15) is covered, with 53 cycles
+of tag life and 11 cycles of margin at 15. A ``FLIP_GAP`` longer than R + 1
+lengthens each tag's life by about twice the difference.
+
+In-flight IDs
+-------------
+
+An ID is held from a transaction's first record to its pick, about L + d
+cycles for a transaction that is picked as soon as it is ready. At one entry
+per cycle, a few IDs are in use for long transactions and about d + 1 for
+one-record ones. More are needed only while transactions wait for ordering,
+for example behind a long walk, and the rate holds while at most
+``N_INFLIGHT`` of them wait.
+
+``N_INFLIGHT`` is a parameter of ``tcu`` (range 16 to 48, default 32). It
+sets the size of the checker's matrices, about N x N dependency bits,
+N(N - 1)/2 age bits and 25 bits of per-ID state. These come to about 800
+flops at 16, 2,400 at 32 and 4,700 at 48, with logic of the same order. The
+value is chosen at the first synthesis as the one that brings the cell count
+nearest 50,000, and it is fixed from then on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Assumed here
+     - From the RTL and first synthesis
+   * - d, last record accepted to first entry-read address
+     - 6 cycles
+     -
+   * - Last response to tag release
+     - 3 cycles
+     -
+   * - ``N_INFLIGHT``
+     - 32
+     -
+   * - Cells after synthesis at that ``N_INFLIGHT``
+     - about 50,000
+     -
+
+Clocks
+======
+
+``clk`` arrives from the chip's spine at the southwest corner. ``clk_axi`` is
+``clk`` divided by two inside the block. A flop in ``tcu_clock_divider``
+toggles every cycle and drives the enable of a ``tcu_clock_gate``, and the
+gate's output is ``clk_axi`` (a generated clock on the gate's output pin, edges
+1, 2 and 5 of ``clk``). The two clocks are synchronous and all paths between
+them are timed. ``axi_phase`` is the enable register, high in the core cycle
+that ends with a rising edge of ``clk_axi``. The enable keeps toggling while
+the core is in reset, so that the AXI4-Lite slave keeps its clock. It is
+cleared in the last cycle before the core leaves reset, which fixes the phase
+after release. This can stretch one ``clk_axi`` period and never shortens
+one.
+
+Insertion budget
+----------------
+
+The farthest register sink is the port station of group 7, at 15/16 of the
+width and near the north edge, which is about 354 + 122 = 476 um (Manhattan)
+from the corner for the outline estimate below. An RVT ``BUFx12f`` chain on
+M6 costs about 48 ps per 100 um. The SS tables (0.63 V, 100 C, 40 ps input
+slew, 20 fF for 100 um of M6 and the next input) split this into 42 ps of
+buffer and 6 ps of wire. With the wire share unchanged, an LVT chain costs
+about 38 ps and an SLVT chain about 32 ps per 100 um. The estimate uses M6
+resistance from the kit's RC settings (11.9 ohm/um). The tree must therefore
+be built and estimated on M6 and M7, not with the platform's default clock
+wire (51 ohm/um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 24 12 12 12
+
+   * - Stage, ``clk`` to the port station of group 7
+     - Cell
+     - RVT (ps)
+     - Budget (ps)
+     - Budget Vt
+   * - Root buffer at the pin
+     - ``BUFx16f``
+     - 36
+     - 24
+     - SLVT
+   * - Trunk, 476 um on M6 and M7
+     - ``BUFx12f`` each 100 um
+     - 228
+     - 152
+     - SLVT
+   * - Branch buffer
+     - ``BUFx12f``
+     - 42
+     - 32
+     - LVT
+   * - Clock gate, 5 fF load
+     - ``ICGx1``
+     - 56
+     - 56
+     - RVT
+   * - Leaf buffer, 75 ps input slew
+     - ``BUFx12f``
+     - 50
+     - 37
+     - LVT
+   * - Sum
+     -
+     - 412
+     - 301
+     -
+   * - With 5% derate
+     -
+     - 433
+     - 316
+     -
+
+The RVT tree misses 350 ps. With SLVT root and trunk buffers and LVT branch
+and leaf buffers, the estimate is 316 ps, 34 ps under the limit. The SLVT
+buffers are a few tens of cells at most, far below the 35% limit on SLVT
+cells. The clock
+gate stays RVT because ``tcu_clock_gate`` names ``ICGx1_ASAP7_75t_R``. Its
+load is kept near 5 fF (one or two leaf buffers), since at 10 fF it takes
+88 ps.
+
+``clk_axi`` leaves the trunk near the corner, passes the divider's gate and
+feeds the AXI4-Lite slave at the west edge. Unbalanced, its path is about
+24 + 16 (50 um of trunk) + 56 + 32 + 37 = 165 ps, 173 ps with derate. The
+tree balances its sinks to the ``clk`` sinks that they exchange data with, which
+brings its insertion near the ``clk`` figure, well within 420 ps.
+
+Ungated sinks and sinks near the corner reach their leaves earlier and are
+padded by the tree builder. The skew limit of 80 ps is allocated as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source of skew
+     - Budget (ps)
+   * - Residual imbalance between leaves (load and wire)
+     - 30
+   * - Gated against ungated leaves
+     - 20
+   * - SRAM clock pins, hung on the register tree after it is built
+     - 20
+   * - Total, against 80
+     - 70
+
+Registers on port paths (the west input registers, the AXI4-Lite registers
+and the eight port stations) must lie within 30 ps of their mean arrival,
+because the port budgets count from that mean.
+
+The figures in this section are estimates from the SS tables. The clock
+tree measurement at each tree build replaces them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measured at the last tree build
+     - Limit
+     - Figure
+   * - ``clk`` insertion, largest
+     - 350 ps
+     -
+   * - ``clk_axi`` insertion, largest
+     - 420 ps
+     -
+   * - Skew over both clocks
+     - 80 ps
+     -
+   * - Port registers, largest distance from their mean
+     - 30 ps
+     -
+   * - SLVT share of cells
+     - 35%
+     -
+
+Double-width wires are not available for the clock trunk. The technology
+LEF's width table for M6 and M7 allows only 0.032 um and 0.16 um or wider,
+so the trunk's non-default rule is double spacing at 0.032 um, or 0.16 um
+wide where resistance must come down.
+
+Resets
+======
+
+``rst_n`` is synchronous to ``clk``. It is retimed by two flops and
+distributed with one further register stage per unit. The port-station
+registers of all eight ports take their reset from one tree stage, which
+makes the version outputs fall in the same cycle. The AXI4-Lite slave lowers
+its ready outputs from the first retimed stage, before the core enters reset,
+so that it accepts no transfer that the reset would lose. ``s_axi_aresetn``
+is synchronous to ``clk_axi``, is retimed by one flop on ``clk_axi`` and
+resets only the AXI4-Lite slave's state.
+``upd_ready`` and the AXI4-Lite ready outputs are registers that are low while
+the logic behind them is in reset. The behaviour seen at the ports and the
+cycle counts are in the interface specification, section "Resets".
+
+Modes and scan
+==============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Name
+     - ``scan_en``
+     - ``scan_mode``
+     - ``clk`` period
+   * - functional
+     - ``func``
+     - 0
+     - 0
+     - 889 ps
+   * - scan shift
+     - ``shift``
+     - 1
+     - 1
+     - 4 ns
+
+In shift mode ``scan_en`` opens all clock gates, the divider's gate included,
+so all registers shift on ``clk`` and ``clk_axi`` is not a separate clock.
+The design has full scan over 16 chains (``scan_in[15:0]`` to
+``scan_out[15:0]``), stitched by location after placement and balanced in
+length. The SRAMs are not on the chains. The scan ports exist in the RTL from
+the start, with ``scan_out`` tied low until insertion. At an estimated
+12,000 flops, a chain holds about 750 flops and one load takes
+3.0 us at 250 MHz. After scan, apply ``rst_n`` before functional use.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a rectangle three times as wide as tall, sized for a starting
+utilization of 50%, counting both cells and macros. With A the standard-cell
+area after scan insertion and M the macro area,
+
+    core area = (A + M) / 0.5, height = sqrt(core area / 3), width = 3 x height.
+
+The height is rounded up to whole rows (0.27 um) and the width to whole sites
+(0.054 um). The margins on the west and east edges are three times those on
+the south and north, so the die keeps the 3:1 aspect.
+
+M comes from the macros' LEF sizes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (um2)
+   * - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 8
+     - 11,235.84
+   * - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 4
+     - 2,808.96
+   * - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 2
+     - 561.79
+   * - ``fakeram7_64x28``
+     - 14.63 x 6.0
+     - 2
+     - 175.56
+   * - Total
+     -
+     - 16
+     - 14,782.15
+
+A is the figure that synthesis with scan gives, and RTL freeze fixes it and
+the outline with it. For illustration, an early estimate of about
+9,000 um2 gives a core of 47,564 um2, 125.9 um by 377.7 um before rounding.
+Sizes in this section that depend on the width are quoted at that
+estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at RTL freeze
+     - Value
+   * - Cell area after scan, A (um2)
+     -
+   * - Core, width by height (um)
+     -
+   * - Die, width by height (um)
+     -
+   * - Utilization
+     -
+
+Macro row
+---------
+
+The macros stand in one row on the south edge, flush with the core edge, in
+data-flow order. Ingest, the checker and the registers lie west of the row,
+beside their pins. From west to east the row holds the following columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 54 20 20
+
+   * - Column
+     - Macros
+     - Width (um)
+     - Orientation
+   * - 1
+     - descriptors A and B and last-writer ways 0 and 1, stacked
+       (79.2 um tall)
+     - 14.63
+     - R0
+   * - 2, 3
+     - undo banks 0 and 1
+     - 2 x 16.72
+     - MY
+   * - 4
+     - staging entries, bank 0
+     - 16.72
+     - MY
+   * - 5
+     - staging headers, banks 0 and 1, stacked
+     - 16.72
+     - MY
+   * - 6
+     - staging entries, bank 1
+     - 16.72
+     - MY
+   * -
+     - centre channel
+     -
+     -
+   * - 7
+     - staging entries, bank 2
+     - 16.72
+     - R0
+   * - 8
+     - staging headers, banks 2 and 3, stacked
+     - 16.72
+     - R0
+   * - 9
+     - staging entries, bank 3
+     - 16.72
+     - R0
+   * - 10, 11
+     - undo banks 2 and 3
+     - 2 x 16.72
+     - R0
+
+The macros' pins are all on their left edge (M4). The staging and undo
+macros west of the centre are mirrored (MY) so that their pins face the
+centre channel, and those east of it are not. Column 1 is not mirrored,
+because its users, the checker and ingest, lie west of it. The macros take
+181.8 um of the width, which fits for any cell area because the width cannot
+fall below 297.8 um (A = 0). The staging cluster is centred on the core's
+centre. Leave room in front of each pin edge for the hold buffers that the
+macro inputs need.
+
+The centre channel holds the walk's next-address logic, the op register and
+the trunk's centre station, and the rest of the sequencer sits north of the
+staging macros. The chain walk's loop runs from a header output to the next
+header address in one cycle. The pin edges of the two header stacks are
+33.4 um plus the channel's width apart, and the channel is therefore kept
+narrow.
+
+North of the row, a band (about 42 um high at the estimate) holds the eight
+port stations under their ports and the two quarter stations at a quarter and
+three quarters of the width.
+
+Pins
+----
+
+The eight stage-group ports are on the north edge in pipeline order, group 0
+westmost, each centred in its eighth of the width. Their 2,360 pins (295 a
+port) are on M5 and M7 at a mean pitch of width / 2,360, 0.160 um at the
+estimate. Split between the two layers, each pin has about 0.32 um of its
+layer, 6.7 tracks of M5 or 5 of M7. The update stream, AXI4-Lite, clock,
+resets, status and scan (410 pins) are on the west edge on M4 and M6, at a
+mean pitch of 0.31 um, with ``clk`` at its south end.
+
+Trunk and power
+---------------
+
+The trunk runs east and west on M6 over the macros, whose obstructions stop at
+M4, and drops to the port stations on M5 and M7. Signals use M1 to M7.
+
+The power grid has M1 and M2 rails, M5 and M6 straps over the core and the
+macro rings, and M8 and M9 straps in the chip grid's pattern, with the block's
+supply pins on M9. The macros' supply pins on M4 connect to M5. Static IR drop
+is held to 3% per rail (18.9 mV at 0.63 V), with the SRAMs at 3 mW for each
+256x128 and 1.5 mW for each other macro, 36 mW in all. The cells' share comes
+from the workload run's activity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Power and IR figure
+     - Value
+   * - Cell power from the workload activity (mW)
+     -
+   * - Static IR drop, VDD (%)
+     -
+   * - Static IR drop, VSS (%)
+     -
+
+Protocol models
+===============
+
+The ordering and replay rules of the commit protocol are model-checked in
+Murphi at the smallest size at which requests collide. The message-level model
+(``model/message.m``) covers the operations, responses and version changes
+with the stage's visible image and pending sets, and any message that a state
+does not expect is an error. The checker model (``model/checker.m``) covers the
+C0 to C2 pipeline cycle by cycle with its tables, the live mask, the filter
+barriers and the freeing of IDs at pick. Both check ownership, data, order and
+deadlock. ``make model`` runs them outside CI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Size
+     - States
+     - Result
+     - Left out
+   * - ``model/message.m``
+     -
+     -
+     -
+     -
+   * - ``model/checker.m``
+     -
+     -
+     -
+     -

@@ -1,0 +1,178 @@
+# Flow procedures
+source flow/settings.tcl
+suppress_message STA 1212
+set out $::env(FLOW_OUT)
+set_thread_count $threads
+
+# Read the kit's views
+proc read_kit {{with_lefs 1}} {
+    if {$with_lefs} {
+        read_lef $::tech_lef
+        foreach lef [concat $::cell_lefs $::macro_lefs] {
+            read_lef $lef
+        }
+    }
+    foreach lib [concat $::slow_libs $::macro_libs] {
+        read_liberty $lib
+    }
+}
+
+# Set wire parasitics for estimates
+proc set_parasitics {} {
+    source $::platform/setRC.tcl
+    # M8 and M9 carry only the supply grid; the platform leaves them without resistance.
+    set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+    set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+}
+
+# Read a stage's database and the functional constraints
+proc load_stage {stage} {
+    read_kit 0
+    read_db $::out/$stage.odb
+    set_parasitics
+    read_constraints $::env(FUNC_SDC)
+}
+
+# Read constraints and stop on any that match nothing
+proc read_constraints {sdc} {
+    puts "Reading $sdc"
+    tee -variable messages -quiet "read_sdc $sdc"
+    if {$messages ne ""} {
+        puts $messages
+    }
+    set unmatched [regexp -all -line {not found|no valid objects|STA-03[0-9][0-9]} $messages]
+    if {$unmatched} {
+        error "$sdc: $unmatched constraint(s) match nothing"
+    }
+}
+
+# Stop on unconstrained endpoints and unclocked registers
+proc check_constrained {} {
+    tee -variable report -quiet {check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -no_input_delay -no_output_delay -generated_clocks -loops}
+    if {$report ne ""} {
+        puts $report
+        error "constraints leave parts of the design untimed (check_setup above)"
+    }
+    puts "check_setup: every endpoint is constrained"
+}
+
+# Count a macro's signal pins whose centre line is not on a track of their layer
+proc pins_off_track {inst} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+        set grid [$block findTrackGrid $layer]
+        if {$grid eq "NULL"} continue
+        set box [$iterm getBBox]
+        if {[$layer getDirection] eq "HORIZONTAL"} {
+            set tracks [$grid getGridY]
+            set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        } else {
+            set tracks [$grid getGridX]
+            set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+        set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+        if {($centre - [lindex $tracks 0]) % $pitch} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# Stop on a macro that overlaps another, lies off the grid or outside the core
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set grid [expr {round([[ord::get_db_tech] getManufacturingGrid])}]
+    set errors {}
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        if {![$inst isPlaced]} {
+            lappend errors "$name is not placed"
+            continue
+        }
+        set box [$inst getBBox]
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+        lassign [$inst getOrigin] origin_x origin_y
+        if {$origin_x % $grid || $origin_y % $grid} {
+            lappend errors "$name is off the manufacturing grid at ([expr {double($origin_x) / $dbu}], [expr {double($origin_y) / $dbu}])"
+        }
+        set off_track [pins_off_track $inst]
+        if {$off_track} {
+            lappend errors "$name has $off_track pins off their layer's routing tracks"
+        }
+        if {$x0 < [$core xMin] || $y0 < [$core yMin] || $x1 > [$core xMax] || $y1 > [$core yMax]} {
+            lappend errors "$name lies outside the core"
+        }
+        foreach other $boxes {
+            lassign $other other_name a0 b0 a1 b1
+            if {$x0 < $a1 && $a0 < $x1 && $y0 < $b1 && $b0 < $y1} {
+                lappend errors "$name overlaps $other_name"
+            }
+        }
+        lappend boxes [list $name $x0 $y0 $x1 $y1]
+    }
+    foreach message $errors {
+        puts "macro: $message"
+    }
+    if {[llength $errors]} {
+        error "[llength $errors] illegal macro placement(s)"
+    }
+    puts "check_macros: [llength $boxes] macros inside the core, on grid, without overlap"
+}
+
+# Stop on a supply pin without a net, and on a grid that does not reach every instance
+# Before legalization only fixed instances (macros, taps) touch the rails, so the grid is checked against those.
+proc check_supplies {{grid none}} {
+    set block [ord::get_db_block]
+    set open 0
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            set kind [[$iterm getMTerm] getSigType]
+            if {$kind ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne $kind} {
+                puts "supply: [$inst getName]/[[$iterm getMTerm] getName] is not on a $kind net"
+                incr open
+            }
+        }
+    }
+    if {$open} {
+        error "$open unconnected supply pin(s)"
+    }
+    puts "check_supplies: every supply pin is on its net"
+    if {$grid eq "none"} {
+        return
+    }
+    set options [expr {$grid eq "placed" ? {} : {-floorplanning}}]
+    foreach net {VDD VSS} {
+        if {[catch {check_power_grid -net $net {*}$options -error_file $::out/reports/grid_$net.rpt} message]} {
+            error "power grid check failed on $net: $message"
+        }
+    }
+    puts "check_supplies: both grids reach every [expr {$grid eq "placed" ? "instance" : "fixed instance"}]"
+}
+
+# Report setup timing of the functional mode
+proc timing_report {} {
+    report_tns
+    report_wns
+    report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
+    report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format short
+    report_checks -path_delay max -fields {slew cap input_pin fanout} -digits 1
+}
+proc report_setup {stage} {
+    tee -file $::out/reports/${stage}_timing.rpt -quiet timing_report
+    puts "$stage: WNS [format %.1f [sta::worst_slack -max]] ps, TNS [format %.1f [sta::total_negative_slack -max]] ps"
+}
+
+# Write the stage's database
+proc write_stage {stage} {
+    write_db $::out/$stage.odb
+    puts "Wrote $::out/$stage.odb"
+}

@@ -1,0 +1,25 @@
+// Single-port SRAM model, 256 x 64
+
+module fakeram_256x64 (
+  output logic [63:0]    rd_out,
+  input  logic [7:0]     addr_in,
+  input  logic           we_in,
+  input  logic [63:0]    wd_in,
+  input  logic           clk,
+  input  logic           ce_in
+);
+
+  logic [63:0] mem [256];
+
+  // Replace the word on a write, register it out on a read
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end else begin
+        rd_out <= mem[addr_in];
+      end
+    end
+  end
+
+endmodule

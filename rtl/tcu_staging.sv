@@ -1,0 +1,92 @@
+// Staging entry and header banks
+
+module tcu_staging (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic             walk_header_valid,
+  input  logic [9:0]       walk_header_slot,
+  output logic [63:0]      walk_header_data,
+  input  logic             walk_entry_valid,
+  input  logic [9:0]       walk_entry_slot,
+  output logic [127:0]     walk_entry_data,
+
+  input  logic             ent_wr_valid,
+  input  logic [9:0]       ent_wr_slot,
+  input  logic [127:0]     ent_wr_data,
+
+  input  logic [3:0]       hdr_wr_valid,
+  input  logic [3:0][7:0]  hdr_wr_row,
+  input  logic [3:0][63:0] hdr_wr_data,
+  output logic [3:0]       hdr_wr_accept
+);
+
+  logic [3:0]        header_walk;
+  logic [3:0]        entry_walk;
+  logic [3:0]        entry_write;
+  logic [3:0]        header_select_q;
+  logic [3:0]        entry_select_q;
+  logic [3:0][63:0]  header_read;
+  logic [3:0][127:0] entry_read;
+
+  // Decode the walk and write banks
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      header_walk[b] = walk_header_valid && walk_header_slot[9:8] == 2'(b);
+      entry_walk[b] = walk_entry_valid && walk_entry_slot[9:8] == 2'(b);
+      entry_write[b] = ent_wr_valid && ent_wr_slot[9:8] == 2'(b);
+    end
+  end
+
+  // Give the walk the header port; a queued write waits
+  assign hdr_wr_accept = hdr_wr_valid & ~header_walk;
+
+  // The walk's header address arrives late, so only the bank decode and one 2:1 mux lie
+  // between it and the macro pins.
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+    tcu_ram_256x64 u_header (
+      .clk        (clk),
+      .enable     (header_walk[b] || hdr_wr_valid[b]),
+      .write      (!header_walk[b]),
+      .address    (header_walk[b] ? walk_header_slot[7:0] : hdr_wr_row[b]),
+      .write_data (hdr_wr_data[b]),
+      .read_data  (header_read[b])
+    );
+
+    tcu_ram_256x128 u_entry (
+      .clk        (clk),
+      .enable     (entry_walk[b] || entry_write[b]),
+      .write      (!entry_walk[b]),
+      .address    (entry_walk[b] ? walk_entry_slot[7:0] : ent_wr_slot[7:0]),
+      .write_data (ent_wr_data),
+      .read_data  (entry_read[b])
+    );
+  end
+
+  // Remember which bank each walk read came from
+  always_ff @(posedge clk) begin
+    if (walk_header_valid) begin
+      header_select_q <= header_walk;
+    end
+    if (walk_entry_valid) begin
+      entry_select_q <= entry_walk;
+    end
+  end
+
+  always_comb begin
+    walk_header_data = '0;
+    walk_entry_data = '0;
+    for (int b = 0; b < 4; b++) begin
+      walk_header_data = walk_header_data | ({64{header_select_q[b]}} & header_read[b]);
+      walk_entry_data = walk_entry_data | ({128{entry_select_q[b]}} & entry_read[b]);
+    end
+  end
+
+  // Ingest never writes the bank that the walk reads
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(ent_wr_valid && walk_entry_valid && ent_wr_slot[9:8] == walk_entry_slot[9:8]));
+    end
+  end
+
+endmodule

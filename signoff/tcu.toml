@@ -1,0 +1,40 @@
+include = "signoff/tcu.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/synth/tcu.v"
+odb = "build/flow/final/tcu.odb"
+gds = "build/flow/final/tcu.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Macro models of our own: the kit's fakeram model ORs writes, and the
+# fakeregfile and fakeram7_64x28 models are missing or have other pins
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["rtl/macros/fakeram7_64x28.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after placement"
