@@ -394,6 +394,7 @@ module tcu_checker
     end
   end
 
+  // Take the evicted row by the age compare alone, which is the choice whenever both ways are live
   always_ff @(posedge clk) begin
     if (c1_valid_q) begin
       c2_id_q <= c1_id_q;
@@ -402,25 +403,26 @@ module tcu_checker
       c2_position0_q <= c1_position0_q;
       c2_position1_q <= c1_position1_q;
       c2_hit_writer_q <= match[0] ? writer[0] : writer[1];
-      c2_evict_writer_q <= writer[chosen];
-      c2_evict_position0_q <= writer_position0[chosen];
-      c2_evict_position1_q <= writer_position1[chosen];
+      c2_evict_writer_q <= writer[evict_way1];
+      c2_evict_position0_q <= writer_position0[evict_way1];
+      c2_evict_position1_q <= writer_position1[evict_way1];
     end
     close_c2_id_q <= close_c1_id_q;
   end
 
-  // C2: merge the writers found, live in this cycle and other than the record's own ID
+  // C2: merge the writers found that are still live in this cycle
   assign merge_row = {N_INFLIGHT{c2_valid_q}} & onehot_of(c2_id_q);
 
   always_comb begin
     merge_bits = {N_INFLIGHT{c2_hit_q}} & onehot_of(c2_hit_writer_q);
     merge_bits = merge_bits | ({N_INFLIGHT{c2_filter_hit_q[0]}} & barrier[0]);
     merge_bits = merge_bits | ({N_INFLIGHT{c2_filter_hit_q[1]}} & barrier[1]);
-    merge_bits = merge_bits & allocated_q & ~onehot_of(c2_id_q);
+    merge_bits = merge_bits & allocated_q;
   end
 
   // Dependency matrix. A column is cleared in the cycle after its ID is taken, before the ID can be
-  // offered again, and the merge above never sets a bit of an ID taken in an earlier cycle.
+  // offered again, and the merge above never sets a bit of an ID taken in an earlier cycle. The
+  // diagonal has no flop, so a transaction never depends on itself.
   for (genvar i = 0; i < N_INFLIGHT; i++) begin : g_dependency_row
     for (genvar j = 0; j < N_INFLIGHT; j++) begin : g_dependency_column
       if (i == j) begin : g_self

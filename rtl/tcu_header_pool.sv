@@ -30,178 +30,251 @@ module tcu_header_pool #(
   output logic                  busy
 );
 
-  // Entries 0 to 7 hold the latest record of each group, entries 8 to 15 are shared
-  localparam int SHARED = 8;
+  // Entries 0 to 7 hold the latest record of each group, the others are shared
+  localparam int SHARED = 6;
   localparam int ENTRIES = 8 + SHARED;
 
-  // Tail of each group: open while its successor is unknown, closing once its header is
-  // complete and waiting for the header port
-  logic [7:0]                   open_q;
-  logic [7:0]                   closing_q;
-  logic [SHARED-1:0]            shared_q;
-  logic [ENTRIES-1:0][9:0]      slot_q;
-  logic [ENTRIES-1:0][2:0]      table_q;
-  logic [ENTRIES-1:0][14:0]     index_q;
-  logic [ENTRIES-1:0][15:0]     mask_q;
-  logic [ENTRIES-1:0][9:0]      next_q;
-  logic [ENTRIES-1:0]           end_q;
-  logic [ENTRIES-1:0][2:0]      group_q;
-  logic [ENTRIES-1:0][ID_W-1:0] id_q;
+  // Every entry as a write candidate
+  logic [ENTRIES-1:0] valid;
+  logic [9:0]         entry_slot [ENTRIES];
+  logic [47:0]        entry_header [ENTRIES];
+  logic [ID_W-1:0]    entry_id [ENTRIES];
+  logic [ENTRIES-1:0] served;
 
-  logic [9:0]                   tail_slot;
-  logic [2:0]                   tail_table;
-  logic [14:0]                  tail_index;
-  logic [15:0]                  tail_mask;
-  logic [9:0]                   tail_next;
-  logic                         tail_end;
-  logic [ID_W-1:0]              tail_id;
-  logic                         link_kind;
-  logic                         link;
-  logic                         spill;
-  logic                         insert;
-  logic [SHARED-1:0]            free;
-  logic [SHARED-1:0]            pick;
-  logic [7:0]                   closing_next;
-  logic [ENTRIES-1:0]           valid;
-  logic [ENTRIES-1:0][47:0]     header;
-  logic [3:0]                   offer_valid_q;
-  logic [3:0][7:0]              offer_row_q;
-  logic [3:0][47:0]             offer_header_q;
-  logic [3:0][ID_W-1:0]         offer_id_q;
-  logic [3:0]                   refill;
-  logic [7:0]                   spill_group;
-  logic [3:0]                   spilled;
-  logic [3:0]                   take;
-  logic [3:0][ENTRIES-1:0]      request;
-  logic [3:0][ENTRIES-1:0]      grant;
-  logic [ENTRIES-1:0]           served;
+  // Tail fields of every group
+  logic [7:0]         open;
+  logic [7:0]         closing;
+  logic [9:0]         tail_slot [8];
+  logic [2:0]         tail_table [8];
+  logic [14:0]        tail_index [8];
+  logic [15:0]        tail_mask [8];
+  logic [9:0]         tail_next [8];
+  logic [7:0]         tail_end;
+  logic [ID_W-1:0]    tail_id [8];
 
-  assign tail_open = open_q;
-  assign valid = {shared_q, closing_q};
-  assign busy = valid != '0 || offer_valid_q != '0;
+  // Tail of the record's group
+  logic [9:0]         pick_slot;
+  logic [2:0]         pick_table;
+  logic [14:0]        pick_index;
+  logic [15:0]        pick_mask;
+  logic [9:0]         pick_next;
+  logic               pick_end;
+  logic [ID_W-1:0]    pick_id;
 
-  // Move the replaced tail of the record's group to a shared entry: an open tail as a link
-  // to this record, a closing tail unchanged
-  assign link_kind = (open_q & group_bit) != '0;
-  assign link = stage && link_kind;
-  assign spill = stage && (closing_q & group_bit) != '0;
-  assign insert = link || spill;
-  assign free = ~shared_q;
+  logic               link_kind;
+  logic               insert;
+  logic [7:0]         spill_group;
+  logic [SHARED-1:0]  shared;
+  logic [SHARED-1:0]  free;
+  logic [SHARED-1:0]  pick;
+  logic [3:0]         offer_valid;
+  logic [3:0]         offer_busy;
+  logic [7:0]         offer_held;
+  logic [ID_W-1:0]    offer_id [8];
+  logic [ENTRIES-1:0] grant [4];
+  logic [3:0]         take;
+
+  assign tail_open = open;
+  assign valid = {shared, closing};
+  assign busy = valid != '0 || offer_busy != '0;
+  assign hdr_wr_valid = offer_valid;
+
+  // Move the replaced tail of the record's group to a shared entry, an open tail as a link
+  // to this record and a closing tail unchanged
+  assign link_kind = (open & group_bit) != '0;
+  assign insert = stage && (link_kind || (closing & group_bit) != '0);
+  assign spill_group = stage ? closing & group_bit : '0;
+  assign free = ~shared;
   assign pick = free & (~free + 1'b1);
   assign room = free != '0;
 
-  // Update the tails
   always_comb begin
+    pick_slot = '0;
+    pick_table = '0;
+    pick_index = '0;
+    pick_mask = '0;
+    pick_next = '0;
+    pick_end = 1'b0;
+    pick_id = '0;
     for (int g = 0; g < 8; g++) begin
-      if (stage && group_bit[g]) begin
-        closing_next[g] = finish;
-      end else if (finish && open_q[g]) begin
-        closing_next[g] = 1'b1;
-      end else begin
-        closing_next[g] = closing_q[g] && !served[g];
-      end
+      pick_slot = pick_slot | ({10{group_bit[g]}} & tail_slot[g]);
+      pick_table = pick_table | ({3{group_bit[g]}} & tail_table[g]);
+      pick_index = pick_index | ({15{group_bit[g]}} & tail_index[g]);
+      pick_mask = pick_mask | ({16{group_bit[g]}} & tail_mask[g]);
+      pick_next = pick_next | ({10{group_bit[g]}} & tail_next[g]);
+      pick_end = pick_end | (group_bit[g] & tail_end[g]);
+      pick_id = pick_id | ({ID_W{group_bit[g]}} & tail_id[g]);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      open_q <= '0;
-      closing_q <= '0;
-    end else begin
-      for (int g = 0; g < 8; g++) begin
-        if (stage && group_bit[g]) begin
-          open_q[g] <= !finish;
-        end else if (finish || abandon) begin
-          open_q[g] <= 1'b0;
+  // Track each group's tail, open until its successor is known and closing until its
+  // header is written
+  for (genvar g = 0; g < 8; g++) begin : g_tail
+    logic            open_q;
+    logic            closing_q;
+    logic [9:0]      slot_q;
+    logic [2:0]      table_q;
+    logic [14:0]     index_q;
+    logic [15:0]     mask_q;
+    logic [9:0]      next_q;
+    logic            end_q;
+    logic [ID_W-1:0] id_q;
+    logic            here;
+
+    assign here = stage && group_bit[g];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        open_q <= 1'b0;
+        closing_q <= 1'b0;
+      end else begin
+        if (here) begin
+          open_q <= !finish;
+          closing_q <= finish;
+        end else if (finish && open_q) begin
+          open_q <= 1'b0;
+          closing_q <= 1'b1;
+        end else begin
+          if (abandon) begin
+            open_q <= 1'b0;
+          end
+          closing_q <= closing_q && !served[g];
         end
       end
-      closing_q <= closing_next;
     end
-  end
 
-  always_ff @(posedge clk) begin
-    for (int g = 0; g < 8; g++) begin
-      if (stage && group_bit[g]) begin
-        slot_q[g] <= slot;
-        table_q[g] <= table_number;
-        index_q[g] <= index;
-        mask_q[g] <= mask;
+    always_ff @(posedge clk) begin
+      if (here) begin
+        slot_q <= slot;
+        table_q <= table_number;
+        index_q <= index;
+        mask_q <= mask;
       end
-      if (finish && (open_q[g] || group_bit[g])) begin
-        next_q[g] <= next_slot[g];
-        end_q[g] <= at_end[g];
-        id_q[g] <= id;
+      if (finish && (open_q || group_bit[g])) begin
+        next_q <= next_slot[g];
+        end_q <= at_end[g];
+        id_q <= id;
       end
     end
+
+    assign open[g] = open_q;
+    assign closing[g] = closing_q;
+    assign tail_slot[g] = slot_q;
+    assign tail_table[g] = table_q;
+    assign tail_index[g] = index_q;
+    assign tail_mask[g] = mask_q;
+    assign tail_next[g] = next_q;
+    assign tail_end[g] = end_q;
+    assign tail_id[g] = id_q;
+    assign entry_slot[g] = slot_q;
+    assign entry_header[g] = {end_q, next_q, mask_q, 3'(g), table_q, index_q};
+    assign entry_id[g] = id_q;
   end
 
   // Fill the lowest free shared entry from the tail of the record's group
-  always_comb begin
-    tail_slot = '0;
-    tail_table = '0;
-    tail_index = '0;
-    tail_mask = '0;
-    tail_next = '0;
-    tail_end = 1'b0;
-    tail_id = '0;
-    for (int g = 0; g < 8; g++) begin
-      tail_slot = tail_slot | ({10{group_bit[g]}} & slot_q[g]);
-      tail_table = tail_table | ({3{group_bit[g]}} & table_q[g]);
-      tail_index = tail_index | ({15{group_bit[g]}} & index_q[g]);
-      tail_mask = tail_mask | ({16{group_bit[g]}} & mask_q[g]);
-      tail_next = tail_next | ({10{group_bit[g]}} & next_q[g]);
-      tail_end = tail_end | (group_bit[g] & end_q[g]);
-      tail_id = tail_id | ({ID_W{group_bit[g]}} & id_q[g]);
-    end
-  end
+  for (genvar e = 0; e < SHARED; e++) begin : g_shared
+    logic            valid_q;
+    logic [9:0]      slot_q;
+    logic [47:0]     header_q;
+    logic [ID_W-1:0] id_q;
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < SHARED; e++) begin
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid_q <= 1'b0;
+      end else begin
+        valid_q <= (valid_q && !served[8+e]) || (insert && pick[e]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
       if (insert && pick[e]) begin
-        slot_q[8+e] <= tail_slot;
-        table_q[8+e] <= tail_table;
-        index_q[8+e] <= tail_index;
-        mask_q[8+e] <= tail_mask;
-        group_q[8+e] <= group;
-        next_q[8+e] <= link_kind ? slot : tail_next;
-        end_q[8+e] <= link_kind ? 1'b0 : tail_end;
-        id_q[8+e] <= link_kind ? id : tail_id;
+        slot_q <= pick_slot;
+        header_q <= {link_kind ? 1'b0 : pick_end, link_kind ? slot : pick_next, pick_mask, group,
+                     pick_table, pick_index};
+        id_q <= link_kind ? id : pick_id;
       end
     end
+
+    assign shared[e] = valid_q;
+    assign entry_slot[8+e] = slot_q;
+    assign entry_header[8+e] = header_q;
+    assign entry_id[8+e] = id_q;
   end
 
-  // Assemble headers: {end, next, mask, group, table, index}
-  always_comb begin
-    for (int c = 0; c < ENTRIES; c++) begin
-      header[c] = {end_q[c], next_q[c], mask_q[c], c < 8 ? 3'(c) : group_q[c], table_q[c],
-                   index_q[c]};
-    end
-  end
+  // Keep two write offers per bank in registers, so that the header banks see flop outputs
+  // and the late accept only moves a pointer. Tails are taken before shared entries. A
+  // shared entry held back by a stream of tails also holds back its own transaction, so
+  // tag release and then ingest stop, and the entry is written.
+  for (genvar b = 0; b < 4; b++) begin : g_offer
+    logic [1:0]            valid_q;
+    logic                  head_q;
+    logic [7:0]            row_q [2];
+    logic [47:0]           header_q [2];
+    logic [ID_W-1:0]       id_q [2];
+    logic [ENTRIES-1:0]    request;
+    logic                  fill;
+    logic                  spilled;
+    logic [7:0]            row;
+    logic [47:0]           header;
+    logic [ID_W-1:0]       entry;
 
-  // Keep one registered write offer per bank, so the header banks see flop outputs. An
-  // offer is refilled from the entries when it is empty or accepted, the lowest tail
-  // first, else the lowest shared entry. A shared entry waits behind tails only while new
-  // transactions keep closing into its bank. Its own transaction cannot be picked
-  // meanwhile, so tags stop being released and ingest stops, and the fixed order cannot
-  // hold it forever.
-  assign refill = ~offer_valid_q | hdr_wr_accept;
-
-  // A tail that spills this cycle leaves through the shared entry only, so an offer that
-  // granted it stays empty
-  assign spill_group = stage ? closing_q & group_bit : '0;
-  assign hdr_wr_valid = offer_valid_q;
-
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
+    always_comb begin
       for (int c = 0; c < ENTRIES; c++) begin
-        request[b][c] = valid[c] && slot_q[c][9:8] == 2'(b);
+        request[c] = valid[c] && entry_slot[c][9:8] == 2'(b);
       end
-      grant[b] = request[b] & (~request[b] + 1'b1);
-      spilled[b] = (grant[b][7:0] & spill_group) != '0;
-      take[b] = refill[b] && request[b] != '0 && !spilled[b];
-      hdr_wr_row[b] = offer_row_q[b];
-      hdr_wr_data[b] = {16'd0, offer_header_q[b]};
     end
+
+    assign grant[b] = request & (~request + 1'b1);
+
+    // A tail that spills this cycle leaves through a shared entry only, so it is not taken
+    assign spilled = (grant[b][7:0] & spill_group) != '0;
+    assign take[b] = valid_q != 2'b11 && request != '0 && !spilled;
+    assign fill = valid_q[head_q] ? !head_q : head_q;
+
+    always_comb begin
+      row = '0;
+      header = '0;
+      entry = '0;
+      for (int c = 0; c < ENTRIES; c++) begin
+        row = row | ({8{grant[b][c]}} & entry_slot[c][7:0]);
+        header = header | ({48{grant[b][c]}} & entry_header[c]);
+        entry = entry | ({ID_W{grant[b][c]}} & entry_id[c]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid_q <= '0;
+        head_q <= 1'b0;
+      end else begin
+        for (int k = 0; k < 2; k++) begin
+          if (take[b] && fill == 1'(k)) begin
+            valid_q[k] <= 1'b1;
+          end else if (hdr_wr_accept[b] && head_q == 1'(k)) begin
+            valid_q[k] <= 1'b0;
+          end
+        end
+        if (hdr_wr_accept[b]) begin
+          head_q <= !head_q;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (take[b]) begin
+        row_q[fill] <= row;
+        header_q[fill] <= header;
+        id_q[fill] <= entry;
+      end
+    end
+
+    assign offer_valid[b] = valid_q[head_q];
+    assign offer_busy[b] = valid_q != '0;
+    assign offer_id[2*b] = id_q[0];
+    assign offer_id[2*b+1] = id_q[1];
+    assign offer_held[2*b+1:2*b] = valid_q;
+    assign hdr_wr_row[b] = row_q[head_q];
+    assign hdr_wr_data[b] = {16'd0, header_q[head_q]};
   end
 
   always_comb begin
@@ -213,56 +286,17 @@ module tcu_header_pool #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      offer_valid_q <= '0;
-    end else begin
-      for (int b = 0; b < 4; b++) begin
-        if (refill[b]) begin
-          offer_valid_q[b] <= take[b];
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++) begin
-      if (take[b]) begin
-        offer_row_q[b] <= '0;
-        offer_header_q[b] <= '0;
-        offer_id_q[b] <= '0;
-        for (int c = 0; c < ENTRIES; c++) begin
-          if (grant[b][c]) begin
-            offer_row_q[b] <= slot_q[c][7:0];
-            offer_header_q[b] <= header[c];
-            offer_id_q[b] <= id_q[c];
-          end
-        end
-      end
-    end
-  end
-
   // Report the IDs that still have a header to write
   always_comb begin
     pending_ids = '0;
     for (int c = 0; c < ENTRIES; c++) begin
       if (valid[c]) begin
-        pending_ids[id_q[c]] = 1'b1;
+        pending_ids[entry_id[c]] = 1'b1;
       end
     end
-    for (int b = 0; b < 4; b++) begin
-      if (offer_valid_q[b]) begin
-        pending_ids[offer_id_q[b]] = 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      shared_q <= '0;
-    end else begin
-      for (int e = 0; e < SHARED; e++) begin
-        shared_q[e] <= (shared_q[e] && !served[8+e]) || (insert && pick[e]);
+    for (int k = 0; k < 8; k++) begin
+      if (offer_held[k]) begin
+        pending_ids[offer_id[k]] = 1'b1;
       end
     end
   end

@@ -75,7 +75,7 @@ module tcu_ingest #(
   logic            discard_q;
 
   // First slot of each group in the open transaction
-  logic [7:0][9:0]  first_slot_q;
+  logic [9:0]       first_slot_q [8];
 
   logic            accept;
   logic            advance;
@@ -119,7 +119,6 @@ module tcu_ingest #(
   logic             pool_room;
   logic [7:0]       has_new;
   logic [7:0]       first_here;
-  logic [7:0][9:0]  next_known;
   logic [7:0]       head_group;
   logic [7:0][7:0]  successor;
   logic [7:0][9:0]  next_slot;
@@ -142,14 +141,20 @@ module tcu_ingest #(
   assign incoming_tag_bit = 64'd1 << upd_data[170:165];
   assign incoming_group_bit = 8'd1 << upd_data[164:162];
 
+  // Clear the group of the main entry as well, because it steers the bank choice even
+  // while no record waits
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       main_valid_q <= 1'b0;
+      main_group_bit_q <= '0;
       spare_valid_q <= 1'b0;
       upd_ready <= 1'b0;
     end else begin
       if (advance) begin
         main_valid_q <= spare_valid_q || accept;
+      end
+      if (advance && (spare_valid_q || accept)) begin
+        main_group_bit_q <= spare_valid_q ? spare_group_bit_q : incoming_group_bit;
       end
       spare_valid_q <= !advance && (spare_valid_q || accept);
       upd_ready <= advance || !(spare_valid_q || accept);
@@ -161,7 +166,6 @@ module tcu_ingest #(
       main_q <= spare_valid_q ? spare_q : upd_data[171:0];
       main_reserved_q <= spare_valid_q ? spare_reserved_q : incoming_reserved;
       main_tag_bit_q <= spare_valid_q ? spare_tag_bit_q : incoming_tag_bit;
-      main_group_bit_q <= spare_valid_q ? spare_group_bit_q : incoming_group_bit;
     end
     if (accept && !advance) begin
       spare_q <= upd_data[171:0];
@@ -254,25 +258,28 @@ module tcu_ingest #(
   assign has_new = has_q | group_bit;
   assign first_here = group_bit & ~has_q;
 
-  always_comb begin
-    for (int g = 0; g < 8; g++) begin
-      successor[g] = '0;
-      at_end[g] = 1'b1;
-      for (int j = g + 1; j < 8; j++) begin
-        successor[g][j] = has_new[j] && at_end[g];
-        at_end[g] = at_end[g] && !has_new[j];
-      end
-    end
-  end
+  for (genvar g = 0; g < 8; g++) begin : g_link
+    logic [7:0] later;
+    logic [9:0] known;
 
-  always_comb begin
-    for (int g = 0; g < 8; g++) begin
-      next_known[g] = '0;
-      for (int j = 0; j < 8; j++) begin
-        next_known[g] = next_known[g] | ({10{successor[g][j]}} & first_slot_q[j]);
+    always_comb begin
+      later = '0;
+      for (int j = g + 1; j < 8; j++) begin
+        later[j] = has_new[j];
       end
-      next_slot[g] = (successor[g] & first_here) != '0 ? slot : next_known[g];
     end
+
+    assign successor[g] = later & (~later + 1'b1);
+    assign at_end[g] = later == '0;
+
+    always_comb begin
+      known = '0;
+      for (int j = 0; j < 8; j++) begin
+        known = known | ({10{successor[g][j]}} & first_slot_q[j]);
+      end
+    end
+
+    assign next_slot[g] = (successor[g] & first_here) != '0 ? slot : known;
   end
 
   // Find the head slot with and without this record

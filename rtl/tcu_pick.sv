@@ -59,7 +59,8 @@ module tcu_pick
     end
   end
 
-  // Find the candidates for the cycle after, for both outcomes of this cycle
+  // Find the candidates for the cycle after, for both outcomes of this cycle. The advance case counts
+  // the ID selected now as taken, which lets a dependent of it be selected in the next cycle.
   always_comb begin
     for (int i = 0; i < N_INFLIGHT; i++) begin
       candidate_hold[i] = eligible[i] && !pick_onehot_q[i] && blocking[i] == '0;

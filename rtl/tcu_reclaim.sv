@@ -85,9 +85,9 @@ module tcu_reclaim (
   end
 
   // Apply the stored write pointers once every transaction they cover is released. With
-  // eight marks waiting, a close moves the newest mark forward instead, so its slots come
-  // back with the next transaction's; this happens only for short transactions that hold
-  // few slots.
+  // eight marks waiting, a close moves the newest mark forward instead, so those slots come
+  // back with the next transaction's. Only short transactions, which hold few slots, can
+  // keep eight marks waiting.
   assign mark_full = mark_count_q[3];
   assign mark_merge = close_valid && mark_full;
   assign mark_newest = mark_write_q - 3'd1;

@@ -38,7 +38,7 @@ module tcu_staging (
     end
   end
 
-  // Give the walk the header port; a queued write waits
+  // Give the walk the header port
   assign hdr_wr_accept = hdr_wr_valid & ~header_walk;
 
   // The walk's header address arrives late, so only the bank decode and one 2:1 mux lie
