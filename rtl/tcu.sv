@@ -2,7 +2,7 @@
 module tcu
   import tcu_pkg::*;
 #(
-  parameter int N_INFLIGHT = 32
+  parameter int N_INFLIGHT = 16
 ) (
   // Clock and resets
   input  logic                clk,
