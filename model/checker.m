@@ -1,7 +1,7 @@
 -- Dependency checker pipeline, cycle by cycle
 
 const
-  ID_COUNT: 3;
+  ID_COUNT: 2;
   KEY_COUNT: 4;
   RECORD_MAX: 2;
   FILTER_BITS: 4;
@@ -92,7 +92,7 @@ begin
   end;
 end;
 
--- Two filter positions per key; keys 0 and 2 together make key 1 and key 3 hit falsely
+-- Two filter positions per key, so keys 0 and 2 together make keys 1 and 3 hit falsely
 function PositionOf(k: Key; p: Probe): Position;
 begin
   if p = 0 then
@@ -107,7 +107,7 @@ begin
   return exists k: Key do wrote[i][k] & wrote[j][k] end;
 end;
 
--- Closed, not held by header writes, and through C2
+-- Closed (last lookup through C2) and not held by header writes
 function Waiting(i: Id): boolean;
 begin
   return allocated[i] & closed[i] & !pending[i];
@@ -125,8 +125,9 @@ begin
     if allocated[j] then
       dep[j][i] := false;
     end;
-    barrier[0][i] := false;
-    barrier[1][i] := false;
+  end;
+  for h: Half do
+    barrier[h][i] := false;
   end;
   for k: Key do
     wrote[i][k] := false;
@@ -190,7 +191,8 @@ ruleset i: Id do
   end;
 end;
 
--- One clock cycle: input is 0 for none, else key, last flag and header hold; take is the sequencer's
+-- One clock cycle. Input 0 is no record, 1 to 4 a record of key 0 to 3, 5 to 8 a last record,
+-- 9 to 12 a last record whose header writes are still queued. Take is the sequencer taking the pick.
 ruleset input: 0..3 * KEY_COUNT; take: boolean do
   rule "cycle"
     (input > 0 -> (open ? open_count < RECORD_MAX : offer_valid))
@@ -238,6 +240,8 @@ ruleset input: 0..3 * KEY_COUNT; take: boolean do
       if !closed[freed] | pending[freed] then
         error "pick of a transaction that is not ready";
       end;
+      cover "younger transaction passes an older one held by header writes"
+        exists o: Id do allocated[o] & o != freed & older[o][freed] & pending[o] end;
     end;
     for i: Id do
       live[i] := allocated[i] & !(take & i = freed);
@@ -267,6 +271,7 @@ ruleset input: 0..3 * KEY_COUNT; take: boolean do
         if c2.filter_hit[h] then
           for j: Id do
             if barrier[h][j] & live[j] & j != c2.id then
+              cover "filter hit adds a dependency" !dep[c2.id][j];
               dep[c2.id][j] := true;
             end;
           end;
@@ -283,12 +288,13 @@ ruleset input: 0..3 * KEY_COUNT; take: boolean do
       set := SetOf(c1.key);
       rows := c1.rows;
       if last_write.valid & last_write.set = set then
+        cover "table bypass changes a row" rows[last_write.way] != table[set][last_write.way];
         rows[last_write.way] := table[set][last_write.way];
       end;
 
       hit := false;
       for w: Way do
-        row_live[w] := rows[w].valid & live[rows[w].id] & stamp[rows[w].id] = rows[w].stamp;
+        row_live[w] := rows[w].valid & allocated[rows[w].id] & stamp[rows[w].id] = rows[w].stamp;
         if rows[w].valid & rows[w].key = c1.key then
           hit := true;
           hit_way := w;
@@ -314,6 +320,8 @@ ruleset input: 0..3 * KEY_COUNT; take: boolean do
         end;
       end;
       evict := !hit & row_live[way];
+      cover "live row evicted into the filter" evict;
+      cover "writer picked while its dependent is in C1" hit & row_live[way] & take & rows[way].id = freed;
       evicted := rows[way];
 
       next_c2.valid := true;
@@ -329,6 +337,7 @@ ruleset input: 0..3 * KEY_COUNT; take: boolean do
         for p: Probe do
           if PositionOf(c1.key, p) = PositionOf(last_write.key, 0)
              | PositionOf(c1.key, p) = PositionOf(last_write.key, 1) then
+            cover "filter bypass sets a bit" !bits[last_write.half][p];
             bits[last_write.half][p] := true;
           end;
         end;

@@ -23,7 +23,7 @@ type
   MaskCode: 1..3;
   WriteMask: 1..2;
 
-  -- Each byte holds the tag of its last writer, 0 before any write
+  -- One entry per stage group. Each byte holds the tag of its last writer, 0 before any write.
   Entry: array [ByteIndex] of Writer;
 
   TxState: enum { TX_WAITING, TX_ACTIVE, TX_ABORTED, TX_COMMITTED, TX_REJECTED };
@@ -109,7 +109,7 @@ var
   reference: array [Group] of Entry;
   flip_image: array [Group] of Entry;
   packet_reference: Entry;
-  last_committed: Writer;
+  last_retired: Writer;
 
 function MaskHas(code: MaskCode; b: ByteIndex): boolean;
 begin
@@ -321,7 +321,7 @@ begin
 
   undefine flip_image;
   undefine packet_reference;
-  last_committed := 0;
+  last_retired := 0;
 end;
 
 -- Issue the next write in pick order, choosing a transaction's records at its first pick
@@ -502,7 +502,7 @@ begin
 
   if found & tx[t].write[w] = W_OK then
     PushOp(OP_RESTORE, tx[t].group[w], TxVer(t), 3, tx[t].undo[w], t, w, false);
-    if TxVer(t) != OpenVer() then
+    if TxVer(t) != OpenVer() & HasOpen() then
       tx[t].write[w] := W_COPY;
     else
       tx[t].write[w] := W_RESTORED;
@@ -510,6 +510,7 @@ begin
     end;
   elsif found then
     -- Write the same undo entry to the open batch's set, because a RESTORE already there still holds this write's bytes
+    cover "RESTORE copied into the open batch's set" true;
     PushOp(OP_RESTORE, tx[t].group[w], OpenVer(), 3, tx[t].undo[w], t, w, true);
     tx[t].write[w] := W_RESTORED;
     undefine tx[t].undo[w];
@@ -525,12 +526,21 @@ begin
     tx[rollback_tx].state := TX_ABORTED;
     ClearWrites(rollback_tx);
     split_wait := tx[rollback_tx].batch = BATCH_OPEN;
+    cover "rejected transaction in the open batch behind a closed one" split_wait & closed_waits;
     next_tx := rollback_tx + 1;
     next_write := 0;
     undefine rollback_tx;
     mode := MODE_RUN;
     TryClose();
   end;
+end;
+
+-- Reissue into the rejected transaction's own batch, the alternative to waiting for it to close
+rule "reissue joins the open batch"
+  mode = MODE_RUN & split_wait
+==>
+begin
+  split_wait := false;
 end;
 
 -- Flip decision: retire the closed batch
@@ -554,16 +564,16 @@ begin
             end;
           end;
         end;
-        if t <= last_committed then
-          error "commit out of issue order";
-        end;
-        last_committed := t;
         tx[t].state := TX_COMMITTED;
       elsif tx[t].state = TX_ABORTED then
         tx[t].state := TX_REJECTED;
       else
         error "closed batch holds a transaction that is not issued";
       end;
+      if t <= last_retired then
+        error "retirement out of pick order";
+      end;
+      last_retired := t;
       tx[t].batch := BATCH_NONE;
       ClearWrites(t);
       undefine tx[t].count;
@@ -586,6 +596,8 @@ rule "stage flip"
 var v: Ver;
 begin
   v := 1 - stage[0].version;
+  cover "version change overtakes an operation" flip_ahead = 1;
+  cover "packet crosses a version change" packet.active;
   if flip_ahead = 1 & trunk[0].ver = v then
     error "operation issued before the flip arrives after it in its own set";
   end;
