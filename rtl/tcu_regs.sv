@@ -113,8 +113,11 @@ module tcu_regs
   assign written = wr_data & strobe_mask;
 
   // Refuse a latency change while busy or out of range
+  // Busy is taken from STATUS, one core cycle old, to keep the unit's busy
+  // terms off this path. No op can reach the trunk within a cycle of the first
+  // record, so a change in that cycle still lands before any response is due.
   assign any_busy = ingest_busy || checker_busy || seq_busy;
-  assign latency_bad = any_busy || (written < 32'(RTN_LATENCY_MIN)) || (written > 32'(RTN_LATENCY_MAX));
+  assign latency_bad = stat_busy_q || (written < 32'(RTN_LATENCY_MIN)) || (written > 32'(RTN_LATENCY_MAX));
   assign wr_error = wr_valid && (!rst_n || ((wr_addr == ADDR_RTN_LATENCY) && latency_bad));
 
   // Configuration
