@@ -55,6 +55,7 @@ CMD_MARK = 0x12
 CMD_END = 0x13
 CMD_CHECK_COUNTERS = 0x14
 CMD_WAIT_RESTORE = 0x15
+CMD_AXI_PRESSURE = 0x16
 
 # AXI write flags
 WRITE_WHILE_BUSY = 1
@@ -232,6 +233,7 @@ class Case:
         self.next_tag = 0
         self.used_keys = set()
         self.used_hashes = set()
+        self.tag_limit = 64
 
     # Keys and data
     def fresh_key(self, group=None, table=None):
@@ -270,8 +272,8 @@ class Case:
                 return data
 
     def take_tag(self):
-        tag = self.next_tag
-        self.next_tag = (self.next_tag + 1) % 64
+        tag = self.next_tag % self.tag_limit
+        self.next_tag = (tag + 1) % self.tag_limit
         return tag
 
     # Records and transactions
@@ -343,6 +345,14 @@ class Case:
 
     def reset_axi(self, cycles, read_address, poison_address, poison_data):
         self.script.append(("reset_axi", cycles, read_address, poison_address, poison_data))
+
+    def axi_pressure(self, percent):
+        self.script.append(("axi_pressure", percent))
+
+    def outcome(self, tag, decoy=None, delay=0):
+        """Fetch the outcome of tag, after a fetch of the decoy tag started delay cycles earlier."""
+        self.stream()
+        self.script.append(("outcome", tag, decoy, delay))
 
     def mark(self, text):
         assert len(text) <= 28, "phase names are at most 28 characters"
@@ -567,27 +577,43 @@ class Model:
     def step_check_status(self, fatal):
         self.emit(CMD_CHECK_STATUS, int(fatal))
 
-    def step_check_outcomes(self, tags):
+    def outcome_command(self, transaction, decoy=None, delay=0):
+        # Outcome, cause and group of B; the bench checks the batch field from the version changes it saw
+        count = len(transaction.records)
+        b_mask = 0xFE00000
+        if transaction.outcome == DISCARDED:
+            a_value, a_mask = (count - 1) << 8, 0x3FF00
+            b_value = (DISCARDED << 26) | (transaction.cause << 24)
+        else:
+            a_value, a_mask = ((count - 1) << 8) | transaction.group_mask_of(self.records), 0x3FFFF
+            b_value = transaction.outcome << 26
+            if transaction.outcome == REJECTED:
+                b_value |= transaction.rejected_group(self.records) << 21
+        decoy_field = 0 if decoy is None else (decoy + 1) | (delay << 8)
+        self.emit(CMD_OUTCOME, transaction.tag, a_value, a_mask, b_value, b_mask, transaction.number, decoy_field)
+
+    def latest_closed(self):
         latest = {}
         for transaction in self.transactions:
             if transaction.epoch == self.epoch and transaction.closed:
                 latest[transaction.tag] = transaction
+        return latest
+
+    def step_check_outcomes(self, tags):
+        latest = self.latest_closed()
         for tag in sorted(latest if tags is None else tags):
             transaction = latest.get(tag)
             if transaction is None or transaction.outcome in (INDETERMINATE, LOST):
                 continue
-            # Outcome, cause and group of B; the bench checks the batch field from the version changes it saw
-            count = len(transaction.records)
-            b_mask = 0xFE00000
-            if transaction.outcome == DISCARDED:
-                a_value, a_mask = (count - 1) << 8, 0x3FF00
-                b_value = (DISCARDED << 26) | (transaction.cause << 24)
-            else:
-                a_value, a_mask = ((count - 1) << 8) | transaction.group_mask_of(self.records), 0x3FFFF
-                b_value = transaction.outcome << 26
-                if transaction.outcome == REJECTED:
-                    b_value |= transaction.rejected_group(self.records) << 21
-            self.emit(CMD_OUTCOME, tag, a_value, a_mask, b_value, b_mask, transaction.number)
+            self.outcome_command(transaction)
+
+    def step_outcome(self, tag, decoy, delay):
+        transaction = self.latest_closed()[tag]
+        assert transaction.outcome in (COMMITTED, REJECTED, DISCARDED), "outcome fetch of an unsettled tag"
+        self.outcome_command(transaction, decoy, delay)
+
+    def step_axi_pressure(self, percent):
+        self.emit(CMD_AXI_PRESSURE, percent)
 
     def step_expect_irq(self, level):
         self.emit(CMD_EXPECT_IRQ, level)
@@ -784,6 +810,18 @@ def build_rollback():
         case.background(6)
     case.wait_idle()
     case.script.append(("expect_event", EVENT_COPY, 1))
+    case.mark("long rejected transactions")
+    # Each holds more than 64 rows of every staging bank ahead of its rejected last write, so every undo
+    # row of the transaction is read back by a RESTORE
+    for turn, count in enumerate((300, 340, 380)):
+        case.background(40 + 90 * turn)
+        keys = [case.fresh_key(case.rng.randrange(7)) for _ in range(count - 1)]
+        writes = [(key, 0xFFFF if case.rng.random() < 0.6 else case.partial_mask(), False) for key in keys]
+        writes.append((case.fresh_key(7), 0xFFFF, True))
+        case.transaction(writes)
+        case.transaction([(keys[count // 2], case.partial_mask(), False)])
+        case.background(20)
+    case.wait_idle()
     case.finish()
     return case
 
@@ -856,6 +894,7 @@ def build_protocol_errors():
 def build_core_reset():
     case = Case("core_reset", 7, 40000)
     recent = []
+    case.axi_pressure(30)
     case.axi_write(REG_RTN_LATENCY, 6)
     case.axi_write(REG_FLIP_GAP, 7)
     case.axi_write(REG_IRQ_ENABLE, 6)
@@ -900,6 +939,23 @@ def build_core_reset():
     case.stream()
     case.script.append(("wait_restore", 2))
     case.reset_core(12, after_second)
+    case.wait_idle()
+
+    case.mark("core reset, west returns")
+    # Responses stream in from groups 0 to 3 when rst_n falls; the first ones after release come from
+    # groups 4 to 7 and include a rejection, so that any return left over from before the reset shows
+    west = [case.fresh_key(position % 4) for position in range(160)]
+    case.transaction([(key, 0xFFFF, False) for key in west])
+    case.wait_accepted()
+    case.script.append(("wait_cycles", 60))
+
+    def after_third():
+        east = [case.fresh_key(group) for group in (4, 5, 6, 7)]
+        case.transaction([(key, 0xFFFF, group == 2) for group, key in enumerate(east)])
+        case.transaction([(east[0], case.partial_mask(), False), (east[3], case.partial_mask(), False)])
+        case.background(200, recent)
+
+    case.reset_core(10, after_third)
     case.finish()
     return case
 
@@ -923,8 +979,24 @@ def build_axi_reset():
     return case
 
 
+def outcome_references(case, tags):
+    """One settled transaction per tag, each with its own count, groups and outcome."""
+    for position, tag in enumerate(tags):
+        count = 2 + position
+        keys = [case.fresh_key((position + i) % 8) for i in range(count)]
+        if position % 3 == 2:
+            # Reserved bit on the last record: discarded with what it staged
+            for i, key in enumerate(keys):
+                case.record(key, tag=tag, last=i == count - 1, reserved=(1 << 20) if i == count - 1 else 0)
+        else:
+            case.transaction([(key, 0xFFFF, position % 3 == 1 and i == count - 1) for i, key in enumerate(keys)],
+                             tag=tag)
+    case.wait_idle()
+
+
 def build_registers():
-    case = Case("registers", 9, 60000)
+    case = Case("registers", 9, 80000)
+    case.axi_pressure(30)
     case.mark("register access")
     case.axi_read(REG_ID, ID_VALUE)
     case.script.append(("check_status", False))
@@ -989,6 +1061,41 @@ def build_registers():
     case.wait_idle()
     case.axi_write(REG_FLIP_GAP, 0)
 
+    case.mark("outcome window under traffic")
+    references = list(range(48, 64))
+    outcome_references(case, references)
+    case.tag_limit = 48
+    trial = 0
+    # Bursts of one-record transactions keep descriptor A busy with closes, and B with retirements some
+    # cycles later; fetches land before, inside and after the retirements, alone or behind another fetch.
+    for burst in (24, 40, 64):
+        for delay in (0, 6, 12, 18, 24, 30, 36, 44):
+            for _ in range(burst):
+                case.simple(1)
+            tag = references[trial % 16]
+            decoy = references[(trial + 5) % 16]
+            case.outcome(tag, decoy, delay)
+            case.wait_idle()
+            trial += 1
+        for wait in (0, 8, 16, 24, 32, 40, 52, 64):
+            for _ in range(burst):
+                case.simple(1)
+            case.stream()
+            case.script.append(("wait_cycles", wait))
+            case.outcome(references[trial % 16])
+            case.wait_idle()
+            trial += 1
+    case.tag_limit = 64
+
+    case.mark("outcome of a reused tag")
+    case.transaction([(case.fresh_key(g), 0xFFFF, False) for g in range(3)], tag=63)
+    case.wait_idle()
+    case.outcome(63)
+    case.transaction([(case.fresh_key(g), 0xFFFF, g == 5) for g in range(2, 8)], tag=63)
+    case.wait_idle()
+    case.outcome(63, 62, 0)
+    case.outcome(63, 63, 0)
+
     case.mark("counter clear")
     for address in COUNTER_REGS:
         case.axi_write(address, 0x5A5A5A5A)
@@ -1045,7 +1152,7 @@ def build_fatal_restore():
 
 
 def build_dependency_ordering():
-    case = Case("dependency_ordering", 12, 40000)
+    case = Case("dependency_ordering", 12, 100000)
     case.mark("32 records ending in group 7")
     for turn in range(6):
         writes = [(case.fresh_key(g), 0xFFFF, False) for g in range(7)]
@@ -1080,6 +1187,26 @@ def build_dependency_ordering():
             case.simple(1)
         for key in keys[7::29]:
             case.transaction([(key, case.partial_mask(), False)])
+    case.wait_idle()
+
+    case.mark("held pick, pending writer")
+    # One long walk is ending while younger one-record transactions still hold in-flight IDs, so that the
+    # writer's dependents take higher IDs. A short walk then holds the next pick, and the 16-record writer
+    # closes at a swept distance from its end with its dependents behind it.
+    for waiting in range(3, 12):
+        for short in (4, 6, 8):
+            for gap in range(20, 44, 2):
+                case.simple(48)
+                for _ in range(waiting):
+                    case.simple(1)
+                case.simple(short)
+                for _ in range(3):
+                    case.simple(1)
+                keys = [case.fresh_key(group) for group in range(8) for _ in range(2)]
+                case.transaction([(key, 0xFFFF, False) for key in keys], gap=gap)
+                for key in (keys[1], keys[8], keys[14]):
+                    case.transaction([(key, case.partial_mask(), False)])
+                case.wait_idle()
     case.finish()
     return case
 

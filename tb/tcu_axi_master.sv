@@ -37,6 +37,15 @@ module tcu_axi_master (
   logic [11:0] poison_address;
   logic [31:0] poison_data;
 
+  // Back-pressure on the response channels, in percent of clk_axi cycles
+  int pressure;
+  logic [31:0] pressure_noise;
+  bit read_waiting;
+  logic [31:0] read_held;
+  logic [1:0] read_resp_held;
+  bit write_waiting;
+  logic [1:0] write_resp_held;
+
   // Results of the last transfer
   bit done;
   logic [1:0] response;
@@ -67,6 +76,10 @@ module tcu_axi_master (
     address_cycle = 0;
     data_cycle = 0;
     release_cycle = 0;
+    pressure = 0;
+    pressure_noise = 32'h2545_F491;
+    read_waiting = 1'b0;
+    write_waiting = 1'b0;
   end
 
   function automatic void start_write(logic [11:0] address, logic [31:0] data);
@@ -111,8 +124,42 @@ module tcu_axi_master (
     end
   endfunction
 
+  function automatic bit stall();
+    pressure_noise = pressure_noise ^ (pressure_noise << 13);
+    pressure_noise = pressure_noise ^ (pressure_noise >> 17);
+    pressure_noise = pressure_noise ^ (pressure_noise << 5);
+    return int'(pressure_noise % 100) < pressure;
+  endfunction
+
+  // A response offered and not taken must stay, unchanged, until it is taken
+  function automatic void check_held();
+    if (read_waiting) begin
+      if (!rvalid) begin
+        fail("RVALID fell before RREADY took the read data");
+      end else if (rdata != read_held || rresp != read_resp_held) begin
+        fail($sformatf("read data changed from %h to %h while RVALID waited for RREADY", read_held, rdata));
+      end
+    end
+    if (write_waiting) begin
+      if (!bvalid) begin
+        fail("BVALID fell before BREADY took the write response");
+      end else if (bresp != write_resp_held) begin
+        fail("write response changed while BVALID waited for BREADY");
+      end
+    end
+  endfunction
+
   // One clk_axi cycle: drive for the coming edge, with handshakes judged on this cycle's ready
   function automatic void step(int cycle);
+    if (aresetn) begin
+      check_held();
+    end
+    rready = 1'b1;
+    bready = 1'b1;
+    if (aresetn && state != RESET && pressure > 0) begin
+      rready = !stall();
+      bready = !stall();
+    end
     if (aresetn && state != WRITE && bvalid) begin
       fail("BVALID without a write in progress");
     end
@@ -124,7 +171,7 @@ module tcu_axi_master (
         if (response_phase) begin
           awvalid = 1'b0;
           wvalid = 1'b0;
-          if (bvalid) begin
+          if (bvalid && bready) begin
             response = bresp;
             state = IDLE;
             done = 1'b1;
@@ -149,7 +196,7 @@ module tcu_axi_master (
       READ: begin
         if (response_phase) begin
           arvalid = 1'b0;
-          if (rvalid) begin
+          if (rvalid && rready) begin
             response = rresp;
             read_data = rdata;
             state = IDLE;
@@ -204,6 +251,11 @@ module tcu_axi_master (
         arvalid = 1'b0;
       end
     endcase
+    read_waiting = aresetn && rvalid && !rready;
+    read_held = rdata;
+    read_resp_held = rresp;
+    write_waiting = aresetn && bvalid && !bready;
+    write_resp_held = bresp;
   endfunction
 
 endmodule

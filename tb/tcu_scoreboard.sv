@@ -54,6 +54,7 @@ module tcu_scoreboard
   int last_cycle [];
   int accept_flips [];
   bit live [];
+  bit issued [];
 
   // Operations issued and not yet made visible, in issue order
   write_t writes[$];
@@ -174,6 +175,7 @@ module tcu_scoreboard
     attempt_ver = new[transaction_count];
     first_cycle = new[transaction_count];
     last_cycle = new[transaction_count];
+    issued = new[transaction_count];
     accept_flips = new[record_count];
     live = new[record_count];
     for (int t = 0; t < transaction_count; t++) begin
@@ -186,6 +188,7 @@ module tcu_scoreboard
       attempt_ver[t] = 1'b0;
       first_cycle[t] = 0;
       last_cycle[t] = 0;
+      issued[t] = 1'b0;
     end
     for (int r = 0; r < record_count; r++) begin
       record_t record;
@@ -282,6 +285,9 @@ module tcu_scoreboard
         end
       end
     end
+    foreach (later[i]) begin
+      issued[later[i]] = 1'b0;
+    end
     foreach (reissue[i]) begin
       later.push_back(reissue[i]);
     end
@@ -334,6 +340,33 @@ module tcu_scoreboard
     if (trace) begin
       $display("cycle %0d: rollback of transaction %0d, %0d RESTOREs, copies %s, reissue of %0d transactions",
                cycle, rollback_transaction, restore_plan.size(), copy_mode.name(), reissue.size());
+    end
+  endfunction
+
+  // A transaction's first write: every older transaction that writes one of its entries is issued already
+  function automatic void check_issue_order(int t);
+    transaction_t transaction;
+    transaction = transaction_at(t);
+    for (int r = transaction.first; r < int'(transaction.first) + int'(transaction.count); r++) begin
+      int u;
+      u = record_at(r).previous_same_key;
+      while (u != NONE) begin
+        int ut;
+        transaction_t owner;
+        ut = record_at(u).transaction;
+        owner = transaction_at(ut);
+        if (int'(owner.epoch) != epoch) begin
+          break;
+        end
+        if (ut != t && owner.outcome != DISCARDED) begin
+          if (!issued[ut]) begin
+            bench_fail($sformatf("transaction %0d issued while older transaction %0d, which writes entry %h, is not",
+                                 t, ut, record_key(r)));
+          end
+          break;
+        end
+        u = record_at(u).previous_same_key;
+      end
     end
   endfunction
 
@@ -413,6 +446,8 @@ module tcu_scoreboard
         end
         void'(reissue.pop_front());
       end
+      check_issue_order(t);
+      issued[t] = 1'b1;
       attempts[t]++;
       attempt_start[t] = write_serial;
       attempt_ver[t] = ver;

@@ -402,6 +402,9 @@ module tcu_tb;
     upd_valid = 1'b1;
     upd_data = record.upd_data;
     if (upd_ready) begin
+      if (trace) begin
+        $display("cycle %0d: record %0d accepted", cycle, current_record);
+      end
       accepted++;
       u_score.note_accept(current_record, flips);
       last_progress = cycle;
@@ -565,20 +568,34 @@ module tcu_tb;
     transaction_t transaction;
     tag = command[63:32];
     t = command[223:192];
+
+    // Start a fetch of another tag first, which the second write must override
+    if (command[230:224] != 0) begin
+      axi_write(REG_OUTCOME_SELECT, command[230:224] - 1, response);
+      if (response != RESP_OKAY) begin
+        bench_fail($sformatf("OUTCOME_SELECT write answered with response %0d", response));
+      end
+      wait_cycles(command[255:232]);
+    end
     axi_write(REG_OUTCOME_SELECT, tag, response);
     if (response != RESP_OKAY) begin
       bench_fail($sformatf("OUTCOME_SELECT write answered with response %0d", response));
     end
+
+    // Poll until fetched; both halves are loaded in one cycle, so B is fetched once A is
     a = '0;
-    b = '0;
-    for (int i = 0; i < 32 && !a[31]; i++) begin
+    for (int i = 0; i < 400 && !a[31]; i++) begin
       axi_read(REG_OUTCOME_A, a, accept);
+      if (!a[31] && a[27:0] != '0) begin
+        bench_fail($sformatf("tag %0d: OUTCOME_A %h carries data while not fetched", tag, a));
+      end
     end
-    for (int i = 0; i < 32 && !b[31]; i++) begin
-      axi_read(REG_OUTCOME_B, b, accept);
-    end
-    if (!a[31] || !b[31]) begin
+    if (!a[31]) begin
       bench_fail($sformatf("descriptors of tag %0d never fetched", tag));
+    end
+    axi_read(REG_OUTCOME_B, b, accept);
+    if (!b[31]) begin
+      bench_fail($sformatf("tag %0d: OUTCOME_A shows fetched and OUTCOME_B %h does not", tag, b));
     end
     if (((a ^ command[95:64]) & command[127:96]) != '0) begin
       bench_fail($sformatf("tag %0d: OUTCOME_A %h, expected %h under mask %h", tag, a, command[95:64],
@@ -872,6 +889,10 @@ module tcu_tb;
           @(cycle_done);
         end
         $display("cycle %0d: phase: %s", cycle, field_text(command[255:32], 7));
+      end
+      CMD_AXI_PRESSURE: begin
+        u_axi.pressure = command[63:32];
+        $display("cycle %0d: RREADY and BREADY low in %0d%% of clk_axi cycles", cycle, command[63:32]);
       end
       CMD_WAIT_RESTORE: begin
         int seen;

@@ -29,6 +29,7 @@ package tcu_tb_pkg;
   localparam int CMD_END = 'h13;
   localparam int CMD_CHECK_COUNTERS = 'h14;
   localparam int CMD_WAIT_RESTORE = 'h15;
+  localparam int CMD_AXI_PRESSURE = 'h16;
 
   // Flags of CMD_CHECK_COUNTERS: the model's figure is exact, else a lower bound
   localparam int ENTRIES_EXACT = 1;
