@@ -44,54 +44,60 @@ Their pins are on M5 and M7. All other ports are on the west edge on M4 and
 M6, with ``clk`` at the south end. Place the block so that the clock spine
 reaches ``clk`` at the southwest corner.
 
-.. list-table:: Bus plan, filled from the routed block
+.. list-table:: Bus plan by design, before routing
    :header-rows: 1
 
    * - Port
-     - Station centre, x (um)
+     - Station centre, fraction of the width from the west edge
      - Layers
-     - Write bus latency (cycles)
-     - Version latency (cycles)
+     - Write bus, register stages from the staging read
+     - Version, register stages from the version register
    * - ``sg0``
-     -
+     - 1/16
      - M5, M7
-     -
-     -
+     - 4
+     - 3
    * - ``sg1``
-     -
+     - 3/16
      - M5, M7
-     -
-     -
+     - 4
+     - 3
    * - ``sg2``
-     -
+     - 5/16
      - M5, M7
-     -
-     -
+     - 4
+     - 3
    * - ``sg3``
-     -
+     - 7/16
      - M5, M7
-     -
-     -
+     - 4
+     - 3
    * - ``sg4``
-     -
+     - 9/16
      - M5, M7
-     -
-     -
+     - 4
+     - 3
    * - ``sg5``
-     -
+     - 11/16
      - M5, M7
-     -
-     -
+     - 4
+     - 3
    * - ``sg6``
-     -
+     - 13/16
      - M5, M7
-     -
-     -
+     - 4
+     - 3
    * - ``sg7``
-     -
+     - 15/16
      - M5, M7
-     -
-     -
+     - 4
+     - 3
+
+The latencies above are the register stages of the design, the same for
+every port, against the limits of 6 and 5 cycles. The block has not been
+routed yet, so no station position or latency has been measured. The bus plan
+that comes with the hand-off views gives the measured figures of the routed
+block in their place.
 
 Timing at the ports
 ===================
@@ -191,14 +197,17 @@ The block has full scan over 16 chains, ``scan_in[15:0]`` to
 ``scan_mode`` at 1. Tie both to 0 in functional operation. The SRAMs are not
 on the chains.
 
-.. list-table:: Scan chains, filled from scan insertion
+.. list-table:: Scan chains, estimated before scan insertion
    :header-rows: 1
 
    * - Figure
      - Value
-   * - Flops on the chains
-     -
-   * - Longest chain (flops)
-     -
-   * - Shortest chain (flops)
-     -
+   * - Flops in the first synthesis
+     - 11,523
+   * - Chains
+     - 16
+   * - Flops per chain, balanced
+     - about 720
+
+Scan insertion has not been run on the current netlist, and its report
+replaces these estimates.

@@ -29,7 +29,7 @@ the stage group, 0 to 7.
    * - ``clk``
      - in
      - 1
-     -
+     - none
      - core clock
    * - ``rst_n``
      - in
@@ -110,7 +110,7 @@ the stage group, 0 to 7.
      - in
      - 32, 4
      - ``clk_axi``
-     - write data, strobes (ignored)
+     - write data, byte strobes
    * - ``s_axi_bvalid``, ``s_axi_bready``
      - out, in
      - 1, 1
@@ -209,12 +209,12 @@ the stage group, 0 to 7.
    * - ``scan_en``
      - in
      - 1
-     -
+     - static
      - 0 in ``func``, 1 in ``shift``, opens all clock gates
    * - ``scan_mode``
      - in
      - 1
-     -
+     - static
      - 0 in ``func``, 1 in ``shift``
    * - ``scan_in``
      - in
@@ -270,7 +270,8 @@ lasts:
 
 - the record's tag is in flight, that is, a transaction with that tag has
   arrived and its tag has not yet been released
-- all ``N_INFLIGHT`` in-flight IDs are taken
+- all ``N_INFLIGHT`` in-flight IDs are taken, or the unit is still clearing
+  its last-writer table after ``rst_n`` (see `Cycle counts`_)
 - staging or the header pool has no room
 
 ``upd_ready`` then falls, and at most two records wait in the input buffer.
@@ -320,9 +321,11 @@ Stage-group ports
 =================
 
 The unit drives at most one operation per cycle over all eight ports. The port
-of the operation's group shows it, and the other seven show op 0. When op is 0,
-the other ``sg<g>_wr_*`` outputs are don't-care. All ports see a given cycle
-of the trunk in the same cycle.
+of the operation's group shows it, and the other seven show op 0. While op is
+0, the other ``sg<g>_wr_*`` outputs of a port hold the values of that port's
+last operation. They are not reset, so they are undefined from ``rst_n`` until
+the port's first operation. All ports see a given cycle of the trunk in the
+same cycle.
 
 .. list-table::
    :header-rows: 1
@@ -337,7 +340,8 @@ of the trunk in the same cycle.
    * - 2
      - RESTORE
      - the entry returned for a write being undone, mask all ones, ``ver`` of
-       that write
+       that write, or of the open batch for a copy (see `Rejection and
+       rollback`_)
 
 Response timing
 ---------------
@@ -412,26 +416,47 @@ Rejection and rollback
 ----------------------
 
 When a stage rejects a WRITE of transaction T, the unit stops issuing and
-waits for all outstanding responses. It then drives RESTORE operations for
-the writes of T and of all transactions issued after T, rejected writes
-included, in reverse issue order. It then issues those later transactions
-again in their original order. The result is the following.
+waits for all outstanding responses. It then drives one RESTORE for each
+accepted write of T and of every transaction issued after T, in reverse issue
+order. A RESTORE carries the ``ver`` of the write it undoes, the
+``rtn_data`` that the stage returned for that write, and a mask of all ones.
+Writes that a stage rejected get no RESTORE.
+
+When T lies in the closed batch and the open batch already holds writes,
+accepted or rejected, each RESTORE of a closed-batch write is followed in the
+next cycle by a copy: a RESTORE of the same entry with the same data and the
+open batch's ``ver``. The copy covers a RESTORE in the open batch's set that
+holds T's bytes, whatever the order of the later version changes and
+reissues. No version change reaches the ports between the first RESTORE and
+the last one.
+
+The unit then issues every transaction that was issued after T again, in its
+original order, into the open batch. When T lies in the closed batch, that
+batch flips without them. When T lies in the open batch, they follow T's
+RESTOREs in that batch. The result is the following.
 
 - No write of T becomes visible.
 - Transactions issued before T in T's batch commit at that batch's version
   change.
 - Each transaction issued after T commits at a later change, unless it is
-  rejected itself, which starts a new rollback.
+  rejected itself on reissue, which starts a new rollback.
 - T retires at its batch's version change with the rejection outcome.
-  ``REJECTED`` and ``ROLLBACKS`` count one each, and ``IRQ_STATUS.rejection``
-  is set at that retirement.
+  ``ROLLBACKS`` counts one when the rollback starts, and ``REJECTED`` one and
+  ``IRQ_STATUS.rejection`` is set when T retires.
 
-A RESTORE answered with ``rtn_ok`` = 0 halts the unit. It drives no further
-operation and no further version change, sets ``STATUS.fatal`` and
-``IRQ_STATUS.fatal`` and raises ``stat_irq`` until ``rst_n``. Records offered
-after that may still be accepted while there is room, and none of them is
-issued. The stages' pending sets keep what was driven, and they are emptied at
-the next ``rst_n``.
+A rejection answered while the unit is already waiting for the responses of
+an earlier rejection starts no rollback of its own, and its write gets no
+RESTORE. A transaction issued after T that owns such a write is issued again
+with the others.
+
+A RESTORE answered with ``rtn_ok`` = 0 halts the unit. It sets
+``STATUS.fatal`` and ``IRQ_STATUS.fatal`` and raises ``stat_irq`` until
+``rst_n``. Operations and a version change already on their way to the ports
+still arrive, within 8 cycles of the stage's answer, and after that the unit
+drives no operation and no version change. Records offered after the halt may
+still be accepted while there is room, and none of them is issued. The
+stages' pending sets keep what was driven, and they are emptied at the next
+``rst_n``.
 
 Outcomes
 --------
@@ -466,11 +491,14 @@ use after ``rst_n``.
    * - 23:21
      - group of the first rejected write for outcome 2, else 0
    * - 20:0
-     - batch, the number of version changes since ``rst_n`` (modulo 2^21)
-       when the transaction retired
+     - batch number. For outcomes 1 and 2, the number of the version change
+       at which the transaction's batch flipped, counting the first change
+       after ``rst_n`` as 1. For outcome 3, the number of version changes
+       made when the transaction was picked. Both wrap at 2^21.
 
-A discarded transaction retires as soon as it is picked, without waiting for a
-version change. Its descriptor A describes the records that it had staged.
+A discarded transaction retires as soon as it is picked, in the first cycle
+without another retirement, and does not wait for a version change. Its
+descriptor A describes the records that it had staged.
 
 Registers
 =========
@@ -479,8 +507,10 @@ The registers sit behind the AXI4-Lite slave on ``clk_axi``. The slave handles
 one write and one read at a time. It accepts the write address and write data
 in either order or together and answers once it has both. Address bits 1:0
 and the protection inputs are ignored. Write strobes are honoured, and only
-the bytes of a field whose strobe is set are written. A write to a counter or
-to ``OUTCOME_SELECT`` acts whatever its strobes. A write takes effect in the
+the bytes of a field whose strobe is set are written. A write to a counter
+clears it whatever its strobes. A write to ``OUTCOME_SELECT`` starts a fetch
+whatever its strobes, of the tag in bits 5:0 when strobe 0 is set and else of
+the tag that the register already holds. A write takes effect in the
 core before its response is given. A read returns the register as it stood at the
 ``clk_axi`` edge at which the read address was accepted. An event in the
 core cycle that ends at that edge is not yet included. Unmapped addresses read
@@ -540,13 +570,13 @@ OKAY.
      - ``PROTOCOL_ERRORS``
      - counter
      - 0
-     - protocol errors
+     - protocol errors, one for each erring record
    * - 0x02C
      - ``ENTRIES``
      - counter
      - 0
      - WRITE operations answered with ``rtn_ok`` = 1, including those that a
-       rollback restores later
+       rollback undoes later and counting a reissued write again
    * - 0x030
      - ``FLIPS``
      - counter
@@ -556,7 +586,7 @@ OKAY.
      - ``ROLLBACKS``
      - counter
      - 0
-     - rollbacks started
+     - rollbacks started (see `Rejection and rollback`_)
    * - 0x040
      - ``ERROR_LOG``
      - RO
@@ -595,7 +625,8 @@ Unlisted bits read 0. All registers are reset by ``rst_n`` and none by
    * - 2
      - version register, which the ports follow three cycles later
    * - 3
-     - rollback in progress
+     - rollback in progress, from the rejection until the last transaction to
+       be reissued has been issued again
    * - 31:16
      - free staging slots, 0 to 1,024
 
@@ -653,9 +684,16 @@ Where requests meet
    * - Two transactions share no entry
      - The issue order is free. The visible result equals arrival order.
    * - A stage rejects a write while later transactions have been issued
-     - As in `Rejection and rollback`_. Rejected writes of later transactions
-       get a RESTORE like the others, and their transactions are issued
-       again.
+     - As in `Rejection and rollback`_. Accepted writes of the later
+       transactions get a RESTORE, rejected ones get none, and all later
+       transactions are issued again.
+   * - A second write is rejected before the rollback of the first begins
+     - No second rollback, and the write gets no RESTORE. If it belongs to a
+       transaction issued after T, that transaction is issued again with the
+       others.
+   * - A reissued write is rejected
+     - A new rollback from the reissued transaction, as in `Rejection and
+       rollback`_.
    * - A stage rejects a RESTORE
      - The unit halts (fatal), as in `Rejection and rollback`_.
    * - The first record of a transaction carries a tag that is in flight
@@ -757,15 +795,22 @@ valid input held high from the release.
    * - ``rst_n``
      - record on the update stream
      - ``clk``
-     -
+     - 4
    * - ``rst_n``
      - AXI4-Lite read or write address
      - ``clk``
-     -
+     - 6, the third rising edge of ``clk_axi``
    * - ``s_axi_aresetn``
      - AXI4-Lite read or write address
      - ``clk_axi``
-     -
+     - 2
+
+After ``rst_n`` the unit clears its last-writer table for 128 cycles, and no
+transaction can start until the table is clear. The first two records are
+accepted 4 and 5 cycles after the release and wait in the input buffer. The
+third record is accepted 133 cycles after the release, once the table is
+clear, and from then on records are accepted at one per cycle as usual. The counts come from the testbench's ``core_reset`` and ``axi_reset``
+runs, and the 133 cycles from a trace of ``core_reset``.
 
 The phase of ``clk_axi`` is defined only from the release of ``rst_n``. At
 power-on, assert both resets, release ``rst_n`` first, and keep

@@ -262,10 +262,11 @@ Counterexamples and decisions
        T's byte becomes visible at the open batch's flip. Neither a new write
        in the same set nor a RESTORE of the rejected write (design review,
        rows S3 and S7) removes it.
-     - When the rolled-back writes span the closed and the open batch, each
-       RESTORE of a closed-batch write is issued a second time with the open
-       batch's ``ver``. The last operation on the entry in the open batch's
-       set then holds the entry as it was before T.
+     - When T lies in the closed batch and the open batch already holds
+       writes, each RESTORE of a closed-batch write is followed in the next
+       issue cycle by a copy with the open batch's ``ver``. The last
+       operation on the entry in the open batch's set then holds the entry as
+       it was before T.
      - ``message_no_open_set_copy``
    * - A writer is picked in the cycle in which its dependent's lookup is in
        C1, and its ID goes at once to a younger transaction. Without the live

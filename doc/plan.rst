@@ -35,9 +35,11 @@ transactions are grouped in batches, and the version changes once per batch,
 when all responses of the batch are back. One batch is written while the one
 before it waits for its responses, which keeps the trunk busy between them.
 
-When a stage rejects a write, the unit stops issuing, restores the rejected
-transaction and all transactions issued after it, and issues those later
-transactions again. The rejected transaction's batch then flips without them.
+When a stage rejects a write, the unit stops issuing, undoes the accepted
+writes of the rejected transaction and of all transactions issued after it,
+and issues those later transactions again. The rejected transaction retires
+at its batch's version change with none of its writes visible.
+
 The dependency checker follows the last-writer history and recency filter of
 the commit unit in *Hardware Transactional Memory for GPU Architectures*
 (section "KILO TM: Speculative Validation"), and the sequencer groups writes
@@ -48,15 +50,17 @@ Units
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 26 56
+   :widths: 18 30 52
 
    * - Unit
      - Modules
      - Contents
    * - Ingest
-     - ``tcu_ingest``
+     - ``tcu_ingest``, ``tcu_slot_alloc``, ``tcu_header_pool``,
+       ``tcu_reclaim``
      - input skid buffer at the west edge, record checks, discard mode, bank
-       choice, header chaining and header pool, close, tag release
+       choice, header chaining and header pool, close, tag release and slot
+       reclaim
    * - Staging
      - ``tcu_staging``
      - four banks, each a ``fakeram_256x128`` for entries and a
@@ -66,11 +70,11 @@ Units
      - two ``fakeram7_64x28`` indexed by tag, A (written at close) and B
        (written at retirement), with port arbitration
    * - Dependency checker
-     - ``tcu_checker``
+     - ``tcu_checker``, ``tcu_recency_filter``, ``tcu_pick``
      - last-writer table in two ``fakeregfile_128x64``, 1,024-bit recency
-       filter, dependency and age matrices, in-flight IDs
+       filter, dependency and age matrices, in-flight IDs, pick
    * - Commit sequencer
-     - ``tcu_sequencer``
+     - ``tcu_sequencer``, ``tcu_tracker``, ``tcu_rollback``
      - walk, issue list, batches, response tracker, flip, retirement,
        rollback and reissue
    * - Undo log
@@ -82,9 +86,10 @@ Units
    * - Registers
      - ``tcu_axi_lite``, ``tcu_regs``
      - AXI4-Lite slave on ``clk_axi``, configuration and counters on ``clk``
-   * - Clocking
-     - ``tcu_clock_divider``, ``tcu_clock_gate``
-     - divide-by-two gate for ``clk_axi``, reset retiming, the clock gate wrapper
+   * - Clocking and reset
+     - ``tcu_clock_divider``, ``tcu_clock_gate``, ``tcu_reset_pipe``
+     - divide-by-two gate for ``clk_axi``, the clock gate wrapper, reset
+       retiming and distribution
 
 Each SRAM is instantiated only in its wrapper (``tcu_ram_256x128``,
 ``tcu_ram_256x64``, ``tcu_regfile_128x64``, ``tcu_ram_64x28``). Each clock gate
@@ -105,54 +110,91 @@ Bank choice
 -----------
 
 Ingest picks a bank for each record as it arrives. Each stage group g keeps
-``last_bank[g]``, which persists across transactions and resets to 0. The
-preferred banks are ``last_bank[g]`` + 1, + 2, + 3 and + 0, modulo 4, in that
-order. A bank is allowed when it is not full and is not the bank that the walk
-reads an entry from at the coming edge (``walk_entry_bank``, a register in the
-sequencer). The entry is written at once at the chosen bank's write pointer.
-When no bank is allowed, the record waits in the skid buffer.
+``last_bank[g]``, which persists across transactions. The preferred banks are
+``last_bank[g]`` + 1, + 2, + 3 and + 0, modulo 4, in that order. A bank is
+allowed when it is not full and is not the bank that the walk reads an entry
+from at the coming edge (``walk_entry_bank``, a register in the sequencer).
+The entry is written at once at the chosen bank's write pointer. When no bank
+is allowed, the record waits in the skid buffer.
 
 The rotation puts successive records of one group in different banks. This
 spreads the group-ordered walk over the banks for any record pattern and
 leaves each header macro free for the header pool in most cycles. Entry
 writes do not collide with the walk, because the walk's bank is excluded.
+``last_bank[g]`` resets to g mod 4 rather than 0, so that the first
+transaction after reset with one record in each group already spreads over
+all four banks.
 
 Header chain
 ------------
 
-The header of a record (64 bits) holds its group, table, index and byte mask,
-the slot of the next record in walk order and an end flag. Walk order is the
-records of group 0 in arrival order, then those of group 1, and so on to group
-7. The next slot of a group's last record points to the first record of the
-next group that has records, and the transaction's last record in walk order
-carries the end flag. The exact packing belongs to the staging RTL.
+The header of a record holds its key and byte mask, the slot of the next
+record in walk order and an end flag. Walk order is the records of group 0 in
+arrival order, then those of group 1, and so on to group 7. The next slot of
+a group's last record points to the first record of the next group that has
+records, and the transaction's last record in walk order carries the end flag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header bits
+     - Field
+   * - 63:48
+     - zero
+   * - 47
+     - end
+   * - 46:37
+     - next slot
+   * - 36:21
+     - byte mask
+   * - 20:18
+     - group
+   * - 17:15
+     - table
+   * - 14:0
+     - index
 
 Header writes are deferred, because a header is complete only when its next
-slot is known. Ingest holds the latest record of each group of the open transaction
-in a register. Its header is complete when the next record of that group
-arrives, or at close, when the next slot is the first record of the next
-nonempty group. Complete headers wait in a header pool, each tagged with its
-transaction's in-flight ID. The pool holds eight close entries (one per group)
-and a few middle entries. Each bank's header macro takes one pool entry per
-cycle, except in a cycle in which the walk reads a header from that bank. A
-full pool makes ingest wait.
+slot is known. The header pool (``tcu_header_pool``) has one tail entry per
+group and six shared entries, each tagged with its transaction's in-flight ID.
+A group's tail holds the latest record of that group. When the next record of
+the group arrives, the old tail moves to a shared entry with its next slot
+pointing to the new record. At close, each tail takes the first slot of the
+next nonempty group, or the end flag, and is written from the tail entry
+itself. A tail that still waits when a record of its group arrives from the
+next transaction moves to a shared entry unchanged. A record waits while no
+shared entry is free.
 
-A transaction is ready for issue only when it is closed, no pool entry of its
-ID is waiting and its dependencies are clear. This keeps the walk from reading
-a header that is still in the pool.
+Each bank has two write offers in registers, filled from the pool with tails
+ahead of shared entries. The header macros then see flop outputs, and the
+walk's late claim on a header port only decides whether the offer at the head
+is written. A shared entry held back by a stream of tails also holds back its
+own transaction, so tag release and then ingest stop, and the entry is
+written.
+
+A transaction is ready for issue only when it is closed, no pool entry or
+offer of its ID is waiting and its dependencies are clear. This keeps the walk
+from reading a header that is still in the pool.
 
 Close and reclaim
 -----------------
 
 At close, ingest writes descriptor A of the tag (head slot, record count less
 one, group mask) and passes the ID, head slot, tag, discard flag and cause to
-the checker. It also pushes the tag and the four banks' write pointers into a
-64-entry FIFO in arrival order. When the sequencer retires a tag, ingest marks
-it retired. The FIFO head is popped while its tag is retired, which moves each
-bank's reclaim pointer to the stored pointer and releases the tag. A tag is in
-flight from its first record to this release. Because release follows arrival
-order, a tag can stay in flight after its retirement until all older
-transactions have retired.
+the checker. The tag joins a 64-entry queue of closed tags in arrival order,
+and the four banks' write pointers are stored in one of eight pointer marks.
+When the sequencer retires a tag, ingest marks it retired. The oldest tag is
+released once it has retired, and a mark is applied to the reclaim pointers
+once every transaction that it covers has been released. A tag is in flight
+from its first record to its release. Because release follows arrival order,
+a tag can stay in flight after its retirement until all older transactions
+have retired.
+
+Eight marks cost far fewer flops than a set of four 9-bit pointers for each
+of 64 tags. When eight marks wait, a close moves the newest mark forward
+instead of taking a new one, so those slots come back with the next
+transaction's. Only short transactions, which hold few slots, can keep eight
+marks waiting.
 
 A discarded transaction (see the interface specification, section "Protocol
 errors") is closed with the discard flag and whatever it had staged. It goes
@@ -163,13 +205,13 @@ Dependency checker
 ==================
 
 The key of a write is its group, table and index (21 bits). Each of the two
-ways of the last-writer table holds 128 rows of valid bit, key, writer ID and
-writer sequence stamp. A row is live while its writer ID is allocated with the
-same stamp. An ID is allocated at a transaction's first record, with its 4-bit
-stamp incremented, and freed when the sequencer picks the transaction. Its
-column of the dependency matrix clears in that cycle. Because the trunk keeps
-issue order, a dependent transaction needs only to be picked after its writer,
-not to wait for the writer's responses.
+ways of the last-writer table holds 128 rows of valid bit, key, writer ID,
+writer sequence stamp (4 bits), writer allocation number (8 bits) and the
+key's two filter positions. A row is live while its writer ID is allocated
+with the same stamp. An ID is allocated at a transaction's first record, with
+its stamp incremented, and freed when the sequencer takes the transaction's
+pick. Because the trunk keeps issue order, a dependent transaction needs only
+to be picked after its writer, not to wait for the writer's responses.
 
 The checker takes one record per cycle without stalls.
 
@@ -180,37 +222,41 @@ The checker takes one record per cycle without stalls.
    * - Cycle
      - Work
    * - C0
-     - Hash the key to a set (7 bits) and two filter positions. Present the
-       set to the read ports of both ways.
+     - Hash the key to a set (7 bits) and two filter positions (8 bits each).
+       Present the set to the read ports of both ways.
    * - C1
      - Rows arrive, with a bypass from the previous record's write when it
        wrote the same set. Compare keys. Pick the hit way, else a free or dead
-       way, else evict the way whose writer is older. Write the new row with
-       this ID and stamp. Test the recency filter, with a bypass of the
-       previous record's insert. Insert an evicted live row into the filter's
-       active half and add its writer to that half's barrier.
+       way, else evict the way whose writer has the older allocation number.
+       Write the new row with this ID, stamp and allocation number. Test the
+       recency filter, with a bypass of the previous record's insert.
    * - C2
-     - Merge the dependency bits (the hit row's live writer and, on a filter
-       hit, all live IDs of that half's barrier) into the transaction's row
-       of the dependency matrix. Mask them with the IDs live in this cycle,
-       which excludes IDs freed in it, and do not set the transaction's own bit.
+     - Insert an evicted live row into the filter's active half and add its
+       writer to that half's barrier. Merge the dependency bits (the hit
+       row's live writer and, on a filter hit, the IDs of that half's
+       barrier) into the transaction's row of the dependency matrix, masked
+       by the allocated IDs.
 
 The lookup, tag compare and update are one cycle (C1) with one bypass, so
 back-to-back records that hit one set cost no bubble.
 
-The recency filter has two halves of 512 bits. A key sets two positions, and a
-half hits when both are set. Each half has a barrier vector of the writer IDs
-inserted into it. A freed ID leaves both barriers, and a half whose barrier is
-empty is cleared. Inserts go to the active half, and the halves swap when the
-other half is clear.
+The recency filter has two halves of 512 bits. Each half is two banks of
+256 bits, one for each filter position, so a position selects among 256 bits.
+A key's positions are parity hashes of the key under fixed masks, which with
+the set hash have full rank over the key, so keys that share a set still
+spread over the filter. A half hits when both of the key's bits are set. Each
+half has a barrier vector of the writer IDs inserted into it. A freed ID
+leaves both barriers, and a half whose barrier is empty is cleared. Inserts go
+to the active half, and the halves swap when the other half is clear.
 
 The age matrix sets ``older[i][j]`` when j is allocated while i is
 allocated. ID i is ready when it is allocated, closed (after the C2 of its
-last lookup), has no pool entry waiting and has ``dep[i] & live`` equal to
-zero. The pick is the oldest ready ID, presented in a register with its head
-slot, tag, discard flag and cause. The pick must sustain one one-record
-transaction per cycle, including a chain in which each transaction depends on
-the one before, where the dependent is picked in the cycle after its writer.
+last lookup), has no pool entry waiting and has no dependency bit on an
+allocated ID other than the presented pick. The pick is the oldest ready ID,
+presented in a register with its head slot, tag, discard flag and cause. The
+pick must sustain one one-record transaction per cycle, including a chain in
+which each transaction depends on the one before, where the dependent is
+picked in the cycle after its writer.
 
 Each dependency points to an older transaction, so the oldest waiting
 transaction is always ready and the checker cannot deadlock. The ready rule
@@ -218,20 +264,48 @@ lets a younger independent transaction pass one whose header writes are still
 pending, but not a dependent one. Order between transactions that share an
 entry therefore rests on the checker alone.
 
+The RTL makes the following choices, each for the reason given.
+
+- Eviction compares the 8-bit allocation numbers stored in the two rows, so
+  C1 needs no lookup in the age matrix. Two live writers more than 128
+  allocations apart are compared the wrong way round, which costs only a less
+  useful eviction.
+- The presented pick is held until the sequencer takes it, so that the
+  sequencer can take it in any later cycle when its queue has room. The
+  candidates for the next pick are computed both for a take and for none, so
+  that a dependent of the presented pick can be presented in the cycle after
+  it is taken.
+- A freed ID's column of the dependency matrix clears in the cycle after the
+  take, and the C2 merge is masked by the allocated IDs, which drop the ID in
+  that cycle too. A bit set on the ID in the take cycle is therefore cleared
+  before the ID can be offered again, and the pick ignores it meanwhile. The
+  checker model frees the ID and clears its column at the take edge, which
+  has the same effect.
+- Both ways of the last-writer table are swept to invalid rows in the 128
+  cycles after reset, because the macros hold arbitrary data at power-on. No
+  ID is offered during the sweep.
+- The dependency matrix has no flops on its diagonal, so a transaction never
+  depends on itself.
+
+The checker model fixed three rules that the RTL follows. A close that ingest
+sends with the last record is held until that record's lookup leaves C2. A
+free wins over a barrier insert of the same ID in the same cycle. An insert
+into a half survives a clear of that half at the same edge.
+
 Commit sequencer
 ================
 
 Walk and issue
 --------------
 
-The walk reads the header of slot s at one edge and the entry of s at the
-next. The next slot comes from the header output, a one-cycle loop through the
-header macros. While the walk is on the record with the end flag, the next
-header read is the head slot of the next pick, and back-to-back transactions
-issue without a bubble. Each walked record becomes one WRITE operation with its
-group, table, index, mask and data, and the ``ver`` bit of the open batch. The
-issue list, a circular list of 64 tags in issue order, records batch
-boundaries.
+The sequencer takes picks into a queue of two. The walk reads the header of
+slot s at one edge and the entry of s at the next. The next slot comes from
+the header output, a one-cycle loop through the header macros. While the walk
+is on the record with the end flag, the next header read is the head slot of
+the next pick, and back-to-back transactions issue without a bubble. Each
+walked record becomes one WRITE operation with its group, table, index, mask
+and data, and the ``ver`` bit of the open batch. The issue list, a circular
+list of 64 tags in issue order, records batch boundaries.
 
 Batches and flip
 ----------------
@@ -241,54 +315,76 @@ the version in force. When one is waiting, it equals the version in force. A
 batch closes at a transaction boundary once the previous batch has flipped.
 At most one closed batch therefore waits.
 
-The response tracker is a delay line of valid, ``ver``, kind and slot for each
-issued operation, tapped at the round trip (4 + ``RTN_LATENCY`` + 3 cycles).
-It keeps an outstanding count for each value of ``ver``. Each WRITE
-response, accepted or rejected, writes ``rtn_data`` to the undo log at the
-write's slot.
+The response tracker is a delay line of valid, ``ver``, kind, slot and issue
+position for each operation, tapped at the round trip (4 + ``RTN_LATENCY`` + 3
+cycles from the entry read). It keeps an outstanding count for each value of
+``ver``. Each WRITE response, accepted or rejected, writes ``rtn_data`` to the
+undo log at the write's slot, and its accept bit enters a 32-bit window of
+recent WRITE outcomes.
 
 The version register toggles when the closed batch has no outstanding
-response, no rollback is in progress and ``FLIP_GAP`` cycles have passed since
-the last flip. The batch's transactions then retire one per cycle. Each
-retirement writes descriptor B of the tag (outcome, cause, group, batch
-number) and reports the tag to ingest. A discarded transaction issues nothing
-when it is picked. Its ID is freed, B is written with the protocol-error
-outcome and it retires at once.
+response, no rollback is draining or restoring and ``FLIP_GAP`` cycles have
+passed since the last flip. A RESTORE counts as outstanding only from the op
+register on, so a flip also waits until no RESTORE is still in the walk
+stages.
+
+After a flip, the batch's transactions retire one per cycle. Each retirement
+writes descriptor B of the tag (outcome, cause, group, batch number) and
+reports the tag to ingest. The batch number is that of the batch's version
+change, counted from 1 after ``rst_n``. The sequencer takes a discarded
+transaction's pick in the first cycle without another retirement and issues
+nothing for it. The ID is freed at the take, B is written with the
+protocol-error outcome and the number of version changes made so far, and the
+transaction retires.
 
 Rollback and reissue
 --------------------
 
-A WRITE answered with ``ok`` low starts a rollback. The sequencer stops issuing
-and waits for all outstanding responses. It then restores, in reverse issue
-order, the writes of the rejected transaction T and of all transactions
-issued after it, with RESTORE operations. A RESTORE carries the ``ver`` of the
-write it undoes, the undo entry at the write's slot and a full mask.
+A WRITE answered with ``ok`` low starts a rollback. The sequencer stops
+issuing, drops the operations still in its walk stages and waits for all
+outstanding responses. It then undoes, in reverse issue order, every accepted
+write of the rejected transaction T and of each transaction issued after it.
+Each RESTORE carries the ``ver`` of the write it undoes, the entry that the
+stage returned for that write (read from the undo log) and a full mask.
+Writes that a stage rejected changed nothing and get no RESTORE. The window
+of WRITE outcomes tells them apart, and 32 entries cover them, because every
+rejected write lies within one round trip of the first.
 
-Rejected writes get a RESTORE too, with the latest value that the stage
-returned for them. A reissued write can be rejected after an earlier RESTORE
-of the same entry has put a rolled-back transaction's bytes in its pending
-set, and only this RESTORE replaces them. It changes nothing in any other
-case, because the value it writes back is the value that the reverse walk has
-already restored at that point.
+When T lies in the closed batch and the open batch already holds writes, each
+RESTORE of a closed-batch write is followed in the next issue cycle by a copy
+with the same entry and data and the open batch's ``ver``. A RESTORE in the
+open batch's set was computed over T's bytes, because the undone open-batch
+write merged onto T's pending value. If T's batch flips before the reissue
+reaches the stage, a reissued write merges onto that value, and a reissued
+write that is rejected again leaves it as the last operation in the set. The
+copy leaves both pending sets ending with the entry as it was before T,
+whatever the order of the later flips, reissues and rejections. The message
+model found this case (see the Ivinghoe-TCU protocol models, section
+"Counterexamples and decisions").
 
 Reverse order inside a transaction uses checkpoints. The sequencer walks the
 chain forward and saves every 32nd slot. For each segment from the last to the
-first, it walks the segment forward pushing slot and key into a 32-deep stack
+first, it walks the segment forward pushing its slots into a 32-deep stack
 and then pops the stack. A rollback of a 1,024-record transaction therefore
 takes about three walks of it, which is acceptable because rollbacks are rare.
-The head slots of the transactions issued after T come from descriptor A,
-read through the descriptor unit's arbitration.
+A transaction that was only partly issued when issue stopped is restored up to
+its last issued write. The head slots of the transactions issued after T come
+from descriptor A, read through the descriptor unit's arbitration.
 
-The transactions issued after T are then issued again in their original order
-into the open batch, including one whose write was also rejected. Because no
-flip happens during a rollback, the open batch is still the one these
-transactions were in or the one after T's. T's batch flips without them, and
-T retires at that flip with the rejection outcome. A reissued write that is
-rejected again starts a new rollback.
+Every transaction issued after T is then issued again, in its original order,
+into the open batch, including one whose write was also rejected. When T lies
+in the closed batch, that batch is cut after T and flips without them. When
+T lies in the open batch, they follow T's RESTOREs in that batch. T retires
+at its batch's flip with the rejection outcome. A reissued write that is
+rejected again starts a new rollback. A rejection answered while the unit is
+already draining starts none, because its transaction is restored and
+reissued anyway.
 
-A RESTORE answered with ``ok`` low is fatal. The unit issues nothing more,
-changes the version no more, sets the fatal status and raises ``stat_irq``
-until ``rst_n``.
+A RESTORE answered with ``ok`` low is fatal. The sequencer stops the walk,
+loads nothing more into the op register, takes no picks and decides no more
+flips, and the registers set the fatal status and raise ``stat_irq`` until
+``rst_n``. Operations already between the op register and the ports still
+reach the ports.
 
 Trunk
 =====
@@ -325,11 +421,11 @@ eight ports see an operation and a version change in the same cycle.
    * - Return to tracker
      - port station, quarter, centre
      - 3
-     -
+     - none
    * - Round trip
      - 4 out, ``RTN_LATENCY`` at the stage, 3 back
      - 9 to 22
-     -
+     - none
 
 Both paths have two cycles of margin. Each hop between stations spans less than
 100 um (centre to quarter station is a quarter of the width, about 95 um, and
@@ -347,102 +443,139 @@ keeps the next batch's writes out of the pending set that the flip applies.
 Sizes and margins
 =================
 
-The figures below are derived from the structure above and the assumptions
-stated with them. The RTL fixes the small constants, and the testbench
-measures the rates.
+The figures below are derived from the structure above. The cycle counts
+that they use come from the RTL and from traces of the testbench (a Verilator
+build run with ``+trace``, which prints the cycle of each accepted record,
+each operation on the ports and each version change). The testbench runs
+measure the rates, and the derived figures agree with them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 16 34
+
+   * - Figure
+     - Value
+     - Source
+   * - a, last record accepted to the transaction's first write on the port
+     - 14 to 15 cycles
+     - traces of ``rollback`` (one record) and ``max_length`` (1,024
+       records), idle unit
+   * - Last write on the port to the version change at the ports
+     - ``RTN_LATENCY`` + 8
+     - trace of ``max_length`` (12 cycles at 4), batch interval in
+       ``short_transactions`` (23 cycles at 15)
+   * - b, last write on the port to the first record accepted into the freed
+       slots
+     - ``RTN_LATENCY`` + 11
+     - trace of ``max_length`` (15 cycles at 4)
+   * - Records held in the input buffer without a slot
+     - 2
+     - ``tcu_ingest``
+   * - ``N_INFLIGHT``
+     - 16
+     - first synthesis, below
 
 Largest transaction at one entry per cycle
 ------------------------------------------
 
 Assume back-to-back transactions of L records arriving one per cycle. A
 transaction is staged whole before it issues and holds its slots from
-arrival until its tag is released. Let d be the cycles from the acceptance of
-a transaction's last record to the registration of its first entry-read
-address (6 assumed: skid buffer, C0 to C2, pick register, header read). Let
-R = ``RTN_LATENCY`` + 7 be the round trip, and allow three cycles from the
-last response to the release (flip, retirement, release).
+arrival until its tag is released. If its first record is accepted in cycle
+0, its first write is on the port at L - 1 + a, its last write at
+2L - 2 + a, and its slots take a new record at 2L - 2 + a + b. All records
+accepted until then, less the two in the input buffer, need a slot, so the
+rate holds when
 
-For L above the round trip, each transaction is alone in its batch. If its
-first record is accepted in cycle 0, the walk starts at L - 1 + d, the last
-write is registered at 2L + d - 2 and its slots are reclaimed at 2L + d + R + 1.
-All records accepted until then need a slot, so the rate holds when
-
-    2L + d + R + 1 <= 1,024, that is L <= (1,023 - d - R) / 2.
+    2L - 4 + a + b <= 1,024, that is L <= (1,028 - a - b) / 2.
 
 .. list-table::
    :header-rows: 1
 
    * - ``RTN_LATENCY``
-     - R
-     - Largest L at one entry per cycle
+     - b
+     - Largest L at one entry per cycle (a = 15)
    * - 4
-     - 11
-     - 503
+     - 15
+     - 499
    * - 15
-     - 22
-     - 497
+     - 26
+     - 493
 
 The bank choice keeps the four banks within a few slots of each other, and
-any imbalance lowers the figure by about half of it. Above the limit, ingest
-waits for reclaimed slots. For 512 <= L <= 1,024 the steady rate is
-L / (3L - 1,023 + d + R), which is about 0.75 at 600 records, 0.57 at 800 and
-0.50 at 1,024, where each transaction is admitted only after the previous one
-has flipped. Between the limit and 512 records the rate falls gradually from
-1.
+any imbalance lowers the figure by about half of it. Above the limit, a
+transaction stages only 1,026 - L records before the previous one frees its
+slots, and the first writes of two transactions lie 3L - 1,028 + a + b
+cycles apart. The rate is then L / (3L - 1,028 + a + b), which at
+``RTN_LATENCY`` 4 is 0.75 at 600 records, 0.57 at 800 and 0.49 at 1,024.
+The ``max_length`` run shows 2,074 cycles between the first writes of its
+1,024-record transactions, the period that the formula gives. It reports
+0.661 entries per cycle over a window of two transactions with one gap
+between them.
 
 Tags for one-record transactions
 --------------------------------
 
 Assume one-record transactions, one per cycle, with ``FLIP_GAP`` no longer
-than the round trip. A batch stays open while the previous batch waits for its
-responses. It therefore spans R + 1 cycles of issue and flips R + 1 cycles after its
-last write. The first transaction of a batch is issued d cycles after it
-arrives. Its batch takes R more cycles of issue and flips R + 1 cycles after
-its last write. The transaction retires one cycle after the flip and is
-released one cycle after that. Its tag is therefore in flight for d + 2R + 3
-cycles, and the last transaction of a batch gives the same figure.
+than the batch interval. A batch closes when the previous one flips, so
+batches flip ``RTN_LATENCY`` + 8 cycles apart, and a transaction's version
+change comes at most that long after its write is on the port. The write is
+on the port 14 to 20 cycles after the record is accepted (trace of
+``short_transactions`` at ``RTN_LATENCY`` 15), and the tag is released about
+3 cycles after the version change, as the slots are. A tag is therefore in
+flight for at most about 20 + ``RTN_LATENCY`` + 11 cycles, 46 at
+``RTN_LATENCY`` 15. The trace shows at most 39 cycles from acceptance to the
+version change.
 
 With 64 tags in use round robin, a tag is offered again 64 cycles after its
-previous use, and the rate holds while d + 2R + 3 <= 64, that is up to
-``RTN_LATENCY`` = 20. The register range (2 to 15) is covered, with 53 cycles
-of tag life and 11 cycles of margin at 15. A ``FLIP_GAP`` longer than R + 1
-lengthens each tag's life by about twice the difference.
+previous use, so the whole register range (2 to 15) is covered with margin.
+The ``short_transactions`` run measures 0.999 entries per cycle for
+one-record transactions at ``RTN_LATENCY`` 15. A ``FLIP_GAP`` longer than the
+batch interval lengthens each tag's life by about twice the difference.
 
 In-flight IDs
 -------------
 
-An ID is held from a transaction's first record to its pick, about L + d
-cycles for a transaction that is picked as soon as it is ready. At one entry
-per cycle, a few IDs are in use for long transactions and about d + 1 for
-one-record ones. More are needed only while transactions wait for ordering,
-for example behind a long walk, and the rate holds while at most
-``N_INFLIGHT`` of them wait.
+An ID is held from a transaction's first record until the sequencer takes its
+pick, which in an idle unit the RTL does 6 cycles after the last record is
+staged. At
+one record per cycle, one-record transactions hold about 7 IDs, and long ones
+few. More are held only while transactions wait for ordering, for example
+behind a long walk, and the rate holds while at most ``N_INFLIGHT`` of them
+wait.
 
-``N_INFLIGHT`` is a parameter of ``tcu`` (range 16 to 48, default 32). It
-sets the size of the checker's matrices, about N x N dependency bits,
-N(N - 1)/2 age bits and 25 bits of per-ID state. These come to about 800
-flops at 16, 2,400 at 32 and 4,700 at 48, with logic of the same order. The
-value is chosen at the first synthesis as the one that brings the cell count
-nearest 50,000, and it is fixed from then on.
+``N_INFLIGHT`` is a parameter of ``tcu`` (range 16 to 48). It sets the size of
+the checker's matrices, about N x N dependency bits, N(N - 1)/2 age bits and
+25 bits of per-ID state. These come to an estimated 800 flops at 16, 2,400 at
+32 and 4,700 at 48, with logic of the same order. The value was to be chosen
+at the first synthesis as the one that brings the cell count nearest 50,000.
+
+The first synthesis of the whole block (``flow/synth.tcl``, ASAP7 SS corner,
+LVT cells) gave the figures below, recorded at the commit "Set
+N_INFLIGHT to 16". At 16, the lowest accepted value, the count comes nearest
+50,000, and ``N_INFLIGHT`` is fixed at 16. The flop counts differ by 1,639,
+against the 1,600 estimated above. The ``workload`` run still gives 0.999
+entries per cycle at 16.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
-     - Assumed here
-     - From the RTL and first synthesis
-   * - d, last record accepted to first entry-read address
-     - 6 cycles
-     -
-   * - Last response to tag release
-     - 3 cycles
-     -
    * - ``N_INFLIGHT``
-     - 32
-     -
-   * - Cells after synthesis at that ``N_INFLIGHT``
-     - about 50,000
-     -
+     - Cells
+     - Flops
+     - Area, macros included (um2)
+   * - 32
+     - 67,726
+     - 13,162
+     - 23,075
+   * - 16
+     - 58,162
+     - 11,523
+     - 21,866
+
+The area is the synthesis report's, in which the 16 macros count 14,460 um2
+from their Liberty views, against 14,782 um2 of LEF outline. At 16 the
+standard cells therefore take 7,406 um2, without the 23 clock gates, which
+the report does not size.
 
 Clocks
 ======
@@ -508,15 +641,15 @@ wire (51 ohm/um).
      - 37
      - LVT
    * - Sum
-     -
+     - all stages
      - 412
      - 301
-     -
+     - mixed
    * - With 5% derate
-     -
+     - all stages
      - 433
      - 316
-     -
+     - mixed
 
 The RVT tree misses 350 ps. With SLVT root and trunk buffers and LVT branch
 and leaf buffers, the estimate is 316 ps, 34 ps under the limit. The SLVT
@@ -553,30 +686,32 @@ Registers on port paths (the west input registers, the AXI4-Lite registers
 and the eight port stations) must lie within 30 ps of their mean arrival,
 because the port budgets count from that mean.
 
-The figures in this section are estimates from the SS tables. The clock
-tree measurement at each tree build replaces them.
+The figures in this section are estimates from the SS tables. No clock tree
+has been built yet, and the script that will measure insertion and skew at
+each tree build does not exist yet. Until then the table below gives
+budgets and estimates, which the measurements will replace.
 
 .. list-table::
    :header-rows: 1
 
-   * - Measured at the last tree build
+   * - Clock figure
      - Limit
-     - Figure
+     - Estimate or budget
    * - ``clk`` insertion, largest
      - 350 ps
-     -
+     - 316 ps, estimate with SLVT and LVT buffers and derate
    * - ``clk_axi`` insertion, largest
      - 420 ps
-     -
+     - near the ``clk`` figure once balanced, estimate
    * - Skew over both clocks
      - 80 ps
-     -
+     - 70 ps, budget above
    * - Port registers, largest distance from their mean
      - 30 ps
-     -
+     - 30 ps, budget
    * - SLVT share of cells
      - 35%
-     -
+     - a few tens of buffers, estimate
 
 Double-width wires are not available for the clock trunk. The technology
 LEF's width table for M6 and M7 allows only 0.032 um and 0.16 um or wider,
@@ -594,9 +729,13 @@ its ready outputs from the first retimed stage, before the core enters reset,
 so that it accepts no transfer that the reset would lose. ``s_axi_aresetn``
 is synchronous to ``clk_axi``, is retimed by one flop on ``clk_axi`` and
 resets only the AXI4-Lite slave's state.
+
 ``upd_ready`` and the AXI4-Lite ready outputs are registers that are low while
-the logic behind them is in reset. The behaviour seen at the ports and the
-cycle counts are in the interface specification, section "Resets".
+the logic behind them is in reset. After ``rst_n`` ends, the checker sweeps
+its last-writer table for 128 cycles and offers no in-flight ID meanwhile, so
+ingest takes two records into its input buffer and stages none until the
+sweep ends. The behaviour seen at the ports and the cycle counts are in the
+interface specification, section "Resets".
 
 Modes and scan
 ==============
@@ -625,9 +764,10 @@ so all registers shift on ``clk`` and ``clk_axi`` is not a separate clock.
 The design has full scan over 16 chains (``scan_in[15:0]`` to
 ``scan_out[15:0]``), stitched by location after placement and balanced in
 length. The SRAMs are not on the chains. The scan ports exist in the RTL from
-the start, with ``scan_out`` tied low until insertion. At an estimated
-12,000 flops, a chain holds about 750 flops and one load takes
-3.0 us at 250 MHz. After scan, apply ``rst_n`` before functional use.
+the start, with ``scan_out`` tied low until insertion. At the 11,523 flops
+of the first synthesis, a chain holds about 720 flops and one load takes
+about 2.9 us at 250 MHz, figures that scan insertion will replace. After
+scan, apply ``rst_n`` before functional use.
 
 Floorplan
 =========
@@ -671,29 +811,37 @@ M comes from the macros' LEF sizes.
      - 2
      - 175.56
    * - Total
-     -
+     - all macros
      - 16
      - 14,782.15
 
 A is the figure that synthesis with scan gives, and RTL freeze fixes it and
-the outline with it. For illustration, an early estimate of about
-9,000 um2 gives a core of 47,564 um2, 125.9 um by 377.7 um before rounding.
-Sizes in this section that depend on the width are quoted at that
-estimate.
+the outline with it. The first synthesis at ``N_INFLIGHT`` 16 gives the
+estimate below. It counts each of the 11,523 flops at the area of its scan
+twin (``SDFHx1`` for ``DFFHQNx1``, 0.073 um2 more) and the 23 clock gates at
+their LEF size, as the floorplan script does. The floorplan stage has not yet
+been run at ``N_INFLIGHT`` 16, and its figure replaces this one.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure at RTL freeze
+   * - Outline figure, derived from the first synthesis
      - Value
+   * - Standard cells in the synthesis report (um2)
+     - 7,406
+   * - Scan twins and clock gates added (um2)
+     - 846
    * - Cell area after scan, A (um2)
-     -
-   * - Core, width by height (um)
-     -
-   * - Die, width by height (um)
-     -
-   * - Utilization
-     -
+     - 8,252
+   * - Core at 50%, width by height (um)
+     - about 372 by 124
+   * - Die, with the margins above (um)
+     - about 385 by 128
+
+Sizes in this section that depend on the width, and the clock distances
+derived from them, are quoted at an earlier estimate of 9,000 um2 for A,
+which gives a core of 377.7 by 125.9 um. The synthesis figure makes each
+dimension about 1.5% smaller, so those sizes are slightly conservative.
 
 Macro row
 ---------
@@ -731,10 +879,10 @@ beside their pins. From west to east the row holds the following columns.
      - staging entries, bank 1
      - 16.72
      - MY
-   * -
-     - centre channel
-     -
-     -
+   * - channel
+     - centre channel, no macros
+     - about 13
+     - none
    * - 7
      - staging entries, bank 2
      - 16.72
@@ -801,12 +949,14 @@ from the workload run's activity.
 
    * - Power and IR figure
      - Value
-   * - Cell power from the workload activity (mW)
-     -
-   * - Static IR drop, VDD (%)
-     -
-   * - Static IR drop, VSS (%)
-     -
+   * - Static IR drop limit, each rail
+     - 3%, 18.9 mV
+   * - SRAM power assumed in the IR analysis
+     - 36 mW (8 x 3 mW and 8 x 1.5 mW)
+   * - Cell power
+     - from the workload run's activity, once the grid is analysed
+
+No IR analysis has been run yet, so the drop is a limit here, not a result.
 
 Protocol models
 ===============
@@ -818,23 +968,40 @@ with the stage's visible image and pending sets, and any message that a state
 does not expect is an error. The checker model (``model/checker.m``) covers the
 C0 to C2 pipeline cycle by cycle with its tables, the live mask, the filter
 barriers and the freeing of IDs at pick. Both check ownership, data, order and
-deadlock. ``make model`` runs them outside CI.
+deadlock. ``make -C model`` runs them outside CI, and ``make -C model faults``
+checks that each of the ten planted faults in ``tests/cases/model_faults`` is
+caught. The Ivinghoe-TCU protocol models give the details.
 
 .. list-table::
    :header-rows: 1
+   :widths: 16 26 12 10 12 24
 
    * - Model
      - Size
      - States
+     - Time (4 threads)
      - Result
      - Left out
    * - ``model/message.m``
-     -
-     -
-     -
-     -
+     - 3 transactions of 1 or 2 writes, 2 stage groups of one 2-byte entry,
+       3 operations in flight, 1 packet
+     - 18,929,068
+     - 104 s
+     - no error
+     - tables, indices and six groups, full masks, staging and the reverse
+       walk's checkpoints, descriptors, protocol errors, the fatal halt,
+       resets, registers, reordering by the checker, liveness above 2
+       transactions
    * - ``model/checker.m``
-     -
-     -
-     -
-     -
+     - ``N_INFLIGHT`` = 2, 4 keys, 2 sets of 2 ways, 2 records per
+       transaction, 1-bit stamps, filter halves of 4 bits
+     - 4,632,492
+     - 76 s
+     - no error
+     - a third ID (age order among three, barriers of three), the real hash
+       and sizes, the pick fields, header pool contents, reset, the rate of
+       one pick per cycle
+
+The message model found the rollback case that the copies of closed-batch
+RESTOREs close. The checker model fixed the three rules listed in section
+"Dependency checker". The ten planted faults are all caught.
