@@ -81,3 +81,31 @@ signoff-early: $(FLOW_OUT)/placed.odb
 
 clean-flow:
 	rm -rf $(FLOW_OUT)/*.inputs $(FLOW_OUT)/*.odb $(FLOW_OUT)/synth.v $(FLOW_OUT)/logs $(FLOW_OUT)/reports
+
+# Testbench, coverage and mutants through signoff
+.PHONY: bench mutants coverage model model-faults cases ci
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff-mutants
+
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff-coverage
+
+# Reference-model cases, regenerated and compared with the committed ones
+cases:
+	python3 model/tcu_ref.py --write-cases
+
+# Protocol models in Murphi, outside CI
+model:
+	$(MAKE) -C model
+
+model-faults:
+	$(MAKE) -C model faults
+
+# Continuous integration
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/ci/function
+	$(MAKE) flow-ci check-cases
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/global_place.odb --out build/ci/early

@@ -46,9 +46,33 @@ proc read_constraints {sdc} {
     }
 }
 
+# Tell whether a net is driven by a tie cell, directly or through buffers
+proc tied {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[string match TIE* [$master getName]]} {
+            return 1
+        }
+        if {[string match BUF* [$master getName]]} {
+            return [tied [[[$iterm getInst] findITerm A] getNet]]
+        }
+    }
+    return 0
+}
+
 # Stop on unconstrained endpoints and unclocked registers
+# check_setup does not see an output without an output delay, so every output that switches must have a finite slack.
 proc check_constrained {} {
-    tee -variable report -quiet {check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -no_input_delay -no_output_delay -generated_clocks -loops}
+    tee -variable report -quiet {check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -no_input_delay -generated_clocks -loops}
+    set block [ord::get_db_block]
+    foreach port [all_outputs] {
+        if {[get_property $port slack_max] ne "INF"} continue
+        set net [[$block findBTerm [get_full_name $port]] getNet]
+        if {$net ne "NULL" && ![tied $net]} {
+            append report "untimed output [get_full_name $port]\n"
+        }
+    }
     if {$report ne ""} {
         puts $report
         error "constraints leave parts of the design untimed (check_setup above)"
@@ -149,11 +173,32 @@ proc check_supplies {{grid none}} {
     if {$grid eq "none"} {
         return
     }
+    # Lift signal pins tied to a supply (scan inputs before stitching) off it during the check, because they have no
+    # rail shape for the grid to reach.
+    set tied {}
+    foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+                lappend tied [list $iterm $net]
+            }
+        }
+    }
+    foreach pair $tied {
+        [lindex $pair 0] disconnect
+    }
     set options [expr {$grid eq "placed" ? {} : {-floorplanning}}]
+    set failure ""
     foreach net {VDD VSS} {
         if {[catch {check_power_grid -net $net {*}$options -error_file $::out/reports/grid_$net.rpt} message]} {
-            error "power grid check failed on $net: $message"
+            set failure "power grid check failed on $net: $message"
+            break
         }
+    }
+    foreach pair $tied {
+        [lindex $pair 0] connect [lindex $pair 1]
+    }
+    if {$failure ne ""} {
+        error $failure
     }
     puts "check_supplies: both grids reach every [expr {$grid eq "placed" ? "instance" : "fixed instance"}]"
 }

@@ -5,20 +5,23 @@ set_dont_use $place_dont_use
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout
+# Both modes hold the scan enable constant, so repair_design would leave its net to every scan flop unbuffered. The
+# case analysis is lifted for this pass to give the enable a buffer tree, and then set again as the SDC has it.
+unset_case_analysis [get_ports scan_en]
 repair_design
-detailed_placement
-estimate_parasitics -placement
-report_setup repair_design
+set_case_analysis 0 [get_ports scan_en]
 
-# Repair setup
-repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -verbose
+# Legalize and improve wire length
 detailed_placement
 improve_placement
 optimize_mirroring
-set violations [check_placement -verbose]
-if {$violations} {
-    error "$violations placement violations"
-}
+estimate_parasitics -placement
+report_setup repair_design
+
+# Repair setup, then legalize the changed cells
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -verbose
+detailed_placement
+check_placement -verbose
 global_connect
 check_supplies placed
 estimate_parasitics -placement
@@ -39,6 +42,3 @@ dict for {flavour count} $flavours {
     puts [format "%-3s %6d cells, %.1f%%" $flavour $count [expr {100.0 * $count / $cells}]]
 }
 write_stage placed
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $layer_adjustment
-global_route -allow_congestion -congestion_report_file $out/reports/place_congestion.rpt

@@ -17,7 +17,8 @@ foreach inst [$block getInsts] {
 }
 
 # Swap each flop for its twin, keeping its name and connections
-# The scan input is tied low until the chains are stitched by location after placement.
+# The scan input is tied low on the VSS net until the chains are stitched by location after placement. Stitching
+# must come before global routing, which stalls on a supply net with thousands of signal pins.
 foreach flop $flops {
     lassign $flop inst master
     set name [$inst getName]

@@ -27,7 +27,6 @@ proc corner_libs {corner flavours} {
     return $files
 }
 set slow_libs [corner_libs SS $flavours]
-set fast_libs [corner_libs FF $flavours]
 
 # Macros, with one typical view each
 set macro_masters {fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeram7_64x28}
@@ -69,9 +68,7 @@ set chip_grid_width 1.6
 set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* *DHL* *DLL*}
 set place_density 0.55
 set setup_margin_ps 0
-set hold_margin_ps 10
 
 # Routing
 set signal_layers M2-M7
 set clock_layers M4-M7
-set layer_adjustment 0.25

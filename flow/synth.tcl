@@ -11,13 +11,20 @@ foreach lib [concat $slow_libs $macro_libs] {
 }
 
 # Elaborate the RTL
-set slang_args [list --top $top -D SYNTHESIS --ignore-assertions]
+set slang_args [list --top $top -D SYNTHESIS --ignore-assertions --keep-hierarchy]
 foreach parameter [split [string trim $::env(RTL_PARAMS)]] {
     if {$parameter ne ""} { lappend slang_args -G $parameter }
 }
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $top
+
+# Keep the trunk's station registers apart
+# Each port and quarter station registers the same bus under its own ports, so equal registers must not be merged
+# into one flop that drives the whole width of the block.
+yosys proc
+setattr -set keep 1 {tcu_trunk*/t:$dff} {tcu_port_station*/t:$dff}
+select -assert-min 1 {tcu_port_station*/a:keep}
 
 # Flatten and optimize
 synth -flatten -top $top -noabc -run :fine
@@ -61,6 +68,10 @@ insbuf -buf BUFx2_ASAP7_75t_$synth_flavour A Y
 
 # Report and write
 tee -o $out/reports/synth_check.txt check -mapped
-tee -o $out/reports/synth_stat.txt stat {*}$lib_args -liberty [lindex $macro_libs 0] -liberty [lindex $macro_libs 1] -liberty [lindex $macro_libs 2] -liberty [lindex $macro_libs 3]
+set stat_args {}
+foreach lib [concat $slow_libs $macro_libs] {
+    lappend stat_args -liberty $lib
+}
+tee -o $out/reports/synth_stat.txt stat {*}$stat_args
 check -assert -mapped
 write_verilog -noattr -noexpr -nohex -nodec $out/synth.v

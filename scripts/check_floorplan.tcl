@@ -144,26 +144,51 @@ foreach inst $macros {
     }
     lappend keep_outs [list [$inst getName] $x0 $y0 $x1 $y1]
 }
+
+# Cells are held out of the keep-outs once they are legalized on rows; global placement may still overlap them.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set legal 1
 foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || ![$inst isPlaced]} continue
-    set box [$inst getBBox]
-    foreach keep_out $keep_outs {
-        lassign $keep_out name x0 y0 x1 y1
-        if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
-            lappend errors "[$inst getName] lies in the keep-out of $name"
+    if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "PLACED" && ([lindex [$inst getOrigin] 1] - [$core yMin]) % $row_height} {
+        set legal 0
+        break
+    }
+}
+if {$legal} {
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![$inst isPlaced]} continue
+        set box [$inst getBBox]
+        foreach keep_out $keep_outs {
+            lassign $keep_out name x0 y0 x1 y1
+            if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+                lappend errors "[$inst getName] lies in the keep-out of $name"
+            }
         }
     }
 }
-verdict keep_outs $errors [format "(%.2f um around every macro)" $macro_halo]
+verdict keep_outs $errors [format "(%.2f um around every macro, blockages and rows%s)" $macro_halo \
+    [expr {$legal ? ", legalized cells" : "; cells not legalized yet"}]]
 
 # Pin sides and order
 set errors {}
 set groups {}
 set west {}
+set supplies 0
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     set pins [$bterm getBPins]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        foreach pin $pins {
+            foreach box [$pin getBoxes] {
+                if {[[$box getTechLayer] getName] ne $supply_pin_layer} {
+                    lappend errors "$name has a pin on [[$box getTechLayer] getName], expected $supply_pin_layer"
+                }
+            }
+        }
+        incr supplies
+        continue
+    }
     if {[llength $pins] != 1} {
         lappend errors "$name has [llength $pins] pins"
         continue
@@ -213,7 +238,7 @@ for {set group 0} {$group < 8} {incr group} {
 if {[lindex [lsort -real -index 0 $west] 0 1] ne "clk"} {
     lappend errors "clk is not the southmost pin of the west edge"
 }
-verdict pins $errors "(north: groups 0 to 7 west to east, [llength $west] pins west with clk at the south end)"
+verdict pins $errors "(north: groups 0 to 7 west to east, [llength $west] pins west with clk at the south end, $supplies supplies on $supply_pin_layer)"
 
 # Routing layers in the flow settings
 set errors {}

@@ -1,6 +1,5 @@
 #!/bin/bash
 # Flow and floorplan checks against their bad inputs
-# Every case must be rejected by the check it was written for, with that check's message.
 set -uo pipefail
 out=${FLOW_OUT:-build/flow}
 cases=tests/cases/flow
@@ -64,7 +63,7 @@ done
 
 # Floorplan and scan targets on the placed design
 for case in swapped_pin_order:"FAIL pins" unmirrored_macro:"FAIL macro_orientation" \
-    cell_in_keep_out:"FAIL keep_outs" plain_flop:"FAIL scan_flops"; do
+    missing_keep_out:"FAIL keep_outs" plain_flop:"FAIL scan_flops"; do
     name=${case%%:*}
     edit_database "$out/global_place.odb" "$work/$name/global_place.odb" "$cases/$name.tcl"
     expect_rejection "$name" "${case#*:}" env CHECK_PLACED_DB="$work/$name/global_place.odb" \

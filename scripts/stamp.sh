@@ -1,8 +1,7 @@
 #!/bin/bash
 # Input digest of a build stage
-# Usage: stamp.sh TARGET INPUT... ; an input that is not a file is taken as a setting.
-# The target is rewritten only when the digest changes, so make reruns a stage only when the content of its inputs
-# changed, whatever the files' dates.
+# The digest file is rewritten only when the content of the inputs changes, so make reruns a stage for that alone,
+# whatever the files' dates. An argument that is not a file counts as a setting.
 set -euo pipefail
 target=$1
 shift

@@ -3,9 +3,9 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/flow/synth/tcu.v"
-odb = "build/flow/final/tcu.odb"
-gds = "build/flow/final/tcu.gds"
+synth = "build/flow/synth.v"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
 
 [[mode]]
 name = "func"
@@ -37,4 +37,4 @@ model = ["rtl/macros/fakeram7_64x28.sv"]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched by location after placement"
+reason = "scan flops replace the plain flops after the power grid, and the chains are stitched by location after placement"

@@ -1,9 +1,9 @@
-# A flop moved into the keep-out on the east side of undo bank 3
+# The placement blockage over the keep-out of undo bank 3 removed
 set block [ord::get_db_block]
-set macro [$block findInst {u_undo.g_bank\[3\].u_ram.u_macro}]
-foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
-        $inst setLocation [expr {[[$macro getBBox] xMax] + 540}] [expr {[[$macro getBBox] yMin] + 27000}]
-        break
+set macro [[$block findInst {u_undo.g_bank\[3\].u_ram.u_macro}] getBBox]
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMin] < [$macro xMin] && [$box xMax] > [$macro xMax]} {
+        odb::dbBlockage_destroy $blockage
     }
 }
