@@ -16,6 +16,7 @@ module tcu_header_pool #(
   input  logic [14:0]           index,
   input  logic [15:0]           mask,
   input  logic [9:0]            slot,
+  input  logic [3:0]            bank_bit,
   input  logic [ID_W-1:0]       id,
   input  logic [7:0][9:0]       next_slot,
   input  logic [7:0]            at_end,
@@ -36,7 +37,8 @@ module tcu_header_pool #(
 
   // Every entry as a write candidate
   logic [ENTRIES-1:0] valid;
-  logic [9:0]         entry_slot [ENTRIES];
+  logic [7:0]         entry_row [ENTRIES];
+  logic [3:0]         entry_bank [ENTRIES];
   logic [47:0]        entry_header [ENTRIES];
   logic [ID_W-1:0]    entry_id [ENTRIES];
   logic [ENTRIES-1:0] served;
@@ -44,7 +46,8 @@ module tcu_header_pool #(
   // Tail fields of every group
   logic [7:0]         open;
   logic [7:0]         closing;
-  logic [9:0]         tail_slot [8];
+  logic [7:0]         tail_row [8];
+  logic [3:0]         tail_bank [8];
   logic [2:0]         tail_table [8];
   logic [14:0]        tail_index [8];
   logic [15:0]        tail_mask [8];
@@ -53,7 +56,8 @@ module tcu_header_pool #(
   logic [ID_W-1:0]    tail_id [8];
 
   // Tail of the record's group
-  logic [9:0]         pick_slot;
+  logic [7:0]         pick_row;
+  logic [3:0]         pick_bank;
   logic [2:0]         pick_table;
   logic [14:0]        pick_index;
   logic [15:0]        pick_mask;
@@ -63,10 +67,11 @@ module tcu_header_pool #(
 
   logic               link_kind;
   logic               insert;
-  logic [7:0]         spill_group;
+  logic [7:0]         replaced;
   logic [SHARED-1:0]  shared;
   logic [SHARED-1:0]  free;
   logic [SHARED-1:0]  pick;
+  logic               two_free;
   logic [3:0]         offer_valid;
   logic [3:0]         offer_busy;
   logic [7:0]         offer_held;
@@ -76,20 +81,26 @@ module tcu_header_pool #(
 
   assign tail_open = open;
   assign valid = {shared, closing};
-  assign busy = valid != '0 || offer_busy != '0;
+  assign busy = stage || valid != '0 || offer_busy != '0;
   assign hdr_wr_valid = offer_valid;
 
   // Move the replaced tail of the record's group to a shared entry, an open tail as a link
-  // to this record and a closing tail unchanged
+  // to this record and a closing tail unchanged. The group bits are zero in a cycle without
+  // a record.
   assign link_kind = (open & group_bit) != '0;
-  assign insert = stage && (link_kind || (closing & group_bit) != '0);
-  assign spill_group = stage ? closing & group_bit : '0;
+  assign replaced = group_bit;
+  assign insert = ((open | closing) & group_bit) != '0;
   assign free = ~shared;
   assign pick = free & (~free + 1'b1);
-  assign room = free != '0;
+
+  // Admit a record only if a shared entry is left for it after this cycle's insert, because
+  // its own insert comes a cycle after it is staged
+  assign two_free = (free & (free - 1'b1)) != '0;
+  assign room = two_free || (free != '0 && !insert);
 
   always_comb begin
-    pick_slot = '0;
+    pick_row = '0;
+    pick_bank = '0;
     pick_table = '0;
     pick_index = '0;
     pick_mask = '0;
@@ -97,7 +108,8 @@ module tcu_header_pool #(
     pick_end = 1'b0;
     pick_id = '0;
     for (int g = 0; g < 8; g++) begin
-      pick_slot = pick_slot | ({10{group_bit[g]}} & tail_slot[g]);
+      pick_row = pick_row | ({8{group_bit[g]}} & tail_row[g]);
+      pick_bank = pick_bank | ({4{group_bit[g]}} & tail_bank[g]);
       pick_table = pick_table | ({3{group_bit[g]}} & tail_table[g]);
       pick_index = pick_index | ({15{group_bit[g]}} & tail_index[g]);
       pick_mask = pick_mask | ({16{group_bit[g]}} & tail_mask[g]);
@@ -112,7 +124,8 @@ module tcu_header_pool #(
   for (genvar g = 0; g < 8; g++) begin : g_tail
     logic            open_q;
     logic            closing_q;
-    logic [9:0]      slot_q;
+    logic [7:0]      row_q;
+    logic [3:0]      bank_q;
     logic [2:0]      table_q;
     logic [14:0]     index_q;
     logic [15:0]     mask_q;
@@ -121,7 +134,7 @@ module tcu_header_pool #(
     logic [ID_W-1:0] id_q;
     logic            here;
 
-    assign here = stage && group_bit[g];
+    assign here = group_bit[g];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -145,7 +158,8 @@ module tcu_header_pool #(
 
     always_ff @(posedge clk) begin
       if (here) begin
-        slot_q <= slot;
+        row_q <= slot[7:0];
+        bank_q <= bank_bit;
         table_q <= table_number;
         index_q <= index;
         mask_q <= mask;
@@ -159,14 +173,16 @@ module tcu_header_pool #(
 
     assign open[g] = open_q;
     assign closing[g] = closing_q;
-    assign tail_slot[g] = slot_q;
+    assign tail_row[g] = row_q;
+    assign tail_bank[g] = bank_q;
     assign tail_table[g] = table_q;
     assign tail_index[g] = index_q;
     assign tail_mask[g] = mask_q;
     assign tail_next[g] = next_q;
     assign tail_end[g] = end_q;
     assign tail_id[g] = id_q;
-    assign entry_slot[g] = slot_q;
+    assign entry_row[g] = row_q;
+    assign entry_bank[g] = bank_q;
     assign entry_header[g] = {end_q, next_q, mask_q, 3'(g), table_q, index_q};
     assign entry_id[g] = id_q;
   end
@@ -174,7 +190,8 @@ module tcu_header_pool #(
   // Fill the lowest free shared entry from the tail of the record's group
   for (genvar e = 0; e < SHARED; e++) begin : g_shared
     logic            valid_q;
-    logic [9:0]      slot_q;
+    logic [7:0]      row_q;
+    logic [3:0]      bank_q;
     logic [47:0]     header_q;
     logic [ID_W-1:0] id_q;
 
@@ -188,7 +205,8 @@ module tcu_header_pool #(
 
     always_ff @(posedge clk) begin
       if (insert && pick[e]) begin
-        slot_q <= pick_slot;
+        row_q <= pick_row;
+        bank_q <= pick_bank;
         header_q <= {link_kind ? 1'b0 : pick_end, link_kind ? slot : pick_next, pick_mask, group,
                      pick_table, pick_index};
         id_q <= link_kind ? id : pick_id;
@@ -196,7 +214,8 @@ module tcu_header_pool #(
     end
 
     assign shared[e] = valid_q;
-    assign entry_slot[8+e] = slot_q;
+    assign entry_row[8+e] = row_q;
+    assign entry_bank[8+e] = bank_q;
     assign entry_header[8+e] = header_q;
     assign entry_id[8+e] = id_q;
   end
@@ -212,35 +231,72 @@ module tcu_header_pool #(
     logic [47:0]           header_q [2];
     logic [ID_W-1:0]       id_q [2];
     logic [ENTRIES-1:0]    request;
+    logic [7:0]            tail_grant;
+    logic [SHARED-1:0]     shared_grant;
+    logic                  tail_first;
     logic                  fill;
-    logic                  spilled;
+    logic [7:0]            row_of_tail;
+    logic [47:0]           header_of_tail;
+    logic [ID_W-1:0]       id_of_tail;
+    logic [7:0]            row_of_shared;
+    logic [47:0]           header_of_shared;
+    logic [ID_W-1:0]       id_of_shared;
     logic [7:0]            row;
     logic [47:0]           header;
     logic [ID_W-1:0]       entry;
 
+    // Leave out a tail that moves to a shared entry in this cycle, which is written from there
     always_comb begin
       for (int c = 0; c < ENTRIES; c++) begin
-        request[c] = valid[c] && entry_slot[c][9:8] == 2'(b);
+        request[c] = valid[c] && entry_bank[c][b];
+      end
+      request[7:0] = request[7:0] & ~replaced;
+    end
+
+    // Grant the lowest tail and the lowest shared entry apart, then prefer the tail
+    for (genvar c = 0; c < 8; c++) begin : g_tail_grant
+      if (c == 0) begin : g_first
+        assign tail_grant[c] = request[c];
+      end else begin : g_later
+        assign tail_grant[c] = request[c] && request[c-1:0] == '0;
       end
     end
 
-    assign grant[b] = request & (~request + 1'b1);
+    for (genvar e = 0; e < SHARED; e++) begin : g_shared_grant
+      if (e == 0) begin : g_first
+        assign shared_grant[e] = request[8];
+      end else begin : g_later
+        assign shared_grant[e] = request[8+e] && request[8+e-1:8] == '0;
+      end
+    end
 
-    // A tail that spills this cycle leaves through a shared entry only, so it is not taken
-    assign spilled = (grant[b][7:0] & spill_group) != '0;
-    assign take[b] = valid_q != 2'b11 && request != '0 && !spilled;
+    assign tail_first = request[7:0] != '0;
+    assign grant[b] = tail_first ? {{SHARED{1'b0}}, tail_grant} : {shared_grant, 8'd0};
+    assign take[b] = valid_q != 2'b11 && request != '0;
     assign fill = valid_q[head_q] ? !head_q : head_q;
 
     always_comb begin
-      row = '0;
-      header = '0;
-      entry = '0;
-      for (int c = 0; c < ENTRIES; c++) begin
-        row = row | ({8{grant[b][c]}} & entry_slot[c][7:0]);
-        header = header | ({48{grant[b][c]}} & entry_header[c]);
-        entry = entry | ({ID_W{grant[b][c]}} & entry_id[c]);
+      row_of_tail = '0;
+      header_of_tail = '0;
+      id_of_tail = '0;
+      for (int c = 0; c < 8; c++) begin
+        row_of_tail = row_of_tail | ({8{tail_grant[c]}} & entry_row[c]);
+        header_of_tail = header_of_tail | ({48{tail_grant[c]}} & entry_header[c]);
+        id_of_tail = id_of_tail | ({ID_W{tail_grant[c]}} & entry_id[c]);
+      end
+      row_of_shared = '0;
+      header_of_shared = '0;
+      id_of_shared = '0;
+      for (int e = 0; e < SHARED; e++) begin
+        row_of_shared = row_of_shared | ({8{shared_grant[e]}} & entry_row[8+e]);
+        header_of_shared = header_of_shared | ({48{shared_grant[e]}} & entry_header[8+e]);
+        id_of_shared = id_of_shared | ({ID_W{shared_grant[e]}} & entry_id[8+e]);
       end
     end
+
+    assign row = tail_first ? row_of_tail : row_of_shared;
+    assign header = tail_first ? header_of_tail : header_of_shared;
+    assign entry = tail_first ? id_of_tail : id_of_shared;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -286,9 +342,12 @@ module tcu_header_pool #(
     end
   end
 
-  // Report the IDs that still have a header to write
+  // Report the IDs that still have a header to write, the record on its way in included
   always_comb begin
     pending_ids = '0;
+    if (stage) begin
+      pending_ids[id] = 1'b1;
+    end
     for (int c = 0; c < ENTRIES; c++) begin
       if (valid[c]) begin
         pending_ids[entry_id[c]] = 1'b1;

@@ -99,6 +99,7 @@ module tcu_ingest #(
   logic            drop;
   logic [1:0]      cause;
   logic            start_ok;
+  logic            ready;
   logic            stage;
   logic            consume;
   logic            finish;
@@ -109,6 +110,7 @@ module tcu_ingest #(
   logic [63:0]     in_flight;
   logic            room;
   logic [9:0]      slot;
+  logic [3:0]      bank_bit;
   logic [3:0][8:0] write_ptr;
   logic            release_valid;
   logic [3:0][8:0] release_ptr;
@@ -120,11 +122,25 @@ module tcu_ingest #(
   logic [7:0]       has_new;
   logic [7:0]       first_here;
   logic [7:0]       head_group;
-  logic [7:0][7:0]  successor;
-  logic [7:0][9:0]  next_slot;
-  logic [7:0]       at_end;
   logic [9:0]       head_new;
   logic [9:0]       head_old;
+
+  // Record on its way into the header pool, one cycle after staging
+  logic             pool_stage_q;
+  logic             pool_finish_q;
+  logic             pool_abandon_q;
+  logic [2:0]       pool_group_q;
+  logic [7:0]       pool_group_bit_q;
+  logic [2:0]       pool_table_q;
+  logic [14:0]      pool_index_q;
+  logic [15:0]      pool_mask_q;
+  logic [9:0]       pool_slot_q;
+  logic [3:0]       pool_bank_bit_q;
+  logic [ID_W-1:0]  pool_id_q;
+  logic [7:0]       pool_open;
+  logic [7:0]       pool_has;
+  logic [7:0][9:0]  next_slot;
+  logic [7:0]       at_end;
 
   // Accept into the skid buffer while its spare entry is free
   assign accept = upd_valid && upd_ready;
@@ -205,7 +221,8 @@ module tcu_ingest #(
   // Stage the record when its tag, an ID, a bank and a header entry allow
   assign tag_busy = (in_flight & main_tag_bit_q) != '0;
   assign start_ok = open_q || (!tag_busy && free_id_valid);
-  assign stage = main_valid_q && !drop && start_ok && room && pool_room;
+  assign ready = main_valid_q && !drop && start_ok && pool_room;
+  assign stage = ready && room;
   assign consume = stage || drop;
   assign finish = stage && record_last;
   assign abandon = fault && open_q;
@@ -227,11 +244,12 @@ module tcu_ingest #(
     .group_bit        (group_bit),
     .walk_entry_valid (walk_entry_valid),
     .walk_entry_bank  (walk_entry_bank),
-    .take             (stage),
+    .ready            (ready),
     .reclaim          (release_valid),
     .reclaim_ptr      (release_ptr),
     .room             (room),
     .slot             (slot),
+    .bank_bit         (bank_bit),
     .write_ptr        (write_ptr),
     .free_slots       (free_slots)
   );
@@ -253,33 +271,18 @@ module tcu_ingest #(
     .busy          (reclaim_busy)
   );
 
-  // Find each group's successor in walk order, counting this record. The slot is chosen
-  // late in the cycle, so it enters only through the last 2:1 mux.
+  // Track the groups of the open transaction
   assign has_new = has_q | group_bit;
   assign first_here = group_bit & ~has_q;
 
-  for (genvar g = 0; g < 8; g++) begin : g_link
-    logic [7:0] later;
-    logic [9:0] known;
-
-    always_comb begin
-      later = '0;
-      for (int j = g + 1; j < 8; j++) begin
-        later[j] = has_new[j];
-      end
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      has_q <= '0;
+    end else if (stage) begin
+      has_q <= record_last ? '0 : has_new;
+    end else if (abandon) begin
+      has_q <= '0;
     end
-
-    assign successor[g] = later & (~later + 1'b1);
-    assign at_end[g] = later == '0;
-
-    always_comb begin
-      known = '0;
-      for (int j = 0; j < 8; j++) begin
-        known = known | ({10{successor[g][j]}} & first_slot_q[j]);
-      end
-    end
-
-    assign next_slot[g] = (successor[g] & first_here) != '0 ? slot : known;
   end
 
   // Find the head slot with and without this record
@@ -298,25 +301,89 @@ module tcu_ingest #(
 
   assign head_new = (head_group & first_here) != '0 ? slot : head_old;
 
+  // Pass the staged record to the header pool a cycle later, so that the pool and its write
+  // offers see only flops and never the bank choice
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pool_stage_q <= 1'b0;
+      pool_finish_q <= 1'b0;
+      pool_abandon_q <= 1'b0;
+      pool_group_bit_q <= '0;
+    end else begin
+      pool_stage_q <= stage;
+      pool_finish_q <= finish;
+      pool_abandon_q <= abandon;
+      pool_group_bit_q <= stage ? group_bit : '0;
+    end
+  end
+
+  // Load the fields in every cycle to keep the staging decision off their enables
+  always_ff @(posedge clk) begin
+    pool_group_q <= record_group;
+    pool_table_q <= record_table;
+    pool_index_q <= record_index;
+    pool_mask_q <= record_mask;
+    pool_slot_q <= slot;
+    pool_bank_bit_q <= bank_bit;
+    pool_id_q <= record_id;
+  end
+
+  // Link each group's last record to the first record of the next group that has records.
+  // The pool's open tails and the closing record give the groups, and the first slots
+  // already hold this record's.
+  assign pool_has = pool_open | pool_group_bit_q;
+
+  for (genvar g = 0; g < 8; g++) begin : g_link
+    logic [7:0] later;
+    logic [7:0] successor;
+    logic [9:0] known;
+
+    always_comb begin
+      later = '0;
+      for (int j = g + 1; j < 8; j++) begin
+        later[j] = pool_has[j];
+      end
+    end
+
+    always_comb begin
+      successor = '0;
+      for (int j = g + 1; j < 8; j++) begin
+        successor[j] = later[j] && (later & ((8'd1 << j) - 8'd1)) == '0;
+      end
+    end
+
+    assign at_end[g] = later == '0;
+
+    always_comb begin
+      known = '0;
+      for (int j = 0; j < 8; j++) begin
+        known = known | ({10{successor[j]}} & first_slot_q[j]);
+      end
+    end
+
+    assign next_slot[g] = known;
+  end
+
   // Chain the headers and queue them for the header banks
   tcu_header_pool #(
     .N_INFLIGHT (N_INFLIGHT)
   ) u_header_pool (
     .clk           (clk),
     .rst_n         (rst_n),
-    .stage         (stage),
-    .finish        (finish),
-    .abandon       (abandon),
-    .group         (record_group),
-    .group_bit     (group_bit),
-    .table_number  (record_table),
-    .index         (record_index),
-    .mask          (record_mask),
-    .slot          (slot),
-    .id            (record_id),
+    .stage         (pool_stage_q),
+    .finish        (pool_finish_q),
+    .abandon       (pool_abandon_q),
+    .group         (pool_group_q),
+    .group_bit     (pool_group_bit_q),
+    .table_number  (pool_table_q),
+    .index         (pool_index_q),
+    .mask          (pool_mask_q),
+    .slot          (pool_slot_q),
+    .bank_bit      (pool_bank_bit_q),
+    .id            (pool_id_q),
     .next_slot     (next_slot),
     .at_end        (at_end),
-    .tail_open     (has_q),
+    .tail_open     (pool_open),
     .room          (pool_room),
     .hdr_wr_valid  (hdr_wr_valid),
     .hdr_wr_row    (hdr_wr_row),

@@ -19,9 +19,9 @@ module tcu_reclaim (
   logic [63:0]           in_flight_q;
   logic [63:0]           retired_q;
 
-  // Closed tags in arrival order, the oldest held apart
+  // Closed tags in arrival order, the oldest held apart as a one-hot vector
   logic                  head_valid_q;
-  logic [5:0]            head_tag_q;
+  logic [63:0]           head_bit_q;
   logic [63:0][5:0]      tag_queue_q;
   logic [6:0]            tag_write_q;
   logic [6:0]            tag_read_q;
@@ -40,6 +40,7 @@ module tcu_reclaim (
   logic                  head_take;
   logic                  head_from_queue;
   logic                  push_to_queue;
+  logic [5:0]            head_next;
   logic                  mark_full;
   logic                  mark_merge;
   logic [2:0]            mark_newest;
@@ -51,7 +52,7 @@ module tcu_reclaim (
   assign in_flight = in_flight_q;
 
   // Release the oldest tag once it has retired
-  assign pop = head_valid_q && retired_q[head_tag_q];
+  assign pop = head_valid_q && (retired_q & head_bit_q) != '0;
   assign tag_queue_empty = tag_write_q == tag_read_q;
   assign head_take = pop || !head_valid_q;
   assign head_from_queue = head_take && !tag_queue_empty;
@@ -75,11 +76,16 @@ module tcu_reclaim (
     end
   end
 
+  // Write every closed tag at the queue's write pointer, which only a push moves. The entry
+  // there is always free, because the queue, the head and the closing tag together hold at
+  // most the 64 tags that can be in flight.
+  assign head_next = head_from_queue ? tag_queue_q[tag_read_q[5:0]] : close_tag;
+
   always_ff @(posedge clk) begin
     if (head_take && (close_valid || !tag_queue_empty)) begin
-      head_tag_q <= head_from_queue ? tag_queue_q[tag_read_q[5:0]] : close_tag;
+      head_bit_q <= 64'd1 << head_next;
     end
-    if (push_to_queue) begin
+    if (close_valid) begin
       tag_queue_q[tag_write_q[5:0]] <= close_tag;
     end
   end
@@ -140,7 +146,7 @@ module tcu_reclaim (
   // Track tags from their first record to their release
   assign claim_mask = claim_valid ? 64'd1 << claim_tag : '0;
   assign retire_mask = retire_valid ? 64'd1 << retire_tag : '0;
-  assign release_mask = pop ? 64'd1 << head_tag_q : '0;
+  assign release_mask = pop ? head_bit_q : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -6,27 +6,35 @@ module tcu_slot_alloc (
   input  logic [7:0]      group_bit,
   input  logic            walk_entry_valid,
   input  logic [1:0]      walk_entry_bank,
-  input  logic            take,
+  input  logic            ready,
   input  logic            reclaim,
   input  logic [3:0][8:0] reclaim_ptr,
   output logic            room,
   output logic [9:0]      slot,
+  output logic [3:0]      bank_bit,
   output logic [3:0][8:0] write_ptr,
   output logic [10:0]     free_slots
 );
 
   logic [1:0]      last_bank_q [8];
+  logic [1:0]      previous;
+  logic            take;
 
   logic [3:0]      allowed;
-  logic [1:0]      previous;
-  logic [3:0][3:0] prefer;
+  logic [3:0]      full;
+  logic [3:0]      space;
+  logic            spread;
+  logic [1:0]      only_space;
+  logic [1:0]      rank [4];
+  logic [3:0][3:0] ahead;
   logic [3:0]      choice;
   logic [1:0]      bank;
   logic [3:0][7:0] row;
   logic [3:0][8:0] used;
   logic [10:0]     used_total;
 
-  // Rank the banks after the group's last one, then take the first allowed
+  // Rank the banks after the group's last one. This side starts from local flops, so the
+  // walk's bank, which comes from the centre of the block, enters only at the choice.
   always_comb begin
     previous = '0;
     for (int g = 0; g < 8; g++) begin
@@ -34,24 +42,34 @@ module tcu_slot_alloc (
     end
   end
 
-  for (genvar k = 0; k < 4; k++) begin : g_rank
-    assign prefer[k] = 4'd1 << 2'(previous + 2'(k + 1));
+  for (genvar b = 0; b < 4; b++) begin : g_rank
+    assign rank[b] = 2'(b) - previous - 2'd1;
   end
 
-  always_comb begin
-    if ((prefer[0] & allowed) != '0) begin
-      choice = prefer[0];
-    end else if ((prefer[1] & allowed) != '0) begin
-      choice = prefer[1];
-    end else if ((prefer[2] & allowed) != '0) begin
-      choice = prefer[2];
-    end else begin
-      choice = prefer[3];
+  for (genvar b = 0; b < 4; b++) begin : g_ahead
+    for (genvar k = 0; k < 4; k++) begin : g_other
+      assign ahead[b][k] = rank[k] < rank[b];
     end
   end
 
+  // Take the first allowed bank in rank order
+  for (genvar b = 0; b < 4; b++) begin : g_choice
+    assign choice[b] = allowed[b] && (allowed & ahead[b]) == '0;
+  end
+
   assign bank = {choice[3] || choice[2], choice[3] || choice[1]};
-  assign room = allowed != '0;
+  assign bank_bit = choice;
+
+  // Find room with a single compare against the walk's bank. The walk can leave no bank
+  // free only when one bank alone has space.
+  assign space = ~full;
+  assign spread = (space & (space - 4'd1)) != '0;
+  assign only_space = {space[3] || space[2], space[3] || space[1]};
+  assign room = spread || (space != '0 && !(walk_entry_valid && walk_entry_bank == only_space));
+
+  // Stage the record when a bank allows. A bank's own write needs only its choice, which
+  // implies room, so it stays off the wide staging decision.
+  assign take = ready && room;
   assign slot = {bank, (row[0] | row[1] | row[2] | row[3])};
 
   // Keep each bank as a circular buffer of 256 rows
@@ -69,6 +87,7 @@ module tcu_slot_alloc (
     assign allowed[b] = !full_q && !(walk_entry_valid && walk_entry_bank == 2'(b));
     assign row[b] = choice[b] ? write_q[7:0] : 8'd0;
     assign write_ptr[b] = write_q;
+    assign full[b] = full_q;
     assign write_next = write_q + 9'd1;
 
     // Test fullness after this cycle's write and reclaim. A bank is full when its pointers
@@ -77,7 +96,7 @@ module tcu_slot_alloc (
     assign reclaim_new_full = {!reclaim_ptr[b][8], reclaim_ptr[b][7:0]};
 
     always_comb begin
-      if (take && choice[b]) begin
+      if (ready && choice[b]) begin
         full_next = reclaim ? write_next == reclaim_new_full : write_next == reclaim_full;
       end else begin
         full_next = reclaim ? write_q == reclaim_new_full : write_q == reclaim_full;
@@ -93,7 +112,7 @@ module tcu_slot_alloc (
         full_q <= 1'b0;
         used_q <= '0;
       end else begin
-        if (take && choice[b]) begin
+        if (ready && choice[b]) begin
           write_q <= write_next;
         end
         if (reclaim) begin
