@@ -155,7 +155,9 @@ records, and the transaction's last record in walk order carries the end flag.
      - index
 
 Header writes are deferred, because a header is complete only when its next
-slot is known. The header pool (``tcu_header_pool``) has one tail entry per
+slot is known. A staged record reaches the header pool one cycle after its
+entry is written, through a register stage that keeps the bank choice off the
+pool's paths. The header pool (``tcu_header_pool``) has one tail entry per
 group and six shared entries, each tagged with its transaction's in-flight ID.
 A group's tail holds the latest record of that group. When the next record of
 the group arrives, the old tail moves to a shared entry with its next slot
@@ -163,7 +165,8 @@ pointing to the new record. At close, each tail takes the first slot of the
 next nonempty group, or the end flag, and is written from the tail entry
 itself. A tail that still waits when a record of its group arrives from the
 next transaction moves to a shared entry unchanged. A record waits while no
-shared entry is free.
+shared entry is free, and also when the last free entry is about to be taken
+by an insert already under way.
 
 Each bank has two write offers in registers, filled from the pool with tails
 ahead of shared entries. The header macros then see flop outputs, and the
@@ -172,8 +175,9 @@ is written. A shared entry held back by a stream of tails also holds back its
 own transaction, so tag release and then ingest stop, and the entry is
 written.
 
-A transaction is ready for issue only when it is closed, no pool entry or
-offer of its ID is waiting and its dependencies are clear. This keeps the walk
+A transaction is ready for issue only when it is closed, no pool entry,
+offer or record in the pool's input register of its ID is waiting and its
+dependencies are clear. This keeps the walk
 from reading a header that is still in the pool.
 
 Close and reclaim
