@@ -1,0 +1,82 @@
+Runs
+====
+
+Each row is one run that decided something. Timing is at SS with 5% OCV and
+25 ps setup uncertainty, with ideal clocks. Hold, overflow and DRC have no
+figure before the clock tree and routing exist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - first synthesis, ``N_INFLIGHT`` 32 (first-synthesis.rst)
+     - 45c9525
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 23,075
+   * - first synthesis, ``N_INFLIGHT`` 16 (first-synthesis.rst)
+     - 45c9525
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 21,866
+   * - mapper's buffers kept (placement-buffers.rst)
+     - a1a46f3
+     - global placement
+     - -69.7
+     - -9,886
+     -
+     -
+     -
+     -
+   * - RTN_LATENCY busy path (placement-busy-path.rst)
+     - cfe3e68
+     - detailed placement
+     - -60.3
+     - -444.0
+     -
+     -
+     -
+     -
+   * - header pool before its register stage (placement-ingest-pool.rst)
+     - 8b3903f
+     - global placement
+     - -75.6
+     - -31,935
+     -
+     -
+     -
+     -
+   * - header pool after its register stage (placement-ingest-pool.rst)
+     - d66842a
+     - global placement
+     - -21.6
+     - -1,724
+     -
+     -
+     -
+     -
+   * - whole flow to detailed placement (placement-d66842a.rst)
+     - d66842a
+     - detailed placement
+     - -6.3
+     - -26.7
+     -
+     - 0.80 weighted congestion estimate
+     -
+     - 23,665
