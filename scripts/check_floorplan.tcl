@@ -5,30 +5,7 @@ set placed_db [expr {[info exists ::env(CHECK_PLACED_DB)] ? $::env(CHECK_PLACED_
 set settings [expr {[info exists ::env(CHECK_SETTINGS)] ? $::env(CHECK_SETTINGS) : "flow/settings.tcl"}]
 source $settings
 
-set failures 0
-proc verdict {name errors {detail ""}} {
-    if {[llength $errors]} {
-        incr ::failures
-        puts "FAIL $name"
-        foreach error [lrange $errors 0 9] {
-            puts "     $error"
-        }
-        if {[llength $errors] > 10} {
-            puts "     ... [llength $errors] in all"
-        }
-    } else {
-        puts "pass $name $detail"
-    }
-}
-proc microns {value} {
-    return [expr {double($value) / $::dbu}]
-}
-proc area_of {master} {
-    return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-}
-proc physical_only {master} {
-    return [expr {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST CORE_SPACER}}]
-}
+source [file join [file dirname [info script]] check_common.tcl]
 
 # Utilization after scan replacement, before placement
 puts "Checking $scan_db"
@@ -60,7 +37,6 @@ puts "Checking $placed_db"
 read_db $placed_db
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set die [$block getDieArea]
 set halo [expr {round($macro_halo * $dbu)}]
 
 # Scan flop share
@@ -171,70 +147,7 @@ verdict keep_outs $errors [format "(%.2f um around every macro, blockages and ro
     [expr {$legal ? ", legalized cells" : "; cells not legalized yet"}]]
 
 # Pin sides and order
-set errors {}
-set groups {}
-set west {}
-set supplies 0
-foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    set pins [$bterm getBPins]
-    if {[$bterm getSigType] in {POWER GROUND}} {
-        foreach pin $pins {
-            foreach box [$pin getBoxes] {
-                if {[[$box getTechLayer] getName] ne $supply_pin_layer} {
-                    lappend errors "$name has a pin on [[$box getTechLayer] getName], expected $supply_pin_layer"
-                }
-            }
-        }
-        incr supplies
-        continue
-    }
-    if {[llength $pins] != 1} {
-        lappend errors "$name has [llength $pins] pins"
-        continue
-    }
-    set box [lindex [[lindex $pins 0] getBoxes] 0]
-    set layer [[$box getTechLayer] getName]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {[regexp {^sg([0-9])_} $name -> group]} {
-        if {[$box yMax] != [$die yMax]} {
-            lappend errors "$name is not on the north edge"
-        }
-        if {$layer ni $pin_layers_north} {
-            lappend errors "$name is on $layer, expected one of $pin_layers_north"
-        }
-        set start [expr {[$core xMin] + $group * [$core dx] / 8.0}]
-        if {$x < $start || $x > $start + [$core dx] / 8.0} {
-            lappend errors [format "%s at x %.2f um lies outside the eighth of group %d" $name [microns $x] $group]
-        }
-        dict lappend groups $group $x
-    } else {
-        if {[$box xMin] != [$die xMin]} {
-            lappend errors "$name is not on the west edge"
-        }
-        if {$layer ni $pin_layers_west} {
-            lappend errors "$name is on $layer, expected one of $pin_layers_west"
-        }
-        lappend west [list $y $name]
-    }
-}
-for {set group 0} {$group < 8} {incr group} {
-    if {![dict exists $groups $group]} {
-        lappend errors "no pins of group $group"
-        continue
-    }
-    set count [llength [dict get $groups $group]]
-    if {$count != 295} {
-        lappend errors "group $group has $count pins, expected 295"
-    }
-    if {$group > 0 && [dict exists $groups [expr {$group - 1}]]} {
-        set east_of_previous [tcl::mathfunc::max {*}[dict get $groups [expr {$group - 1}]]]
-        if {[tcl::mathfunc::min {*}[dict get $groups $group]] <= $east_of_previous} {
-            lappend errors "group $group does not lie east of group [expr {$group - 1}]"
-        }
-    }
-}
+lassign [pin_sides $block] errors groups west supplies
 if {[lindex [lsort -real -index 0 $west] 0 1] ne "clk"} {
     lappend errors "clk is not the southmost pin of the west edge"
 }

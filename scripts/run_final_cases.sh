@@ -1,0 +1,59 @@
+#!/bin/bash
+# Final layout and four-state checks against their bad inputs
+set -uo pipefail
+out=${FLOW_OUT:-build/flow}
+database=${CHECK_FINAL_DB:-$out/final.odb}
+cases=tests/cases/flow
+work=build/checks/cases
+passed=0
+failed=0
+
+# Run a command that must fail with the expected message
+expect_rejection() {
+    local name=$1 message=$2
+    shift 2
+    echo "case $name"
+    if "$@" > "$work/$name.log" 2>&1; then
+        echo "  FAIL: accepted"
+        failed=$((failed + 1))
+    elif grep -q "$message" "$work/$name.log"; then
+        echo "  rejected: $(grep -m1 "$message" "$work/$name.log")"
+        passed=$((passed + 1))
+    else
+        echo "  FAIL: stopped without '$message', see $work/$name.log"
+        failed=$((failed + 1))
+    fi
+}
+
+# Apply a case script to the database, then write a database or a netlist
+edit_database() {
+    local output=$1 script=$2 writer=write_db
+    [[ $output == *.v ]] && writer=write_verilog
+    mkdir -p "$(dirname "$output")"
+    openroad -no_init -exit <(printf 'read_db %s\nsource %s\n%s %s\n' "$database" "$script" $writer "$output") > "$output.log" 2>&1 ||
+        { echo "cannot apply $script, see $output.log"; exit 1; }
+}
+
+rm -rf "$work"
+mkdir -p "$work"
+[ -f "$database" ] || { echo "missing $database: run the flow to the final database first"; exit 1; }
+echo "cases on $database"
+
+# Layout targets on edited databases
+for case in overlapping_cell:"FAIL density" slvt_swap:"FAIL slvt_share" \
+    crowded_group_pins:"FAIL pins" swapped_pin_order:"FAIL pins"; do
+    name=${case%%:*}
+    edit_database "$work/$name/final.odb" "$cases/$name.tcl"
+    expect_rejection "$name" "${case#*:}" env CHECK_FINAL_DB="$work/$name/final.odb" \
+        openroad -no_init -exit scripts/check_final.tcl
+done
+expect_rejection settings_aspect "FAIL utilization" env CHECK_FINAL_DB="$database" CHECK_SETTINGS="$cases/settings_aspect.tcl" \
+    openroad -no_init -exit scripts/check_final.tcl
+
+# Control outputs of a netlist with one flop left out of reset
+edit_database "$work/unreset_ready_flop/final.v" "$cases/unreset_ready_flop.tcl"
+expect_rejection unreset_ready_flop "upd_ready is unknown" env XCHECK_OUT="$work/unreset_ready_flop" \
+    scripts/xcheck.sh "$work/unreset_ready_flop/final.v"
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
