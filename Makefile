@@ -17,14 +17,14 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 	ls rtl/*_pkg.sv; ls rtl/*.sv | grep -v _pkg.sv)
 RTL_PARAMS := $(if $(N_INFLIGHT),N_INFLIGHT=$(N_INFLIGHT))
 
-export THREADS FLOW_OUT RTL_TOP RTL_FILES RTL_PARAMS FUNC_SDC
+export THREADS FLOW_OUT RTL_TOP RTL_FILES RTL_PARAMS FUNC_SDC SHIFT_SDC
 export QT_QPA_PLATFORM ?= offscreen
 
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 OPENROAD := openroad -no_init -exit
 STAMP := scripts/stamp.sh
 
-.PHONY: all synth floorplan pdn scan global_place place image flow-ci check-floorplan check-cases signoff-early clean-flow FORCE
+.PHONY: all synth floorplan pdn scan global_place place stitch clock_tree cts global_route detail_route finish gds image flow-ci check-floorplan check-cases signoff-early clean-flow FORCE
 FORCE:
 
 all: place
@@ -57,6 +57,43 @@ $(eval $(call stage,pdn,$(FLOW_OUT)/floorplan.odb,,pdn))
 $(eval $(call stage,scan,$(FLOW_OUT)/pdn.odb,,scan))
 $(eval $(call stage,global_place,$(FLOW_OUT)/scan.odb,$(FUNC_SDC),global_place))
 $(eval $(call stage,place,$(FLOW_OUT)/global_place.odb,$(FUNC_SDC),placed))
+$(eval $(call stage,stitch,$(FLOW_OUT)/placed.odb,$(FUNC_SDC),stitched))
+$(eval $(call stage,clock_tree,$(FLOW_OUT)/stitched.odb,flow/closure.tcl $(FUNC_SDC),clock_tree))
+$(eval $(call stage,cts,$(FLOW_OUT)/clock_tree.odb,flow/closure.tcl $(FUNC_SDC) $(SHIFT_SDC),cts))
+$(eval $(call stage,global_route,$(FLOW_OUT)/cts.odb,flow/closure.tcl $(FUNC_SDC) $(SHIFT_SDC),global_route))
+$(eval $(call stage,detail_route,$(FLOW_OUT)/global_route.odb,flow/closure.tcl $(FUNC_SDC),routed))
+$(eval $(call stage,finish,$(FLOW_OUT)/routed.odb,flow/closure.tcl $(FUNC_SDC),final))
+
+# GDS with the SRAMs as black boxes
+$(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.odb scripts/gds.sh
+	scripts/gds.sh
+
+gds: $(FLOW_OUT)/final.gds
+
+# Own checks on the final design
+.PHONY: check-final check-final-cases xcheck check-clocks own-checks signoff
+check-final: $(FLOW_OUT)/final.odb
+	CHECK_FINAL_DB=$(FLOW_OUT)/final.odb $(OPENROAD) scripts/check_final.tcl
+
+check-final-cases: $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.v
+	CHECK_FINAL_DB=$(FLOW_OUT)/final.odb scripts/run_final_cases.sh
+
+xcheck: $(FLOW_OUT)/final.odb
+	scripts/xcheck.sh $(FLOW_OUT)/final.v
+
+check-clocks: $(FLOW_OUT)/final.odb
+	CHECK_CORNER=slow CHECK_DB=$(FLOW_OUT)/final.odb CHECK_SPEF=$(FLOW_OUT)/final.spef $(OPENROAD) scripts/check_clocks.tcl
+	CHECK_CORNER=fast CHECK_DB=$(FLOW_OUT)/final.odb CHECK_SPEF=$(FLOW_OUT)/final.spef $(OPENROAD) scripts/check_clocks.tcl
+
+own-checks: check-final xcheck check-clocks check-final-cases
+
+# Whole sign-off from a clean checkout, outside CI
+# Every own check runs even when the command or another check fails, and the target fails if any did.
+signoff: $(FLOW_OUT)/final.gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/tcu || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
 
 # Layout picture
 $(FLOW_OUT)/placed.png: $(FLOW_OUT)/placed.odb flow/image.tcl
@@ -106,6 +143,6 @@ model-faults:
 
 # Continuous integration
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/ci/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/ci/function
 	$(MAKE) flow-ci check-cases
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/global_place.odb --out build/ci/early

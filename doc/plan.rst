@@ -766,12 +766,39 @@ Modes and scan
 In shift mode ``scan_en`` opens all clock gates, the divider's gate included,
 so all registers shift on ``clk`` and ``clk_axi`` is not a separate clock.
 The design has full scan over 16 chains (``scan_in[15:0]`` to
-``scan_out[15:0]``), stitched by location after placement and balanced in
-length. The SRAMs are not on the chains. The scan ports exist in the RTL from
-the start, with ``scan_out`` tied low until insertion. At the 11,523 flops
-of the first synthesis, a chain holds about 720 flops and one load takes
-about 2.9 us at 250 MHz, figures that scan insertion will replace. After
-scan, apply ``rst_n`` before functional use.
+``scan_out[15:0]``). The SRAMs are not on the chains. The scan ports exist in
+the RTL, with ``scan_out`` tied low there. The flow replaces every flop by its
+scan twin after the power grid and stitches the chains by location after
+detailed placement (``flow/stitch.tcl``).
+
+The flops are sorted from south to north and cut into 16 bands of equal
+count, and the southmost band goes to the southmost pair of scan ports. A
+chain runs east along the lower half of its band and returns west along the
+upper half, so that both of its ends lie near its ports on the west edge.
+Each chain ends on a flop with a synchronous reset, so that ``scan_out`` is
+known once ``rst_n`` has been applied in functional mode, and no chain ends
+on the retiming flop behind ``rst_n`` or ``s_axi_aresetn``. Every scan input
+and output has a buffer beside its pin.
+
+The ASAP7 scan flop has only an inverted output, so each flop inverts the
+shifted bit. A chain of odd length delivers the complement of what was shifted
+in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scan figure
+     - Value
+   * - Scan flops
+     - 11,683
+   * - Chain length
+     - 730 flops (13 chains), 731 flops (3 chains)
+   * - One load at 250 MHz
+     - 731 cycles, 2.92 us
+   * - Scan wire between flops (Manhattan estimate)
+     - 27,700 um (stitch stage log)
+
+After scan, apply ``rst_n`` before functional use.
 
 Floorplan
 =========

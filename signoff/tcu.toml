@@ -1,4 +1,4 @@
-include = "signoff/tcu.limits.toml"
+include = ["signoff/tcu.limits.toml", "signoff/tcu.bumps.toml"]
 design = "design.json"
 patience = 3
 

@@ -1,0 +1,61 @@
+# Settings and procedures from the clock tree on
+source flow/common.tcl
+
+# Fast corner Liberty (FF at 0.77 V and 0 C)
+# The kit has two releases of one FF library, so each slow file is mapped to its own release rather than found by
+# pattern.
+set fast_libs [lmap file $slow_libs {string map {_SS_ _FF_} $file}]
+
+# Clock tree
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx12f_ASAP7_75t_SL}
+set clock_estimate_layer M5
+
+# Timing repair
+set hold_margin_ps 10
+
+# Read both corners' views, the macros' typical views in each
+proc read_kit_corners {} {
+    define_corners slow fast
+    foreach lib [concat $::slow_libs $::macro_libs] {
+        read_liberty -corner slow $lib
+    }
+    foreach lib [concat $::fast_libs $::macro_libs] {
+        read_liberty -corner fast $lib
+    }
+}
+
+# Switch to another mode's constraints
+# Deleting the clocks of the mode read before also removes the port delays that count from them.
+proc read_mode {sdc} {
+    foreach clock [all_clocks] {
+        if {[get_property $clock is_generated]} {
+            delete_generated_clock $clock
+        }
+    }
+    foreach clock [all_clocks] {
+        delete_clock $clock
+    }
+    read_constraints $sdc
+}
+
+# Load a stage after the clock tree
+proc load_closure_stage {stage} {
+    read_kit_corners
+    read_db $::out/$stage.odb
+    set_parasitics
+    set ::clock_tree_built 1
+    read_constraints $::env(FUNC_SDC)
+    set_dont_use $::place_dont_use
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# Report setup and hold at both corners
+proc report_closure {stage} {
+    report_setup $stage
+    tee -file $::out/reports/${stage}_hold.rpt -quiet {
+        report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
+        report_checks -path_delay min -fields {slew cap input_pin fanout} -digits 1
+    }
+    puts "$stage: hold WNS [format %.1f [sta::worst_slack -min]] ps, TNS [format %.1f [sta::total_negative_slack -min]] ps"
+}

@@ -1,0 +1,33 @@
+# Global routing and repair
+source flow/closure.tcl
+load_closure_stage cts
+
+# Route with the tracks of M2 and M3 partly reserved
+# The lowest layers also carry the cells' pin access and the rails' vias, so their capacity is cut the most.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.2
+pin_access
+global_route -congestion_report_file $out/reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_closure global_route_before_repair
+
+# Repair on the routed wires, then route the changed nets again
+repair_design
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin_ps
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/congestion_repair.rpt
+
+# Add diodes where a net's wire would break the antenna rule
+repair_antennas -iterations 5 -ratio_margin 20
+check_placement -verbose
+check_antennas -report_file $out/reports/global_route_antennas.rpt
+
+# Report and save
+estimate_parasitics -global_routing
+global_connect
+check_supplies placed
+report_closure global_route
+write_stage global_route

@@ -1,0 +1,126 @@
+# Scan chain stitching
+source flow/common.tcl
+read_kit 0
+read_db $out/placed.odb
+set_parasitics
+read_constraints $::env(FUNC_SDC)
+
+set block [ord::get_db_block]
+set chains 16
+set vss [$block findNet VSS]
+
+# Collect scan flops with their centres
+set flops {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set flops [lsort -integer -index 2 $flops]
+set total [llength $flops]
+
+# Order the scan ports from south to north
+set ports {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set box [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
+    lappend ports [list $chain [$box yMin]]
+}
+set ports [lsort -integer -index 1 $ports]
+
+# Cut the flops into bands of equal count, the southmost band for the southmost port
+# Each chain runs east along the lower half of its band and returns west along the upper half, so both of its
+# ends lie near the west edge where its ports are.
+set ordered {}
+for {set band 0} {$band < $chains} {incr band} {
+    set first [expr {$band * $total / $chains}]
+    set last [expr {($band + 1) * $total / $chains - 1}]
+    set members [lrange $flops $first $last]
+    set half [expr {[llength $members] / 2}]
+    set outward [lsort -integer -index 1 [lrange $members 0 [expr {$half - 1}]]]
+    set inward [lsort -integer -decreasing -index 1 [lrange $members $half end]]
+    set chain [lindex $ports $band 0]
+    dict set ordered $chain [concat $outward $inward]
+}
+
+# End each chain on a flop with a synchronous reset
+# scan_out is then known once rst_n has been applied in functional mode, and no chain ends on the retiming flops
+# behind rst_n or s_axi_aresetn, which have no reset. The reset flop nearest the chain's end is moved there.
+foreach chain [dict keys $ordered] {
+    set members [dict get $ordered $chain]
+    for {set index [expr {[llength $members] - 1}]} {$index >= 0} {incr index -1} {
+        if {[regexp {\$_SDFFE?_} [[lindex $members $index 0] getName]]} break
+    }
+    if {$index < 0} {
+        error "chain $chain has no flop with a synchronous reset"
+    }
+    set last [lindex $members $index]
+    dict set ordered $chain [concat [lreplace $members $index $index] [list $last]]
+}
+
+# Connect each chain from its scan input through every flop to its scan output
+set wire 0.0
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set previous_x 0
+    set previous_y [lindex [lsearch -index 0 -inline $ports $chain] 1]
+    foreach member [dict get $ordered $chain] {
+        lassign $member inst x y
+        set si [$inst findITerm SI]
+        $si disconnect
+        $si connect $previous
+        set wire [expr {$wire + abs($x - $previous_x) + abs($y - $previous_y)}]
+        set qn [$inst findITerm QN]
+        set previous [$qn getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "scan_link_[$inst getName]"]
+            $qn connect $previous
+        }
+        lassign [list $x $y] previous_x previous_y
+    }
+
+    # Drive the scan output from the last flop through a buffer of its own
+    # The last flop's output net keeps its functional loads, so the buffer is added by hand beside the port
+    # rather than by insert_buffer, which would move those loads behind it.
+    set bterm [$block findBTerm "scan_out\[$chain\]"]
+    set output [$bterm getNet]
+    foreach iterm [$output getITerms] {
+        if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+            odb::dbInst_destroy [$iterm getInst]
+        }
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] scan_out_${chain}_buffer]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $output
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    $buffer setLocation [expr {[[$block getCoreArea] xMin]}] [$pin yMin]
+    $buffer setPlacementStatus PLACED
+    puts [format "chain %2d: %d flops" $chain [llength [dict get $ordered $chain]]]
+}
+puts [format "Stitched %d flops into %d chains, %.0f um of scan wire (Manhattan)" $total $chains \
+    [expr {$wire / [$block getDbUnitsPerMicron]}]]
+
+# Check that no flop kept its tied scan input
+set tied 0
+foreach iterm [$vss getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+        incr tied
+    }
+}
+if {$tied} {
+    error "$tied scan flops still have their scan input tied low"
+}
+
+# Buffer the scan inputs
+for {set chain 0} {$chain < $chains} {incr chain} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets "scan_in\[$chain\]"] -buffer_name scan_in_${chain}_buffer
+}
+
+# Legalize the new buffers
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies placed
+estimate_parasitics -placement
+report_setup stitch
+write_stage stitched
+write_verilog -remove_cells {TAPCELL*} $out/stitched.v
