@@ -71,7 +71,7 @@ $(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.odb scripts/gds.sh
 gds: $(FLOW_OUT)/final.gds
 
 # Own checks on the final design
-.PHONY: check-final check-final-cases xcheck check-clocks own-checks signoff
+.PHONY: check-final check-final-cases xcheck check-clocks check-scan check-latency check-bumps own-checks signoff
 check-final: $(FLOW_OUT)/final.odb
 	CHECK_FINAL_DB=$(FLOW_OUT)/final.odb $(OPENROAD) scripts/check_final.tcl
 
@@ -85,7 +85,17 @@ check-clocks: $(FLOW_OUT)/final.odb
 	CHECK_CORNER=slow CHECK_DB=$(FLOW_OUT)/final.odb CHECK_SPEF=$(FLOW_OUT)/final.spef $(OPENROAD) scripts/check_clocks.tcl
 	CHECK_CORNER=fast CHECK_DB=$(FLOW_OUT)/final.odb CHECK_SPEF=$(FLOW_OUT)/final.spef $(OPENROAD) scripts/check_clocks.tcl
 
-own-checks: check-final xcheck check-clocks check-final-cases
+check-scan: $(FLOW_OUT)/final.odb
+	python3 scripts/scan_shift.py $(FLOW_OUT)/final.v --out build/scansim --threads $(THREADS)
+
+check-latency: $(FLOW_OUT)/final.odb
+	python3 scripts/check_latency.py $(FLOW_OUT)/final.v --out build/latency
+
+check-bumps: $(FLOW_OUT)/final.odb
+	BUMPS_DB=$(FLOW_OUT)/final.odb BUMPS_OUT=build/checks/bumps.toml $(OPENROAD) scripts/bumps.tcl
+	diff build/checks/bumps.toml signoff/tcu.bumps.toml
+
+own-checks: check-final xcheck check-clocks check-scan check-latency check-bumps check-final-cases
 
 # Whole sign-off from a clean checkout, outside CI
 # Every own check runs even when the command or another check fails, and the target fails if any did.

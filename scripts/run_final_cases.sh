@@ -50,10 +50,27 @@ done
 expect_rejection settings_aspect "FAIL utilization" env CHECK_FINAL_DB="$database" CHECK_SETTINGS="$cases/settings_aspect.tcl" \
     openroad -no_init -exit scripts/check_final.tcl
 
+# Clock skew with ten leaves of the tree weakened, at the fast corner where the final tree passes
+edit_database "$work/weak_clock_leaves/final.odb" "$cases/weak_clock_leaves.tcl"
+expect_rejection weak_clock_leaves "FAIL clk skew" env CHECK_DB="$work/weak_clock_leaves/final.odb" CHECK_CORNER=fast \
+    FLOW_OUT="$out" FUNC_SDC=constraints/func.sdc openroad -no_init -exit scripts/check_clocks.tcl
+
 # Control outputs of a netlist with one flop left out of reset
 edit_database "$work/unreset_ready_flop/final.v" "$cases/unreset_ready_flop.tcl"
 expect_rejection unreset_ready_flop "upd_ready is unknown" env XCHECK_OUT="$work/unreset_ready_flop" \
     scripts/xcheck.sh "$work/unreset_ready_flop/final.v"
+
+# Scan chains and trunk latency on netlists with one fault each
+for case in broken_chain:"chain 3: broken after" scan_enable_low:"bits differ from scan_in"; do
+    name=${case%%:*}
+    edit_database "$work/$name/final.v" "tests/cases/netlist/$name.tcl"
+    expect_rejection "$name" "${case#*:}" python3 scripts/scan_shift.py "$work/$name/final.v" --out "$work/$name"
+done
+for case in extra_version_stage:"the ports see the flip in different cycles" extra_index_stage:"sg5_wr_index: 7 cycles"; do
+    name=${case%%:*}
+    edit_database "$work/$name/final.v" "tests/cases/netlist/$name.tcl"
+    expect_rejection "$name" "${case#*:}" python3 scripts/check_latency.py "$work/$name/final.v" --out "$work/$name"
+done
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
