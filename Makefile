@@ -109,7 +109,10 @@ signoff: $(FLOW_OUT)/final.gds
 $(FLOW_OUT)/placed.png: $(FLOW_OUT)/placed.odb flow/image.tcl
 	IMAGE_STAGE=placed $(OPENROAD) flow/image.tcl > $(FLOW_OUT)/logs/image.log 2>&1
 
-image: $(FLOW_OUT)/placed.png
+$(FLOW_OUT)/final.png: $(FLOW_OUT)/final.odb flow/image.tcl
+	IMAGE_STAGE=final $(OPENROAD) flow/image.tcl > $(FLOW_OUT)/logs/image_final.log 2>&1
+
+image: $(FLOW_OUT)/placed.png $(FLOW_OUT)/final.png
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(FLOW_OUT)/global_place.odb

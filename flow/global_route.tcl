@@ -12,10 +12,10 @@ global_route -congestion_report_file $out/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_closure global_route_before_repair
 
-# Repair on the routed wires, then route the changed nets again
+# Repair slew and capacitance on the routed wires, then route the changed nets again
+# Setup and hold are repaired after the clock tree. Repairing them again here, on the global routes' parasitics,
+# took 28 minutes for setup (-141 ps to -56 ps) and had not finished hold after 17 more, so it is left out.
 repair_design
-repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin_ps
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/congestion_repair.rpt
