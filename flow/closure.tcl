@@ -53,9 +53,8 @@ proc load_closure_stage {stage} {
 # Report setup and hold at both corners
 proc report_closure {stage} {
     report_setup $stage
-    tee -file $::out/reports/${stage}_hold.rpt -quiet {
-        report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
-        report_checks -path_delay min -fields {slew cap input_pin fanout} -digits 1
-    }
+    set report $::out/reports/${stage}_hold.rpt
+    tee -file $report -quiet {report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end}
+    tee -file $report -append -quiet {report_checks -path_delay min -fields {slew cap input_pin fanout} -digits 1}
     puts "$stage: hold WNS [format %.1f [sta::worst_slack -min]] ps, TNS [format %.1f [sta::total_negative_slack -min]] ps"
 }
