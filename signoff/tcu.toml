@@ -2,9 +2,13 @@ include = ["signoff/tcu.limits.toml", "signoff/tcu.bumps.toml"]
 design = "design.json"
 patience = 3
 
+# The database to judge; a stage name such as global_route reads an earlier one
+[vars]
+stage = "final"
+
 [files]
 synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
+odb = "build/flow/$stage.odb"
 gds = "build/flow/final.gds"
 
 [[mode]]
