@@ -24,7 +24,7 @@ FLOW_COMMON := flow/settings.tcl flow/common.tcl
 OPENROAD := openroad -no_init -exit
 STAMP := scripts/stamp.sh
 
-.PHONY: all synth floorplan pdn scan global_place place stitch clock_tree cts global_route detail_route finish gds image flow-ci check-floorplan check-cases signoff-early clean-flow FORCE
+.PHONY: all synth floorplan pdn scan global_place place stitch clock_tree cts global_route detail_route fill finish gds image flow-ci check-floorplan check-cases signoff-early clean-flow FORCE
 FORCE:
 
 all: place
@@ -62,7 +62,8 @@ $(eval $(call stage,clock_tree,$(FLOW_OUT)/stitched.odb,flow/closure.tcl $(FUNC_
 $(eval $(call stage,cts,$(FLOW_OUT)/clock_tree.odb,flow/closure.tcl $(FUNC_SDC) $(SHIFT_SDC),cts))
 $(eval $(call stage,global_route,$(FLOW_OUT)/cts.odb,flow/closure.tcl $(FUNC_SDC) $(SHIFT_SDC),global_route))
 $(eval $(call stage,detail_route,$(FLOW_OUT)/global_route.odb,flow/closure.tcl $(FUNC_SDC),routed))
-$(eval $(call stage,finish,$(FLOW_OUT)/routed.odb,flow/closure.tcl $(FUNC_SDC),final))
+$(eval $(call stage,fill,$(FLOW_OUT)/routed.odb,flow/closure.tcl $(FUNC_SDC),filled))
+$(eval $(call stage,finish,$(FLOW_OUT)/filled.odb,flow/closure.tcl $(FUNC_SDC),final))
 
 # GDS with the SRAMs as black boxes
 $(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.odb scripts/gds.sh
@@ -93,7 +94,7 @@ check-latency: $(FLOW_OUT)/final.odb
 
 check-bumps: $(FLOW_OUT)/final.odb
 	BUMPS_DB=$(FLOW_OUT)/final.odb BUMPS_OUT=build/checks/bumps.toml $(OPENROAD) scripts/bumps.tcl
-	diff build/checks/bumps.toml signoff/tcu.bumps.toml
+	scripts/compare_bumps.sh build/checks/bumps.toml signoff/tcu.bumps.toml
 
 own-checks: check-final xcheck check-clocks check-scan check-latency check-bumps check-final-cases
 

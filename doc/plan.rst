@@ -404,23 +404,33 @@ The wide station registers are clocked through ``tcu_clock_gate``, enabled
 only when an operation is moving.
 
 Each path has the same number of register stages to all ports, and all
-eight ports see an operation and a version change in the same cycle.
+eight ports see an operation and a version change in the same cycle. A path's
+latency is counted from the cycle in which the read address (or the flip
+decision) is at the macro (or the version register) input to the cycle in
+which the port shows the result, which is one more than the number of
+registers after the macro or the version register.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 46 12 12
 
    * - Path
-     - Registers
+     - Registers after the source
      - Cycles
      - Limit
-   * - Staging read to write port
-     - read address (macro), op register, centre, quarter, port station
-     - 4
+   * - Entry read to ``wr_data``
+     - op register, centre, quarter, port station
+     - 5
+     - 6
+   * - Header read to ``wr_op``, ``wr_table``, ``wr_index``, ``wr_mask``
+       and ``wr_ver``
+     - the walk's entry-stage register (``entry_index_q`` and the other
+       header fields), op register, centre, quarter, port station
+     - 6
      - 6
    * - Version to port
-     - version register, centre, quarter, port station
-     - 3
+     - centre, quarter, port station
+     - 4
      - 5
    * - Return to tracker
      - port station, quarter, centre
@@ -431,7 +441,12 @@ eight ports see an operation and a version change in the same cycle.
      - 9 to 22
      - none
 
-Both paths have two cycles of margin. Each hop between stations spans less than
+``scripts/check_latency.py`` counts these stages on the final netlist, for
+every bit of every port, and fails on a count over the limit or on two ports
+or two groups that differ. The header path meets the limit with no cycle to
+spare, so the trunk must not gain a stage on it.
+
+Each hop between stations spans less than
 100 um (centre to quarter station is a quarter of the width, about 95 um, and
 a quarter station to its farthest port station three sixteenths, about
 71 um), about 45 ps of buffered wire in the 889 ps cycle. The first hop
@@ -690,32 +705,68 @@ Registers on port paths (the west input registers, the AXI4-Lite registers
 and the eight port stations) must lie within 30 ps of their mean arrival,
 because the port budgets count from that mean.
 
-The figures in this section are estimates from the SS tables. No clock tree
-has been built yet, and the script that will measure insertion and skew at
-each tree build does not exist yet. Until then the table below gives
-budgets and estimates, which the measurements will replace.
+Tree as built
+-------------
+
+The tree builder of the flow cannot follow this plan unaided. It builds one
+tree for the ungated registers and another for the clock gates, balances the
+two with delay buffers, and places its root at the centre of the sinks, so
+that the port's driver charges the wire from the corner. The clock tree stage
+(``flow/clock_tree.tcl``) therefore corrects its result in four steps.
+
+1. A ``BUFx16f`` SLVT buffer is placed at the clock pin's corner.
+2. Every delay buffer that the tree builder inserted is bypassed.
+3. Each clock gate is moved to the tree net, within 80 um, whose arrival plus
+   an estimate of the added wire (0.15 ps/um) is nearest the ungated
+   registers' mean arrival less the delay of the gate's own branch.
+4. Each SRAM clock pin gets a leaf buffer of its own, fed from the input of
+   the nearest leaf buffer that drives only registers, because a macro clock
+   pin loads 25 fF.
+
+All clock buffers are SLVT ``BUFx12f`` and ``BUFx16f``. The SRAM clock pins
+are disconnected while the tree is built, so that the tree builder does not
+put them on the gates' tree. ``scripts/check_clocks.tcl`` measures insertion
+(the latest arrival at a register or macro clock pin, 5% late derate
+included) and skew (latest less earliest) for each clock and over both, at one
+corner per session, and fails when a figure is over its limit. The measured
+figures are in the table below. The port registers' distance from their mean
+is measured by the sign-off command's clock check.
+
+The figures measured after the tree rest on wires estimated from placement.
+On the global routes the same tree reads far worse. A net of the fifth tree
+level (``clknet_5_25__leaf_clk_regs``, 68.5 fF) delays the leaf behind it by
+130 ps at FF, and two neighbouring leaves of the header pool are clocked
+259 ps and 421 ps after the pin at FF. The upper levels need shorter
+segments between buffers or the 0.16 um wires described below, and the
+check must be run on extracted parasitics.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock figure
      - Limit
-     - Estimate or budget
+     - Budget or estimate
+     - Measured
    * - ``clk`` insertion, largest
      - 350 ps
      - 316 ps, estimate with SLVT and LVT buffers and derate
+     - 389 ps at SS, 285 ps at FF (after repair, placement estimate with M5 clock wires, commit fd1d5dc)
    * - ``clk_axi`` insertion, largest
      - 420 ps
-     - near the ``clk`` figure once balanced, estimate
+     - near the ``clk`` figure once balanced
+     - 365 ps at SS, 259 ps at FF (same run)
    * - Skew over both clocks
      - 80 ps
      - 70 ps, budget above
+     - 48.6 ps at SS, 50.2 ps at FF (same run)
    * - Port registers, largest distance from their mean
      - 30 ps
      - 30 ps, budget
+     - not measured yet
    * - SLVT share of cells
      - 35%
-     - a few tens of buffers, estimate
+     - a few tens of buffers
+     - 1.9% of logic cells (1,322 of 67,958) after global routing, same run
 
 Double-width wires are not available for the clock trunk. The technology
 LEF's width table for M6 and M7 allows only 0.032 um and 0.16 um or wider,
@@ -847,32 +898,45 @@ M comes from the macros' LEF sizes.
      - 14,782.15
 
 A is the figure that synthesis with scan gives, and RTL freeze fixes it and
-the outline with it. The first synthesis at ``N_INFLIGHT`` 16 gives the
-estimate below. It counts each of the 11,523 flops at the area of its scan
-twin (``SDFHx1`` for ``DFFHQNx1``, 0.073 um2 more) and the 23 clock gates at
-their LEF size, as the floorplan script does. The floorplan stage has not yet
-been run at ``N_INFLIGHT`` 16, and its figure replaces this one.
+the outline with it. The floorplan stage counts each flop at the area of its
+scan twin (``SDFHx1`` for ``DFFHQNx1``) and the 23 clock gates at their LEF
+size.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit d66842a. The first full pass, through scan, the
+clock tree, repair and routing, called for no RTL change, so the figures
+below are those of the synthesis and floorplan stages of that RTL (``make floorplan``, commit
+4ccce42). A later RTL change needs a reason from a report, a review finding
+or a failing test, and is recorded with it in ``runs/``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Outline figure, derived from the first synthesis
+   * - Frozen figure
      - Value
-   * - Standard cells in the synthesis report (um2)
-     - 7,406
-   * - Scan twins and clock gates added (um2)
-     - 846
+   * - RTL commit
+     - d66842a
+   * - ``N_INFLIGHT``
+     - 16
+   * - Cells after synthesis, the 16 macros included
+     - 58,271
+   * - Flops
+     - 11,683
+   * - Synthesized area, standard cells and macros (um2)
+     - 21,893 (7,111 of standard cells and 14,782 of macros)
    * - Cell area after scan, A (um2)
-     - 8,252
+     - 8,285
    * - Core at 50%, width by height (um)
-     - about 372 by 124
+     - 372.65 by 124.20 (46,284 um2, 49.8% used)
    * - Die, with the margins above (um)
-     - about 385 by 128
+     - 385.61 by 128.52
 
 Sizes in this section that depend on the width, and the clock distances
 derived from them, are quoted at an earlier estimate of 9,000 um2 for A,
-which gives a core of 377.7 by 125.9 um. The synthesis figure makes each
-dimension about 1.5% smaller, so those sizes are slightly conservative.
+which gives a core of 377.7 by 125.9 um. The frozen outline is about 1.3%
+smaller in each dimension, so those sizes are slightly conservative.
 
 Macro row
 ---------

@@ -1,4 +1,4 @@
-# Detailed routing and fill
+# Detailed routing
 source flow/closure.tcl
 load_closure_stage global_route
 
@@ -14,14 +14,4 @@ while {[check_antennas] && $round < 3} {
     incr round
 }
 check_antennas -report_file $out/reports/route_antennas.rpt
-
-# Fill the rows
-filler_placement [concat {*}[lmap size {x10 x6 x4 x2 x1} {list DECAP${size}_ASAP7_75t_L}] FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L]
-check_placement -verbose
-global_connect
-check_supplies placed
-
-# Report and save
-estimate_parasitics -placement
-report_closure routed
 write_stage routed

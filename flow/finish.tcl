@@ -1,6 +1,6 @@
 # Final views and extracted timing
 source flow/closure.tcl
-load_closure_stage routed
+load_closure_stage filled
 
 # Write the database, DEF and netlist
 write_db $out/final.odb

@@ -2,7 +2,8 @@ Runs
 ====
 
 Each row is one run that decided something. Timing is at SS with 5% OCV and
-25 ps setup uncertainty, with ideal clocks. Hold, overflow and DRC have no
+25 ps setup uncertainty, with ideal clocks before the clock tree and
+propagated clocks after it. Hold is at FF. Hold, overflow and DRC have no
 figure before the clock tree and routing exist.
 
 .. list-table::
@@ -80,3 +81,30 @@ figure before the clock tree and routing exist.
      - 0.80 weighted congestion estimate
      -
      - 23,665
+   * - clock tree and its repair (clock-tree.rst, first-full-pass.rst)
+     - fd1d5dc
+     - clock tree, repair
+     - +0.2
+     - 0.0
+     - -12.0
+     -
+     -
+     - 24,169
+   * - global routing (first-full-pass.rst)
+     - fd1d5dc
+     - global routing
+     - -140.5
+     - -90,795
+     - -100.6
+     - 0
+     -
+     - 24,317
+   * - detailed routing (first-full-pass.rst)
+     - fd1d5dc
+     - detailed routing, no database written
+     -
+     -
+     -
+     - 0
+     - 0 at the router's last iteration
+     -

@@ -55,6 +55,11 @@ edit_database "$work/weak_clock_leaves/final.odb" "$cases/weak_clock_leaves.tcl"
 expect_rejection weak_clock_leaves "FAIL clk skew" env CHECK_DB="$work/weak_clock_leaves/final.odb" CHECK_CORNER=fast \
     FLOW_OUT="$out" FUNC_SDC=constraints/func.sdc openroad -no_init -exit scripts/check_clocks.tcl
 
+# Bump points against a table with one point moved
+BUMPS_DB="$database" BUMPS_OUT="$work/bumps.toml" openroad -no_init -exit scripts/bumps.tcl > "$work/bumps.log" 2>&1 ||
+    { echo "cannot find the bump points, see $work/bumps.log"; exit 1; }
+expect_rejection bumps_moved "differ" scripts/compare_bumps.sh "$work/bumps.toml" "$cases/bumps_moved.toml"
+
 # Control outputs of a netlist with one flop left out of reset
 edit_database "$work/unreset_ready_flop/final.v" "$cases/unreset_ready_flop.tcl"
 expect_rejection unreset_ready_flop "upd_ready is unknown" env XCHECK_OUT="$work/unreset_ready_flop" \

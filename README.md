@@ -9,16 +9,28 @@ transaction that a stage rejects is rolled back unseen. The block is one flat
 ASAP7 design (level `tcu`) at 1.125 GHz with 16 SRAM macros, written in
 SystemVerilog and built by the project's own Yosys and OpenROAD Tcl flow.
 
-![The placed block, macros along the south edge](runs/placed.png)
+![The block after global routing, macros along the south edge](runs/global_route.png)
 
-The picture shows the placed database of commit d66842a: the macro row
-on the south edge in data-flow order, the logic above it, and the stage-group
-pins along the north edge.
+The picture shows the database after global routing in the first full pass
+(flow of commit fd1d5dc, RTL frozen at commit d66842a): the macro row on the
+south edge in data-flow order, the logic and clock and hold buffers above it,
+and the stage-group pins along the north edge.
 
-The design is **not signed off**. The flow ends at detailed placement. Scan
-chain stitching, the clock tree, hold repair, routing, GDS and the whole
-sign-off run are still to come, and every sign-off check that needs them is
-listed in `signoff/pending`.
+The design is **not signed off**. The first full pass took the frozen RTL
+through scan stitching, the clock tree, repair and global routing, and
+detailed routing converged to no violation, but that stage then stopped at
+its filler step before writing the database. There is therefore no routed
+database, final netlist or GDS yet, and no whole `signoff run` has been made.
+On the global route database the function, logic and placement checks of
+`signoff` pass. Every open check stands in `signoff/pending` with its cause,
+and `runs/first-full-pass.rst` records the pass.
+
+RTL freeze: the RTL is frozen at commit d66842a with `N_INFLIGHT` 16, 58,271
+cells after synthesis (the 16 macros included), 21,893 um2 of synthesized
+area (7,111 um2 of standard cells and 14,782 um2 of macros) and a core of
+372.65 x 124.20 um at 50% utilization and 3:1 (die 385.61 x 128.52 um). A
+later RTL change needs a reason from a report, a review finding or a failing
+test.
 
 ## Targets and results
 
@@ -27,18 +39,20 @@ uncertainty, scan flops and clock gates, unless a row says otherwise.
 
 | Target | Limit | Result | Made by |
 | --- | --- | --- | --- |
-| Core clock | 889 ps | placed WNS -6.3 ps, TNS -26.7 ps (ideal clocks, no tree) | `make place`, commit d66842a |
-| Sustained commit rate | at least 0.99 entries per cycle | 0.998 | signoff bench, workload run, commit d66842a |
-| Cells | about 50,000, `N_INFLIGHT` 16 to 48 | 58,162 at first synthesis (`N_INFLIGHT` 16); 59,821 standard cells placed | first synthesis, commit 45c9525; `make place`, commit d66842a |
-| Starting utilization | 50% | 49.8% after scan replacement, 51% after placement repair | `make place`, commit d66842a |
-| Outline | three times as wide as tall | core 372.65 x 124.20 um | `make place`, commit d66842a |
-| Staging read to farthest write port | at most 6 cycles | 4 register stages by construction; not measured on a routed netlist | the plan, Trunk |
-| Flip at all ports | same cycle, at most 5 cycles after the decision | same cycle on every run of the testbench; 3 register stages by construction | signoff bench, commit d66842a |
-| Insertion delay, skew | 350 ps (420 ps on `clk_axi`), 80 ps | no clock tree yet | none |
-| SLVT share | at most 35% of cells | 11 cells (0.02%); 98.9% of cells are LVT | `make place`, commit d66842a |
-| Static IR drop | at most 3% per rail | not analysed yet | none |
-| Coverage | 90% of lines and branches | 99.8% lines, 99.1% branches | signoff coverage, commit d66842a |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | signoff mutants, commit d66842a |
+| Core clock | 889 ps | WNS +0.2 ps after the tree and repair (placement estimate); -140.5 ps, TNS -90.8 ns on the global routes | `make finish`, flow of commit fd1d5dc |
+| Hold, SS and FF | 8 ps uncertainty | -12.0 ps after repair (placement estimate, both corners loaded); -100.6 ps on the global routes | same run |
+| Sustained commit rate | at least 0.99 entries per cycle | 0.998 | signoff bench, workload run, CI on commit 2622ef1 |
+| Cells | about 50,000, `N_INFLIGHT` 16 to 48 | 58,271 after synthesis, 67,958 logic cells after global routing (5,963 hold buffers) | same run |
+| Starting utilization | 50% | 49.8% after scan replacement, 52.5% after global routing | same run |
+| Outline | three times as wide as tall | core 372.65 x 124.20 um | same run |
+| Staging read to farthest write port | at most 6 cycles | 5 cycles from the entry read, 6 from the header read | `scripts/check_latency.py` on the clock-tree netlist, commit edb0285 |
+| Flip at all ports | same cycle, at most 5 cycles after the decision | same cycle at all eight ports, 4 cycles | same run |
+| Insertion delay | 350 ps (420 ps on `clk_axi`) | 389 ps at SS, 285 ps at FF; `clk_axi` 365 ps (placement estimate) | `scripts/check_clocks.tcl` on the repaired tree, flow of commit fd1d5dc |
+| Skew | 80 ps | 48.6 ps at SS, 50.2 ps at FF (placement estimate); about 160 ps between two leaves on the global routes | same run |
+| SLVT share | at most 35% of cells | 1.9% (1,322 of 67,958 logic cells) | `scripts/check_final.tcl` on the global route database, same flow |
+| Static IR drop | at most 3% per rail | not analysed yet (needs the routed database) | none |
+| Coverage | 90% of lines and branches | 99.8% lines, 99.1% branches | signoff coverage, CI on commit 2622ef1 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | signoff mutants, CI on commit 2622ef1 |
 | Protocol models | no error | message model 18.9 million states, checker model 4.6 million, no error | `make model`, commit f83fe15 |
 
 The runs behind these figures are described in `runs/`, with the table of
@@ -53,7 +67,9 @@ The project needs these installed tools:
 | `signoff` (1.6d) | the project's sign-off: only SIGNOFF PASS from it is signed off |
 | Yosys with `read_slang` | synthesis |
 | OpenROAD and OpenSTA | floorplan, power grid, placement and timing |
-| Verilator | the testbench (run by `signoff`) |
+| Verilator | the testbench (run by `signoff`) and the scan shift simulation |
+| Icarus Verilog (Debian package `iverilog`) | the four-state simulation of the final netlist |
+| KLayout with its Python module (`$PYTHON_EXE`) | streaming the GDS |
 | Python 3 | the reference model and case generator |
 | rumur (Debian package) | the protocol models, outside CI |
 | The ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`) | cells, macros and their views |
@@ -62,9 +78,9 @@ The project needs these installed tools:
 
 The test command is `make ci`, which `.ci/run` calls. It runs, in order:
 
-1. `signoff run signoff/tcu.toml --only lock,design,bench,mutants`: the
-   design's JSON, the twelve testbench runs against the reference model, and
-   the mutation check.
+1. `signoff run signoff/tcu.toml --only lock,design,bench,mutants,coverage`:
+   the design's JSON, the twelve testbench runs against the reference model,
+   the mutation check and line and branch coverage.
 2. `make flow-ci check-cases`: synthesis, floorplan, power grid, scan
    replacement and global placement, stopping on an unconstrained endpoint, a
    constraint that matches nothing, an illegal macro or an unconnected supply;
@@ -78,6 +94,9 @@ Other targets:
 | Target | Does |
 | --- | --- |
 | `make place` | the flow through detailed placement, into `build/flow` |
+| `make finish`, `make gds` | the flow on to scan stitching, the clock tree, repair, routing, fill and the final views (`final.odb`, `final.def`, `final.v`, `final.spef`), and the GDS with the SRAMs as black boxes |
+| `make signoff` | the whole flow from a clean checkout, the whole `signoff run` and every own check below; it takes hours and runs outside CI |
+| `make own-checks` | the own checks on the final design, each also run against its bad input by `make check-final-cases` |
 | `make image` | the layout picture of the placed database |
 | `make bench`, `make coverage`, `make mutants` | the function checks of `signoff` alone |
 | `make cases` | regenerates `tests/cases/*.hex` from `model/tcu_ref.py` |
@@ -88,6 +107,24 @@ rebuilds what changed and nothing else. The thread count is pinned by
 `THREADS` (default 4), and runs repeat exactly at a fixed count. `build/` is
 where every result goes.
 
+## Own checks
+
+`signoff` judges the design. These scripts cover the targets that it does not
+measure, each fails on a miss or when it cannot run, and each is run against
+a bad input in `tests/cases/` by `make check-final-cases`.
+
+| Check | Target | Script |
+| --- | --- | --- |
+| Scan shift | every flop on one of 16 chains, and a random pattern flushed through each chain in Verilator at 250 MHz | `scripts/scan_shift.py` |
+| Four-state simulation | no control output unknown after reset, in Icarus on the final netlist | `scripts/xcheck.sh` |
+| Latency | staging read to every write port at most 6 cycles, the flip at all eight ports in one cycle and at most 5 cycles after the decision, on the final netlist | `scripts/check_latency.py` |
+| Clock tree | insertion at most 350 ps (420 ps on `clk_axi`) and skew at most 80 ps, register and SRAM clock pins, one corner per session | `scripts/check_clocks.tcl` |
+| Final layout | outline and legal density, SLVT share at most 35% of cells, north pin order and even spacing | `scripts/check_final.tcl` |
+| Bump points | the supply sources in `signoff/tcu.bumps.toml` equal those that `scripts/bumps.tcl` finds on the final grid | `scripts/compare_bumps.sh` (`make check-bumps`) |
+| Floorplan and scan targets in CI | utilization, keep-outs, pin sides and order, macro orientation, scan flops, routing layers | `scripts/check_floorplan.tcl` |
+
+The block is flat, so flat timing across a hierarchy does not apply to it.
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -97,7 +134,7 @@ where every result goes.
 | `model/` | the reference model (`tcu_ref.py`) and the Murphi models |
 | `constraints/` | the SDC for the functional and scan-shift modes |
 | `flow/` | the flow, one script per stage |
-| `scripts/` | stage stamps and the floorplan and scan check |
+| `scripts/` | stage stamps, the GDS stream, and the project's own checks |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `tests/cases/` | test inputs that the project writes |
 | `doc/` | the specification and integration notes |
@@ -105,12 +142,27 @@ where every result goes.
 
 ## Open items and known weaknesses
 
-- No clock tree, scan stitching, routing or GDS yet, so most sign-off checks
-  cannot run; `signoff/pending` lists them. signoff keeps one list of open
-  items, so there is no `tb/pending`.
-- The insertion and skew measurement script, the four-state reset simulation,
-  the scan shift simulation and the latency checks on the routed netlist are
-  not written yet.
+- No routed database yet (see above). `signoff/pending` lists every check that has not passed, with
+  its cause. signoff keeps one list of open items, so there is no
+  `tb/pending`.
+- Timing on the global routes is far from the estimate after the tree: setup
+  -140.5 ps (the walk's loop into the staging header macros, with 81 ps of
+  clock skew against it) and hold -100.6 ps (neighbouring header-pool flops
+  on leaves 160 ps apart at FF). The tree's upper nets are long at 20 ohm/um
+  (one delays its leaf by 130 ps at FF). The tree needs shorter buffered
+  segments or wide wires on its upper levels, and its check must be run on
+  the routed parasitics.
+- Insertion at SS is 389 ps against 350 ps on the placement estimate.
+- The flow repairs hold with the slow and fast corners loaded together, which
+  gives a divided clock the slow latency up to its divider at the fast corner
+  too. Hold buffers went into paths into `clk_axi` registers that sign-off,
+  one corner at a time, may not need (the scan input of the first flop of
+  chain 1, an AXI4-Lite register, got seven and then failed setup by 112 ps).
+  Starting each chain on a `clk` register and repairing hold with the fast
+  corner alone are the next changes.
+- The header read reaches `wr_op`, `wr_table`, `wr_index`, `wr_mask` and
+  `wr_ver` in exactly 6 cycles, the limit, counted from the cycle in which the
+  read address is at the macro.
 - Four mutants survive the testbench. Three are judged unobservable at the
   ports (a recency-filter bit that only adds a false dependency, a return
   clock-gate enable, the head slot of a discarded transaction). The pick's
@@ -119,4 +171,3 @@ where every result goes.
 - `max_length` commits 0.661 entries per cycle over its window (about 0.49 in
   steady state), as the specification derives for transactions above about
   500 records.
-- The block is flat, so flat timing across a hierarchy does not apply.
