@@ -57,6 +57,24 @@ foreach chain [dict keys $ordered] {
     dict set ordered $chain [concat [lreplace $members $index $index] [list $last]]
 }
 
+# Start each chain on a flop of the core clock
+# The scan input is timed against clk in the functional mode too, and a chain that started on an AXI4-Lite
+# register had its input path timed into clk_axi, where hold repair with both corners loaded overstated the
+# capture clock's latency and padded the path until it missed setup. The nearest flop on clk or a gated branch of
+# it is moved to the front.
+foreach chain [dict keys $ordered] {
+    set members [dict get $ordered $chain]
+    for {set index 0} {$index < [llength $members]} {incr index} {
+        set net [[[lindex $members $index 0] findITerm CLK] getNet]
+        if {$net ne "NULL" && [$net getName] ne "clk_axi"} break
+    }
+    if {$index == [llength $members]} {
+        error "chain $chain has no flop on the core clock"
+    }
+    set first [lindex $members $index]
+    dict set ordered $chain [concat [list $first] [lreplace $members $index $index]]
+}
+
 # Connect each chain from its scan input through every flop to its scan output
 set wire 0.0
 for {set chain 0} {$chain < $chains} {incr chain} {
