@@ -134,8 +134,10 @@ What was not run or not met
   the placement estimate hid, and the tree must be rebuilt before routing
   is judged.
 - The flow's hold repair loads both corners, which overstates the divided
-  clock's latency at FF, and chain 1 starts on an AXI4-Lite register, whose
-  scan input got seven hold buffers and then failed setup by 112 ps.
+  clock's latency at FF, and chain 1 started on an AXI4-Lite register, whose
+  scan input got seven hold buffers and then failed setup by 112 ps. The
+  stitch stage now starts each chain on a flop of the core clock (commit
+  6d7d11b), which has been run through the stitch stage only.
 - ``scripts/check_clocks.tcl`` has run only on placement estimates, and the
   bump points in ``signoff/tcu.bumps.toml`` were found on the clock tree
   database's grid, which later stages do not change.

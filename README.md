@@ -158,8 +158,9 @@ The block is flat, so flat timing across a hierarchy does not apply to it.
   too. Hold buffers went into paths into `clk_axi` registers that sign-off,
   one corner at a time, may not need (the scan input of the first flop of
   chain 1, an AXI4-Lite register, got seven and then failed setup by 112 ps).
-  Starting each chain on a `clk` register and repairing hold with the fast
-  corner alone are the next changes.
+  The stitch stage now starts each chain on a flop of the core clock (commit
+  6d7d11b, run through the stitch stage only). Repairing hold with the fast
+  corner alone is the next change.
 - The header read reaches `wr_op`, `wr_table`, `wr_index`, `wr_mask` and
   `wr_ver` in exactly 6 cycles, the limit, counted from the cycle in which the
   read address is at the macro.
