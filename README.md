@@ -42,10 +42,10 @@ uncertainty, scan flops and clock gates, unless a row says otherwise.
 | Core clock | 889 ps | WNS +0.2 ps after the tree and repair (placement estimate); -140.5 ps, TNS -90.8 ns on the global routes | `make finish`, flow of commit fd1d5dc |
 | Hold, SS and FF | 8 ps uncertainty | -12.0 ps after repair (placement estimate, both corners loaded); -100.6 ps on the global routes | same run |
 | Sustained commit rate | at least 0.99 entries per cycle | 0.998 | signoff bench, workload run, CI on commit 2622ef1 |
-| Cells | about 50,000, `N_INFLIGHT` 16 to 48 | 58,271 after synthesis, 67,958 logic cells after global routing (5,963 hold buffers) | same run |
-| Starting utilization | 50% | 49.8% after scan replacement, 52.5% after global routing | same run |
-| Outline | three times as wide as tall | core 372.65 x 124.20 um | same run |
-| Staging read to farthest write port | at most 6 cycles | 5 cycles from the entry read, 6 from the header read | `scripts/check_latency.py` on the clock-tree netlist, commit edb0285 |
+| Cells | about 50,000, `N_INFLIGHT` 16 to 48 | 58,271 after synthesis, 67,958 logic cells after global routing (5,963 hold buffers) | `make finish`, flow of commit fd1d5dc |
+| Starting utilization | 50% | 49.8% after scan replacement, 52.5% after global routing | `make finish`, flow of commit fd1d5dc |
+| Outline | three times as wide as tall | core 372.65 x 124.20 um | `make floorplan`, flow of commit fd1d5dc |
+| Staging read to farthest write port | at most 6 cycles | 5 cycles from the entry read, 6 from the header read | `scripts/check_latency.py` on the global route netlist, flow of commit fd1d5dc |
 | Flip at all ports | same cycle, at most 5 cycles after the decision | same cycle at all eight ports, 4 cycles | same run |
 | Insertion delay | 350 ps (420 ps on `clk_axi`) | 389 ps at SS, 285 ps at FF; `clk_axi` 365 ps (placement estimate) | `scripts/check_clocks.tcl` on the repaired tree, flow of commit fd1d5dc |
 | Skew | 80 ps | 48.6 ps at SS, 50.2 ps at FF (placement estimate); about 160 ps between two leaves on the global routes | same run |
