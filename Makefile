@@ -72,7 +72,7 @@ $(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.odb scripts/gds.sh
 gds: $(FLOW_OUT)/final.gds
 
 # Own checks on the final design
-.PHONY: check-final check-final-cases xcheck check-clocks check-scan check-latency check-bumps own-checks signoff
+.PHONY: check-final check-final-cases xcheck check-clocks check-clocks-tree check-scan check-latency check-bumps own-checks signoff
 check-final: $(FLOW_OUT)/final.odb
 	CHECK_FINAL_DB=$(FLOW_OUT)/final.odb $(OPENROAD) scripts/check_final.tcl
 
@@ -82,9 +82,23 @@ check-final-cases: $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.v
 xcheck: $(FLOW_OUT)/final.odb
 	scripts/xcheck.sh $(FLOW_OUT)/final.v
 
+# Both corners run, and the target fails if either misses.
 check-clocks: $(FLOW_OUT)/final.odb
-	CHECK_CORNER=slow CHECK_DB=$(FLOW_OUT)/final.odb CHECK_SPEF=$(FLOW_OUT)/final.spef $(OPENROAD) scripts/check_clocks.tcl
-	CHECK_CORNER=fast CHECK_DB=$(FLOW_OUT)/final.odb CHECK_SPEF=$(FLOW_OUT)/final.spef $(OPENROAD) scripts/check_clocks.tcl
+	status=0; \
+	for corner in slow fast; do \
+		CHECK_CORNER=$$corner CHECK_DB=$(FLOW_OUT)/final.odb CHECK_SPEF=$(FLOW_OUT)/final.spef \
+			$(OPENROAD) scripts/check_clocks.tcl || status=1; \
+	done; \
+	exit $$status
+
+# Clock insertion and skew on the global routes of the clock tree stage, both corners
+check-clocks-tree: $(FLOW_OUT)/clock_tree.odb
+	status=0; \
+	for corner in slow fast; do \
+		CHECK_CORNER=$$corner CHECK_DB=$(FLOW_OUT)/clock_tree.odb CHECK_GLOBAL_ROUTE=1 \
+			$(OPENROAD) scripts/check_clocks.tcl || status=1; \
+	done; \
+	exit $$status
 
 check-scan: $(FLOW_OUT)/final.odb
 	python3 scripts/scan_shift.py $(FLOW_OUT)/final.v --out build/scansim --threads $(THREADS)
@@ -102,7 +116,7 @@ own-checks: check-final xcheck check-clocks check-scan check-latency check-bumps
 # Every own check runs even when the command or another check fails, and the target fails if any did.
 signoff: $(FLOW_OUT)/final.gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/tcu || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/tcu || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 

@@ -5,6 +5,7 @@ source flow/common.tcl
 set corner $::env(CHECK_CORNER)
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$out/final.odb"}]
 set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
+set routed_estimate [expr {[info exists ::env(CHECK_GLOBAL_ROUTE)] && $::env(CHECK_GLOBAL_ROUTE)}]
 set limits {clk 350 clk_axi 420}
 set skew_limit 80
 
@@ -27,6 +28,14 @@ set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
 if {$spef ne ""} {
     read_spef $spef
+} elseif {$routed_estimate} {
+    # The database's routing guides give each wire its layer and length
+    if {![llength [[[ord::get_db_block] findNet clk] getGuides]]} {
+        error "CHECK_GLOBAL_ROUTE set, but $database holds no global routes"
+    }
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    estimate_parasitics -global_routing
+    puts "note: wire parasitics estimated from the database's global routes"
 } else {
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement

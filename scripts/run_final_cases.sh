@@ -55,6 +55,11 @@ edit_database "$work/weak_clock_leaves/final.odb" "$cases/weak_clock_leaves.tcl"
 expect_rejection weak_clock_leaves "FAIL clk skew" env CHECK_DB="$work/weak_clock_leaves/final.odb" CHECK_CORNER=fast \
     FLOW_OUT="$out" FUNC_SDC=constraints/func.sdc openroad -no_init -exit scripts/check_clocks.tcl
 
+# Clock figures on global routes, from a database whose clock net has none
+edit_database "$work/unrouted_clock/final.odb" "$cases/unrouted_clock.tcl"
+expect_rejection unrouted_clock "holds no global routes" env CHECK_DB="$work/unrouted_clock/final.odb" CHECK_CORNER=fast \
+    CHECK_GLOBAL_ROUTE=1 FLOW_OUT="$out" FUNC_SDC=constraints/func.sdc openroad -no_init -exit scripts/check_clocks.tcl
+
 # Bump points against a table with one point moved
 BUMPS_DB="$database" BUMPS_OUT="$work/bumps.toml" openroad -no_init -exit scripts/bumps.tcl > "$work/bumps.log" 2>&1 ||
     { echo "cannot find the bump points, see $work/bumps.log"; exit 1; }
