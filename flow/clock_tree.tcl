@@ -28,8 +28,10 @@ foreach inst [$block getInsts] {
 puts "Disconnected [llength $macro_clocks] macro clock pins"
 
 # Build the tree
+# On the global routes, trunk wires of up to 250 um between buffers and leaf clusters spread over 90 um delayed
+# some leaves by 130 ps more than their neighbours, which the placement estimate did not show.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
-    -repair_clock_nets
+    {*}$clock_tree_args -repair_clock_nets
 
 # Buffer the clock at its pin
 # The tree's root buffer is placed at the centre of its sinks, so without a buffer at the pin the port's weak
@@ -109,50 +111,68 @@ proc mean_arrival {iterms} {
 
 # Move each clock gate to the tree net that balances its branch
 # The tree builder clocks the gates about as late as the ungated registers, so the gated registers came out one
-# gate and two buffer levels (about 110 ps) late. Each gate is moved to the net, within 80 um, whose arrival plus
-# an estimate of the added wire (0.15 ps/um) is nearest the ungated registers' mean arrival less its branch's delay.
+# gate and two buffer levels (about 110 ps) late. Each gate is moved to the tree point, within reach, whose
+# arrival plus an estimate of the added wire (0.15 ps/um) is nearest the ungated registers' mean arrival less its
+# branch's delay. On the placement estimate the points are the tree's buffer outputs and every gate moves; on the
+# global routes they are the tree's load pins, whose arrival includes the wire to them, and a gate moves only when
+# that brings it more than 5 ps nearer.
 set dbu [$block getDbUnitsPerMicron]
-lassign [walk_tree [[$block findBTerm clk] getNet]] tree_nets registers gates
-set target [mean_arrival $registers]
-puts [format "Ungated clock pins: %d, mean arrival %.1f ps, %d clock gates" [llength $registers] $target [llength $gates]]
-set candidates {}
-foreach net $tree_nets {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            lassign [$iterm getAvgXY] found x y
-            lappend candidates [list $net [arrival $iterm] $x $y]
+proc balance_gates {points min_gain} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [walk_tree [[$block findBTerm clk] getNet]] tree_nets registers gates
+    set target [mean_arrival $registers]
+    puts [format "Ungated clock pins: %d, mean arrival %.1f ps, %d clock gates" [llength $registers] $target \
+        [llength $gates]]
+    set candidates {}
+    foreach net $tree_nets {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] == ($points eq "outputs")} {
+                lassign [$iterm getAvgXY] found x y
+                lappend candidates [list $net [arrival $iterm] $x $y]
+            }
         }
     }
-}
-set moves {}
-foreach gate $gates {
-    lassign [walk_tree [[[$gate getInst] findITerm GCLK] getNet]] branch_nets branch_registers
-    if {![llength $branch_registers]} continue
-    set depth [expr {[mean_arrival $branch_registers] - [arrival $gate]}]
-    set wanted [expr {$target - $depth}]
-    lassign [$gate getAvgXY] found gate_x gate_y
-    set best ""
-    foreach candidate $candidates {
-        lassign $candidate net net_arrival x y
-        set distance [expr {double(abs($x - $gate_x) + abs($y - $gate_y)) / $dbu}]
-        if {$distance > 80} continue
-        set miss [expr {abs($net_arrival + 0.15 * $distance - $wanted)}]
-        if {$best eq "" || $miss < $best_miss} {
-            lassign [list $net $miss $distance] best best_miss best_distance
+    set moves {}
+    foreach gate $gates {
+        lassign [walk_tree [[[$gate getInst] findITerm GCLK] getNet]] branch_nets branch_registers
+        if {![llength $branch_registers]} continue
+        set now [arrival $gate]
+        set depth [expr {[mean_arrival $branch_registers] - $now}]
+        set wanted [expr {$target - $depth}]
+        lassign [$gate getAvgXY] found gate_x gate_y
+        if {$points eq "outputs"} {
+            lassign {"" 0 0} best best_miss best_distance
+        } else {
+            lassign [list [$gate getNet] [expr {abs($now - $wanted)}] 0] best best_miss best_distance
+        }
+        set stay_miss $best_miss
+        foreach candidate $candidates {
+            lassign $candidate net net_arrival x y
+            set distance [expr {double(abs($x - $gate_x) + abs($y - $gate_y)) / $dbu}]
+            if {$distance > $::clock_gate_reach_um} continue
+            set miss [expr {abs($net_arrival + 0.15 * $distance - $wanted)}]
+            if {$best eq "" || $miss < $best_miss - $min_gain} {
+                lassign [list $net $miss $distance] best best_miss best_distance
+            }
+        }
+        if {$best eq ""} {
+            error "no tree net within $::clock_gate_reach_um um of [[$gate getInst] getName]"
+        }
+        puts [format "%-48s at %5.1f ps, branch %5.1f ps, wanted %5.1f ps, on %s (%.0f um, %.1f ps off)" \
+            [[$gate getInst] getName] $now $depth $wanted [$best getName] $best_distance $best_miss]
+        if {$best ne [$gate getNet]} {
+            lappend moves [list $gate $best]
         }
     }
-    if {$best eq ""} {
-        error "no tree net within 80 um of [[$gate getInst] getName]"
+    foreach move $moves {
+        lassign $move gate net
+        $gate disconnect
+        $gate connect $net
     }
-    lappend moves [list $gate $best]
-    puts [format "%-48s branch %5.1f ps, wanted %5.1f ps, moved to %s (%.0f um)" [[$gate getInst] getName] $depth \
-        $wanted [$best getName] $best_distance]
+    puts "Moved [llength $moves] clock gates"
 }
-foreach move $moves {
-    lassign $move gate net
-    $gate disconnect
-    $gate connect $net
-}
+balance_gates outputs 0
 
 # Remove tree buffers left without loads
 set removed 0
@@ -231,5 +251,40 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_skew
 report_setup clock_tree
+
+# Double width and spacing on the trunk
+# The plan's trunk is double width: at about 20 ohm/um on M4 and M5, the wire, not the buffers, set the delay of
+# the upper levels. Every clock net that drives no register or macro pin gets the rule.
+create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+set trunk 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set leaf 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![$iterm isOutputSignal] && ([$master isSequential] || [$master isBlock])} {
+            set leaf 1
+        }
+    }
+    if {!$leaf} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+        incr trunk
+    }
+}
+puts "Trunk nets with double width and spacing: $trunk"
+
+# Balance the clock gates again on the global routes
+# Routed wires run longer than the placement estimate's, and unevenly, so the gates are moved once more with the
+# arrivals that the global routes give, and the moved nets routed again.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_routing_adjustments
+global_route
+estimate_parasitics -global_routing
+report_clock_skew
+global_route -start_incremental
+balance_gates loads 5
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_clock_skew
 write_stage clock_tree
 

@@ -10,6 +10,10 @@ set fast_libs [lmap file $slow_libs {string map {_SS_ _FF_} $file}]
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_buffers {BUFx12f_ASAP7_75t_SL}
 set clock_estimate_layer M5
+# Tree builder: a buffer at least every 40 um of trunk, leaf clusters at most 40 um across, no dummy loads
+set clock_tree_args {-distance_between_buffers 40 -sink_clustering_max_diameter 40 -dont_use_dummy_load}
+# A clock gate is moved to a tree net at most this far away
+set clock_gate_reach_um 40
 
 # Timing repair
 set hold_margin_ps 10
@@ -48,6 +52,14 @@ proc load_closure_stage {stage} {
     read_constraints $::env(FUNC_SDC)
     set_dont_use $::place_dont_use
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# Global routing resources
+# The lowest layers also carry the cells' pin access and the rails' vias, so their capacity is cut the most.
+proc set_routing_adjustments {} {
+    set_global_routing_layer_adjustment M2 0.5
+    set_global_routing_layer_adjustment M3 0.35
+    set_global_routing_layer_adjustment M4-M7 0.2
 }
 
 # Report setup and hold at both corners

@@ -3,10 +3,7 @@ source flow/closure.tcl
 load_closure_stage cts
 
 # Route with the tracks of M2 and M3 partly reserved
-# The lowest layers also carry the cells' pin access and the rails' vias, so their capacity is cut the most.
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-M7 0.2
+set_routing_adjustments
 pin_access
 global_route -congestion_report_file $out/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
