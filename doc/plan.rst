@@ -712,33 +712,43 @@ The tree builder of the flow cannot follow this plan unaided. It builds one
 tree for the ungated registers and another for the clock gates, balances the
 two with delay buffers, and places its root at the centre of the sinks, so
 that the port's driver charges the wire from the corner. The clock tree stage
-(``flow/clock_tree.tcl``) therefore corrects its result in four steps.
+(``flow/clock_tree.tcl``) therefore builds it with a buffer at least every
+40 um of trunk, leaf clusters at most 40 um across and no dummy loads, and
+then corrects the result in six steps.
 
 1. A ``BUFx16f`` SLVT buffer is placed at the clock pin's corner.
 2. Every delay buffer that the tree builder inserted is bypassed.
-3. Each clock gate is moved to the tree net, within 80 um, whose arrival plus
+3. Each clock gate is moved to the tree net, within 40 um, whose arrival plus
    an estimate of the added wire (0.15 ps/um) is nearest the ungated
    registers' mean arrival less the delay of the gate's own branch.
 4. Each SRAM clock pin gets a leaf buffer of its own, fed from the input of
    the nearest leaf buffer that drives only registers, because a macro clock
    pin loads 25 fF.
+5. Every clock net that drives no register or macro pin gets double width
+   and spacing on M4 to M7.
+6. The design is routed globally, and each clock gate is moved once more,
+   to the tree pin whose arrival on the global routes balances it, when
+   that brings it more than 5 ps nearer; the moved nets are routed again.
 
 All clock buffers are SLVT ``BUFx12f`` and ``BUFx16f``. The SRAM clock pins
 are disconnected while the tree is built, so that the tree builder does not
 put them on the gates' tree. ``scripts/check_clocks.tcl`` measures insertion
 (the latest arrival at a register or macro clock pin, 5% late derate
 included) and skew (latest less earliest) for each clock and over both, at one
-corner per session, and fails when a figure is over its limit. The measured
-figures are in the table below. The port registers' distance from their mean
-is measured by the sign-off command's clock check.
+corner per session, on extracted parasitics or on a stage's global routes,
+and fails when a figure is over its limit. The measured figures are in the
+table below. The port registers' distance from their mean is measured by the
+sign-off command's clock check.
 
-The figures measured after the tree rest on wires estimated from placement.
-On the global routes the same tree reads far worse. A net of the fifth tree
-level (``clknet_5_25__leaf_clk_regs``, 68.5 fF) delays the leaf behind it by
-130 ps at FF, and two neighbouring leaves of the header pool are clocked
-259 ps and 421 ps after the pin at FF. The upper levels need shorter
-segments between buffers or the 0.16 um wires described below, and the
-check must be run on extracted parasitics.
+The first full pass (flow of commit d6e1b43) had the tree without the
+trunk settings and steps 5 and 6, balanced on wires estimated from
+placement, where it read 49 ps of skew. Routed and extracted it read 164 ps:
+a net of the fifth tree level (``clknet_5_25__leaf_clk_regs``, 68 fF of
+wire) delays its far leaves by up to 141 ps. The tree of commit 6d8da66
+reads 116 ps of skew on its stage's global routes, and 335.7 to 451.7 ps of
+insertion at SS, of which the segment from the corner pin to the root takes
+166 ps. Neither limit is met yet; the wide trunk held to M6 and M7, which
+the budget above assumes, overflowed global routing.
 
 .. list-table::
    :header-rows: 1
@@ -750,23 +760,23 @@ check must be run on extracted parasitics.
    * - ``clk`` insertion, largest
      - 350 ps
      - 316 ps, estimate with SLVT and LVT buffers and derate
-     - 389 ps at SS, 285 ps at FF (after repair, placement estimate with M5 clock wires, commit fd1d5dc)
+     - 495.0 ps at SS, 396.0 ps at FF (routed, extracted, flow of commit d6e1b43); 451.7 ps at SS on the global routes of the tree of commit 6d8da66
    * - ``clk_axi`` insertion, largest
      - 420 ps
      - near the ``clk`` figure once balanced
-     - 365 ps at SS, 259 ps at FF (same run)
+     - 342.6 ps at SS, 246.3 ps at FF (routed, same run); 418.9 ps at SS (commit 6d8da66, global routes)
    * - Skew over both clocks
      - 80 ps
      - 70 ps, budget above
-     - 48.6 ps at SS, 50.2 ps at FF (same run)
+     - 164.4 ps at SS, 166.4 ps at FF (routed, same run); 116.0 ps at SS, 109.6 ps at FF (commit 6d8da66, global routes)
    * - Port registers, largest distance from their mean
      - 30 ps
      - 30 ps, budget
-     - not measured yet
+     - 31.4 ps at FF, 31.0 ps at SS: within the command's 44.45 ps (5% of the period), 1.4 ps over the 30 ps budget; 0 of 2,894 port registers over the command's limit (whole sign-off run, flow of commit d6e1b43)
    * - SLVT share of cells
      - 35%
      - a few tens of buffers
-     - 1.9% of logic cells (1,322 of 67,958) after global routing, same run
+     - 1.9% of logic cells (1,322 of 67,960) routed, flow of commit d6e1b43
 
 Double-width wires are not available for the clock trunk. The technology
 LEF's width table for M6 and M7 allows only 0.032 um and 0.16 um or wider,

@@ -6,6 +6,10 @@ Each row is one run that decided something. Timing is at SS with 5% OCV and
 propagated clocks after it. Hold is at FF. Hold, overflow and DRC have no
 figure before the clock tree and routing exist.
 
+``runs/signoff.csv`` is written by ``signoff run signoff/tcu.toml --record``
+and not edited by hand; the command's ``record`` check compares later runs
+with it.
+
 .. list-table::
    :header-rows: 1
 
@@ -107,4 +111,22 @@ figure before the clock tree and routing exist.
      -
      - 0
      - 0 at the router's last iteration
+     -
+   * - first full pass, routed, whole sign-off run (first-full-pass.rst)
+     - d6e1b43
+     - GDS, ``signoff run --record``
+     - -156.0
+     - -48,400
+     - -104.0
+     - 0
+     - 220 markers in 2 rules of the grid's vias, on 102 of 507 windows
+     - 24,315
+   * - clock tree rebuilt, on its stage's global routes (first-full-pass.rst)
+     - 6d8da66
+     - clock tree; skew 116.0 ps at SS, 109.6 ps at FF
+     -
+     -
+     -
+     -
+     -
      -

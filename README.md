@@ -9,21 +9,23 @@ transaction that a stage rejects is rolled back unseen. The block is one flat
 ASAP7 design (level `tcu`) at 1.125 GHz with 16 SRAM macros, written in
 SystemVerilog and built by the project's own Yosys and OpenROAD Tcl flow.
 
-![The block after global routing, macros along the south edge](runs/global_route.png)
+![The routed block, macros along the south edge](runs/final.png)
 
-The picture shows the database after global routing in the first full pass
-(flow of commit fd1d5dc, RTL frozen at commit d66842a): the macro row on the
-south edge in data-flow order, the logic and clock and hold buffers above it,
-and the stage-group pins along the north edge.
+The picture shows the routed database of the first full pass (flow of commit
+d6e1b43, RTL frozen at commit d66842a): the macro row on the south edge in
+data-flow order, the logic and clock and hold buffers above it, and the
+stage-group pins along the north edge.
 
 The design is **not signed off**. The first full pass took the frozen RTL
-through scan stitching, the clock tree, repair and global routing, and
-detailed routing converged to no violation, but that stage then stopped at
-its filler step before writing the database. There is therefore no routed
-database, final netlist or GDS yet, and no whole `signoff run` has been made.
-On the global route database the function, logic and placement checks of
-`signoff` pass. Every open check stands in `signoff/pending` with its cause,
-and `runs/first-full-pass.rst` records the pass.
+through scan stitching, the clock tree, repair, global and detailed routing,
+fill and the GDS, and the whole `signoff run signoff/tcu.toml --record` ran
+on it in both modes (`SIGNOFF FAIL`, recorded in `runs/signoff.csv`). The
+function, logic, layout, LVS and constraint checks pass; setup, hold, slew,
+clock slew, IR drop and DRC fail, each with its figure and cause in
+`signoff/pending`. The clock tree is the main cause of the timing misses,
+and the supply grid of the IR and DRC ones. `runs/first-full-pass.rst`
+records the pass. The clock tree has since been rebuilt (commit 6d8da66) and
+judged on global routes only.
 
 RTL freeze: the RTL is frozen at commit d66842a with `N_INFLIGHT` 16, 58,271
 cells after synthesis (the 16 macros included), 21,893 um2 of synthesized
@@ -39,20 +41,22 @@ uncertainty, scan flops and clock gates, unless a row says otherwise.
 
 | Target | Limit | Result | Made by |
 | --- | --- | --- | --- |
-| Core clock | 889 ps | WNS +0.2 ps after the tree and repair (placement estimate); -140.5 ps, TNS -90.8 ns on the global routes | `make finish`, flow of commit fd1d5dc |
-| Hold, SS and FF | 8 ps uncertainty | -12.0 ps after repair (placement estimate, both corners loaded); -100.6 ps on the global routes | same run |
-| Sustained commit rate | at least 0.99 entries per cycle | 0.998 | signoff bench, workload run, CI on commit 2622ef1 |
-| Cells | about 50,000, `N_INFLIGHT` 16 to 48 | 58,271 after synthesis, 67,958 logic cells after global routing (5,963 hold buffers) | `make finish`, flow of commit fd1d5dc |
-| Starting utilization | 50% | 49.8% after scan replacement, 52.5% after global routing | `make finish`, flow of commit fd1d5dc |
+| Core clock | 889 ps | WNS -156.0 ps, 1,574 endpoints (walk into a staging macro's address, 151 ps of clock skew against it) | whole `signoff run --record` on the routed database, flow of commit d6e1b43 |
+| Hold, SS, TT and FF | 8 ps uncertainty | -104.0 ps at FF (1,031 endpoints), -86.8 ps at TT, -65.3 ps at SS | same run |
+| Slew | Liberty's and the SDC's limits | 78 pins over 320 ps at SS (worst 380 ps); clock slew 63.4 ps at TT against 60 ps at 3 pins | same run |
+| Sustained commit rate | at least 0.99 entries per cycle | 0.998 | same run (bench); also CI |
+| Cells | about 50,000, `N_INFLIGHT` 16 to 48 | 58,255 after synthesis by the command's count (58,271 by Yosys's, the macros included); 67,960 logic cells routed, 5,967 of them hold buffers | same run; `scripts/check_final.tcl` on it |
+| Starting utilization | 50% | 49.8% after scan replacement, 52.5% routed | `scripts/check_final.tcl` on the routed database, flow of commit d6e1b43 |
 | Outline | three times as wide as tall | core 372.65 x 124.20 um | `make floorplan`, flow of commit fd1d5dc |
-| Staging read to farthest write port | at most 6 cycles | 5 cycles from the entry read, 6 from the header read | `scripts/check_latency.py` on the global route netlist, flow of commit fd1d5dc |
+| Staging read to farthest write port | at most 6 cycles | 5 cycles from the entry read, 6 from the header read | `scripts/check_latency.py` on the routed netlist, flow of commit d6e1b43 |
 | Flip at all ports | same cycle, at most 5 cycles after the decision | same cycle at all eight ports, 4 cycles | same run |
-| Insertion delay | 350 ps (420 ps on `clk_axi`) | 389 ps at SS, 285 ps at FF; `clk_axi` 365 ps (placement estimate) | `scripts/check_clocks.tcl` on the repaired tree, flow of commit fd1d5dc |
-| Skew | 80 ps | 48.6 ps at SS, 50.2 ps at FF (placement estimate); about 160 ps between two leaves on the global routes | same run |
-| SLVT share | at most 35% of cells | 1.9% (1,322 of 67,958 logic cells) | `scripts/check_final.tcl` on the global route database, same flow |
-| Static IR drop | at most 3% per rail | not analysed yet (needs the routed database) | none |
-| Coverage | 90% of lines and branches | 99.8% lines, 99.1% branches | signoff coverage, CI on commit 2622ef1 |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | signoff mutants, CI on commit 2622ef1 |
+| Insertion delay | 350 ps (420 ps on `clk_axi`) | 495.0 ps at SS, 396.0 ps at FF; `clk_axi` 342.6 ps at SS | `scripts/check_clocks.tcl` with the routed SPEF, flow of commit d6e1b43 |
+| Skew | 80 ps | 164.4 ps at SS, 166.4 ps at FF; the rebuilt tree 116.0 ps at SS on its global routes | same run; `make check-clocks-tree` on commit 6d8da66 |
+| SLVT share | at most 35% of cells | 1.9% (1,322 of 67,960 logic cells) | `scripts/check_final.tcl` on the routed database, flow of commit d6e1b43 |
+| Static IR drop | at most 3% per rail | 8.89% on VDD, 8.98% on VSS, at an SRAM; standard cells up to 5.4% (134 mW) | whole `signoff run --record`, flow of commit d6e1b43 |
+| DRC | no class of error beyond a stock block's | M6.W.2 (200) and V7.M7.EN.1 (20) at the grid's stacked vias, on 102 of 507 windows | same run |
+| Coverage | 90% of lines and branches | 99.8% lines, 99.1% branches | signoff coverage, CI on commit 2622ef1; passes in the whole run |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | whole `signoff run --record`, flow of commit d6e1b43 |
 | Protocol models | no error | message model 18.9 million states, checker model 4.6 million, no error | `make model`, commit f83fe15 |
 
 The runs behind these figures are described in `runs/`, with the table of
@@ -118,7 +122,7 @@ a bad input in `tests/cases/` by `make check-final-cases`.
 | Scan shift | every flop on one of 16 chains, and a random pattern flushed through each chain in Verilator at 250 MHz | `scripts/scan_shift.py` |
 | Four-state simulation | no control output unknown after reset, in Icarus on the final netlist | `scripts/xcheck.sh` |
 | Latency | staging read to every write port at most 6 cycles, the flip at all eight ports in one cycle and at most 5 cycles after the decision, on the final netlist | `scripts/check_latency.py` |
-| Clock tree | insertion at most 350 ps (420 ps on `clk_axi`) and skew at most 80 ps, register and SRAM clock pins, one corner per session | `scripts/check_clocks.tcl` |
+| Clock tree | insertion at most 350 ps (420 ps on `clk_axi`) and skew at most 80 ps, register and SRAM clock pins, one corner per session, on the routed SPEF (`make check-clocks`) or on a stage's global routes (`make check-clocks-tree`) | `scripts/check_clocks.tcl` |
 | Final layout | outline and legal density, SLVT share at most 35% of cells, north pin order and even spacing | `scripts/check_final.tcl` |
 | Bump points | the supply sources in `signoff/tcu.bumps.toml` equal those that `scripts/bumps.tcl` finds on the final grid | `scripts/compare_bumps.sh` (`make check-bumps`) |
 | Floorplan and scan targets in CI | utilization, keep-outs, pin sides and order, macro orientation, scan flops, routing layers | `scripts/check_floorplan.tcl` |
@@ -142,25 +146,30 @@ The block is flat, so flat timing across a hierarchy does not apply to it.
 
 ## Open items and known weaknesses
 
-- No routed database yet (see above). `signoff/pending` lists every check that has not passed, with
-  its cause. signoff keeps one list of open items, so there is no
-  `tb/pending`.
-- Timing on the global routes is far from the estimate after the tree: setup
-  -140.5 ps (the walk's loop into the staging header macros, with 81 ps of
-  clock skew against it) and hold -100.6 ps (neighbouring header-pool flops
-  on leaves 160 ps apart at FF). The tree's upper nets are long at 20 ohm/um
-  (one delays its leaf by 130 ps at FF). The tree needs shorter buffered
-  segments or wide wires on its upper levels, and its check must be run on
-  the routed parasitics.
-- Insertion at SS is 389 ps against 350 ps on the placement estimate.
-- The flow repairs hold with the slow and fast corners loaded together, which
-  gives a divided clock the slow latency up to its divider at the fast corner
-  too. Hold buffers went into paths into `clk_axi` registers that sign-off,
-  one corner at a time, may not need (the scan input of the first flop of
-  chain 1, an AXI4-Lite register, got seven and then failed setup by 112 ps).
-  The stitch stage now starts each chain on a flop of the core clock (commit
-  6d7d11b, run through the stitch stage only). Repairing hold with the fast
-  corner alone is the next change.
+- The design is not signed off. `signoff/pending` lists every check that
+  has not passed, with its figure and cause; signoff keeps one list of open
+  items, so there is no `tb/pending`.
+- Timing on the routed database misses by -156.0 ps (setup) and -104.0 ps
+  (hold at FF). The clock tree was balanced on the placement estimate, but
+  its upper nets are long at 20 ohm/um: `clknet_5_25__leaf_clk_regs`
+  carries 68 fF of wire and delays its far leaves by up to 141 ps, and the
+  routed skew is 164 ps at SS. Commit 6d8da66 rebuilds the tree (shorter
+  segments, double-width trunk, gates balanced again on global routes),
+  which reads 116 ps of skew at SS on its global routes; it has not been
+  routed, and it still misses both the 80 ps skew and the 350 ps insertion
+  limits, since the segment from the corner pin to the root alone takes
+  166 ps at SS.
+- The supply grid is too weak and its stacked vias break the deck: static
+  drop 8.98% at an SRAM and up to 5.4% at the standard cells in the west
+  half (134 mW), and M6.W.2 and V7.M7.EN.1 markers where the M5-to-M8 via
+  arrays span the 1.6 um M8 straps. Both need `flow/pdn.tcl` changed, which
+  reruns the flow from the grid.
+- The flow repairs slew only on global-route parasitics, and no repair or
+  ECO runs on the routed database yet (78 pins over the slew limit).
+- The flow repairs hold with the slow and fast corners loaded together,
+  which gives a divided clock the slow latency up to its divider at the fast
+  corner too, so some hold buffers on paths into `clk_axi` registers may not
+  be needed.
 - The header read reaches `wr_op`, `wr_table`, `wr_index`, `wr_mask` and
   `wr_ver` in exactly 6 cycles, the limit, counted from the cycle in which the
   read address is at the macro.
