@@ -744,7 +744,7 @@ The first full pass (flow of commit d6e1b43) had the tree without the
 trunk settings and steps 5 and 6, balanced on wires estimated from
 placement, where it read 49 ps of skew. Routed and extracted it read 164 ps:
 a net of the fifth tree level (``clknet_5_25__leaf_clk_regs``, 68 fF of
-wire) delays its far leaves by up to 141 ps. The tree of commit 6d8da66
+wire) delays its far leaves by up to 141 ps. The tree of commit 205f352
 reads 116 ps of skew on its stage's global routes, and 335.7 to 451.7 ps of
 insertion at SS, of which the segment from the corner pin to the root takes
 166 ps. Neither limit is met yet; the wide trunk held to M6 and M7, which
@@ -760,15 +760,15 @@ the budget above assumes, overflowed global routing.
    * - ``clk`` insertion, largest
      - 350 ps
      - 316 ps, estimate with SLVT and LVT buffers and derate
-     - 495.0 ps at SS, 396.0 ps at FF (routed, extracted, flow of commit d6e1b43); 451.7 ps at SS on the global routes of the tree of commit 6d8da66
+     - 495.0 ps at SS, 396.0 ps at FF (routed, extracted, flow of commit d6e1b43); 451.7 ps at SS on the global routes of the tree of commit 205f352
    * - ``clk_axi`` insertion, largest
      - 420 ps
      - near the ``clk`` figure once balanced
-     - 342.6 ps at SS, 246.3 ps at FF (routed, same run); 418.9 ps at SS (commit 6d8da66, global routes)
+     - 342.6 ps at SS, 246.3 ps at FF (routed, same run); 418.9 ps at SS (commit 205f352, global routes)
    * - Skew over both clocks
      - 80 ps
      - 70 ps, budget above
-     - 164.4 ps at SS, 166.4 ps at FF (routed, same run); 116.0 ps at SS, 109.6 ps at FF (commit 6d8da66, global routes)
+     - 164.4 ps at SS, 166.4 ps at FF (routed, same run); 116.0 ps at SS, 109.6 ps at FF (commit 205f352, global routes)
    * - Port registers, largest distance from their mean
      - 30 ps
      - 30 ps, budget

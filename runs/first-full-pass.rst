@@ -266,7 +266,7 @@ Own checks on the routed database
 The clock tree rebuilt
 ----------------------
 
-The next tree (commit 6d8da66) was judged on the global routes of its own
+The next tree (commit 205f352) was judged on the global routes of its own
 stage, with ``scripts/check_clocks.tcl`` in its new global-route mode
 (``make check-clocks-tree``). The same mode on the global route database of
 the attempt with the flow of commit fd1d5dc read clk 367.7 to 529.7 ps at SS
@@ -291,7 +291,7 @@ repository; the third row is the committed flow:
      - 149.8 / 146.7
      - 455.6 to 460.1
    * - the first, with the gates balanced again on the global routes
-       (commit 6d8da66)
+       (commit 205f352)
      - 335.7 to 451.7
      - 116.0 / 109.6
      - 414.9 to 418.9
@@ -304,7 +304,7 @@ With the wider rule and the trunk held to M6 and M7, global routing still
 had overflow after 50 minutes (``GRT-0273`` took the rule off one net at a
 time) and was stopped. Moving leaf buffers onto a few upper nets loaded
 those nets, and skew at SS grew, so it was left out. The tree of commit
-6d8da66 still misses: the segment from the pin at the southwest corner to
+205f352 still misses: the segment from the pin at the southwest corner to
 the tree's root takes 166 ps at SS, and the register leaves spread from 350
 to 417 ps (1st to 99th percentile) with a few at 450 ps. A pass with it was
 started through the stages after stitching; its results are not part of

@@ -122,7 +122,7 @@ with it.
      - 220 markers in 2 rules of the grid's vias, on 102 of 507 windows
      - 24,315
    * - clock tree rebuilt, on its stage's global routes (first-full-pass.rst)
-     - 6d8da66
+     - 205f352
      - clock tree; skew 116.0 ps at SS, 109.6 ps at FF
      -
      -

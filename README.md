@@ -24,7 +24,7 @@ function, logic, layout, LVS and constraint checks pass; setup, hold, slew,
 clock slew, IR drop and DRC fail, each with its figure and cause in
 `signoff/pending`. The clock tree is the main cause of the timing misses,
 and the supply grid of the IR and DRC ones. `runs/first-full-pass.rst`
-records the pass. The clock tree has since been rebuilt (commit 6d8da66) and
+records the pass. The clock tree has since been rebuilt (commit 205f352) and
 judged on global routes only.
 
 RTL freeze: the RTL is frozen at commit d66842a with `N_INFLIGHT` 16, 58,271
@@ -51,7 +51,7 @@ uncertainty, scan flops and clock gates, unless a row says otherwise.
 | Staging read to farthest write port | at most 6 cycles | 5 cycles from the entry read, 6 from the header read | `scripts/check_latency.py` on the routed netlist, flow of commit d6e1b43 |
 | Flip at all ports | same cycle, at most 5 cycles after the decision | same cycle at all eight ports, 4 cycles | same run |
 | Insertion delay | 350 ps (420 ps on `clk_axi`) | 495.0 ps at SS, 396.0 ps at FF; `clk_axi` 342.6 ps at SS | `scripts/check_clocks.tcl` with the routed SPEF, flow of commit d6e1b43 |
-| Skew | 80 ps | 164.4 ps at SS, 166.4 ps at FF; the rebuilt tree 116.0 ps at SS on its global routes | same run; `make check-clocks-tree` on commit 6d8da66 |
+| Skew | 80 ps | 164.4 ps at SS, 166.4 ps at FF; the rebuilt tree 116.0 ps at SS on its global routes | same run; `make check-clocks-tree` on commit 205f352 |
 | SLVT share | at most 35% of cells | 1.9% (1,322 of 67,960 logic cells) | `scripts/check_final.tcl` on the routed database, flow of commit d6e1b43 |
 | Static IR drop | at most 3% per rail | 8.89% on VDD, 8.98% on VSS, at an SRAM; standard cells up to 5.4% (134 mW) | whole `signoff run --record`, flow of commit d6e1b43 |
 | DRC | no class of error beyond a stock block's | M6.W.2 (200) and V7.M7.EN.1 (20) at the grid's stacked vias, on 102 of 507 windows | same run |
@@ -153,7 +153,7 @@ The block is flat, so flat timing across a hierarchy does not apply to it.
   (hold at FF). The clock tree was balanced on the placement estimate, but
   its upper nets are long at 20 ohm/um: `clknet_5_25__leaf_clk_regs`
   carries 68 fF of wire and delays its far leaves by up to 141 ps, and the
-  routed skew is 164 ps at SS. Commit 6d8da66 rebuilds the tree (shorter
+  routed skew is 164 ps at SS. Commit 205f352 rebuilds the tree (shorter
   segments, double-width trunk, gates balanced again on global routes),
   which reads 116 ps of skew at SS on its global routes; it has not been
   routed, and it still misses both the 80 ps skew and the 350 ps insertion
