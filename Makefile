@@ -6,6 +6,8 @@ SHELL := /bin/bash
 .SUFFIXES:
 
 THREADS ?= 4
+# The flow scripts' platform, where the machine sets none
+FLOW_HOME ?= /opt/orfs/flow
 FLOW_OUT ?= build/flow
 RTL_TOP ?= tcu
 N_INFLIGHT ?=
@@ -17,7 +19,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 	ls rtl/*_pkg.sv; ls rtl/*.sv | grep -v _pkg.sv)
 RTL_PARAMS := $(if $(N_INFLIGHT),N_INFLIGHT=$(N_INFLIGHT))
 
-export THREADS FLOW_OUT RTL_TOP RTL_FILES RTL_PARAMS FUNC_SDC SHIFT_SDC
+export FLOW_HOME THREADS FLOW_OUT RTL_TOP RTL_FILES RTL_PARAMS FUNC_SDC SHIFT_SDC
 export QT_QPA_PLATFORM ?= offscreen
 
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
