@@ -306,9 +306,37 @@ time) and was stopped. Moving leaf buffers onto a few upper nets loaded
 those nets, and skew at SS grew, so it was left out. The tree of commit
 205f352 still misses: the segment from the pin at the southwest corner to
 the tree's root takes 166 ps at SS, and the register leaves spread from 350
-to 417 ps (1st to 99th percentile) with a few at 450 ps. A pass with it was
-started through the stages after stitching; its results are not part of
-this record.
+to 417 ps (1st to 99th percentile) with a few at 450 ps. A pass with it
+(``make gds THREADS=8`` on commit 205f352, from the stitched database)
+reached global routing within the session; its detailed routing was still
+running when the session closed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run time
+     - Result
+   * - ``clock_tree``
+     - 10 min 0 s
+     - 9 gates moved on the placement estimate, 12 more on the global
+       routes; skew as in the table above
+   * - ``cts`` (repair)
+     - 13 min 9 s
+     - setup +1.1 ps, hold +3.0 ps (placement estimate), 3,217 hold
+       buffers (5,967 in the pass above)
+   * - ``global_route``
+     - 28 min 27 s
+     - no overflow, 22.6% of the tracks; setup -161.5 ps, TNS -46.3 ns
+       (was -144.3 ps, -69.3 ns); hold -45.7 ps, TNS -4.3 ns (was
+       -96.4 ps, -80.9 ns)
+
+Hold and both total slacks improved, and the worst setup path is no longer
+a clock problem: it launches at 373 ps and its SRAM is clocked at 342 ps,
+but its data path from a sequencer flop to a staging header macro's address
+takes 968 ps, through a 79-load net and about twenty cells, where the
+period leaves about 790 ps. It needs a change of logic or placement, not of
+the tree.
 
 What was not run or not met
 ---------------------------
@@ -322,4 +350,6 @@ What was not run or not met
 - The rebuilt tree has been judged on global routes only. Insertion below
   350 ps needs a faster path from the corner to the root than the tree
   builder gives.
+- With the rebuilt tree the worst setup path is the walk's address into a
+  staging header macro, 968 ps of data path against about 790 ps.
 - No ECO on the routed database was made.

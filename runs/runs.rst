@@ -130,3 +130,12 @@ with it.
      -
      -
      -
+   * - rebuilt tree, global routing (first-full-pass.rst)
+     - 205f352
+     - global routing
+     - -161.5
+     - -46,318
+     - -45.7
+     - 0
+     -
+     -

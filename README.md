@@ -158,7 +158,10 @@ The block is flat, so flat timing across a hierarchy does not apply to it.
   which reads 116 ps of skew at SS on its global routes; it has not been
   routed, and it still misses both the 80 ps skew and the 350 ps insertion
   limits, since the segment from the corner pin to the root alone takes
-  166 ps at SS.
+  166 ps at SS. On its global routes hold improves to -45.7 ps, and the
+  worst setup path (-161.5 ps) is a 968 ps data path from the sequencer
+  into a staging header macro's address, about 180 ps longer than the
+  period allows: a logic or placement change, not a clock one.
 - The supply grid is too weak and its stacked vias break the deck: static
   drop 8.98% at an SRAM and up to 5.4% at the standard cells in the west
   half (134 mW), and M6.W.2 and V7.M7.EN.1 markers where the M5-to-M8 via
