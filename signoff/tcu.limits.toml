@@ -83,3 +83,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_entries_per_cycle"
 min = 0.99
+
+# Outline fixed at RTL freeze: 3:1, sized for 50% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 49500
+max = 49600
