@@ -44,17 +44,49 @@ for {set band 0} {$band < $chains} {incr band} {
 
 # End each chain on a flop with a synchronous reset
 # scan_out is then known once rst_n has been applied in functional mode, and no chain ends on the retiming flops
-# behind rst_n or s_axi_aresetn, which have no reset. The reset flop nearest the chain's end is moved there.
+# behind rst_n or s_axi_aresetn, which have no reset. The reset flop nearest the chain's end is moved there. A band
+# that holds no reset flop takes the nearest one of a neighbouring chain, which keeps its own end.
+proc reset_flop {member} {
+    return [regexp {\$_SDFFE?_} [[lindex $member 0] getName]]
+}
+set borrowers {}
 foreach chain [dict keys $ordered] {
     set members [dict get $ordered $chain]
     for {set index [expr {[llength $members] - 1}]} {$index >= 0} {incr index -1} {
-        if {[regexp {\$_SDFFE?_} [[lindex $members $index 0] getName]]} break
+        if {[reset_flop [lindex $members $index]]} break
     }
     if {$index < 0} {
-        error "chain $chain has no flop with a synchronous reset"
+        lappend borrowers $chain
+        continue
     }
     set last [lindex $members $index]
     dict set ordered $chain [concat [lreplace $members $index $index] [list $last]]
+}
+foreach chain $borrowers {
+    lassign [lrange [lindex [dict get $ordered $chain] end] 1 2] end_x end_y
+    set best {}
+    foreach donor [dict keys $ordered] {
+        if {$donor in $borrowers} continue
+        set members [dict get $ordered $donor]
+        for {set index 0} {$index < [llength $members] - 1} {incr index} {
+            set member [lindex $members $index]
+            if {![reset_flop $member]} continue
+            set distance [expr {abs([lindex $member 1] - $end_x) + abs([lindex $member 2] - $end_y)}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance $donor $index]
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "chain $chain has no flop with a synchronous reset, and no other chain can give one"
+    }
+    lassign $best distance donor index
+    set members [dict get $ordered $donor]
+    set moved [lindex $members $index]
+    dict set ordered $donor [lreplace $members $index $index]
+    dict set ordered $chain [concat [dict get $ordered $chain] [list $moved]]
+    puts [format "Chain %d ends on [[lindex $moved 0] getName] of chain %d, %.1f um from its end" $chain $donor \
+        [expr {$distance / double([$block getDbUnitsPerMicron])}]]
 }
 
 # Start each chain on a flop of the core clock
