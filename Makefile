@@ -112,7 +112,7 @@ check-bumps: $(FLOW_OUT)/final.odb
 	BUMPS_DB=$(FLOW_OUT)/final.odb BUMPS_OUT=build/checks/bumps.toml $(OPENROAD) scripts/bumps.tcl
 	scripts/compare_bumps.sh build/checks/bumps.toml signoff/tcu.bumps.toml
 
-own-checks: check-final xcheck check-clocks check-scan check-latency check-bumps check-final-cases
+own-checks: check-final xcheck check-clocks check-scan check-latency check-bumps check-views check-final-cases
 
 # Whole sign-off from a clean checkout, outside CI
 # Every own check runs even when the command or another check fails, and the target fails if any did.
@@ -121,6 +121,58 @@ signoff: $(FLOW_OUT)/final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/tcu || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
+
+# Hand-off views from the final database
+# One SPEF serves both corners, because the kit's extraction rules have one corner.
+VIEWS_OUT ?= build/views
+VIEWS := $(addprefix $(VIEWS_OUT)/,tcu.gds tcu.lef tcu_ss.lib tcu_ss_min.lib tcu_ff.lib tcu_ff_min.lib tcu.v tcu.spef \
+	tcu_func.sdc tcu_shift.sdc)
+export VIEWS_OUT
+.PHONY: views check-views check-views-cases
+
+views: $(VIEWS)
+	@ls -l $(VIEWS)
+
+$(VIEWS_OUT)/tcu.gds: $(FLOW_OUT)/final.gds
+	@mkdir -p $(VIEWS_OUT)/logs
+	cp $< $@
+
+$(VIEWS_OUT)/tcu.v $(VIEWS_OUT)/tcu.spef: $(VIEWS_OUT)/tcu.%: $(FLOW_OUT)/final.odb
+	@mkdir -p $(VIEWS_OUT)/logs
+	cp $(FLOW_OUT)/final.$* $@
+
+$(VIEWS_OUT)/tcu.lef: $(FLOW_OUT)/final.odb scripts/views_lef.tcl
+	@mkdir -p $(VIEWS_OUT)/logs
+	$(OPENROAD) scripts/views_lef.tcl > $(VIEWS_OUT)/logs/lef.log 2>&1 || { tail $(VIEWS_OUT)/logs/lef.log; exit 1; }
+	@grep "M8 straps\|Wrote" $(VIEWS_OUT)/logs/lef.log
+
+$(VIEWS_OUT)/tcu_func.sdc $(VIEWS_OUT)/tcu_shift.sdc: $(VIEWS_OUT)/tcu_%.sdc: $(FLOW_OUT)/final.odb constraints/%.sdc \
+		scripts/views_sdc.tcl flow/closure.tcl
+	@mkdir -p $(VIEWS_OUT)/logs
+	VIEWS_MODE=$* $(OPENROAD) scripts/views_sdc.tcl > $(VIEWS_OUT)/logs/sdc_$*.log 2>&1 || \
+		{ tail $(VIEWS_OUT)/logs/sdc_$*.log; exit 1; }
+	@grep "^Wrote" $(VIEWS_OUT)/logs/sdc_$*.log
+
+# Each corner in a session of its own
+$(VIEWS_OUT)/tcu_ss.lib $(VIEWS_OUT)/tcu_ss_min.lib &: $(FLOW_OUT)/final.odb constraints/model.sdc scripts/views_liberty.tcl
+	@mkdir -p $(VIEWS_OUT)/logs
+	VIEWS_CORNER=slow $(OPENROAD) scripts/views_liberty.tcl > $(VIEWS_OUT)/logs/liberty_ss.log 2>&1 || \
+		{ tail $(VIEWS_OUT)/logs/liberty_ss.log; exit 1; }
+	@grep "^Wrote" $(VIEWS_OUT)/logs/liberty_ss.log
+
+$(VIEWS_OUT)/tcu_ff.lib $(VIEWS_OUT)/tcu_ff_min.lib &: $(FLOW_OUT)/final.odb constraints/model.sdc scripts/views_liberty.tcl
+	@mkdir -p $(VIEWS_OUT)/logs
+	VIEWS_CORNER=fast $(OPENROAD) scripts/views_liberty.tcl > $(VIEWS_OUT)/logs/liberty_ff.log 2>&1 || \
+		{ tail $(VIEWS_OUT)/logs/liberty_ff.log; exit 1; }
+	@grep "^Wrote" $(VIEWS_OUT)/logs/liberty_ff.log
+
+# Liberty arcs against flat timing at both corners, LEF pins against the database
+check-views: $(VIEWS)
+	python3 scripts/check_views.py --views $(VIEWS_OUT) --def $(FLOW_OUT)/final.def --out build/checks/views
+
+# The views check against its bad inputs
+check-views-cases: $(VIEWS)
+	scripts/run_views_cases.sh
 
 # Layout picture
 $(FLOW_OUT)/placed.png: $(FLOW_OUT)/placed.odb flow/image.tcl
