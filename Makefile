@@ -112,7 +112,7 @@ check-bumps: $(FLOW_OUT)/final.odb
 	BUMPS_DB=$(FLOW_OUT)/final.odb BUMPS_OUT=build/checks/bumps.toml $(OPENROAD) scripts/bumps.tcl
 	scripts/compare_bumps.sh build/checks/bumps.toml signoff/tcu.bumps.toml
 
-own-checks: check-final xcheck check-clocks check-scan check-latency check-bumps check-views check-final-cases
+own-checks: check-final xcheck check-clocks check-scan check-latency check-bumps check-views check-final-cases check-views-cases
 
 # Whole sign-off from a clean checkout, outside CI
 # Every own check runs even when the command or another check fails, and the target fails if any did.

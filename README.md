@@ -99,6 +99,7 @@ Other targets:
 | --- | --- |
 | `make place` | the flow through detailed placement, into `build/flow` |
 | `make finish`, `make gds` | the flow on to scan stitching, the clock tree, repair, routing, fill and the final views (`final.odb`, `final.def`, `final.v`, `final.spef`), and the GDS with the SRAMs as black boxes |
+| `make views` | the hand-off views in `build/views` from the final database (below); on a database copied from another build folder, add `-o build/flow/final.odb` so that make takes it as it is |
 | `make signoff` | the whole flow from a clean checkout, the whole `signoff run` and every own check below; it takes hours and runs outside CI |
 | `make own-checks` | the own checks on the final design, each also run against its bad input by `make check-final-cases` |
 | `make image` | the layout picture of the placed database |
@@ -126,8 +127,25 @@ a bad input in `tests/cases/` by `make check-final-cases`.
 | Final layout | outline and legal density, SLVT share at most 35% of cells, north pin order and even spacing | `scripts/check_final.tcl` |
 | Bump points | the supply sources in `signoff/tcu.bumps.toml` equal those that `scripts/bumps.tcl` finds on the final grid | `scripts/compare_bumps.sh` (`make check-bumps`) |
 | Floorplan and scan targets in CI | utilization, keep-outs, pin sides and order, macro orientation, scan flops, routing layers | `scripts/check_floorplan.tcl` |
+| Hand-off views | every port slack of each Liberty model within 7 ps of flat timing on the routed netlist and SPEF at its corner, with the median within 1 ps; the LEF's pins where the database has them, the north edge in the floorplan's order, supply pins on M8 and M9 (`make check-views`, bad inputs by `make check-views-cases`) | `scripts/check_views.py` |
 
 The block is flat, so flat timing across a hierarchy does not apply to it.
+
+## Hand-off views
+
+`make views` writes these files into `build/views` from the final database.
+The chip team's guide to them is the *Ivinghoe-TCU integration notes*, and
+the stations, layers and latency of each stage-group port are in the
+*Ivinghoe-TCU bus plan*.
+
+| File | Contents |
+| --- | --- |
+| `tcu.gds` | the routed block with the standard cells' layouts merged; the kit has no layout of the SRAMs, so each SRAM is an empty cell of its own name, which the chip's GDS must fill, and the chip adds its own fill, seal and bumps |
+| `tcu.lef` | abstract: outline, signal pins on the floorplan's layers and positions, `VDD` and `VSS` on their M8 and M9 straps, every layer from M1 to M9 obstructed over the block |
+| `tcu_ss.lib`, `tcu_ff.lib` | timing models at SS and FF, each written with its corner alone from `constraints/model.sdc` |
+| `tcu_ss_min.lib`, `tcu_ff_min.lib` | their minimum-delay companions, read with `read_liberty -min`, with the earliest clock-to-output delays |
+| `tcu.v`, `tcu.spef` | the routed netlist and its parasitics; one SPEF serves both corners, because the kit's extraction rules have one corner |
+| `tcu_func.sdc`, `tcu_shift.sdc` | each mode's constraints with the tree built, port references written out |
 
 ## Layout of the repository
 
