@@ -294,6 +294,35 @@ if len(set(version_counts.values())) > 1:
     listing = ", ".join(f"{bit} {low}..{high}" for bit, (low, high) in sorted(version_counts.items()))
     failures.append(f"the ports see the flip in different cycles ({listing})")
 
+# Judge each port against both bounds
+# A port passes the staging bound when every bit of its write bus is reached within the limit, and the flip bound
+# when its version output sees the flip within the limit and in the same cycle as every other port.
+same_cycle = len(version_counts) == GROUPS and len(set(version_counts.values())) == 1
+say()
+say(f"Per port: staging read to write bus at most {STAGING_LIMIT} cycles, flip at most {VERSION_LIMIT} cycles "
+    f"after the decision and in one cycle at all ports")
+say(f"  {'port':5} {'entry read':>10} {'header read':>11} {'write bus':>9} {'flip':>5} {'verdict':>8}")
+port_rows = []
+for g in range(GROUPS):
+    bits = [bit for bit, target in targets.items() if target[0] == g and target[1] != "version"]
+    entry = max((from_entry[bit] for bit in bits if bit in from_entry and origin.get(bit) == "entry"), default=None)
+    header = max((from_header[bit] for bit in bits if bit in from_header and origin.get(bit) == "header"),
+                 default=None)
+    write_bus = max((stages[bit] for bit in bits if bit in stages), default=None)
+    complete = all(bit in stages for bit in bits)
+    staging_ok = complete and write_bus is not None and 1 + write_bus <= STAGING_LIMIT
+    flip = version_counts.get(f"sg{g}_version")
+    flip_ok = flip is not None and flip[0] == flip[1] and 1 + flip[1] <= VERSION_LIMIT and same_cycle
+    cells = [1 + value if value is not None else None for value in (entry, header, write_bus)]
+    cells.append(1 + flip[1] if flip is not None else None)
+    text = [f"{value}" if value is not None else "-" for value in cells]
+    result = "pass" if staging_ok and flip_ok else "FAIL"
+    say(f"  sg{g:<3} {text[0]:>10} {text[1]:>11} {text[2]:>9} {text[3]:>5} {result:>8}")
+    port_rows.append(f"sg{g},{','.join(text)},{'pass' if staging_ok else 'FAIL'},{'pass' if flip_ok else 'FAIL'}")
+with open(os.path.join(arguments.out, "ports.csv"), "w") as table:
+    table.write("port,entry_read_cycles,header_read_cycles,write_bus_cycles,flip_cycles,staging_bound,flip_bound\n")
+    table.write("\n".join(port_rows) + "\n")
+
 # Report the verdict
 say()
 version_failures = failures[len(staging_failures):]
