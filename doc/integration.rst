@@ -2,212 +2,378 @@
 Ivinghoe-TCU integration notes
 ================================
 
-Ivinghoe-TCU is one hardened ASAP7 block, placed under the stage tables of its
-packet pipeline with its north edge facing them. The chip has four packet
-pipelines and one copy of the block in each. These notes list what you receive
-with the block and what the chip must provide. The ports, registers and the
-stage-group contract are specified in the Ivinghoe-TCU interface
-specification, and the floorplan and clocking in the Ivinghoe-TCU design plan.
+Ivinghoe-TCU is one hardened ASAP7 block of 385.614 by 128.52 um, placed
+under the stage tables of its packet pipeline with its north edge facing
+them. The chip has four packet pipelines and one copy of the block in each.
+The block's signals use M1 to M7, and its M8 and M9 straps carry the chip's
+supply grid. The ports, registers and the stage-group contract are specified
+in the Ivinghoe-TCU interface specification, the floorplan and clocking in
+the Ivinghoe-TCU design plan, and the trunk to the stage-group ports as
+routed in the Ivinghoe-TCU bus plan.
+
+The block is not signed off. Every figure in these notes comes from the
+routed database of the first full pass (flow of commit d6e1b43) and the
+command named with it, and will be restated from the release run.
 
 Hand-off views
 ==============
 
+You receive the views that ``make views`` writes into ``build/views`` from
+the final database.
+
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 24 76
 
-   * - View
+   * - File
      - Contents
-   * - GDS
-     - the routed block, with the SRAM macros' layouts merged
-   * - LEF
-     - outline, pins in the order of the pin plan below, obstructions on M1
-       to M7, supply pins on M9
-   * - Liberty
-     - timing model of the block, one file per corner, each written in a
-       session with that corner alone and from constraints without a driving
-       cell on the clock port
-   * - Netlist and SPEF
-     - the routed netlist and its parasitics, for flat timing
-   * - SDC
-     - constraints for ``func`` and ``shift``, arranged by clock and
-       interface
-   * - Bus plan
-     - stations, layers and the measured latency of each stage-group port
+   * - ``tcu.gds``
+     - the routed block with the standard cells' layouts merged. The kit has
+       no layout of its SRAMs, so each of the 16 SRAMs is an empty cell with
+       the name of its macro (``fakeram_256x128``, ``fakeram_256x64``,
+       ``fakeregfile_128x64``, ``fakeram7_64x28``), which your GDS must
+       fill. Metal fill, the seal and the bumps are left to the chip.
+   * - ``tcu.lef``
+     - the abstract: outline, the 2,770 signal pins on the floorplan's layers
+       and positions, ``VDD`` and ``VSS`` on their M8 and M9 straps, and
+       every layer from M1 to M9 obstructed over the block
+   * - ``tcu_ss.lib``, ``tcu_ff.lib``
+     - timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+   * - ``tcu_ss_min.lib``, ``tcu_ff_min.lib``
+     - the models' minimum-delay companions, for hold
+   * - ``tcu.v``, ``tcu.spef``
+     - the routed netlist without taps and fillers, and its parasitics. The
+       kit's extraction rules have one corner, so one SPEF serves SS and FF.
+   * - ``tcu_func.sdc``, ``tcu_shift.sdc``
+     - the constraints of the two modes with the clock tree built and
+       propagated, the port references measured on the routed block at both
+       corners and written out, so that they need no helper script
 
-Pin plan
-========
+Pins
+====
 
-The eight stage-group ports are on the north edge, group 0 westmost, each
-centred in its eighth of the width so that it meets the stage pitch above.
-Their pins are on M5 and M7. All other ports are on the west edge on M4 and
-M6, with ``clk`` at the south end. Place the block so that the clock spine
-reaches ``clk`` at the southwest corner.
+The eight stage-group ports lie on the north edge in pipeline order, group 0
+westmost. Each group's 295 pins are spread evenly over its eighth of the core
+width (about 0.158 um apart), alternating between M5 and M7 from M5 at the
+west end of the group. Within a group the pins run west to east in this
+order, each bus from bit 0 upward:
 
-.. list-table:: Bus plan by design, before routing
+``wr_op``, ``wr_ver``, ``wr_table``, ``wr_index``, ``wr_mask``, ``wr_data``,
+``rtn_ok``, ``rtn_data``, ``version``
+
+The pin range of each group is listed in the bus plan, section "Stations".
+The other 410 pins lie on the west edge, alternating between M4 and M6, in
+this order from south to north:
+
+``clk``, ``rst_n``, ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``,
+``stat_irq``, ``stat_busy``, ``axi_phase``, ``s_axi_aresetn``, the AXI4-Lite
+channels (``aw``, ``w``, ``b``, ``ar``, ``r``), ``upd_valid``,
+``upd_ready``, ``upd_data``
+
+Every signal pin is 0.192 um deep from the block's edge and as wide as its
+layer's wire. ``make check-views`` checks the LEF's pins against the
+database and the north edge against this order.
+
+Clock
+=====
+
+``clk`` enters at the southwest corner, at (0, 2.316) um on M4, and the tree
+starts with a ``BUFx16f`` beside the pin. Bring the chip's clock spine to that
+pin. ``clk_axi`` is made inside the block, and no clock leaves it. The
+insertion delay and skew below are the latest arrival at the register and
+SRAM clock pins, with 5% late derate and the routed SPEF, one corner per
+session.
+
+.. list-table:: Clock insertion and skew (``scripts/check_clocks.tcl``, ``make check-clocks``, first full pass)
    :header-rows: 1
 
-   * - Port
-     - Station centre, fraction of the width from the west edge
-     - Layers
-     - Write bus, register stages from the staging read
-     - Version, register stages from the version register
-   * - ``sg0``
-     - 1/16
-     - M5, M7
-     - 4
-     - 3
-   * - ``sg1``
-     - 3/16
-     - M5, M7
-     - 4
-     - 3
-   * - ``sg2``
-     - 5/16
-     - M5, M7
-     - 4
-     - 3
-   * - ``sg3``
-     - 7/16
-     - M5, M7
-     - 4
-     - 3
-   * - ``sg4``
-     - 9/16
-     - M5, M7
-     - 4
-     - 3
-   * - ``sg5``
-     - 11/16
-     - M5, M7
-     - 4
-     - 3
-   * - ``sg6``
-     - 13/16
-     - M5, M7
-     - 4
-     - 3
-   * - ``sg7``
-     - 15/16
-     - M5, M7
-     - 4
-     - 3
+   * - Clock figure
+     - Limit
+     - SS
+     - FF
+   * - ``clk`` insertion, earliest to latest
+     - 350 ps
+     - 330.7 to 495.0 ps
+     - 229.6 to 396.0 ps
+   * - ``clk_axi`` insertion, earliest to latest
+     - 420 ps
+     - 336.9 to 342.6 ps
+     - 239.8 to 246.3 ps
+   * - skew over both clocks
+     - 80 ps
+     - 164.4 ps
+     - 166.4 ps
 
-The latencies above are the register stages of the design, the same for
-every port, against the limits of 6 and 5 cycles. The block has not been
-routed yet, so no station position or latency has been measured. The bus plan
-that comes with the hand-off views gives the measured figures of the routed
-block in their place.
+Both limits are missed, as ``signoff/pending`` records. The timing models
+carry the insertion as minimum and maximum clock-tree arcs on ``clk``:
+288.1 to 461.0 ps at SS and 204.2 to 372.4 ps at FF for a rising edge,
+without derate. Balance the chip's tree to them and time the ports from the
+models or flat.
 
 Timing at the ports
 ===================
 
-The block's port budgets count from the mean clock arrival at its port
-registers. The chip may use the external share below, and the block keeps the
-rest of the period less 25 ps of setup uncertainty. Minimum delays are 0 on
-all ports, and hold is checked at the fast corner as well.
+Port budgets
+------------
 
-.. list-table::
+The port budgets count from the mean clock arrival at the block's port
+registers, and ``tcu_func.sdc`` names for each port the register clock pin
+nearest that mean. The chip may use the external share, and the block keeps
+the rest of the period less 25 ps of setup uncertainty. Minimum delays are 0
+on every port, and hold is checked at both corners.
+
+.. list-table:: Functional mode, ``clk`` at 889 ps
    :header-rows: 1
 
    * - Ports
      - Clock
-     - External share
-     - Left to the block
-   * - ``upd_*``, in and out
+     - External share, in and out
+   * - ``upd_*``
      - ``clk``
      - 470 ps
-     - 394 ps
    * - ``sg<g>_rtn_*``
      - ``clk``
      - 400 ps
-     - 464 ps
    * - ``sg<g>_wr_*``, ``sg<g>_version``
      - ``clk``
      - 360 ps
-     - 504 ps
-   * - ``s_axi_*``, in and out
+   * - ``s_axi_*``
      - ``clk_axi`` (1,778 ps)
      - 890 ps
-     - 863 ps
-   * - resets, status, scan in ``func``
+   * - ``rst_n``, ``scan_en``, ``scan_mode``, ``scan_in``
      - ``clk``
-     - 50% in, 40% out
-     - the rest
+     - 445 ps
+   * - ``stat_irq``, ``stat_busy``, ``axi_phase``, ``scan_out``
+     - ``clk``
+     - 356 ps
 
-Each stage-group output comes from a register in its port station, and each
-return input goes to one. The block's clock insertion delay is carried in the
-Liberty model.
+.. list-table:: Scan shift mode, ``clk`` at 4 ns
+   :header-rows: 1
 
-Clocking
-========
+   * - Ports
+     - Clock
+     - External share, in and out
+   * - every port
+     - ``clk``
+     - 1,600 ps
 
-Drive ``clk`` at 1.125 GHz in ``func`` and 250 MHz in ``shift``. The
-AXI4-Lite clock is made inside the block. Run the AXI4-Lite master on ``clk``
-and use ``axi_phase`` to find the edges of ``clk_axi``, as the interface
-specification describes in its section "Clocks".
+The measured slack of each stage-group port at SS and FF is in the bus plan,
+section "Port slack". On the first full pass the return bus of ``sg3`` misses
+hold at FF by 6.5 ps, and every other stage-group port passes.
 
-Power
-=====
+Timing models
+-------------
 
-The supply pins are ``VDD`` and ``VSS`` on M9. The block's M8 and M9 straps
-follow the chip grid's pattern, whose strap pitch, width and offset the chip
-team must supply before the power grid is built. The block holds its
-static IR drop to the limit of the design plan, measured from its M9 pins.
-The drops of the levels add, so the chip's grid must deliver the supply at
-those pins within the chip's share of the budget. The power that the block's
-IR analysis assumes is given in the design plan, section "Trunk and power".
+Each model was written with its corner alone loaded, from
+``constraints/model.sdc``, the functional mode without a driving cell on any
+input. The model's arcs therefore hold none of the driver's delay, and you
+add your own. The session gave every input but the clock the transition of
+the ``BUFx4_ASAP7_75t_R`` that the port budgets assume (14.7 ps at SS, 6.4 ps
+at FF), and the clock a sharp edge. The arcs hold no derate, so apply
+your OCV to the model as to a cell. The SRAM delays in them are those of the
+typical views, which the block's own constraints derate by 10%.
 
-Stage groups
-============
+``write_timing_model`` keeps one clock-to-output delay for each output, the
+latest, and the kit's smaller minimum pin capacitances make the earliest
+arrival up to 45.1 ps sooner at SS and 25.7 ps at FF. The ``_min`` companion
+holds the earliest. Read both, so that hold at the stage groups uses it:
 
-The chip's stage groups must meet the stage-group contract of the interface
-specification, whose rules and sizes are not repeated here. The chip team's
-work under it is the following:
+.. code-block:: tcl
 
-- a response latency that is fixed and the same in all groups, programmed
-  into ``RTN_LATENCY`` while the unit is idle
-- a visible image and two pending sets in each stage, merged on arrival and
-  applied at the version change
-- the previous visible image for packets of the previous version, and a
-  ``FLIP_GAP`` no shorter than the pipeline's packet latency
-- room for the pending entries that the contract bounds
+   read_liberty -max build/views/tcu_ff.lib
+   read_liberty -min build/views/tcu_ff_min.lib
+
+A clock generated inside the block cannot be a pin of the model, so the model
+times the AXI4-Lite ports against ``clk`` through the divider's clock gate.
+Time them at the chip as ``clk_axi`` sees them: with a multicycle path of two
+``clk`` cycles for setup and one for hold, launched and captured in the cycles
+that ``axi_phase`` marks.
+
+``make check-views`` times every port of the routed netlist with its SPEF
+and of each model with its companion in ``sta``, under the same conditions,
+and fails when one port slack is more than 7 ps apart or the median more than
+1 ps.
+
+.. list-table:: Model against flat timing (``scripts/check_views.py``, views of the first full pass's database)
+   :header-rows: 1
+
+   * - Corner
+     - Port slacks compared
+     - Median difference, setup and hold
+     - Largest difference
+   * - SS
+     - 11,020
+     - +0.4 ps, -0.3 ps
+     - +6.4 ps and -6.1 ps at ``sg4_rtn_data[39]``
+   * - FF
+     - 11,020
+     - +0.3 ps, -0.3 ps
+     - +4.3 ps and -4.3 ps at ``sg0_wr_op[1]`` and ``sg1_wr_op[0]``
+
+The largest differences lie at return pins that carry about 10 fF of wire,
+where a BUFx4 gives a slower edge than the one the model was written with.
+The model was also written with a sharp edge at ``clk``, so a slow edge from
+the chip's spine delays the block's clock a little more than the model
+shows. For sign-off of the chip, time the block flat from ``tcu.v``,
+``tcu.spef`` and ``tcu_func.sdc``.
+
+Supply grid
+===========
+
+``VDD`` and ``VSS`` are pins on the block's M8 and M9 straps, which follow
+the chip grid's pattern. The straps below are read from the database by
+``scripts/views_lef.tcl`` (in ``build/views/logs/lef.log``), and the next run
+will restate them, since the grid script is being changed. Offsets run from
+the block's lower-left corner to the near edge of the first strap.
+
+.. list-table:: Chip-grid straps of the first full pass
+   :header-rows: 1
+
+   * - Layer
+     - Net
+     - Direction
+     - Straps
+     - Width
+     - Pitch
+     - First strap at
+   * - M8
+     - ``VSS``
+     - horizontal
+     - 6
+     - 1.6 um
+     - 21.6 um
+     - y = 3.36 um
+   * - M8
+     - ``VDD``
+     - horizontal
+     - 6
+     - 1.6 um
+     - 21.6 um
+     - y = 6.56 um
+   * - M9
+     - ``VSS``
+     - vertical
+     - 18
+     - 1.6 um
+     - 21.6 um
+     - x = 7.68 um
+   * - M9
+     - ``VDD``
+     - vertical
+     - 18
+     - 1.6 um
+     - 21.6 um
+     - x = 10.88 um
+
+Your grid must continue these straps over the block and reach them at the
+bump points of section "Bump plan". The block's static IR drop is held to 3%
+per rail from those points, and the drops of the levels add, so the chip's
+grid must deliver the supply there within the chip's share of the budget. On
+the first full pass the block's own drop is 8.89% on ``VDD`` and 8.98% on
+``VSS`` (whole ``signoff run``), which the grid change must bring under the
+limit. The SRAM power that the analysis assumes is given in the design plan,
+section "Trunk and power".
 
 Resets
 ======
 
-``rst_n`` is synchronous to ``clk`` and ``s_axi_aresetn`` to ``clk_axi``. The
-chip's reset controller must do the following:
+``rst_n`` is synchronous to ``clk`` and resets the core. ``s_axi_aresetn`` is
+synchronous to ``clk_axi`` and resets the AXI4-Lite slave alone. The chip's
+reset controller must do the following:
 
-- hold each reset for its minimum time
-- keep the stage groups' pending sets empty while ``rst_n`` is asserted
-- at power-on, release ``rst_n`` first and ``s_axi_aresetn`` after the
-  interval given
-- apply ``rst_n`` after scan shift before functional use
+- at power-on, assert both, release ``rst_n`` first, and keep
+  ``s_axi_aresetn`` asserted for at least two more rising edges of
+  ``clk_axi``, because the phase of ``clk_axi`` is set at the release of
+  ``rst_n``
+- hold ``rst_n`` for at least 8 cycles of ``clk`` and ``s_axi_aresetn`` for at
+  least 2 rising edges of ``clk_axi``
+- empty the stage groups' pending sets while ``rst_n`` is asserted
+- apply ``rst_n`` after scan shift, before functional use
 
-The minimum times, the power-on interval, the behaviour of each reset alone
-and the cycle counts to the first transfer are in the interface
-specification, section "Resets".
+``rst_n`` alone drops every open and staged transaction, drives every
+``sg<g>_wr_op`` to idle and every ``sg<g>_version`` to 0 in the same cycle,
+and returns the registers to their reset values. ``clk_axi`` and
+``axi_phase`` keep running, and the AXI4-Lite ready outputs stay low until the
+core is out of reset. Rewrite the configuration after it. ``s_axi_aresetn``
+alone abandons the AXI4-Lite transfer in progress, while configuration,
+counters and traffic go on. The cycle counts from each release to the first
+transfer accepted are in the interface specification, section "Resets".
 
 Scan
 ====
 
-The block has full scan over 16 chains, ``scan_in[15:0]`` to
-``scan_out[15:0]`` on the west edge, shifted at 250 MHz with ``scan_en`` and
-``scan_mode`` at 1. Tie both to 0 in functional operation. The SRAMs are not
-on the chains.
+The block has full scan over 16 chains from ``scan_in[15:0]`` to
+``scan_out[15:0]`` on the west edge, 11,683 flops in chains of 730 or 731,
+shifted at 250 MHz with ``scan_en`` and ``scan_mode`` at 1. One load takes
+731 cycles (2.92 us). Every flop inverts the bit that it shifts, so a chain
+of odd length delivers the complement of its input. Tie ``scan_en`` and
+``scan_mode`` to 0 in functional operation. The SRAMs are not on the chains.
+Shift mode is timed from ``tcu_shift.sdc``, with 1,600 ps of each 4 ns
+period left to the chip on every port.
 
-.. list-table:: Scan chains, estimated before scan insertion
+.. list-table:: Shift-mode port slack, worst bit (``scripts/port_timing.tcl`` in ``sta`` with ``constraints/shift.sdc`` and the routed SPEF, first full pass)
    :header-rows: 1
 
-   * - Figure
-     - Value
-   * - Flops in the first synthesis
-     - 11,523
-   * - Chains
-     - 16
-   * - Flops per chain, balanced
-     - about 720
+   * - Ports
+     - Setup SS
+     - Setup FF
+     - Hold SS
+     - Hold FF
+   * - ``scan_in``
+     - 2,158.0 ps
+     - 2,255.2 ps
+     - -7.9 ps (``scan_in[10]``)
+     - -20.4 ps (``scan_in[9]``)
+   * - ``scan_out``
+     - 2,081.9 ps
+     - 2,203.9 ps
+     - 149.7 ps
+     - 71.3 ps
 
-Scan insertion has not been run on the current netlist, and its report
-replaces these estimates.
+Setup has wide margins at 250 MHz, but 2 scan inputs at SS and 8 at FF miss
+hold against a minimum input delay of 0 at the mean clock arrival. Until the
+flow repairs them, drive ``scan_in`` from the chip at least 21 ps after the
+edge at the block's registers.
+
+Blockages and keep-outs
+=======================
+
+The LEF obstructs M1 to M9 from the block's west edge to x = 379.68 um and
+over its whole height, so the chip routes no signal across the block, and
+places nothing inside its outline. The strip east of x = 379.68 um is the
+block's own margin and holds no shape. Leave a routing channel north of the
+block for the 2,360 stage-group pins on M5 and M7, at about 0.158 um pitch,
+and one west of it for the 410 pins on M4 and M6. Place the stage tables'
+port registers above their groups' pin ranges, because each port's budget
+leaves 360 to 400 ps outside the block.
+
+Rebuilding the views
+====================
+
+Run ``make views THREADS=3`` after ``make gds``. It writes the LEF, both
+SDC files and one model per corner, each in its own session, and copies the
+GDS, netlist and SPEF. On a database copied from another build folder, add
+``-o build/flow/final.odb`` so that make takes it as it is. Then run
+``make check-views``, and ``make check-views-cases`` to see the check refuse
+its three bad inputs. On this machine the views take about 10 minutes and the
+check about 2.
+
+What was not verified
+=====================
+
+- The block is not signed off. Setup (-156.0 ps at SS), hold (-104.0 ps at
+  FF), slew, clock slew, IR drop and DRC fail, each with its row in
+  ``signoff/pending``, and the views carry those misses with them.
+- The views were not read into a chip-level flow. The LEF was read back only
+  by the views check, and the GDS was not compared with the LEF beyond what
+  the whole sign-off run's LVS and DRC did on the block.
+- The timing models cover the functional mode only. Shift mode has no
+  model, so time it flat.
+- The SRAMs have typical views only. Their delays in both models are the
+  typical ones, at the corner's standard cells, and estimates.
+- The model's arcs do not depend on the input slope, and its clock-to-output
+  tables depend on the load alone, so a driver much slower than a BUFx4 moves
+  the flat figures away from the model's.
+- The AXI4-Lite multicycle relation at the chip has not been timed here.
+- The M8 and M9 straps, the IR figures and the bump points will change with
+  the next power grid.
