@@ -144,7 +144,7 @@ $(VIEWS_OUT)/tcu.v $(VIEWS_OUT)/tcu.spef: $(VIEWS_OUT)/tcu.%: $(FLOW_OUT)/final.
 $(VIEWS_OUT)/tcu.lef: $(FLOW_OUT)/final.odb scripts/views_lef.tcl
 	@mkdir -p $(VIEWS_OUT)/logs
 	$(OPENROAD) scripts/views_lef.tcl > $(VIEWS_OUT)/logs/lef.log 2>&1 || { tail $(VIEWS_OUT)/logs/lef.log; exit 1; }
-	@grep "M8 straps\|Wrote" $(VIEWS_OUT)/logs/lef.log
+	@grep "^grid\|Wrote" $(VIEWS_OUT)/logs/lef.log
 
 $(VIEWS_OUT)/tcu_func.sdc $(VIEWS_OUT)/tcu_shift.sdc: $(VIEWS_OUT)/tcu_%.sdc: $(FLOW_OUT)/final.odb constraints/%.sdc \
 		scripts/views_sdc.tcl flow/closure.tcl

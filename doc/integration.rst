@@ -104,7 +104,8 @@ session.
      - 164.4 ps
      - 166.4 ps
 
-Both limits are missed, as ``signoff/pending`` records. The timing models
+The ``clk`` insertion and the skew miss their limits, as ``signoff/pending``
+records. The timing models
 carry the insertion as minimum and maximum clock-tree arcs on ``clk``:
 288.1 to 461.0 ps at SS and 204.2 to 372.4 ps at FF for a rising edge,
 without derate. Balance the chip's tree to them and time the ports from the
@@ -170,8 +171,7 @@ input. The model's arcs therefore hold none of the driver's delay, and you
 add your own. The session gave every input but the clock the transition of
 the ``BUFx4_ASAP7_75t_R`` that the port budgets assume (14.7 ps at SS, 6.4 ps
 at FF), and the clock a sharp edge. The arcs hold no derate, so apply
-your OCV to the model as to a cell. The SRAM delays in them are those of the
-typical views, which the block's own constraints derate by 10%.
+your OCV to the model as to a cell.
 
 ``write_timing_model`` keeps one clock-to-output delay for each output, the
 latest, and the kit's smaller minimum pin capacitances make the earliest
@@ -215,7 +215,9 @@ where a BUFx4 gives a slower edge than the one the model was written with.
 The model was also written with a sharp edge at ``clk``, so a slow edge from
 the chip's spine delays the block's clock a little more than the model
 shows. For sign-off of the chip, time the block flat from ``tcu.v``,
-``tcu.spef`` and ``tcu_func.sdc``.
+``tcu.spef`` and ``tcu_func.sdc``. Read into ``sta`` with one corner's
+Liberty, these three give the whole sign-off run's figures: setup -156.0 ps
+at SS (TNS -48.4 ns), hold -65.3 ps at SS and -104.0 ps at FF.
 
 Supply grid
 ===========
@@ -332,8 +334,8 @@ period left to the chip on every port.
 
 Setup has wide margins at 250 MHz, but 2 scan inputs at SS and 8 at FF miss
 hold against a minimum input delay of 0 at the mean clock arrival. Until the
-flow repairs them, drive ``scan_in`` from the chip at least 21 ps after the
-edge at the block's registers.
+flow repairs them, the chip must hold each ``scan_in`` for at least 21 ps
+after that arrival.
 
 Blockages and keep-outs
 =======================
@@ -350,13 +352,13 @@ leaves 360 to 400 ps outside the block.
 Rebuilding the views
 ====================
 
-Run ``make views THREADS=3`` after ``make gds``. It writes the LEF, both
+Run ``make views -j3 THREADS=1`` after ``make gds``. It writes the LEF, both
 SDC files and one model per corner, each in its own session, and copies the
 GDS, netlist and SPEF. On a database copied from another build folder, add
 ``-o build/flow/final.odb`` so that make takes it as it is. Then run
 ``make check-views``, and ``make check-views-cases`` to see the check refuse
-its three bad inputs. On this machine the views take about 10 minutes and the
-check about 2.
+its three bad inputs. On this machine the five sessions took 8 minutes side
+by side, and the check about 2.
 
 What was not verified
 =====================
@@ -364,13 +366,15 @@ What was not verified
 - The block is not signed off. Setup (-156.0 ps at SS), hold (-104.0 ps at
   FF), slew, clock slew, IR drop and DRC fail, each with its row in
   ``signoff/pending``, and the views carry those misses with them.
-- The views were not read into a chip-level flow. The LEF was read back only
-  by the views check, and the GDS was not compared with the LEF beyond what
-  the whole sign-off run's LVS and DRC did on the block.
+- The views were not used in a chip-level flow. The LEF and both models were
+  read by OpenROAD without an error, and ``tcu_func.sdc`` was read by
+  ``sta`` as above; ``tcu_shift.sdc`` was written but not read back. The GDS
+  was not compared with the LEF beyond what the whole sign-off run's LVS and
+  DRC did on the block.
 - The timing models cover the functional mode only. Shift mode has no
   model, so time it flat.
-- The SRAMs have typical views only. Their delays in both models are the
-  typical ones, at the corner's standard cells, and estimates.
+- The SRAMs have typical views only, so every figure of a path through one
+  is an estimate.
 - The model's arcs do not depend on the input slope, and its clock-to-output
   tables depend on the load alone, so a driver much slower than a BUFx4 moves
   the flat figures away from the model's.

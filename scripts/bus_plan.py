@@ -16,8 +16,6 @@ import gate_netlist  # noqa: E402
 GROUPS = 8
 MACROS = ("fakeram_256x128", "fakeram_256x64", "fakeregfile_128x64", "fakeram7_64x28")
 CORNERS = (("slow", "SS"), ("fast", "FF"))
-HOPS = ("op", "centre", "quarter", "port")
-TITLES = {"op": "op register", "centre": "centre station", "quarter": "quarter station", "port": "port station"}
 
 started = time.time()
 

@@ -1,7 +1,4 @@
-# Port slack, for sta
-# With PORT_BUDGETS set, the mode's SDC gives the port delays. Otherwise the same conditions are applied to the
-# flat netlist and to its timing model, so that their slacks can be compared port by port: the model's clock with a
-# sharp edge at clk, a BUFx4 driving every other input, 4 fF on every output and each port delay at 0 on clk.
+# Port slack in sta
 set libs $::env(PORT_LIBS)
 set netlist $::env(PORT_NETLIST)
 set top $::env(PORT_TOP)
@@ -24,6 +21,9 @@ if {[info exists ::env(PORT_SPEF)] && $::env(PORT_SPEF) ne ""} {
 }
 
 # Apply the mode's port budgets, or the comparison's conditions
+# The comparison applies the same conditions to the flat netlist and to its timing model, so that their slacks
+# match port by port: the model's clock with a sharp edge at clk, a BUFx4 driving every other input, 4 fF on every
+# output and each port delay at 0 on clk.
 if {[info exists ::env(PORT_BUDGETS)] && $::env(PORT_BUDGETS)} {
     set ::clock_tree_built 1
     read_sdc $::env(PORT_SDC)

@@ -1,5 +1,4 @@
 # Liberty timing model of one corner
-# One corner is loaded, because with several the model takes the slow clock-to-output at the fast corner too.
 source flow/common.tcl
 set corner $::env(VIEWS_CORNER)
 set views [expr {[info exists ::env(VIEWS_OUT)] ? $::env(VIEWS_OUT) : "build/views"}]
@@ -7,10 +6,8 @@ set database [expr {[info exists ::env(VIEWS_DB)] ? $::env(VIEWS_DB) : "$out/fin
 set spef [expr {[info exists ::env(VIEWS_SPEF)] ? $::env(VIEWS_SPEF) : "$out/final.spef"}]
 set model_sdc [expr {[info exists ::env(VIEWS_MODEL_SDC)] ? $::env(VIEWS_MODEL_SDC) : "constraints/model.sdc"}]
 
-# Read the corner's views
-# Each input but the clock is given the transition of BUFx4_ASAP7_75t_R, the driver that the port limits assume,
-# as the kit's tables give it at the corner. The arcs are then written at a realistic input slope, without that
-# driver's delay, which the chip adds from its own driver.
+# Read the corner's views alone
+# With several corners loaded the model takes the slow clock-to-output at the fast corner too.
 switch $corner {
     slow {
         set libs $slow_libs
@@ -40,6 +37,11 @@ read_db $database
 set_parasitics
 read_spef $spef
 read_constraints $model_sdc
+
+# Give the inputs their driver's slope
+# Each input but the clock gets the transition of BUFx4_ASAP7_75t_R, the driver that the port limits assume, as the
+# kit's tables give it at the corner. The arcs are then written at a realistic input slope without that driver's
+# delay, which the chip adds from its own driver.
 set_input_transition $input_transition [all_inputs -no_clocks]
 report_checks -path_delay min_max -format end -group_path_count 1
 

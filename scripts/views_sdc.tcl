@@ -1,6 +1,4 @@
 # Mode constraints as the chip reads them
-# The committed SDC finds its port references by measuring the tree, through the sign-off's helper. This session
-# measures them on the routed block at both corners and writes them out as plain SDC with the tree built.
 source flow/closure.tcl
 set mode $::env(VIEWS_MODE)
 set views [expr {[info exists ::env(VIEWS_OUT)] ? $::env(VIEWS_OUT) : "build/views"}]
@@ -17,6 +15,8 @@ foreach corner {slow fast} {
 }
 
 # Read the mode with the tree built
+# The committed SDC finds its port references by measuring the tree through the sign-off's helper, so they are
+# measured here on the routed block at both corners and written out as plain SDC.
 set ::clock_tree_built 1
 read_constraints $::env($sdc)
 foreach clock [all_clocks] {
@@ -25,6 +25,7 @@ foreach clock [all_clocks] {
     }
 }
 
+# Write them out
 file mkdir $views
 write_sdc -no_timestamp -digits 2 $views/tcu_$mode.sdc
 puts "Wrote $views/tcu_$mode.sdc from $::env($sdc)"
