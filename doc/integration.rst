@@ -366,11 +366,11 @@ What was not verified
 - The block is not signed off. Setup (-156.0 ps at SS), hold (-104.0 ps at
   FF), slew, clock slew, IR drop and DRC fail, each with its row in
   ``signoff/pending``, and the views carry those misses with them.
-- The views were not used in a chip-level flow. The LEF and both models were
-  read by OpenROAD without an error, and ``tcu_func.sdc`` was read by
-  ``sta`` as above; ``tcu_shift.sdc`` was written but not read back. The GDS
-  was not compared with the LEF beyond what the whole sign-off run's LVS and
-  DRC did on the block.
+- The views were not used in a chip-level flow. The LEF and the SS models
+  were read by OpenROAD without an error, and both SDC files by ``sta`` with
+  the netlist and SPEF (``tcu_shift.sdc`` gives setup 2,145.3 ps and hold
+  -104.0 ps at FF). The GDS was not compared with the LEF beyond what the
+  whole sign-off run's LVS and DRC did on the block.
 - The timing models cover the functional mode only. Shift mode has no
   model, so time it flat.
 - The SRAMs have typical views only, so every figure of a path through one
