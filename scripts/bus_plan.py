@@ -282,8 +282,11 @@ def port_slacks(corner, kit):
                        PORT_REPORT=report, PORT_SPEF=arguments.spef, PORT_SDC="constraints/func.sdc",
                        PORT_BUDGETS="1")
     say(f"Timing the ports at the {corner} corner (log {log})")
-    return subprocess.Popen(["sta", "-no_init", "-no_splash", "-exit", "scripts/port_timing.tcl"],
-                            env=environment, stdout=open(log, "w"), stderr=subprocess.STDOUT), report
+    try:
+        return subprocess.Popen(["sta", "-no_init", "-no_splash", "-exit", "scripts/port_timing.tcl"],
+                                env=environment, stdout=open(log, "w"), stderr=subprocess.STDOUT), report
+    except OSError as error:
+        fail(f"cannot start sta: {error}")
 
 
 runs = [(corner, *port_slacks(corner, kit)) for corner, kit in CORNERS]

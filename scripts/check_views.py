@@ -303,10 +303,13 @@ def port_slacks(label, libs, netlist, top, report, spef="", minimum=()):
     log = report.replace(".txt", ".log")
     say(f"  timing {label} (log {log})")
     begun = time.time()
-    with open(log, "w") as output:
-        result = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", "scripts/port_timing.tcl"],
-                                env=environment, stdout=output, stderr=subprocess.STDOUT,
-                                timeout=arguments.timeout)
+    try:
+        with open(log, "w") as output:
+            result = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", "scripts/port_timing.tcl"],
+                                    env=environment, stdout=output, stderr=subprocess.STDOUT,
+                                    timeout=arguments.timeout)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        fail(f"cannot time the {label}: {error}")
     if result.returncode != 0 or not os.path.isfile(report):
         fail(f"sta stopped on the {label} (exit {result.returncode}), see {log}")
     slacks = {}
