@@ -147,20 +147,22 @@ $(VIEWS_OUT)/tcu.lef: $(FLOW_OUT)/final.odb scripts/views_lef.tcl
 	@grep "^grid\|Wrote" $(VIEWS_OUT)/logs/lef.log
 
 $(VIEWS_OUT)/tcu_func.sdc $(VIEWS_OUT)/tcu_shift.sdc: $(VIEWS_OUT)/tcu_%.sdc: $(FLOW_OUT)/final.odb constraints/%.sdc \
-		scripts/views_sdc.tcl flow/closure.tcl
+		scripts/views_sdc.tcl flow/closure.tcl $(FLOW_COMMON)
 	@mkdir -p $(VIEWS_OUT)/logs
 	VIEWS_MODE=$* $(OPENROAD) scripts/views_sdc.tcl > $(VIEWS_OUT)/logs/sdc_$*.log 2>&1 || \
 		{ tail $(VIEWS_OUT)/logs/sdc_$*.log; exit 1; }
 	@grep "^Wrote" $(VIEWS_OUT)/logs/sdc_$*.log
 
 # Each corner in a session of its own
-$(VIEWS_OUT)/tcu_ss.lib $(VIEWS_OUT)/tcu_ss_min.lib &: $(FLOW_OUT)/final.odb constraints/model.sdc scripts/views_liberty.tcl
+$(VIEWS_OUT)/tcu_ss.lib $(VIEWS_OUT)/tcu_ss_min.lib &: $(FLOW_OUT)/final.odb constraints/model.sdc scripts/views_liberty.tcl \
+		$(FLOW_COMMON)
 	@mkdir -p $(VIEWS_OUT)/logs
 	VIEWS_CORNER=slow $(OPENROAD) scripts/views_liberty.tcl > $(VIEWS_OUT)/logs/liberty_ss.log 2>&1 || \
 		{ tail $(VIEWS_OUT)/logs/liberty_ss.log; exit 1; }
 	@grep "^Wrote" $(VIEWS_OUT)/logs/liberty_ss.log
 
-$(VIEWS_OUT)/tcu_ff.lib $(VIEWS_OUT)/tcu_ff_min.lib &: $(FLOW_OUT)/final.odb constraints/model.sdc scripts/views_liberty.tcl
+$(VIEWS_OUT)/tcu_ff.lib $(VIEWS_OUT)/tcu_ff_min.lib &: $(FLOW_OUT)/final.odb constraints/model.sdc scripts/views_liberty.tcl \
+		$(FLOW_COMMON)
 	@mkdir -p $(VIEWS_OUT)/logs
 	VIEWS_CORNER=fast $(OPENROAD) scripts/views_liberty.tcl > $(VIEWS_OUT)/logs/liberty_ff.log 2>&1 || \
 		{ tail $(VIEWS_OUT)/logs/liberty_ff.log; exit 1; }
