@@ -46,8 +46,39 @@ for {set band 0} {$band < $chains} {incr band} {
 # scan_out is then known once rst_n has been applied in functional mode, and no chain ends on the retiming flops
 # behind rst_n or s_axi_aresetn, which have no reset. The reset flop nearest the chain's end is moved there. A band
 # that holds no reset flop takes the nearest one of a neighbouring chain, which keeps its own end.
+# A flop counts when its name shows a synchronous reset or set and its data input reaches a register of the reset
+# pipeline within three gates. Yosys also names a flop after a synchronous set that is ordinary logic, such as a
+# mask loaded with ones, and such a flop stays unknown after reset.
 proc reset_flop {member} {
-    return [regexp {\$_SDFFE?_} [[lindex $member 0] getName]]
+    set inst [lindex $member 0]
+    if {![regexp {\$_SDFFC?E?_} [$inst getName]]} {
+        return 0
+    }
+    set nets [list [[$inst findITerm D] getNet]]
+    for {set level 0} {$level < 3 && [llength $nets]} {incr level} {
+        set next {}
+        while {[llength $nets]} {
+            set nets [lassign $nets net]
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                set driver [$iterm getInst]
+                if {[string match *rst_n\$_DFF_* [$driver getName]]} {
+                    return 1
+                }
+                set inputs [lmap pin [$driver getITerms] {
+                    expr {[$pin isInputSignal] ? [$pin getNet] : [continue]}
+                }]
+                if {[regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+                    lappend nets {*}$inputs
+                } else {
+                    lappend next {*}$inputs
+                }
+            }
+        }
+        set nets $next
+    }
+    return 0
 }
 set borrowers {}
 foreach chain [dict keys $ordered] {
@@ -129,8 +160,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
 
     # Drive the scan output from the last flop through a buffer of its own
-    # The last flop's output net keeps its functional loads, so the buffer is added by hand beside the port
-    # rather than by insert_buffer, which would move those loads behind it.
+    # The last flop's output net keeps its functional loads, so the buffer is added by hand beside the flop
+    # rather than by insert_buffer, which would move those loads behind it. Placed beside the port, its wire
+    # slowed the flop's functional paths by up to 300 ps where the flop stood away from the west edge.
     set bterm [$block findBTerm "scan_out\[$chain\]"]
     set output [$bterm getNet]
     foreach iterm [$output getITerms] {
@@ -141,8 +173,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] scan_out_${chain}_buffer]
     [$buffer findITerm A] connect $previous
     [$buffer findITerm Y] connect $output
-    set pin [[lindex [$bterm getBPins] 0] getBBox]
-    $buffer setLocation [expr {[[$block getCoreArea] xMin]}] [$pin yMin]
+    set last [lindex [dict get $ordered $chain] end 0]
+    $buffer setLocation [[$last getBBox] xMin] [[$last getBBox] yMin]
     $buffer setPlacementStatus PLACED
     puts [format "chain %2d: %d flops" $chain [llength [dict get $ordered $chain]]]
 }
