@@ -166,7 +166,8 @@ module tcu
 
   // Staging writes
   logic                        ent_wr_valid;
-  logic [SLOT_W-1:0]           ent_wr_slot;
+  logic [3:0]                  ent_wr_bank;
+  logic [3:0][7:0]             ent_wr_row;
   logic [ENTRY_W-1:0]          ent_wr_data;
   logic [3:0]                  hdr_wr_valid;
   logic [3:0][7:0]             hdr_wr_row;
@@ -177,9 +178,7 @@ module tcu
   logic                        walk_header_valid;
   logic [SLOT_W-1:0]           walk_header_slot;
   logic [HEADER_W-1:0]         walk_header_data;
-  logic                        walk_entry_valid;
-  logic [SLOT_W-1:0]           walk_entry_slot;
-  logic [1:0]                  walk_entry_bank;
+  logic [3:0]                  walk_entry_next;
   logic [ENTRY_W-1:0]          walk_entry_data;
 
   // Checker lookups and closes
@@ -317,10 +316,10 @@ module tcu
     .upd_ready        (upd_ready),
     .upd_data         (upd_data),
     .ent_wr_valid     (ent_wr_valid),
-    .ent_wr_slot      (ent_wr_slot),
+    .ent_wr_bank      (ent_wr_bank),
+    .ent_wr_row       (ent_wr_row),
     .ent_wr_data      (ent_wr_data),
-    .walk_entry_valid (walk_entry_valid),
-    .walk_entry_bank  (walk_entry_bank),
+    .walk_entry_next  (walk_entry_next),
     .hdr_wr_valid     (hdr_wr_valid),
     .hdr_wr_row       (hdr_wr_row),
     .hdr_wr_data      (hdr_wr_data),
@@ -357,11 +356,11 @@ module tcu
     .walk_header_valid (walk_header_valid),
     .walk_header_slot  (walk_header_slot),
     .walk_header_data  (walk_header_data),
-    .walk_entry_valid  (walk_entry_valid),
-    .walk_entry_slot   (walk_entry_slot),
+    .walk_entry_next   (walk_entry_next),
     .walk_entry_data   (walk_entry_data),
     .ent_wr_valid      (ent_wr_valid),
-    .ent_wr_slot       (ent_wr_slot),
+    .ent_wr_bank       (ent_wr_bank),
+    .ent_wr_row        (ent_wr_row),
     .ent_wr_data       (ent_wr_data),
     .hdr_wr_valid      (hdr_wr_valid),
     .hdr_wr_row        (hdr_wr_row),
@@ -436,9 +435,7 @@ module tcu
     .walk_header_valid (walk_header_valid),
     .walk_header_slot  (walk_header_slot),
     .walk_header_data  (walk_header_data),
-    .walk_entry_valid  (walk_entry_valid),
-    .walk_entry_slot   (walk_entry_slot),
-    .walk_entry_bank   (walk_entry_bank),
+    .walk_entry_next   (walk_entry_next),
     .walk_entry_data   (walk_entry_data),
     .undo_wr_valid     (undo_wr_valid),
     .undo_wr_slot      (undo_wr_slot),

@@ -12,10 +12,10 @@ module tcu_ingest #(
   input  logic [255:0]          upd_data,
 
   output logic                  ent_wr_valid,
-  output logic [9:0]            ent_wr_slot,
+  output logic [3:0]            ent_wr_bank,
+  output logic [3:0][7:0]       ent_wr_row,
   output logic [127:0]          ent_wr_data,
-  input  logic                  walk_entry_valid,
-  input  logic [1:0]            walk_entry_bank,
+  input  logic [3:0]            walk_entry_next,
 
   output logic [3:0]            hdr_wr_valid,
   output logic [3:0][7:0]       hdr_wr_row,
@@ -177,13 +177,16 @@ module tcu_ingest #(
     end
   end
 
+  // Load the wide fields without upd_valid, which arrives late and would otherwise drive
+  // every load enable. An empty entry takes whatever the stream shows, and main_valid_q and
+  // spare_valid_q say whether it holds a record.
   always_ff @(posedge clk) begin
-    if (advance && (spare_valid_q || accept)) begin
+    if (advance) begin
       main_q <= spare_valid_q ? spare_q : upd_data[171:0];
       main_reserved_q <= spare_valid_q ? spare_reserved_q : incoming_reserved;
       main_tag_bit_q <= spare_valid_q ? spare_tag_bit_q : incoming_tag_bit;
     end
-    if (accept && !advance) begin
+    if (!spare_valid_q) begin
       spare_q <= upd_data[171:0];
       spare_reserved_q <= incoming_reserved;
       spare_tag_bit_q <= incoming_tag_bit;
@@ -233,17 +236,22 @@ module tcu_ingest #(
   assign lookup_id = record_id;
   assign lookup_alloc = !open_q;
 
+  // The staging banks write at their own write pointer, so their address pins never wait
+  // for the bank choice
   assign ent_wr_valid = stage;
-  assign ent_wr_slot = slot;
+  assign ent_wr_bank = bank_bit;
   assign ent_wr_data = record_entry;
+
+  for (genvar b = 0; b < 4; b++) begin : g_write_row
+    assign ent_wr_row[b] = write_ptr[b][7:0];
+  end
 
   // Choose the bank and row
   tcu_slot_alloc u_slot_alloc (
     .clk              (clk),
     .rst_n            (rst_n),
     .group_bit        (group_bit),
-    .walk_entry_valid (walk_entry_valid),
-    .walk_entry_bank  (walk_entry_bank),
+    .walk_entry_next  (walk_entry_next),
     .ready            (ready),
     .reclaim          (release_valid),
     .reclaim_ptr      (release_ptr),

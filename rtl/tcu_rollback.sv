@@ -55,34 +55,34 @@ module tcu_rollback (
 
   logic [4:0]  segment_last;
   logic        last_pop;
+  logic        pop_ready;
+  logic [9:0]  head_next;
+  logic [9:0]  scan_checkpoint;
+  logic [9:0]  pop_slot;
+  logic        offer_valid_q;
+  logic [9:0]  offer_slot_q;
+  logic        offer_valid_next;
+  logic [9:0]  offer_slot_next;
 
   // Records in the segment being walked, less one
   assign segment_last = (segment_q == last_q[9:5]) ? last_q[4:0] : 5'd31;
   assign last_pop = pop_left_q == 5'd0;
 
   // A doubled record is restored in both pending sets before it is popped
-  assign pop = (phase_q == PhasePop) & jump_taken & (!double_q | copy_q);
+  assign pop_ready = (phase_q == PhasePop) & (!double_q | copy_q);
+  assign pop = pop_ready & jump_taken;
 
-  // Offer the next jump
+  // Describe the offered jump
   always_comb begin
-    jump_valid = 1'b0;
-    jump_slot = head_q;
     jump_restore = 1'b0;
     jump_more = last_q != 10'd0;
     jump_skip = 1'b0;
     jump_ver = ver_q ^ copy_q;
     unique case (phase_q)
-      PhaseScanJump: begin
-        jump_valid = 1'b1;
-      end
       PhaseSegmentJump: begin
-        jump_valid = 1'b1;
-        jump_slot = checkpoint_q[segment_q];
         jump_more = segment_last != 5'd0;
       end
       PhasePop: begin
-        jump_valid = 1'b1;
-        jump_slot = stack_q[0];
         jump_restore = 1'b1;
         jump_more = 1'b0;
         jump_skip = !window_index_q[5] & !window[window_index_q[4:0]];
@@ -91,6 +91,61 @@ module tcu_rollback (
       end
     endcase
   end
+
+  // The offered slot and its valid bit are registers, computed a cycle ahead from the
+  // phase steps below, so that the header macros' address pins see no phase decode and no
+  // checkpoint mux. The late jump_taken only chooses between holding the offer and a
+  // value already made from registers.
+  assign head_next = start ? start_head : head_q;
+  assign scan_checkpoint = (scan_index_q[4:0] == 5'd0 && scan_index_q[9:5] == last_q[9:5]) ? record_slot
+                                                                                          : checkpoint_q[last_q[9:5]];
+  assign pop_slot = last_pop ? checkpoint_q[segment_q - 5'd1] : stack_q[1];
+
+  always_comb begin
+    offer_valid_next = 1'b0;
+    offer_slot_next = offer_slot_q;
+    unique case (phase_q)
+      PhaseIdle: begin
+        offer_valid_next = start;
+        offer_slot_next = head_next;
+      end
+      PhaseScanJump: begin
+        offer_valid_next = !jump_taken;
+        offer_slot_next = head_next;
+      end
+      PhaseScan: begin
+        offer_valid_next = record_valid && !record_more;
+        offer_slot_next = scan_checkpoint;
+      end
+      PhaseSegmentJump: begin
+        offer_valid_next = !jump_taken;
+      end
+      PhaseSegment: begin
+        offer_valid_next = record_valid && !record_more;
+        offer_slot_next = record_slot;
+      end
+      PhasePop: begin
+        offer_valid_next = !(pop && last_pop && segment_q == 5'd0);
+        if (pop) begin
+          offer_slot_next = pop_slot;
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offer_valid_q <= 1'b0;
+    end else begin
+      offer_valid_q <= offer_valid_next;
+    end
+    offer_slot_q <= offer_slot_next;
+  end
+
+  assign jump_valid = offer_valid_q;
+  assign jump_slot = offer_slot_q;
 
   assign chain_more = (phase_q == PhaseScan) ? (launch_q != last_q) : (launch_q[4:0] != segment_last);
   assign done = pop & last_pop & (segment_q == 5'd0);

@@ -24,9 +24,7 @@ module tcu_sequencer
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0]  walk_header_data,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic         walk_entry_valid,
-  output logic [9:0]   walk_entry_slot,
-  output logic [1:0]   walk_entry_bank,
+  output logic [3:0]   walk_entry_next,
   input  logic [127:0] walk_entry_data,
 
   output logic         undo_wr_valid,
@@ -110,9 +108,13 @@ module tcu_sequencer
 
   // Control state
   state_t     state_q;
+  state_t     state_next;
   logic       fatal_q;
+  logic       fatal_next;
   logic       halt;
   logic       issue_state;
+  logic       walk_halt_q;
+  logic [2:0] jump_source_q;
 
   assign halt = (state_q == StateDrain) | fatal_q;
   assign issue_state = ((state_q == StateRun) | (state_q == StateReissue)) & !fatal_q;
@@ -196,7 +198,7 @@ module tcu_sequencer
   logic [6:0]  header_position_q;
   logic        header_skip_q;
   logic        header_ver_q;
-  logic        walk_entry_valid_q;
+  logic        walk_entry_valid_next;
   logic        undo_rd_valid_q;
 
   logic        entry_valid_q;
@@ -262,53 +264,53 @@ module tcu_sequencer
   assign pick_take = queue_push | discard_take;
 
   // Choose the next header read
+  // The header address pins see the jump through one AND-OR of registers. jump_source_q (run,
+  // reissue, restore) and walk_halt_q are loaded from the next state, so they always equal the
+  // decode of state_q and halt. They serve this mux alone, because state_q fans out widely.
+  assign jump_valid = (jump_source_q[0] & (queue_count_q != 2'd0))
+                    | (jump_source_q[1] & reissue_ready_q)
+                    | (jump_source_q[2] & engine_jump_valid);
+  assign jump_slot = ({10{jump_source_q[0]}} & queue_head_q[0])
+                   | ({10{jump_source_q[1]}} & reissue_head_q)
+                   | ({10{jump_source_q[2]}} & engine_jump_slot);
+
   always_comb begin
-    jump_valid = 1'b0;
-    jump_slot = queue_head_q[0];
     jump_mode = ModeIssue;
     jump_more = 1'b1;
     jump_skip = 1'b0;
-    unique case (state_q)
-      StateRun: begin
-        jump_valid = queue_count_q != 2'd0;
-      end
-      StateReissue: begin
-        jump_valid = reissue_ready_q;
-        jump_slot = reissue_head_q;
-      end
-      StateRestore: begin
-        jump_valid = engine_jump_valid;
-        jump_slot = engine_jump_slot;
-        jump_mode = engine_jump_restore ? ModeRestore : ModeWalk;
-        jump_more = engine_jump_more;
-        jump_skip = engine_jump_skip;
-      end
-      default: begin
-      end
-    endcase
+    if (state_q == StateRestore) begin
+      jump_mode = engine_jump_restore ? ModeRestore : ModeWalk;
+      jump_more = engine_jump_more;
+      jump_skip = engine_jump_skip;
+    end
   end
 
   // The header macros feed their own next address here, so the end flag only steers one mux.
   assign chain = header_follow_q & !link_end;
   assign chain_more = (header_mode_q == ModeIssue) | engine_chain_more;
-  assign walk_header_valid = !halt & (chain | jump_valid);
+  assign walk_header_valid = !walk_halt_q & (chain | jump_valid);
   assign walk_header_slot = chain ? link_next : jump_slot;
-  assign chain_taken = !halt & chain;
-  assign jump_taken = !halt & !chain & jump_valid;
-  assign queue_pop = jump_taken & (state_q == StateRun);
+  assign chain_taken = !walk_halt_q & chain;
+  assign jump_taken = !walk_halt_q & !chain & jump_valid;
+  assign queue_pop = jump_taken & jump_source_q[0];
+
+  // Tell the staging banks which one the walk reads an entry from at the next edge
+  assign walk_entry_valid_next = chain_taken ? (header_mode_q == ModeIssue)
+                                             : (jump_taken & (jump_mode == ModeIssue));
+
+  for (genvar b = 0; b < 4; b++) begin : g_entry_next
+    assign walk_entry_next[b] = walk_entry_valid_next & (walk_header_slot[9:8] == 2'(b));
+  end
 
   // Header stage
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       header_valid_q <= 1'b0;
       header_follow_q <= 1'b0;
-      walk_entry_valid_q <= 1'b0;
       undo_rd_valid_q <= 1'b0;
     end else begin
       header_valid_q <= walk_header_valid;
       header_follow_q <= chain_taken ? chain_more : (jump_taken & jump_more);
-      walk_entry_valid_q <= chain_taken ? (header_mode_q == ModeIssue)
-                                        : (jump_taken & (jump_mode == ModeIssue));
       undo_rd_valid_q <= jump_taken & (jump_mode == ModeRestore) & !jump_skip;
     end
   end
@@ -326,9 +328,6 @@ module tcu_sequencer
     end
   end
 
-  assign walk_entry_valid = walk_entry_valid_q;
-  assign walk_entry_slot = header_slot_q;
-  assign walk_entry_bank = header_slot_q[9:8];
   assign undo_rd_valid = undo_rd_valid_q;
   assign undo_rd_slot = header_slot_q;
 
@@ -523,10 +522,51 @@ module tcu_sequencer
   assign engine_start = (state_q == StateRestore) & fetch_done;
   assign engine_last = partial_q ? issued_count_q[9:0] - 10'd1 : descriptor_last;
 
+  // Step the rollback states
+  always_comb begin
+    state_next = state_q;
+    unique case (state_q)
+      StateRun, StateReissue: begin
+        if (reject_now) begin
+          state_next = StateDrain;
+        end else if (state_q == StateReissue && jump_taken && cursor_q + 7'd1 == reissue_end_q) begin
+          state_next = StateRun;
+        end
+      end
+      StateDrain: begin
+        if (drain_done) begin
+          state_next = StateRestore;
+        end
+      end
+      StateRestore: begin
+        if (restore_finish) begin
+          state_next = (rejected_position_q + 7'd1 == reissue_end_q) ? StateRun : StateReissue;
+        end
+      end
+      default: begin
+        state_next = StateRun;
+      end
+    endcase
+  end
+
+  assign fatal_next = fatal_q | restore_failed;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_q <= StateRun;
       fatal_q <= 1'b0;
+      walk_halt_q <= 1'b0;
+      jump_source_q <= 3'b001;
+    end else begin
+      state_q <= state_next;
+      fatal_q <= fatal_next;
+      walk_halt_q <= (state_next == StateDrain) | fatal_next;
+      jump_source_q <= {state_next == StateRestore, state_next == StateReissue, state_next == StateRun};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       reissue_pending_q <= 1'b0;
       reissue_ready_q <= 1'b0;
       fetch_request_q <= 1'b0;
@@ -534,9 +574,6 @@ module tcu_sequencer
       rollback_event_q <= 1'b0;
     end else begin
       rollback_event_q <= reject_now;
-      if (restore_failed) begin
-        fatal_q <= 1'b1;
-      end
 
       if (a_rd_grant && fetch_request_q) begin
         fetch_request_q <= 1'b0;
@@ -549,7 +586,6 @@ module tcu_sequencer
       unique case (state_q)
         StateRun, StateReissue: begin
           if (reject_now) begin
-            state_q <= StateDrain;
             reissue_ready_q <= 1'b0;
             fetch_request_q <= 1'b0;
             fetch_wait_q <= 1'b0;
@@ -560,7 +596,6 @@ module tcu_sequencer
             if (jump_taken) begin
               reissue_ready_q <= 1'b0;
               if (cursor_q + 7'd1 == reissue_end_q) begin
-                state_q <= StateRun;
                 reissue_pending_q <= 1'b0;
               end else begin
                 fetch_request_q <= 1'b1;
@@ -570,7 +605,6 @@ module tcu_sequencer
         end
         StateDrain: begin
           if (drain_done) begin
-            state_q <= StateRestore;
             reissue_pending_q <= 1'b1;
             fetch_request_q <= 1'b1;
           end
@@ -578,10 +612,8 @@ module tcu_sequencer
         StateRestore: begin
           if (restore_finish) begin
             if (rejected_position_q + 7'd1 == reissue_end_q) begin
-              state_q <= StateRun;
               reissue_pending_q <= 1'b0;
             end else begin
-              state_q <= StateReissue;
               fetch_request_q <= 1'b1;
             end
           end else if (engine_done) begin
@@ -589,7 +621,6 @@ module tcu_sequencer
           end
         end
         default: begin
-          state_q <= StateRun;
         end
       endcase
     end

@@ -4,8 +4,7 @@ module tcu_slot_alloc (
   input  logic            clk,
   input  logic            rst_n,
   input  logic [7:0]      group_bit,
-  input  logic            walk_entry_valid,
-  input  logic [1:0]      walk_entry_bank,
+  input  logic [3:0]      walk_entry_next,
   input  logic            ready,
   input  logic            reclaim,
   input  logic [3:0][8:0] reclaim_ptr,
@@ -21,10 +20,7 @@ module tcu_slot_alloc (
   logic            take;
 
   logic [3:0]      allowed;
-  logic [3:0]      full;
-  logic [3:0]      space;
-  logic            spread;
-  logic [1:0]      only_space;
+  logic [3:0]      walk_free_q;
   logic [1:0]      rank [4];
   logic [3:0][3:0] ahead;
   logic [3:0]      choice;
@@ -33,8 +29,7 @@ module tcu_slot_alloc (
   logic [3:0][8:0] used;
   logic [10:0]     used_total;
 
-  // Rank the banks after the group's last one. This side starts from local flops, so the
-  // walk's bank, which comes from the centre of the block, enters only at the choice.
+  // Rank the banks after the group's last one
   always_comb begin
     previous = '0;
     for (int g = 0; g < 8; g++) begin
@@ -60,12 +55,19 @@ module tcu_slot_alloc (
   assign bank = {choice[3] || choice[2], choice[3] || choice[1]};
   assign bank_bit = choice;
 
-  // Find room with a single compare against the walk's bank. The walk can leave no bank
-  // free only when one bank alone has space.
-  assign space = ~full;
-  assign spread = (space & (space - 4'd1)) != '0;
-  assign only_space = {space[3] || space[2], space[3] || space[1]};
-  assign room = spread || (space != '0 && !(walk_entry_valid && walk_entry_bank == only_space));
+  // Keep a copy of the walk's entry bank beside the choice
+  // The copy holds the banks that the walk leaves free at the coming edge, the complement of
+  // the staging banks' own register, so that the bank choice starts from local flops and
+  // synthesis cannot merge the two.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_free_q <= 4'b1111;
+    end else begin
+      walk_free_q <= ~walk_entry_next;
+    end
+  end
+
+  assign room = allowed != '0;
 
   // Stage the record when a bank allows. A bank's own write needs only its choice, which
   // implies room, so it stays off the wide staging decision.
@@ -84,10 +86,9 @@ module tcu_slot_alloc (
     logic       full_next;
 
     // Mark the bank free for this record unless it is full or the walk reads it
-    assign allowed[b] = !full_q && !(walk_entry_valid && walk_entry_bank == 2'(b));
+    assign allowed[b] = !full_q && walk_free_q[b];
     assign row[b] = choice[b] ? write_q[7:0] : 8'd0;
     assign write_ptr[b] = write_q;
-    assign full[b] = full_q;
     assign write_next = write_q + 9'd1;
 
     // Test fullness after this cycle's write and reclaim. A bank is full when its pointers

@@ -7,12 +7,12 @@ module tcu_staging (
   input  logic             walk_header_valid,
   input  logic [9:0]       walk_header_slot,
   output logic [63:0]      walk_header_data,
-  input  logic             walk_entry_valid,
-  input  logic [9:0]       walk_entry_slot,
+  input  logic [3:0]       walk_entry_next,
   output logic [127:0]     walk_entry_data,
 
   input  logic             ent_wr_valid,
-  input  logic [9:0]       ent_wr_slot,
+  input  logic [3:0]       ent_wr_bank,
+  input  logic [3:0][7:0]  ent_wr_row,
   input  logic [127:0]     ent_wr_data,
 
   input  logic [3:0]       hdr_wr_valid,
@@ -33,8 +33,7 @@ module tcu_staging (
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       header_walk[b] = walk_header_valid && walk_header_slot[9:8] == 2'(b);
-      entry_walk[b] = walk_entry_valid && walk_entry_slot[9:8] == 2'(b);
-      entry_write[b] = ent_wr_valid && ent_wr_slot[9:8] == 2'(b);
+      entry_write[b] = ent_wr_valid && ent_wr_bank[b];
     end
   end
 
@@ -53,11 +52,30 @@ module tcu_staging (
       .read_data  (header_read[b])
     );
 
+    // Register the walk's entry read at each bank, so that the entry address pins come from
+    // flops beside the macro. A row loads only with its own bank's read, which also keeps
+    // synthesis from merging the four copies.
+    logic       entry_walk_q;
+    logic [7:0] entry_row_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        entry_walk_q <= 1'b0;
+      end else begin
+        entry_walk_q <= walk_entry_next[b];
+      end
+      if (walk_entry_next[b]) begin
+        entry_row_q <= walk_header_slot[7:0];
+      end
+    end
+
+    assign entry_walk[b] = entry_walk_q;
+
     tcu_ram_256x128 u_entry (
       .clk        (clk),
       .enable     (entry_walk[b] || entry_write[b]),
       .write      (!entry_walk[b]),
-      .address    (entry_walk[b] ? walk_entry_slot[7:0] : ent_wr_slot[7:0]),
+      .address    (entry_walk[b] ? entry_row_q : ent_wr_row[b]),
       .write_data (ent_wr_data),
       .read_data  (entry_read[b])
     );
@@ -68,7 +86,7 @@ module tcu_staging (
     if (walk_header_valid) begin
       header_select_q <= header_walk;
     end
-    if (walk_entry_valid) begin
+    if (entry_walk != '0) begin
       entry_select_q <= entry_walk;
     end
   end
@@ -85,7 +103,7 @@ module tcu_staging (
   // Ingest never writes the bank that the walk reads
   always @(posedge clk) begin
     if (rst_n) begin
-      assert (!(ent_wr_valid && walk_entry_valid && ent_wr_slot[9:8] == walk_entry_slot[9:8]));
+      assert (!(ent_wr_valid && (ent_wr_bank & entry_walk) != '0));
     end
   end
 
