@@ -175,8 +175,11 @@ module tcu
   logic [3:0]                  hdr_wr_accept;
 
   // Walk reads
-  logic                        walk_header_valid;
-  logic [SLOT_W-1:0]           walk_header_slot;
+  logic                        walk_chain;
+  logic [SLOT_W-1:0]           walk_link_slot;
+  logic                        walk_jump_valid;
+  logic [SLOT_W-1:0]           walk_jump_slot;
+  logic [7:0]                  walk_header_row;
   logic [HEADER_W-1:0]         walk_header_data;
   logic [3:0]                  walk_entry_next;
   logic [ENTRY_W-1:0]          walk_entry_data;
@@ -353,8 +356,11 @@ module tcu
   tcu_staging u_staging (
     .clk               (clk),
     .rst_n             (unit_rst_n[UNIT_STAGING]),
-    .walk_header_valid (walk_header_valid),
-    .walk_header_slot  (walk_header_slot),
+    .walk_chain        (walk_chain),
+    .walk_link_slot    (walk_link_slot),
+    .walk_jump_valid   (walk_jump_valid),
+    .walk_jump_slot    (walk_jump_slot),
+    .walk_header_row   (walk_header_row),
     .walk_header_data  (walk_header_data),
     .walk_entry_next   (walk_entry_next),
     .walk_entry_data   (walk_entry_data),
@@ -432,8 +438,11 @@ module tcu
     .pick_discard      (pick_discard),
     .pick_cause        (pick_cause),
     .pick_take         (pick_take),
-    .walk_header_valid (walk_header_valid),
-    .walk_header_slot  (walk_header_slot),
+    .walk_chain        (walk_chain),
+    .walk_link_slot    (walk_link_slot),
+    .walk_jump_valid   (walk_jump_valid),
+    .walk_jump_slot    (walk_jump_slot),
+    .walk_header_row   (walk_header_row),
     .walk_header_data  (walk_header_data),
     .walk_entry_next   (walk_entry_next),
     .walk_entry_data   (walk_entry_data),

@@ -19,8 +19,11 @@ module tcu_sequencer
   input  logic [1:0]   pick_cause,
   output logic         pick_take,
 
-  output logic         walk_header_valid,
-  output logic [9:0]   walk_header_slot,
+  output logic         walk_chain,
+  output logic [9:0]   walk_link_slot,
+  output logic         walk_jump_valid,
+  output logic [9:0]   walk_jump_slot,
+  output logic [7:0]   walk_header_row,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0]  walk_header_data,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -182,6 +185,8 @@ module tcu_sequencer
   // Walk pipeline
   logic        chain;
   logic        chain_taken;
+  logic        walk_header_valid;
+  logic [9:0]  walk_header_slot;
   logic        jump_taken;
   logic        jump_valid;
   logic [9:0]  jump_slot;
@@ -293,6 +298,14 @@ module tcu_sequencer
   assign chain_taken = !walk_halt_q & chain;
   assign jump_taken = !walk_halt_q & !chain & jump_valid;
   assign queue_pop = jump_taken & jump_source_q[0];
+
+  // Give the staging banks the chain and the jump apart, so that each bank's address mux
+  // meets the late chain decision last
+  assign walk_chain = chain_taken;
+  assign walk_link_slot = link_next;
+  assign walk_jump_valid = !walk_halt_q & jump_valid;
+  assign walk_jump_slot = jump_slot;
+  assign walk_header_row = walk_header_slot[7:0];
 
   // Tell the staging banks which one the walk reads an entry from at the next edge
   assign walk_entry_valid_next = chain_taken ? (header_mode_q == ModeIssue)

@@ -58,13 +58,9 @@ module tcu_slot_alloc (
   // Keep a copy of the walk's entry bank beside the choice
   // The copy holds the banks that the walk leaves free at the coming edge, the complement of
   // the staging banks' own register, so that the bank choice starts from local flops and
-  // synthesis cannot merge the two.
+  // synthesis cannot merge the two. It reloads in every cycle and needs no reset.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      walk_free_q <= 4'b1111;
-    end else begin
-      walk_free_q <= ~walk_entry_next;
-    end
+    walk_free_q <= ~walk_entry_next;
   end
 
   assign room = allowed != '0;

@@ -4,8 +4,11 @@ module tcu_staging (
   input  logic             clk,
   input  logic             rst_n,
 
-  input  logic             walk_header_valid,
-  input  logic [9:0]       walk_header_slot,
+  input  logic             walk_chain,
+  input  logic [9:0]       walk_link_slot,
+  input  logic             walk_jump_valid,
+  input  logic [9:0]       walk_jump_slot,
+  input  logic [7:0]       walk_header_row,
   output logic [63:0]      walk_header_data,
   input  logic [3:0]       walk_entry_next,
   output logic [127:0]     walk_entry_data,
@@ -22,6 +25,9 @@ module tcu_staging (
 );
 
   logic [3:0]        header_walk;
+  logic [3:0]        chain_here;
+  logic [3:0]        jump_here;
+  logic [3:0][7:0]   jump_row;
   logic [3:0]        entry_walk;
   logic [3:0]        entry_write;
   logic [3:0]        header_select_q;
@@ -30,9 +36,14 @@ module tcu_staging (
   logic [3:0][127:0] entry_read;
 
   // Decode the walk and write banks
+  // The jump side comes from registers and is resolved against the header writes first.
+  // The chain, which follows a header read in the same cycle, then steers the last mux.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      header_walk[b] = walk_header_valid && walk_header_slot[9:8] == 2'(b);
+      chain_here[b] = walk_chain && walk_link_slot[9:8] == 2'(b);
+      jump_here[b] = walk_jump_valid && walk_jump_slot[9:8] == 2'(b);
+      jump_row[b] = jump_here[b] ? walk_jump_slot[7:0] : hdr_wr_row[b];
+      header_walk[b] = chain_here[b] || (!walk_chain && jump_here[b]);
       entry_write[b] = ent_wr_valid && ent_wr_bank[b];
     end
   end
@@ -40,32 +51,27 @@ module tcu_staging (
   // Give the walk the header port
   assign hdr_wr_accept = hdr_wr_valid & ~header_walk;
 
-  // The walk's header address arrives late, so only the bank decode and one 2:1 mux lie
-  // between it and the macro pins.
   for (genvar b = 0; b < 4; b++) begin : g_bank
     tcu_ram_256x64 u_header (
       .clk        (clk),
       .enable     (header_walk[b] || hdr_wr_valid[b]),
       .write      (!header_walk[b]),
-      .address    (header_walk[b] ? walk_header_slot[7:0] : hdr_wr_row[b]),
+      .address    (chain_here[b] ? walk_link_slot[7:0] : (walk_chain ? hdr_wr_row[b] : jump_row[b])),
       .write_data (hdr_wr_data[b]),
       .read_data  (header_read[b])
     );
 
     // Register the walk's entry read at each bank, so that the entry address pins come from
     // flops beside the macro. A row loads only with its own bank's read, which also keeps
-    // synthesis from merging the four copies.
+    // synthesis from merging the four copies. The select reloads in every cycle and needs no
+    // reset.
     logic       entry_walk_q;
     logic [7:0] entry_row_q;
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        entry_walk_q <= 1'b0;
-      end else begin
-        entry_walk_q <= walk_entry_next[b];
-      end
+      entry_walk_q <= walk_entry_next[b];
       if (walk_entry_next[b]) begin
-        entry_row_q <= walk_header_slot[7:0];
+        entry_row_q <= walk_header_row;
       end
     end
 
@@ -83,7 +89,7 @@ module tcu_staging (
 
   // Remember which bank each walk read came from
   always_ff @(posedge clk) begin
-    if (walk_header_valid) begin
+    if (header_walk != '0) begin
       header_select_q <= header_walk;
     end
     if (entry_walk != '0) begin
