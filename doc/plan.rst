@@ -113,9 +113,13 @@ Ingest picks a bank for each record as it arrives. Each stage group g keeps
 ``last_bank[g]``, which persists across transactions. The preferred banks are
 ``last_bank[g]`` + 1, + 2, + 3 and + 0, modulo 4, in that order. A bank is
 allowed when it is not full and is not the bank that the walk reads an entry
-from at the coming edge (``walk_entry_bank``, a register in the sequencer).
-The entry is written at once at the chosen bank's write pointer. When no bank
-is allowed, the record waits in the skid buffer.
+from at the coming edge. The slot allocator keeps its own register of the
+banks that the walk leaves free (``walk_free_q``), loaded from the walk's
+decision at the header read, so the choice starts from flops beside it. The
+entry is written at once at the chosen bank's write pointer, and each entry
+macro takes its write address from its own bank's pointer, so the choice
+steers only the macro's enable. When no bank is allowed, the record waits in
+the skid buffer.
 
 The rotation puts successive records of one group in different banks. This
 spreads the group-ordered walk over the banks for any record pattern and
@@ -310,6 +314,22 @@ the next pick, and back-to-back transactions issue without a bubble. Each
 walked record becomes one WRITE operation with its group, table, index, mask
 and data, and the ``ver`` bit of the open batch. The issue list, a circular
 list of 64 tags in issue order, records batch boundaries.
+
+The SRAM's address setup leaves the walk little of the cycle, so every walk
+address except the chain's comes from registers through a few gates. A jump
+(the head of the pick queue, the reissue head or the rollback engine's next
+slot) is one AND-OR of registers: the rollback engine computes its offered
+slot and valid bit a cycle ahead, and the sequencer selects among the three
+with its own register copy of the state decode and of the halt
+(``jump_source_q``, ``walk_halt_q``), loaded from the next state. Each header
+bank resolves the jump against its own header write first, and the chain
+(the header output of the cycle) steers only the last mux and the bank
+select. Each staging bank registers the walk's entry read for itself, a
+select and a row loaded at the header read, so an entry macro's address pins
+see a 2:1 mux of registers beside the macro. The copies differ in function
+from the registers that they repeat (one-hot, complemented or loaded under
+their own bank's enable), because synthesis merges equal registers and
+ignores a ``keep`` attribute in the RTL.
 
 Batches and flip
 ----------------
@@ -915,33 +935,51 @@ size.
 RTL freeze
 ----------
 
-The RTL is frozen at commit d66842a. The first full pass, through scan, the
-clock tree, repair and routing, called for no RTL change, so the figures
-below are those of the synthesis and floorplan stages of that RTL (``make floorplan``, commit
-4ccce42). A later RTL change needs a reason from a report, a review finding
-or a failing test, and is recorded with it in ``runs/``.
+The RTL was frozen at commit d66842a and changed after the freeze at
+commits 742475d and a662427, because the walk's address paths into the
+staging macros missed setup on the first full pass and on the rebuilt clock
+tree's global routes. The change put the walk's addresses on registers
+beside the macros (see section "Walk and issue") and kept the function and
+every cycle count at the ports. The run record "Walk address paths into the
+staging macros" in ``runs/`` gives the reports behind it. The figures below
+are those of the synthesis and floorplan stages of commit a662427 (``make
+floorplan``), beside those of the first freeze. A later RTL change needs a
+reason from a report, a review finding or a failing test, and is recorded
+with it in ``runs/``.
 
 .. list-table::
    :header-rows: 1
 
    * - Frozen figure
-     - Value
-   * - RTL commit
-     - d66842a
+     - Commit a662427
+     - Commit d66842a
    * - ``N_INFLIGHT``
      - 16
+     - 16
    * - Cells after synthesis, the 16 macros included
+     - 57,926
      - 58,271
    * - Flops
+     - 11,732
      - 11,683
    * - Synthesized area, standard cells and macros (um2)
-     - 21,893 (7,111 of standard cells and 14,782 of macros)
+     - 21,898 (7,438 of standard cells)
+     - 21,893 (7,433 of standard cells)
    * - Cell area after scan, A (um2)
+     - 8,293
      - 8,285
    * - Core at 50%, width by height (um)
-     - 372.65 by 124.20 (46,284 um2, 49.8% used)
+     - 372.65 by 124.20 (46,284 um2, 49.9% used)
+     - the same (49.8% used)
    * - Die, with the margins above (um)
      - 385.61 by 128.52
+     - the same
+
+The synthesis report counts the 16 macros at their Liberty area, 14,460 um2
+in all, and the standard cells take the rest. An earlier version of this
+table subtracted the macros' LEF area (14,782 um2) instead and gave
+7,111 um2. The outline did not move, because A grew by 8 um2 and the core is
+rounded to whole rows and sites.
 
 Sizes in this section that depend on the width, and the clock distances
 derived from them, are quoted at an earlier estimate of 9,000 um2 for A,

@@ -139,3 +139,21 @@ with it.
      - 0
      -
      -
+   * - walk addresses on registers, first step (walk-address.rst)
+     - 742475d
+     - detailed placement
+     - +2.0
+     - 0.0
+     -
+     -
+     -
+     - 23,702
+   * - walk addresses on registers, chain last (walk-address.rst)
+     - a662427
+     - detailed placement
+     - +1.3
+     - 0.0
+     -
+     -
+     -
+     - 23,703

@@ -1,0 +1,211 @@
+Walk address paths into the staging macros
+==========================================
+
+The rebuilt clock tree (commit 205f352, ``make gds`` from the stitched
+database) balanced the clocks well enough on its global routes to show a
+logic path as the worst setup miss at SS:
+
+.. code-block:: text
+
+   wns max -161.55
+   u_staging.g_bank[0].u_header.u_macro/addr_in[2] (fakeram_256x64) 1179.74 1341.29 -161.55 (VIOLATED)
+   Startpoint: _101216_ (rising edge-triggered flip-flop clocked by clk)
+     79   73.5   73.6   40.3  511.0 v place14414/Y (BUFx10_ASAP7_75t_L)
+     25   25.2   59.9   75.8  622.9 v place14413/Y (BUFx5_ASAP7_75t_L)
+
+The launch clock arrives at 373 ps and the macro's at 342 ps, so the miss is
+the 968 ps data path from the rollback engine's phase register
+(``u_sequencer.u_rollback.phase_q``, flop ``_101216_``) through a rebuffered
+79-load net and about twenty cells to the header macro's address, where the
+cycle leaves about 790 ps after the SRAM's 50 ps address setup (55 ps with
+the derate of its typical-only view). On the first full pass (routed,
+extracted) the worst path was the same kind of path into an entry macro: the
+register copy of the walk's entry bank through the slot allocator's bank
+choice and the chosen row to ``u_staging.g_bank[0].u_entry.u_macro/addr_in[3]``
+(-156.0 ps, 842 ps of data path, the rest clock skew). At placement of the
+frozen RTL, ``upd_valid`` also missed by 1.0 ps into the input buffer's
+enables.
+
+Cause
+-----
+
+Every walk address was a wide combinational function. A header jump chose,
+by the sequencer's state, among the pick queue's head, the reissue head and
+the rollback engine's slot, which the engine itself chose by its phase from
+the head, a 32-way checkpoint mux or its stack, and the result was merged
+with the chain's next slot and decoded to the bank. The phase and state
+registers drive most of the sequencer, so placement left them far from the
+macros behind buffer trees. An entry macro's address was the walk row or
+the write row that the slot allocator chose at the west edge from the bank
+choice, which in turn waited for the walk's entry bank from the centre.
+
+Change
+------
+
+Commit 742475d puts the walk's addresses on registers, with the same cycles
+at every port:
+
+- The rollback engine registers its offered slot and valid bit, computed a
+  cycle ahead from its phase steps. A taken jump only chooses between
+  holding the offer and a value already made from registers.
+- The sequencer selects the jump with its own register copy of the state
+  decode (``jump_source_q``, one-hot) and of the halt (``walk_halt_q``),
+  loaded from the next state.
+- Each staging bank registers the walk's entry read (``entry_walk_q``,
+  ``entry_row_q``) beside its macro, and writes at its own write pointer,
+  so the bank choice reaches only the macro's enable.
+- The slot allocator keeps its own register of the banks that the walk
+  leaves free (``walk_free_q``).
+- The input buffer loads its wide fields without ``upd_valid`` in the
+  enable. An empty entry takes whatever the stream shows. The interface
+  specification (section "Update stream") is unchanged, since no cycle moves
+  at a port.
+
+Synthesis merges equal registers, and an RTL ``keep`` attribute does not
+stop it: the nine per-unit reset registers of ``tcu_reset_pipe``, which carry
+one, appear as two flops in the synthesized netlist. The copies above
+therefore differ in function from what they repeat (one-hot, complemented,
+or loaded under their own bank's enable). The synthesized netlist of commit
+a662427 holds all of them: 4 ``entry_walk_q``, 32 ``entry_row_q``, 4
+``walk_free_q``, 3 ``jump_source_q``, 1 ``walk_halt_q`` and the engine's 11
+offer flops (named ``engine_jump_slot`` and ``engine_jump_valid`` after their
+nets).
+
+At global placement of commit 742475d the chain loop (a header macro's end
+flag and next slot to the next header address) became the worst path at
+-36.3 ps. Commit a662427 passes the chain and the jump to the staging banks
+apart, resolves the jump against the header writes first and lets the chain
+steer only the last mux. The two copies in the staging banks and the slot
+allocator reload every cycle and have no reset, since the mutants check
+found that their reset could not be observed.
+
+Results
+-------
+
+Detailed placement (``make place``, flow of this branch, 2 threads),
+placement parasitics, ideal clocks, SS, so the arrival at a pin is its data
+path. A macro pin's required time is 814 ps, a flop's about 835 ps. The
+figures come from ``report_checks`` on each ``placed.odb`` (for the frozen
+RTL, the database of its own flow run), with ``-to`` the staging macros'
+``addr_in``, ``ce_in`` and ``we_in`` pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path (data path, slack)
+     - Frozen RTL, d66842a
+     - 742475d
+     - a662427
+   * - Walk jump registers to a header address
+     - 820.3 ps, -6.3 ps (rollback phase)
+     - 576.1 ps (``jump_source_q``)
+     - 528.2 ps (``queue_count_q``)
+   * - Chain loop, header macro to a header address
+     - 794.2 ps, +19.8 ps
+     - 812.0 ps, +2.0 ps
+     - 784.2 ps, +29.8 ps
+   * - Entry address
+     - 727.2 ps, +86.8 ps (walk bank through the bank choice)
+     - 388.3 ps (write pointer)
+     - 350.2 ps (write pointer)
+   * - Staging ``ce_in``, ``we_in``
+     - 812.6 ps, +1.4 ps
+     - 787.5 ps, +26.5 ps
+     - 772.5 ps, +41.5 ps
+   * - ``upd_valid`` into the input buffer
+     - 836.6 ps, -1.0 ps
+     - 822.2 ps, +17.8 ps
+     - 819.7 ps, +20.0 ps
+   * - Whole block after detailed placement (WNS, TNS)
+     - -6.3 ps, -26.7 ps
+     - +2.0 ps, 0
+     - +1.3 ps, 0
+   * - Whole block after global placement (WNS, TNS)
+     - -21.6 ps, -1,724 ps
+     - -36.3 ps, -286 ps
+     - -49.0 ps, -6,797 ps
+   * - Cells after synthesis, macros included
+     - 58,271
+     - 58,078
+     - 57,926
+   * - Flops
+     - 11,683
+     - 11,733
+     - 11,732
+   * - Synthesized area (um2), of which standard cells
+     - 21,893, 7,433
+     - 21,903, 7,443
+     - 21,898, 7,438
+   * - Cell area after scan, A (um2); core
+     - 8,285; 372.65 by 124.20 um
+     - 8,298; the same
+     - 8,293; the same
+
+The worst path of commit a662427 after detailed placement is no longer a
+macro address. It runs from a header macro's end flag through the chain and
+the taken jump into the issue list's write enables (``u_sequencer.list_last_q``,
+833.4 ps, +1.3 ps). The same path is the worst after global placement
+(-49.0 ps) and is repaired by the placement stage. The chain loop itself
+still takes 180 ps from the header macros' output to the merged read data,
+because the two header stacks stand on either side of the centre channel.
+
+Checks on commit a662427
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``signoff run --only lock,design,bench``
+     - pass, 12 runs, 0.998 entries per cycle
+   * - ``signoff run --only mutants -j 2``
+     - pass, 27 of 30 and 18 of 20 caught (28 and 18 before); survivors 6,
+       15, 25, 93, 94
+   * - ``signoff run --only coverage``
+     - pass, 99.7% of lines, 99.0% of branches
+   * - ``signoff run --only equiv -D stage=placed``
+     - pass, the placed netlist against the synthesized one (``scan_en`` and
+       ``scan_mode`` at 0, ``scan_out`` not compared)
+   * - ``scripts/check_latency.py`` on the synthesized netlist
+     - pass: 5 cycles from the entry read, 6 from the header read, the flip
+       at all eight ports in one cycle, 4 cycles
+
+The draw of mutants moved with the edited expressions. Survivor 6 is new and
+lies outside the change: ``sw_fetch_valid`` stuck at 0 where it clears
+``sw_b_have_q`` in ``tcu_descriptors``, which only shows when software starts
+a descriptor fetch while descriptor B of the previous fetch has been read
+and A still waits for its port. The testbench needs a registers run that
+does that. A lost reset of ``walk_free_q`` survived on commit 742475d and is
+no longer drawn, because the register has no reset.
+
+Scan stitching fails
+--------------------
+
+``make gds`` stops at the stitch stage on this placement:
+
+.. code-block:: text
+
+   Error: stitch.tcl, 58 chain 0 has no flop with a synchronous reset
+
+The stage cuts the flops into 16 bands by height and ends each chain on a
+flop of its own band whose name shows a synchronous reset. Band 0, the 733
+southmost flops, holds only recency-filter, trunk data and register-write
+flops here. In the frozen RTL's placement it held five of the checker's
+barrier flops, and in that of commit 742475d one AXI4-Lite ready flop, so
+which band holds a reset flop is a matter of placement. The stage must take
+a reset flop from a neighbouring band when its own has none. That is a
+change to ``flow/stitch.tcl``, not made here.
+
+Not run
+-------
+
+- The clock tree, routing and extraction with the new RTL, so the figures
+  above are placement estimates with ideal clocks, not the global-route
+  figures of the report that started the change.
+- ``check_latency.py`` on a routed netlist; it ran on the synthesized one,
+  whose register stages are those of the layout.
+- Gate-level simulation, the ``rtl`` comparison, the scan shift simulation
+  and the four-state simulation.
+- No proof that the new RTL equals the frozen one. The testbench and the
+  mutants check stand for it.

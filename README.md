@@ -27,12 +27,17 @@ and the supply grid of the IR and DRC ones. `runs/first-full-pass.rst`
 records the pass. The clock tree has since been rebuilt (commit 205f352) and
 judged on global routes only.
 
-RTL freeze: the RTL is frozen at commit d66842a with `N_INFLIGHT` 16, 58,271
-cells after synthesis (the 16 macros included), 21,893 um2 of synthesized
-area (7,111 um2 of standard cells and 14,782 um2 of macros) and a core of
-372.65 x 124.20 um at 50% utilization and 3:1 (die 385.61 x 128.52 um). A
-later RTL change needs a reason from a report, a review finding or a failing
-test.
+RTL freeze: the RTL was frozen at commit d66842a and changed after the
+freeze at commits 742475d and a662427, which put the walk's addresses into
+the staging macros on registers beside them, because those paths missed
+setup on the first full pass and on the rebuilt tree's global routes
+(`runs/walk-address.rst`). At commit a662427, with `N_INFLIGHT` 16,
+synthesis gives 57,926 cells (the 16 macros included) and 21,898 um2 of
+area (7,438 um2 of standard cells and the macros at their Liberty area of
+14,460 um2), and the core stays 372.65 x 124.20 um at 50% utilization and
+3:1 (die 385.61 x 128.52 um). The routed figures below are those of the RTL
+of commit d66842a. A later RTL change needs a reason from a report, a
+review finding or a failing test.
 
 ## Targets and results
 
@@ -45,7 +50,7 @@ uncertainty, scan flops and clock gates, unless a row says otherwise.
 | Hold, SS, TT and FF | 8 ps uncertainty | -104.0 ps at FF (1,031 endpoints), -86.8 ps at TT, -65.3 ps at SS | same run |
 | Slew | Liberty's and the SDC's limits | 78 pins over 320 ps at SS (worst 380 ps); clock slew 63.4 ps at TT against 60 ps at 3 pins | same run |
 | Sustained commit rate | at least 0.99 entries per cycle | 0.998 | same run (bench); also CI |
-| Cells | about 50,000, `N_INFLIGHT` 16 to 48 | 58,255 after synthesis by the command's count (58,271 by Yosys's, the macros included); 67,960 logic cells routed, 5,967 of them hold buffers | same run; `scripts/check_final.tcl` on it |
+| Cells | about 50,000, `N_INFLIGHT` 16 to 48 | 57,926 after synthesis by Yosys's count, the macros included (RTL of commit a662427); for the RTL of commit d66842a, 58,255 by the command's count (58,271 by Yosys's) and 67,960 logic cells routed, 5,967 of them hold buffers | `make synth` on commit a662427; the whole run above and `scripts/check_final.tcl` on it |
 | Starting utilization | 50% | 49.8% after scan replacement, 52.5% routed | `scripts/check_final.tcl` on the routed database, flow of commit d6e1b43 |
 | Outline | three times as wide as tall | core 372.65 x 124.20 um | `make floorplan`, flow of commit fd1d5dc |
 | Staging read to farthest write port | at most 6 cycles | 5 cycles from the entry read, 6 from the header read | `scripts/check_latency.py` on the routed netlist, flow of commit d6e1b43 |
