@@ -167,6 +167,9 @@ Checks on commit a662427
    * - ``signoff run --only equiv -D stage=placed``
      - pass, the placed netlist against the synthesized one (``scan_en`` and
        ``scan_mode`` at 0, ``scan_out`` not compared)
+   * - ``signoff run --only size,rtl -D stage=placed``
+     - pass: 57,910 cells in the synthesized netlist by the command's
+       count (58,255 for the frozen RTL); the placed netlist equals the RTL
    * - ``scripts/check_latency.py`` on the synthesized netlist
      - pass: 5 cycles from the entry read, 6 from the header read, the flip
        at all eight ports in one cycle, 4 cycles
@@ -205,7 +208,7 @@ Not run
   figures of the report that started the change.
 - ``check_latency.py`` on a routed netlist; it ran on the synthesized one,
   whose register stages are those of the layout.
-- Gate-level simulation, the ``rtl`` comparison, the scan shift simulation
-  and the four-state simulation.
+- Gate-level simulation, the scan shift simulation and the four-state
+  simulation.
 - No proof that the new RTL equals the frozen one. The testbench and the
   mutants check stand for it.

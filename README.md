@@ -50,7 +50,7 @@ uncertainty, scan flops and clock gates, unless a row says otherwise.
 | Hold, SS, TT and FF | 8 ps uncertainty | -104.0 ps at FF (1,031 endpoints), -86.8 ps at TT, -65.3 ps at SS | same run |
 | Slew | Liberty's and the SDC's limits | 78 pins over 320 ps at SS (worst 380 ps); clock slew 63.4 ps at TT against 60 ps at 3 pins | same run |
 | Sustained commit rate | at least 0.99 entries per cycle | 0.998 | same run (bench); also CI |
-| Cells | about 50,000, `N_INFLIGHT` 16 to 48 | 57,926 after synthesis by Yosys's count, the macros included (RTL of commit a662427); for the RTL of commit d66842a, 58,255 by the command's count (58,271 by Yosys's) and 67,960 logic cells routed, 5,967 of them hold buffers | `make synth` on commit a662427; the whole run above and `scripts/check_final.tcl` on it |
+| Cells | about 50,000, `N_INFLIGHT` 16 to 48 | 57,910 after synthesis by the command's count (57,926 by Yosys's, the macros included), RTL of commit a662427; for the RTL of commit d66842a, 58,255 by the command's count (58,271 by Yosys's) and 67,960 logic cells routed, 5,967 of them hold buffers | `signoff run --only size,rtl` on the placed database of commit a662427; the whole run above and `scripts/check_final.tcl` on it |
 | Starting utilization | 50% | 49.8% after scan replacement, 52.5% routed | `scripts/check_final.tcl` on the routed database, flow of commit d6e1b43 |
 | Outline | three times as wide as tall | core 372.65 x 124.20 um | `make floorplan`, flow of commit fd1d5dc |
 | Staging read to farthest write port | at most 6 cycles | 5 cycles from the entry read, 6 from the header read | `scripts/check_latency.py` on the routed netlist, flow of commit d6e1b43 |
