@@ -170,6 +170,8 @@ Checks on commit a662427
    * - ``signoff run --only size,rtl -D stage=placed``
      - pass: 57,910 cells in the synthesized netlist by the command's
        count (58,255 for the frozen RTL); the placed netlist equals the RTL
+   * - ``signoff run --only gatesim -D stage=placed``
+     - pass, 24 of 24 (every run on the synthesized and the placed netlist)
    * - ``scripts/check_latency.py`` on the synthesized netlist
      - pass: 5 cycles from the entry read, 6 from the header read, the flip
        at all eight ports in one cycle, 4 cycles
@@ -197,8 +199,18 @@ southmost flops, holds only recency-filter, trunk data and register-write
 flops here. In the frozen RTL's placement it held five of the checker's
 barrier flops, and in that of commit 742475d one AXI4-Lite ready flop, so
 which band holds a reset flop is a matter of placement. The stage must take
-a reset flop from a neighbouring band when its own has none. That is a
-change to ``flow/stitch.tcl``, not made here.
+a reset flop from a neighbouring band when its own has none.
+
+The stage also finds a reset flop by its name alone. With a scratch copy of
+``flow/stitch.tcl`` that leaves chain 0 as ordered (outside the repository,
+for the run below), ``scripts/xcheck.sh`` on the stitched netlist reads
+``scan_out`` unknown after reset at two bits: chain 0, which ends on
+``reg_wr_data[16]`` with no reset, and chain 10, which ends on
+``op_mask[14]$_SDFF_PP1_``. Yosys names that flop after a synchronous set,
+but the set is the sequencer's RESTORE select (``op_mask_q`` loads all ones
+for a RESTORE), not ``rst_n``, so the flop stays unknown after reset. The
+stage should take a flop whose reset pin is driven from the reset tree.
+Both are changes to ``flow/stitch.tcl``, not made here.
 
 Not run
 -------
@@ -208,7 +220,7 @@ Not run
   figures of the report that started the change.
 - ``check_latency.py`` on a routed netlist; it ran on the synthesized one,
   whose register stages are those of the layout.
-- Gate-level simulation, the scan shift simulation and the four-state
-  simulation.
+- The scan shift simulation. The four-state simulation ran only on the
+  scratch stitch below and failed there on ``scan_out``.
 - No proof that the new RTL equals the frozen one. The testbench and the
   mutants check stand for it.
