@@ -212,12 +212,41 @@ for a RESTORE), not ``rst_n``, so the flop stays unknown after reset. The
 stage should take a flop whose reset pin is driven from the reset tree.
 Both are changes to ``flow/stitch.tcl``, not made here.
 
+Global routes of commit a662427
+-------------------------------
+
+The placement of commit a662427 was taken through the scratch stitch, the
+clock tree, its repair and global routing with the stages of this branch
+(``openroad -no_init -exit flow/<stage>.tcl`` on 3 threads, outside
+``make`` because of the stitch). The repair after the tree inserted only 10
+hold buffers (3,217 on the frozen RTL) and stopped with ``RSZ-0064``, at a
+hold WNS of -41.7 ps on the placement estimate. On the global routes,
+before the slew repair:
+
+.. code-block:: text
+
+   global_route_before_repair: WNS -186.1 ps, TNS -127539.8 ps
+   global_route_before_repair: hold WNS -55.9 ps, TNS -722.8 ps
+   s_axi_rdata[21]$_SDFFCE_PN0P_/D (SDFHx1_ASAP7_75t_L) 1990.60 2176.71 -186.12 (VIOLATED)
+   ent_wr_data[81]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1160.20 1321.69 -161.49 (VIOLATED)
+
+No staging macro pin is among the ten worst endpoints of ``clk``. The worst
+are the input buffer's wide fields (``ent_wr_data`` is ``main_q``), reached
+from the header pool's shared entries through ``pool_room``, the staging
+decision and ``advance`` into a load enable of about 250 flops (988 ps of
+data path). On the frozen RTL's global routes the same endpoints read
+-35.4 ps, from ``upd_valid``. The worst ``clk_axi`` path runs from
+``free_slots`` to the AXI4-Lite read data across three repeaters. Both moved
+with the placement and not with the walk's logic, but both are now worse
+than the walk's paths were, so the change does not improve the block's WNS
+on global routes.
+
 Not run
 -------
 
-- The clock tree, routing and extraction with the new RTL, so the figures
-  above are placement estimates with ideal clocks, not the global-route
-  figures of the report that started the change.
+- Detailed routing and extraction with the new RTL. The table above holds
+  placement estimates with ideal clocks, and the global-route figures are
+  those of the stages above, run by hand after a scratch stitch.
 - ``check_latency.py`` on a routed netlist; it ran on the synthesized one,
   whose register stages are those of the layout.
 - The scan shift simulation. The four-state simulation ran only on the
