@@ -236,10 +236,12 @@ from the header pool's shared entries through ``pool_room``, the staging
 decision and ``advance`` into a load enable of about 250 flops (988 ps of
 data path). On the frozen RTL's global routes the same endpoints read
 -35.4 ps, from ``upd_valid``. The worst ``clk_axi`` path runs from
-``free_slots`` to the AXI4-Lite read data across three repeaters. Both moved
-with the placement and not with the walk's logic, but both are now worse
-than the walk's paths were, so the change does not improve the block's WNS
-on global routes.
+``free_slots`` to the AXI4-Lite read data across three repeaters. Neither
+runs through the walk's logic. The first ends at the enable from which this
+change took ``upd_valid``, and why it lost at least 126 ps (placement of the
+header pool against the input buffer, or the wider enable) has not been
+analysed. Both are worse than the frozen RTL's worst path, so the change
+does not yet improve the block's WNS on global routes.
 
 Not run
 -------
