@@ -157,3 +157,12 @@ with it.
      -
      -
      - 23,703
+   * - walk addresses on registers, global routing after a scratch stitch (walk-address.rst)
+     - a662427
+     - global routing
+     - -163.2
+     - -129,224
+     - -39.6
+     -
+     -
+     -

@@ -230,6 +230,35 @@ before the slew repair:
    s_axi_rdata[21]$_SDFFCE_PN0P_/D (SDFHx1_ASAP7_75t_L) 1990.60 2176.71 -186.12 (VIOLATED)
    ent_wr_data[81]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1160.20 1321.69 -161.49 (VIOLATED)
 
+After the slew repair the stage reads WNS -163.2 ps, TNS -129,224 ps and
+hold -39.6 ps (the frozen RTL: -161.5 ps, -46,318 ps, -45.7 ps). The walk's
+paths on these routes, with propagated clocks (data path, slack):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Frozen RTL, tree of 205f352
+     - a662427, same flow
+   * - Walk jump registers to a header address
+     - 968.3 ps, -161.5 ps
+     - 611.6 ps, +171.7 ps
+   * - Chain loop, header macro to a header address
+     - 942.4 ps, -141.1 ps
+     - 902.8 ps, -117.4 ps
+   * - Entry address
+     - 838.1 ps, -77.1 ps
+     - 377.2 ps, +412.9 ps
+   * - Staging ``ce_in``, ``we_in``
+     - 948.7 ps, -141.9 ps
+     - 916.0 ps, -130.6 ps
+   * - ``upd_valid`` into the input buffer
+     - -41.2 ps
+     - +53.2 ps
+
+The chain loop and the header macros' enables still miss: 180 ps go from
+the header outputs to the merged read data between the two header stacks,
+and the header macros are clocked about 48 ps before the sequencer here.
 No staging macro pin is among the ten worst endpoints of ``clk``. The worst
 are the input buffer's wide fields (``ent_wr_data`` is ``main_q``), reached
 from the header pool's shared entries through ``pool_room``, the staging
