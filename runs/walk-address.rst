@@ -258,7 +258,8 @@ paths on these routes, with propagated clocks (data path, slack):
 
 The chain loop and the header macros' enables still miss: 180 ps go from
 the header outputs to the merged read data between the two header stacks,
-and the header macros are clocked about 48 ps before the sequencer here.
+and the capturing header macro is clocked 48 ps before the launching one
+here (293 ps against 341 ps).
 No staging macro pin is among the ten worst endpoints of ``clk``. The worst
 are the input buffer's wide fields (``ent_wr_data`` is ``main_q``), reached
 from the header pool's shared entries through ``pool_room``, the staging
