@@ -166,7 +166,8 @@ module tcu
 
   // Staging writes
   logic                        ent_wr_valid;
-  logic [SLOT_W-1:0]           ent_wr_slot;
+  logic [3:0]                  ent_wr_bank;
+  logic [3:0][7:0]             ent_wr_row;
   logic [ENTRY_W-1:0]          ent_wr_data;
   logic [3:0]                  hdr_wr_valid;
   logic [3:0][7:0]             hdr_wr_row;
@@ -174,12 +175,13 @@ module tcu
   logic [3:0]                  hdr_wr_accept;
 
   // Walk reads
-  logic                        walk_header_valid;
-  logic [SLOT_W-1:0]           walk_header_slot;
+  logic                        walk_chain;
+  logic [SLOT_W-1:0]           walk_link_slot;
+  logic                        walk_jump_valid;
+  logic [SLOT_W-1:0]           walk_jump_slot;
+  logic [7:0]                  walk_header_row;
   logic [HEADER_W-1:0]         walk_header_data;
-  logic                        walk_entry_valid;
-  logic [SLOT_W-1:0]           walk_entry_slot;
-  logic [1:0]                  walk_entry_bank;
+  logic [3:0]                  walk_entry_next;
   logic [ENTRY_W-1:0]          walk_entry_data;
 
   // Checker lookups and closes
@@ -317,10 +319,10 @@ module tcu
     .upd_ready        (upd_ready),
     .upd_data         (upd_data),
     .ent_wr_valid     (ent_wr_valid),
-    .ent_wr_slot      (ent_wr_slot),
+    .ent_wr_bank      (ent_wr_bank),
+    .ent_wr_row       (ent_wr_row),
     .ent_wr_data      (ent_wr_data),
-    .walk_entry_valid (walk_entry_valid),
-    .walk_entry_bank  (walk_entry_bank),
+    .walk_entry_next  (walk_entry_next),
     .hdr_wr_valid     (hdr_wr_valid),
     .hdr_wr_row       (hdr_wr_row),
     .hdr_wr_data      (hdr_wr_data),
@@ -354,14 +356,17 @@ module tcu
   tcu_staging u_staging (
     .clk               (clk),
     .rst_n             (unit_rst_n[UNIT_STAGING]),
-    .walk_header_valid (walk_header_valid),
-    .walk_header_slot  (walk_header_slot),
+    .walk_chain        (walk_chain),
+    .walk_link_slot    (walk_link_slot),
+    .walk_jump_valid   (walk_jump_valid),
+    .walk_jump_slot    (walk_jump_slot),
+    .walk_header_row   (walk_header_row),
     .walk_header_data  (walk_header_data),
-    .walk_entry_valid  (walk_entry_valid),
-    .walk_entry_slot   (walk_entry_slot),
+    .walk_entry_next   (walk_entry_next),
     .walk_entry_data   (walk_entry_data),
     .ent_wr_valid      (ent_wr_valid),
-    .ent_wr_slot       (ent_wr_slot),
+    .ent_wr_bank       (ent_wr_bank),
+    .ent_wr_row        (ent_wr_row),
     .ent_wr_data       (ent_wr_data),
     .hdr_wr_valid      (hdr_wr_valid),
     .hdr_wr_row        (hdr_wr_row),
@@ -433,12 +438,13 @@ module tcu
     .pick_discard      (pick_discard),
     .pick_cause        (pick_cause),
     .pick_take         (pick_take),
-    .walk_header_valid (walk_header_valid),
-    .walk_header_slot  (walk_header_slot),
+    .walk_chain        (walk_chain),
+    .walk_link_slot    (walk_link_slot),
+    .walk_jump_valid   (walk_jump_valid),
+    .walk_jump_slot    (walk_jump_slot),
+    .walk_header_row   (walk_header_row),
     .walk_header_data  (walk_header_data),
-    .walk_entry_valid  (walk_entry_valid),
-    .walk_entry_slot   (walk_entry_slot),
-    .walk_entry_bank   (walk_entry_bank),
+    .walk_entry_next   (walk_entry_next),
     .walk_entry_data   (walk_entry_data),
     .undo_wr_valid     (undo_wr_valid),
     .undo_wr_slot      (undo_wr_slot),
