@@ -152,13 +152,13 @@ clean-flow:
 # Testbench, coverage and mutants through signoff
 .PHONY: bench mutants coverage model model-faults cases ci
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff-bench
 
 mutants:
-	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff-mutants
+	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(THREADS) --out build/signoff-mutants
 
 coverage:
-	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff-coverage
+	signoff run $(SIGNOFF_CONFIG) --only coverage -j $(THREADS) --out build/signoff-coverage
 
 # Reference-model cases, regenerated and compared with the committed ones
 cases:
