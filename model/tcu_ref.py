@@ -68,6 +68,7 @@ ROLLBACKS_EXACT = 2
 # Events counted by the bench
 EVENT_COPY = 1
 EVENT_REISSUE = 2
+EVENT_FATAL_FLIP = 3
 
 # Transaction outcome classes
 COMMITTED = 1
@@ -1137,7 +1138,8 @@ def build_fatal_restore():
     case.background(200)
     case.wait_idle()
     case.mark("RESTORE rejected by a stage")
-    case.transaction([(case.fatal_key(0), 0xFFFF, False), (case.fresh_key(2), 0xFFFF, False),
+    first_fatal = case.fatal_key(0)
+    case.transaction([(first_fatal, 0xFFFF, False), (case.fresh_key(2), 0xFFFF, False),
                       (case.fresh_key(5), 0xFFFF, True)])
     for _ in range(3):
         case.simple(1)
@@ -1147,6 +1149,29 @@ def build_fatal_restore():
     case.axi_write(REG_IRQ_STATUS, 7)
     case.script.append(("check_counters",))
     case.reset_core(16, lambda: case.background(300))
+    case.wait_idle()
+
+    case.mark("flip after rejected RESTORE")
+    # The 24-record transaction closes its batch alone, and the next one, in the open batch, is rolled back.
+    # FLIP_GAP after the first batch's flip holds the closed batch until the rollback has begun, and it then
+    # flips once the last RESTORE is issued, which is the rejected one of the group 0 write. The version
+    # change reaches the ports before or just after that RESTORE is answered.
+    case.axi_write(REG_FLIP_GAP, 80)
+    case.simple(2)
+    case.transaction([(case.fresh_key(position % 8), 0xFFFF, False) for position in range(24)])
+    fatal = case.fatal_key(0)
+    assert fatal != first_fatal, "the second rejected RESTORE needs an entry of its own"
+    writes = [(fatal, 0xFFFF, False)] + [(case.fresh_key(1 + position % 5), 0xFFFF, False) for position in range(10)]
+    case.transaction(writes + [(case.fresh_key(6), 0xFFFF, True)])
+    for _ in range(6):
+        case.simple(2)
+    case.stream()
+    case.script.append(("expect_fatal", 300))
+    case.script.append(("expect_event", EVENT_FATAL_FLIP, 1))
+    case.script.append(("check_status", True))
+    case.axi_write(REG_IRQ_STATUS, 7)
+    case.script.append(("check_counters",))
+    case.reset_core(16, lambda: case.background(200))
     case.finish()
     return case
 

@@ -136,6 +136,7 @@ module tcu_tb;
   int latency;
   bit fatal_seen;
   int fatal_cycle;
+  int fatal_flips;
   int stream_queue[$];
   int after_reset[$];
   int current_record;
@@ -178,6 +179,7 @@ module tcu_tb;
     latency = 4;
     fatal_seen = 1'b0;
     fatal_cycle = 0;
+    fatal_flips = 0;
     current_record = NONE;
     gap_left = 0;
     accepted = 0;
@@ -226,8 +228,14 @@ module tcu_tb;
     if (trace) begin
       $display("cycle %0d: version %0d", cycle, to_version);
     end
+    // A flip decided before the halt may still reach the ports up to FATAL_DRAIN cycles after the answer
     if (fatal_seen) begin
-      bench_fail("version changed after a RESTORE was rejected");
+      if (cycle > fatal_cycle + FATAL_DRAIN) begin
+        bench_fail($sformatf("version changed %0d cycles after the stage rejected a RESTORE", cycle - fatal_cycle));
+      end
+      fatal_flips++;
+      $display("cycle %0d: version change %0d cycles after the rejected RESTORE's answer", cycle,
+               cycle - fatal_cycle);
     end
     if (flips > 0 && cycle - last_flip_cycle < flip_gap) begin
       bench_fail($sformatf("version changed %0d cycles after the previous change, FLIP_GAP is %0d",
@@ -865,6 +873,9 @@ module tcu_tb;
         what = "transactions reissued after a rollback";
         if (command[63:32] == EVENT_COPY) begin
           what = "rollbacks with copies of closed-batch RESTOREs in the open batch";
+        end else if (command[63:32] == EVENT_FATAL_FLIP) begin
+          count = fatal_flips;
+          what = "version changes after a rejected RESTORE";
         end
         $display("cycle %0d: %0d %s", cycle, count, what);
         if (count < int'(command[95:64])) begin

@@ -40,6 +40,7 @@ package tcu_tb_pkg;
 
   localparam int EVENT_COPY = 1;
   localparam int EVENT_REISSUE = 2;
+  localparam int EVENT_FATAL_FLIP = 3;
 
   // Transaction outcome classes
   localparam int COMMITTED = 1;
