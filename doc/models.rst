@@ -186,10 +186,14 @@ follows the plan's pipeline.
        with the older writer, write the row, test both filter halves, and
        insert an evicted live row into the active half and its barrier
    * - C2
-     - merge the live writer and, on a filter hit, the live barrier IDs into
-       the transaction's row, masked by the IDs live in that cycle and never
-       the transaction's own ID, and close the transaction after its last
-       lookup
+     - merge the live writer and, on a filter hit, the barrier IDs into the
+       transaction's row, masked by the allocated IDs and never the
+       transaction's own ID, and close the transaction after its last lookup
+   * - free
+     - clear the allocation of the taken ID at the take edge, and its column
+       of the dependency matrix and its barrier bits at the next edge, where
+       a C2 merge wins over the clear; the ID is offered again only after
+       that edge
    * - pick
      - present the oldest ready ID in the pick register, where ready uses
        the IDs live in this cycle, so a dependent follows its writer in the
@@ -272,13 +276,17 @@ Counterexamples and decisions
        C1, and its ID goes at once to a younger transaction. Without the live
        mask, C2 sets the stale bit, which now names the younger transaction,
        and the two wait for each other (design review, row 1).
-     - C2 masks the merged bits with the IDs live in that cycle, as planned.
+     - C2 masks the merged bits with the allocated IDs. A bit set on an ID
+       in its take cycle is cleared with the ID's column at the next edge,
+       before the ID can be offered again.
      - ``checker_no_live_mask``
    * - A lookup in C1 evicts a live row whose writer is picked in the same
        cycle. If the barrier insert wins over the free, the ID stays in the
        barrier, and a later filter hit makes a transaction depend on the
        younger holder of that ID.
-     - A free beats a barrier insert at the same edge.
+     - A free beats a barrier insert at the same edge. The model inserts at
+       the take edge and removes the ID from the barrier at the next edge,
+       the edge at which the RTL's insert and free meet.
      - ``checker_barrier_insert_wins``
    * - A filter half whose barrier has just emptied is cleared at the edge at
        which an eviction inserts into it. If the clear also removes the
@@ -350,8 +358,11 @@ state:
 - A transaction counts as closed when its last lookup leaves C2. A close that
   ingest sends with the last record is held for the two pipeline cycles.
 - In C1, a row is live when its writer ID is allocated with the same stamp,
-  taken from the registered allocation. A writer freed in that cycle still
-  counts there, and the C2 mask removes it.
+  taken from the registered allocation. A writer taken in that cycle still
+  counts there. C2 masks with the registered allocation as well, so a bit on
+  an ID taken in that cycle is set and then cleared with the column.
+- A taken ID's column and barrier bits clear one edge after the take, and the
+  ID is offered again no earlier than the edge after that.
 - The way chosen on a miss is the first free or dead way, then the way whose
   writer is older. When both live rows have the same writer, way 0 is evicted.
 - Both filter halves are tested on every lookup, hit or miss. The active half
@@ -364,8 +375,8 @@ state:
 - A transaction issued after a rejection in the open batch is reissued either
   into the rejected transaction's batch or into a new batch, and both are
   safe.
-- Any free ID may be offered, so the RTL's priority choice is one of the
-  cases checked.
+- Any free ID whose column has cleared may be offered, so the RTL's priority
+  choice is one of the cases checked.
 
 Testbench runs from the counterexamples
 =======================================

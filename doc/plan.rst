@@ -283,8 +283,7 @@ The RTL makes the following choices, each for the reason given.
   take, and the C2 merge is masked by the allocated IDs, which drop the ID in
   that cycle too. A bit set on the ID in the take cycle is therefore cleared
   before the ID can be offered again, and the pick ignores it meanwhile. The
-  checker model frees the ID and clears its column at the take edge, which
-  has the same effect.
+  checker model frees the ID with the same timing.
 - Both ways of the last-writer table are swept to invalid rows in the 128
   cycles after reset, because the macros hold arbitrary data at power-on. No
   ID is offered during the sweep.
@@ -1072,7 +1071,7 @@ Murphi at the smallest size at which requests collide. The message-level model
 with the stage's visible image and pending sets, and any message that a state
 does not expect is an error. The checker model (``model/checker.m``) covers the
 C0 to C2 pipeline cycle by cycle with its tables, the live mask, the filter
-barriers and the freeing of IDs at pick. Both check ownership, data, order and
+barriers and the freeing of IDs after the take. Both check ownership, data, order and
 deadlock. ``make -C model`` runs them outside CI, and ``make -C model faults``
 checks that each of the ten planted faults in ``tests/cases/model_faults`` is
 caught. The Ivinghoe-TCU protocol models give the details.

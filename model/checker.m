@@ -52,6 +52,7 @@ type
     insert: boolean;
     half: Half;
     key: Key;
+    writer: Id;
   end;
 
 var
@@ -72,6 +73,8 @@ var
   pick_id: Id;
   offer_valid: boolean;
   offer_id: Id;
+  freed_valid: boolean;
+  freed_id: Id;
 
   -- Environment: ingest and the header pool
   open: boolean;
@@ -113,6 +116,7 @@ begin
   return allocated[i] & closed[i] & !pending[i];
 end;
 
+-- Free at the take edge; the column and the barrier bits stay until the next edge
 procedure ClearId(i: Id);
 begin
   allocated[i] := false;
@@ -122,15 +126,18 @@ begin
   undefine older[i];
   for j: Id do
     undefine older[j][i];
-    if allocated[j] then
-      dep[j][i] := false;
-    end;
-  end;
-  for h: Half do
-    barrier[h][i] := false;
   end;
   for k: Key do
     wrote[i][k] := false;
+  end;
+end;
+
+procedure ClearColumn(i: Id);
+begin
+  for j: Id do
+    if allocated[j] then
+      dep[j][i] := false;
+    end;
   end;
 end;
 
@@ -142,6 +149,10 @@ begin
   end;
   for i: Id do
     ClearId(i);
+    ClearColumn(i);
+    for h: Half do
+      barrier[h][i] := false;
+    end;
   end;
   for s: SetIndex do
     for w: Way do
@@ -168,12 +179,14 @@ begin
   open_count := 0;
   offer_valid := false;
   undefine offer_id;
+  freed_valid := false;
+  undefine freed_id;
 end;
 
--- Free list offers any free ID
+-- Free list offers any free ID whose column has cleared
 ruleset i: Id do
   rule "offer free ID"
-    !offer_valid & !allocated[i]
+    !offer_valid & !allocated[i] & !(freed_valid & freed_id = i)
   ==>
   begin
     offer_valid := true;
@@ -260,17 +273,24 @@ ruleset input: 0..3 * KEY_COUNT; take: boolean do
       end;
     end;
 
-    -- C2: merge the writer and the filter barriers, masked by the IDs live in this cycle
+    -- Edge: clear the column of the ID taken at the last edge, below the merge in priority
+    if freed_valid then
+      ClearColumn(freed_id);
+    end;
+
+    -- C2: merge the writer and the filter barriers, masked by the allocated IDs. An ID taken in this
+    -- cycle is still allocated, so its bit can be set here and is cleared with its column at the next edge.
     if c2.valid then
       if c2.writer_valid then
-        if live[c2.writer] & c2.writer != c2.id then
+        if allocated[c2.writer] & c2.writer != c2.id then
+          cover "merge sets a bit on the ID taken in this cycle" take & c2.writer = freed;
           dep[c2.id][c2.writer] := true;
         end;
       end;
       for h: Half do
         if c2.filter_hit[h] then
           for j: Id do
-            if barrier[h][j] & live[j] & j != c2.id then
+            if barrier[h][j] & allocated[j] & j != c2.id then
               cover "filter hit adds a dependency" !dep[c2.id][j];
               dep[c2.id][j] := true;
             end;
@@ -353,6 +373,7 @@ ruleset input: 0..3 * KEY_COUNT; take: boolean do
       if evict then
         next_write.half := active;
         next_write.key := evicted.key;
+        next_write.writer := evicted.id;
       end;
     end;
 
@@ -398,6 +419,13 @@ ruleset input: 0..3 * KEY_COUNT; take: boolean do
       filter[active][PositionOf(evicted.key, 1)] := true;
       barrier[active][evicted.id] := true;
     end;
+
+    -- Edge: the ID taken at the last edge leaves both barriers, after any insert
+    if freed_valid then
+      for h: Half do
+        barrier[h][freed_id] := false;
+      end;
+    end;
     next_active := active;
     if forall p: Position do !filter[1 - active][p] end then
       next_active := 1 - active;
@@ -411,6 +439,12 @@ ruleset input: 0..3 * KEY_COUNT; take: boolean do
     -- Edge: free the taken ID
     if take then
       ClearId(freed);
+    end;
+    freed_valid := take;
+    if take then
+      freed_id := freed;
+    else
+      undefine freed_id;
     end;
 
     -- Edge: allocate at a first record
