@@ -16,24 +16,26 @@ size at which requests collide, and both are explored exhaustively by rumur.
    * - Model
      - Size
      - States
-     - Run time (4 threads)
+     - Run time (2 threads)
      - Result
    * - ``model/message.m``
      - 3 transactions of 1 or 2 writes, 2 stage groups of one 2-byte entry,
        3 operations in flight, 1 packet
      - 18,929,068
-     - 104 s
+     - 198 s
      - no error
    * - ``model/checker.m``
      - ``N_INFLIGHT`` = 2, 4 keys, 2 sets of 2 ways, 2 records per
        transaction, 1-bit stamps, filter halves of 4 bits
-     - 4,632,492
-     - 76 s
+     - 4,938,260
+     - 156 s
      - no error
 
-Run times are those of the verifier alone on the shared 15-core machine.
-``make -C model`` takes 3 min 17 s in all, with code generation and
-compilation.
+The figures are those of ``make model THREADS=2`` on the models of commit
+b3885a2. Run times are those of the verifier alone on the shared 15-core
+machine, and the whole target takes 6 min 9 s with code generation and
+compilation. The checker model had 4,632,492 states while it freed an ID's
+column at the take edge.
 
 Running the models
 ==================
@@ -338,7 +340,8 @@ The planted faults below confirm rules that the plan already states.
      - pick passes an older transaction that wrote one of its keys
 
 Each patch begins with a note that it is a deliberate test bug and with the
-error it must produce. All ten are caught in 1 min 30 s.
+error it must produce. All ten are caught (``make model-faults THREADS=2``,
+commit b3885a2, 2 min 22 s).
 
 Two variants of the message model were also run once by hand. A stage that
 keeps WRITE masks and applies them at the flip, instead of merging on

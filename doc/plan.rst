@@ -1083,14 +1083,14 @@ caught. The Ivinghoe-TCU protocol models give the details.
    * - Model
      - Size
      - States
-     - Time (4 threads)
+     - Time (2 threads)
      - Result
      - Left out
    * - ``model/message.m``
      - 3 transactions of 1 or 2 writes, 2 stage groups of one 2-byte entry,
        3 operations in flight, 1 packet
      - 18,929,068
-     - 104 s
+     - 198 s
      - no error
      - tables, indices and six groups, full masks, staging and the reverse
        walk's checkpoints, descriptors, protocol errors, the fatal halt,
@@ -1099,8 +1099,8 @@ caught. The Ivinghoe-TCU protocol models give the details.
    * - ``model/checker.m``
      - ``N_INFLIGHT`` = 2, 4 keys, 2 sets of 2 ways, 2 records per
        transaction, 1-bit stamps, filter halves of 4 bits
-     - 4,632,492
-     - 76 s
+     - 4,938,260
+     - 156 s
      - no error
      - a third ID (age order among three, barriers of three), the real hash
        and sizes, the pick fields, header pool contents, reset, the rate of
