@@ -94,6 +94,19 @@ def make_key(group, table, index):
     return (group << 18) | (table << 15) | index
 
 
+# Set and filter hashes of the dependency checker (tcu_checker.sv), so that a run can place a key in a given
+# last-writer set or on a given filter position
+POSITION0_MASKS = (0x083C53, 0x1AB644, 0x0A9768, 0x1706A4, 0x026857, 0x1C7304, 0x129748, 0x06751B)
+
+
+def checker_set(key):
+    return (key ^ (key >> 7) ^ (key >> 14)) & 0x7F
+
+
+def filter_position0(key):
+    return sum((bin(key & mask).count("1") & 1) << bit for bit, mask in enumerate(POSITION0_MASKS))
+
+
 def is_fatal_key(key):
     return ((key >> 15) & 7) == 7 and (key & 0x7FFF) >= 0x7F00
 
@@ -246,6 +259,13 @@ class Case:
             if key not in self.used_keys:
                 self.used_keys.add(key)
                 return key
+
+    def key_where(self, group, test):
+        while True:
+            key = self.fresh_key(group)
+            if test(key):
+                return key
+            self.used_keys.discard(key)
 
     def fatal_key(self, group):
         key = make_key(group, 7, 0x7F00 + self.rng.randrange(0x100))
@@ -1176,6 +1196,47 @@ def build_fatal_restore():
     return case
 
 
+def pending_writer_trial(case, length, gap):
+    last_bank = [group % 4 for group in range(8)]
+
+    def place(key):
+        group = key >> 18
+        last_bank[group] = (last_bank[group] + 1) % 4
+        return last_bank[group]
+
+    # Groups of q1 to q5, M (length records), Q1, Q2 and P, none of which may pass bank 3
+    capacity = [3 - group % 4 for group in range(8)]
+    groups = []
+    for group in (0, 4, 1, 5, 0, 4, 2, 6, 0, 4, 1, 5):
+        if len(groups) < 8 + length and capacity[group] > 0:
+            capacity[group] -= 1
+            groups.append(group)
+    aligner = []
+    for group in range(8):
+        aligner += [case.fresh_key(group) for _ in range(3 - groups.count(group) - group % 4)]
+    aligner += [case.fresh_key(7) for _ in range(12)]
+    case.transaction([(key, 0xFFFF, False) for key in aligner])
+    singles = [case.fresh_key(group) for group in groups]
+    for key in singles[:5]:
+        case.transaction([(key, 0xFFFF, False)])
+    case.transaction([(key, 0xFFFF, False) for key in singles[5:5 + length]])
+    for key in singles[5 + length:]:
+        case.transaction([(key, 0xFFFF, False)])
+    for key in aligner + singles:
+        place(key)
+    assert last_bank == [3] * 8
+
+    # Writer and dependents
+    sets = {checker_set(key) for key in aligner + singles}
+    evicted = case.key_where(1, lambda key: filter_position0(key) == 174 and checker_set(key) not in sets)
+    mates = [case.key_where(group, lambda key: checker_set(key) == checker_set(evicted)) for group in (3, 5)]
+    keys = [evicted] + mates + [case.fresh_key(group) for group in (0, 2, 4, 6, 7)]
+    case.transaction([(key, 0xFFFF, False) for key in keys], gap=gap)
+    assert all(place(key) == 0 for key in keys)
+    for key in keys[:6]:
+        case.transaction([(key, case.partial_mask(), False)])
+
+
 def build_dependency_ordering():
     case = Case("dependency_ordering", 12, 100000)
     case.mark("32 records ending in group 7")
@@ -1214,24 +1275,16 @@ def build_dependency_ordering():
             case.transaction([(key, case.partial_mask(), False)])
     case.wait_idle()
 
-    case.mark("held pick, pending writer")
-    # One long walk is ending while younger one-record transactions still hold in-flight IDs, so that the
-    # writer's dependents take higher IDs. A short walk then holds the next pick, and the 16-record writer
-    # closes at a swept distance from its end with its dependents behind it.
-    for waiting in range(3, 12):
-        for short in (4, 6, 8):
-            for gap in range(20, 44, 2):
-                case.simple(48)
-                for _ in range(waiting):
-                    case.simple(1)
-                case.simple(short)
-                for _ in range(3):
-                    case.simple(1)
-                keys = [case.fresh_key(group) for group in range(8) for _ in range(2)]
-                case.transaction([(key, 0xFFFF, False) for key in keys], gap=gap)
-                for key in (keys[1], keys[8], keys[14]):
-                    case.transaction([(key, case.partial_mask(), False)])
-                case.wait_idle()
+    case.mark("pending writer after rst_n")
+    # Each trial starts from rst_n, so that the banks, the free IDs and the active filter half are known.
+    # The writer's eight records then share one bank, and its eight tail headers keep it pending for eight
+    # cycles while its dependents become ready, with IDs 0 to 7 held and a short walk holding the pick.
+    # The sweep moves that hold across the window. The first dependent finds its writer only in filter
+    # half 0, on position 174.
+    for length in (2, 3, 4):
+        for gap in range(10):
+            case.reset_core(16, lambda: pending_writer_trial(case, length, gap))
+            case.wait_idle()
     case.finish()
     return case
 
