@@ -56,7 +56,7 @@ uncertainty, scan flops and clock gates, unless a row says otherwise.
 | Static IR drop | at most 3% per rail | 8.89% on VDD, 8.98% on VSS, at an SRAM; standard cells up to 5.4% (134 mW) | whole `signoff run --record`, flow of commit d6e1b43 |
 | DRC | no class of error beyond a stock block's | M6.W.2 (200) and V7.M7.EN.1 (20) at the grid's stacked vias, on 102 of 507 windows | same run |
 | Coverage | 90% of lines and branches | 99.8% lines, 99.1% branches | signoff coverage, CI on commit 2622ef1; passes in the whole run |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | whole `signoff run --record`, flow of commit d6e1b43 |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (the two survivors can change no port, `runs/mutants.rst`) | `make mutants THREADS=2`, testbench of commit 6576191; 28 of 30 in the whole `signoff run --record`, flow of commit d6e1b43 |
 | Protocol models | no error | message model 18.9 million states, checker model 4.9 million (freeing IDs as the RTL does), no error; all ten planted faults caught | `make model THREADS=2` and `make model-faults THREADS=2`, commit b3885a2 |
 
 The runs behind these figures are described in `runs/`, with the table of
@@ -176,11 +176,13 @@ The block is flat, so flat timing across a hierarchy does not apply to it.
 - The header read reaches `wr_op`, `wr_table`, `wr_index`, `wr_mask` and
   `wr_ver` in exactly 6 cycles, the limit, counted from the cycle in which the
   read address is at the macro.
-- Four mutants survive the testbench. Three are judged unobservable at the
-  ports (a recency-filter bit that only adds a false dependency, a return
-  clock-gate enable, the head slot of a discarded transaction). The pick's
-  hold of a candidate that becomes blocked is caught only by one timing-bound
-  trial on some versions of the RTL, and needs a sturdier run.
+- Two mutants survive the testbench, a return clock-gate enable held open
+  and the head slot of a discarded transaction; `runs/mutants.rst` gives
+  the argument that neither can change a port. The run that catches the
+  recency-filter bit and the pick's hold (the "pending writer after rst_n"
+  phase of `dependency_ordering`) rests on the RTL's timing and on its
+  lowest-free choice of ID, and shows nothing at the ports when a change
+  moves its window out of the sweep.
 - `max_length` commits 0.661 entries per cycle over its window (about 0.49 in
   steady state), as the specification derives for transactions above about
   500 records.
