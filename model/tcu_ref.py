@@ -1204,35 +1204,41 @@ def pending_writer_trial(case, length, gap):
         last_bank[group] = (last_bank[group] + 1) % 4
         return last_bank[group]
 
-    # Groups of q1 to q5, M (length records), Q1, Q2 and P, none of which may pass bank 3
+    # Choose groups for the transactions between the aligner and the writer, none of which may pass bank 3
     capacity = [3 - group % 4 for group in range(8)]
     groups = []
     for group in (0, 4, 1, 5, 0, 4, 2, 6, 0, 4, 1, 5):
         if len(groups) < 8 + length and capacity[group] > 0:
             capacity[group] -= 1
             groups.append(group)
+
+    # Align every group on bank 3; the twelve group 7 records only lengthen the walk
     aligner = []
     for group in range(8):
         aligner += [case.fresh_key(group) for _ in range(3 - groups.count(group) - group % 4)]
     aligner += [case.fresh_key(7) for _ in range(12)]
     case.transaction([(key, 0xFFFF, False) for key in aligner])
-    singles = [case.fresh_key(group) for group in groups]
-    for key in singles[:5]:
+
+    # Queue five one-record transactions, a short one whose walk holds the pick, and three more
+    between = [case.fresh_key(group) for group in groups]
+    for key in between[:5]:
         case.transaction([(key, 0xFFFF, False)])
-    case.transaction([(key, 0xFFFF, False) for key in singles[5:5 + length]])
-    for key in singles[5 + length:]:
+    case.transaction([(key, 0xFFFF, False) for key in between[5:5 + length]])
+    for key in between[5 + length:]:
         case.transaction([(key, 0xFFFF, False)])
-    for key in aligner + singles:
+    for key in aligner + between:
         place(key)
     assert last_bank == [3] * 8
 
-    # Writer and dependents
-    sets = {checker_set(key) for key in aligner + singles}
+    # Write one record per group, all in bank 0, and let the third evict the first into the filter
+    sets = {checker_set(key) for key in aligner + between}
     evicted = case.key_where(1, lambda key: filter_position0(key) == 174 and checker_set(key) not in sets)
     mates = [case.key_where(group, lambda key: checker_set(key) == checker_set(evicted)) for group in (3, 5)]
     keys = [evicted] + mates + [case.fresh_key(group) for group in (0, 2, 4, 6, 7)]
     case.transaction([(key, 0xFFFF, False) for key in keys], gap=gap)
     assert all(place(key) == 0 for key in keys)
+
+    # Depend on the writer, first through the filter alone
     for key in keys[:6]:
         case.transaction([(key, case.partial_mask(), False)])
 
@@ -1280,7 +1286,7 @@ def build_dependency_ordering():
     # The writer's eight records then share one bank, and its eight tail headers keep it pending for eight
     # cycles while its dependents become ready, with IDs 0 to 7 held and a short walk holding the pick.
     # The sweep moves that hold across the window. The first dependent finds its writer only in filter
-    # half 0, on position 174.
+    # half 0, on position 174 of the first bank, where the mutation check's draw inverts a bit.
     for length in (2, 3, 4):
         for gap in range(10):
             case.reset_core(16, lambda: pending_writer_trial(case, length, gap))
