@@ -1175,23 +1175,28 @@ def build_fatal_restore():
     # The 24-record transaction closes its batch alone, and the next one, in the open batch, is rolled back.
     # FLIP_GAP after the first batch's flip holds the closed batch until the rollback has begun, and it then
     # flips once the last RESTORE is issued, which is the rejected one of the group 0 write. The version
-    # change reaches the ports before or just after that RESTORE is answered.
-    case.axi_write(REG_FLIP_GAP, 80)
-    case.simple(2)
-    case.transaction([(case.fresh_key(position % 8), 0xFFFF, False) for position in range(24)])
-    fatal = case.fatal_key(0)
-    assert fatal != first_fatal, "the second rejected RESTORE needs an entry of its own"
-    writes = [(fatal, 0xFFFF, False)] + [(case.fresh_key(1 + position % 5), 0xFFFF, False) for position in range(10)]
-    case.transaction(writes + [(case.fresh_key(6), 0xFFFF, True)])
-    for _ in range(6):
+    # change reaches the ports before or just after that RESTORE is answered. The gap is swept because the
+    # window it must hit rests on the unit's timing.
+    used = {first_fatal}
+    for flip_gap in (48, 64, 80, 96, 112):
+        case.axi_write(REG_FLIP_GAP, flip_gap)
         case.simple(2)
-    case.stream()
-    case.script.append(("expect_fatal", 300))
+        case.transaction([(case.fresh_key(position % 8), 0xFFFF, False) for position in range(24)])
+        fatal = case.fatal_key(0)
+        assert fatal not in used, "each rejected RESTORE needs an entry of its own"
+        used.add(fatal)
+        writes = [(fatal, 0xFFFF, False)] + [(case.fresh_key(1 + position % 5), 0xFFFF, False) for position in range(10)]
+        case.transaction(writes + [(case.fresh_key(6), 0xFFFF, True)])
+        for _ in range(6):
+            case.simple(2)
+        case.stream()
+        case.script.append(("expect_fatal", 300))
+        case.script.append(("check_status", True))
+        case.axi_write(REG_IRQ_STATUS, 7)
+        case.script.append(("check_counters",))
+        case.reset_core(16, lambda: case.background(40))
+        case.wait_idle()
     case.script.append(("expect_event", EVENT_FATAL_FLIP, 1))
-    case.script.append(("check_status", True))
-    case.axi_write(REG_IRQ_STATUS, 7)
-    case.script.append(("check_counters",))
-    case.reset_core(16, lambda: case.background(200))
     case.finish()
     return case
 
