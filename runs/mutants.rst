@@ -133,12 +133,13 @@ on any version change after a rejected RESTORE was on a port, though a flip
 decided before the halt still reaches the ports within 8 cycles of the
 stage's answer, as the interface states. The bench now accepts a change up
 to 8 cycles after the answer and fails on a later one. A new phase holds the
-closed batch with ``FLIP_GAP`` 80 until the rollback of the open batch has
-begun, so it flips 3 cycles before the rejected RESTORE is answered. The
-bench of commit 54efcf4 stops there (``BENCH FAIL cycle 1459: version changed
-after a RESTORE was rejected``), and the bench of commit 1dfb36f passes and
-counts the change. The phase exercises the case for ``FLIP_GAP`` from 64 to
-96, and 80 sits in the middle.
+closed batch with ``FLIP_GAP`` until the rollback of the open batch has
+begun, so it flips just before the rejected RESTORE is answered, and it
+sweeps the gap over 48, 64, 80, 96 and 112 cycles, because the window rests
+on the unit's timing. The gaps of 64, 80 and 96 hit it, each 3 cycles before
+the answer, and the phase fails unless one does. The bench of commit 54efcf4
+stops at the first (``BENCH FAIL cycle 2167: version changed after a RESTORE
+was rejected``), and the bench of commit 39a7ee4 passes.
 
 The checker model now frees an ID as the RTL does, one edge after the take
 (commit b3885a2). ``make model THREADS=2`` found no error, with 18,929,068
@@ -149,9 +150,9 @@ all ten planted faults.
 Results
 -------
 
-All function checks ran with ``THREADS=2`` in ``build/`` of the worktree.
-The before column is the testbench of commit 54efcf4, the after column that
-of commit 6576191.
+All function checks ran with ``THREADS=2`` in ``build/`` of the worktree, on
+the shared machine at a load of 11 to 14. The before column is the testbench
+of commit 54efcf4, the after column that of commit 39a7ee4.
 
 .. list-table::
    :header-rows: 1
@@ -160,8 +161,8 @@ of commit 6576191.
      - Before
      - After
    * - ``make mutants``, all modules (bar 26 of 30)
-     - 28 of 30 (485 s)
-     - 30 of 30 (439 s)
+     - 28 of 30
+     - 30 of 30
    * - ``make mutants``, control logic (bar 14 of 20)
      - 18 of 20
      - 18 of 20 (93 and 94 as argued above)
@@ -171,14 +172,22 @@ of commit 6576191.
    * - ``make bench``, entries per cycle of the workload run
      - 0.998
      - 0.998
-   * - ``make bench``, wall time
-     - 47 s
+   * - ``design`` and ``bench`` alone, run back to back
+     - 48 s
      - 45 s
    * - simulated cycles of the twelve runs
      - 147,304
-     - 93,221
+     - 95,237
+   * - ``gatesim``, synthesized and final netlists of the first full pass
+     - pass (whole sign-off run, flow of commit d6e1b43)
+     - 24 of 24 runs pass (420 s)
+
+The mutation check took 485 s before and 439 to 514 s after, as the load
+varied. The cycle count is the figure that the load does not move. A stage
+database in ``build/flow`` slows the function checks: with the first full
+pass's ``final.odb`` linked there for ``gatesim``, ``design`` took 50 s
+instead of 9 s and ``bench`` 88 s instead of 42 s.
 
 Not checked: the trials for mutants 15 and 24 were counted on the mutant
-bench of this draw only, and another ``--seed`` was not run. The flow, gate
-simulation and the rest of sign-off were not run for these commits, since no
-RTL changed.
+bench of this draw only, and another ``--seed`` was not run. The flow and the
+rest of sign-off were not run for these commits, since no RTL changed.

@@ -140,7 +140,7 @@ with it.
      -
      -
    * - testbench, mutants and coverage after the survivor runs (mutants.rst)
-     - 6576191
+     - 39a7ee4
      - function checks only; mutants 30 of 30 and 18 of 20, coverage 99.76%
        of lines and 99.10% of branches, 0.998 entries per cycle
      -

@@ -56,7 +56,7 @@ uncertainty, scan flops and clock gates, unless a row says otherwise.
 | Static IR drop | at most 3% per rail | 8.89% on VDD, 8.98% on VSS, at an SRAM; standard cells up to 5.4% (134 mW) | whole `signoff run --record`, flow of commit d6e1b43 |
 | DRC | no class of error beyond a stock block's | M6.W.2 (200) and V7.M7.EN.1 (20) at the grid's stacked vias, on 102 of 507 windows | same run |
 | Coverage | 90% of lines and branches | 99.8% lines, 99.1% branches | signoff coverage, CI on commit 2622ef1; passes in the whole run |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (the two survivors can change no port, `runs/mutants.rst`) | `make mutants THREADS=2`, testbench of commit 6576191; 28 of 30 in the whole `signoff run --record`, flow of commit d6e1b43 |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (the two survivors can change no port, `runs/mutants.rst`) | `make mutants THREADS=2`, testbench of commit 39a7ee4; 28 of 30 in the whole `signoff run --record`, flow of commit d6e1b43 |
 | Protocol models | no error | message model 18.9 million states, checker model 4.9 million (freeing IDs as the RTL does), no error; all ten planted faults caught | `make model THREADS=2` and `make model-faults THREADS=2`, commit b3885a2 |
 
 The runs behind these figures are described in `runs/`, with the table of
