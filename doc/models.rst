@@ -194,8 +194,8 @@ follows the plan's pipeline.
    * - free
      - clear the allocation of the taken ID at the take edge, and its column
        of the dependency matrix and its barrier bits at the next edge, where
-       a C2 merge wins over the clear; the ID is offered again only after
-       that edge
+       a C2 merge wins over the clear. The ID is offered again only after
+       that edge.
    * - pick
      - present the oldest ready ID in the pick register, where ready uses
        the IDs live in this cycle, so a dependent follows its writer in the

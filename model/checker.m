@@ -116,7 +116,7 @@ begin
   return allocated[i] & closed[i] & !pending[i];
 end;
 
--- Free at the take edge; the column and the barrier bits stay until the next edge
+-- Free at the take edge. The column and the barrier bits clear at the next edge.
 procedure ClearId(i: Id);
 begin
   allocated[i] := false;
