@@ -16,24 +16,26 @@ size at which requests collide, and both are explored exhaustively by rumur.
    * - Model
      - Size
      - States
-     - Run time (4 threads)
+     - Run time (2 threads)
      - Result
    * - ``model/message.m``
      - 3 transactions of 1 or 2 writes, 2 stage groups of one 2-byte entry,
        3 operations in flight, 1 packet
      - 18,929,068
-     - 104 s
+     - 198 s
      - no error
    * - ``model/checker.m``
      - ``N_INFLIGHT`` = 2, 4 keys, 2 sets of 2 ways, 2 records per
        transaction, 1-bit stamps, filter halves of 4 bits
-     - 4,632,492
-     - 76 s
+     - 4,938,260
+     - 156 s
      - no error
 
-Run times are those of the verifier alone on the shared 15-core machine.
-``make -C model`` takes 3 min 17 s in all, with code generation and
-compilation.
+The figures are those of ``make model THREADS=2`` on the models of commit
+b3885a2. Run times are those of the verifier alone on the shared 15-core
+machine, and the whole target takes 6 min 9 s with code generation and
+compilation. The checker model had 4,632,492 states while it freed an ID's
+column at the take edge.
 
 Running the models
 ==================
@@ -186,10 +188,14 @@ follows the plan's pipeline.
        with the older writer, write the row, test both filter halves, and
        insert an evicted live row into the active half and its barrier
    * - C2
-     - merge the live writer and, on a filter hit, the live barrier IDs into
-       the transaction's row, masked by the IDs live in that cycle and never
-       the transaction's own ID, and close the transaction after its last
-       lookup
+     - merge the live writer and, on a filter hit, the barrier IDs into the
+       transaction's row, masked by the allocated IDs and never the
+       transaction's own ID, and close the transaction after its last lookup
+   * - free
+     - clear the allocation of the taken ID at the take edge, and its column
+       of the dependency matrix and its barrier bits at the next edge, where
+       a C2 merge wins over the clear. The ID is offered again only after
+       that edge.
    * - pick
      - present the oldest ready ID in the pick register, where ready uses
        the IDs live in this cycle, so a dependent follows its writer in the
@@ -272,13 +278,17 @@ Counterexamples and decisions
        C1, and its ID goes at once to a younger transaction. Without the live
        mask, C2 sets the stale bit, which now names the younger transaction,
        and the two wait for each other (design review, row 1).
-     - C2 masks the merged bits with the IDs live in that cycle, as planned.
+     - C2 masks the merged bits with the allocated IDs. A bit set on an ID
+       in its take cycle is cleared with the ID's column at the next edge,
+       before the ID can be offered again.
      - ``checker_no_live_mask``
    * - A lookup in C1 evicts a live row whose writer is picked in the same
        cycle. If the barrier insert wins over the free, the ID stays in the
        barrier, and a later filter hit makes a transaction depend on the
        younger holder of that ID.
-     - A free beats a barrier insert at the same edge.
+     - A free beats a barrier insert at the same edge. The model inserts at
+       the take edge and removes the ID from the barrier at the next edge,
+       the edge at which the RTL's insert and free meet.
      - ``checker_barrier_insert_wins``
    * - A filter half whose barrier has just emptied is cleared at the edge at
        which an eviction inserts into it. If the clear also removes the
@@ -330,7 +340,8 @@ The planted faults below confirm rules that the plan already states.
      - pick passes an older transaction that wrote one of its keys
 
 Each patch begins with a note that it is a deliberate test bug and with the
-error it must produce. All ten are caught in 1 min 30 s.
+error it must produce. All ten are caught (``make model-faults THREADS=2``,
+commit b3885a2, 2 min 22 s).
 
 Two variants of the message model were also run once by hand. A stage that
 keeps WRITE masks and applies them at the flip, instead of merging on
@@ -350,8 +361,11 @@ state:
 - A transaction counts as closed when its last lookup leaves C2. A close that
   ingest sends with the last record is held for the two pipeline cycles.
 - In C1, a row is live when its writer ID is allocated with the same stamp,
-  taken from the registered allocation. A writer freed in that cycle still
-  counts there, and the C2 mask removes it.
+  taken from the registered allocation. A writer taken in that cycle still
+  counts there. C2 masks with the registered allocation as well, so a bit on
+  an ID taken in that cycle is set and then cleared with the column.
+- A taken ID's column and barrier bits clear one edge after the take, and the
+  ID is offered again no earlier than the edge after that.
 - The way chosen on a miss is the first free or dead way, then the way whose
   writer is older. When both live rows have the same writer, way 0 is evicted.
 - Both filter halves are tested on every lookup, hit or miss. The active half
@@ -364,8 +378,8 @@ state:
 - A transaction issued after a rejection in the open batch is reissued either
   into the rejected transaction's batch or into a new batch, and both are
   safe.
-- Any free ID may be offered, so the RTL's priority choice is one of the
-  cases checked.
+- Any free ID whose column has cleared may be offered, so the RTL's priority
+  choice is one of the cases checked.
 
 Testbench runs from the counterexamples
 =======================================

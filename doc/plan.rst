@@ -287,8 +287,7 @@ The RTL makes the following choices, each for the reason given.
   take, and the C2 merge is masked by the allocated IDs, which drop the ID in
   that cycle too. A bit set on the ID in the take cycle is therefore cleared
   before the ID can be offered again, and the pick ignores it meanwhile. The
-  checker model frees the ID and clears its column at the take edge, which
-  has the same effect.
+  checker model frees the ID with the same timing.
 - Both ways of the last-writer table are swept to invalid rows in the 128
   cycles after reset, because the macros hold arbitrary data at power-on. No
   ID is offered during the sweep.
@@ -1110,7 +1109,7 @@ Murphi at the smallest size at which requests collide. The message-level model
 with the stage's visible image and pending sets, and any message that a state
 does not expect is an error. The checker model (``model/checker.m``) covers the
 C0 to C2 pipeline cycle by cycle with its tables, the live mask, the filter
-barriers and the freeing of IDs at pick. Both check ownership, data, order and
+barriers and the freeing of IDs after the take. Both check ownership, data, order and
 deadlock. ``make -C model`` runs them outside CI, and ``make -C model faults``
 checks that each of the ten planted faults in ``tests/cases/model_faults`` is
 caught. The Ivinghoe-TCU protocol models give the details.
@@ -1122,14 +1121,14 @@ caught. The Ivinghoe-TCU protocol models give the details.
    * - Model
      - Size
      - States
-     - Time (4 threads)
+     - Time (2 threads)
      - Result
      - Left out
    * - ``model/message.m``
      - 3 transactions of 1 or 2 writes, 2 stage groups of one 2-byte entry,
        3 operations in flight, 1 packet
      - 18,929,068
-     - 104 s
+     - 198 s
      - no error
      - tables, indices and six groups, full masks, staging and the reverse
        walk's checkpoints, descriptors, protocol errors, the fatal halt,
@@ -1138,8 +1137,8 @@ caught. The Ivinghoe-TCU protocol models give the details.
    * - ``model/checker.m``
      - ``N_INFLIGHT`` = 2, 4 keys, 2 sets of 2 ways, 2 records per
        transaction, 1-bit stamps, filter halves of 4 bits
-     - 4,632,492
-     - 76 s
+     - 4,938,260
+     - 156 s
      - no error
      - a third ID (age order among three, barriers of three), the real hash
        and sizes, the pick fields, header pool contents, reset, the rate of
