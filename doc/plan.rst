@@ -1001,7 +1001,7 @@ beside their pins. From west to east the row holds the following columns.
      - 16.72
      - R0
    * - 10, 11
-     - undo banks 2 and 3
+     - undo banks 2 and 3, spread to the core's east edge
      - 2 x 16.72
      - R0
 
@@ -1013,6 +1013,68 @@ because its users, the checker and ingest, lie west of it. The macros take
 fall below 297.8 um (A = 0). The staging cluster is centred on the core's
 centre. Leave room in front of each pin edge for the hold buffers that the
 macro inputs need.
+
+Channels between macros are 8.64 um wide, and the centre channel 12.96 um.
+Each 256x128 macro has 258 signal pins along its pin edge, one every 0.33 um,
+and their wires leave the channel on M3, M5 and M7, which give about 60
+vertical tracks per micron besides the supply straps. The wires of one edge
+therefore need about 4 um of the channel, and the rest holds the hold
+buffers in front of the pins.
+
+The two east undo banks are spread so that bank 3 is flush with the core's
+east edge, and the two channels in front of them are equal (39.47 um at the
+frozen outline). With the row ending at undo bank 3 and 8.64 um channels, the
+east 62 um of the core held no macro and, after placement, almost no cells,
+because no logic there has a reason to be near the east edge. The placed
+database of the first full pass gives the following picture.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region (20 um bins of cell area over bin area)
+     - Cell density
+     - Worst drop on VDD, first full pass grid
+   * - West of the macro row (x below 45 um), ingest, checker, registers
+     - up to 52%
+     - 12 to 30 mV
+   * - North band over the staging cluster (y above 100 um)
+     - 42% to 53%
+     - 13 to 20 mV
+   * - East of x = 320 um, below the north band
+     - 0%
+     - under 10 mV
+
+Global routing of that pass used 22.5% of the tracks without overflow, so no
+channel is short of routes. Two layouts of the row were placed with the
+frozen netlist through detailed placement, with the grid of section "Supply
+grid".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Global placement WNS, TNS
+     - Detailed placement WNS, TNS
+     - West of the row (20 um bins)
+   * - staging cluster centred, east undo banks spread to the edge (kept)
+     - -8.5 ps, -0.3 ns
+     - -3.7 ps, -36.8 ps
+     - 38 um wide, up to 51%
+   * - whole row shifted east until undo bank 3 meets the edge
+     - -81.0 ps, -12.4 ns
+     - -2.5 ps, -14.6 ps
+     - 100 um wide, 40% to 52%
+
+Shifting the row gives ingest and the checker 100 um of width instead of
+38 um, but the placer fills it at the same density, so the west draws as
+much current per area as before, and the north-east corner stays empty in
+both layouts. It would also move the centre station 62 um east of the core's
+centre, and the hop from it to the west quarter station would grow from
+95 um to about 155 um, against the 100 um that the trunk's stages assume.
+The row therefore stays centred with the east undo banks spread, which costs
+no timing and gives undo banks 2 and 3 room for their hold buffers, and the
+supply grid is sized for the density of the west (see section "Supply
+grid").
 
 The centre channel holds the walk's next-address logic, the op register and
 the trunk's centre station, and the rest of the sequencer sits north of the

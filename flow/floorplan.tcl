@@ -135,13 +135,33 @@ foreach column $west_columns {
 }
 set west_end [expr {$x + $macro_channel}]
 set x [expr {$centre_x + $centre_channel / 2}]
-foreach column $east_columns {
+foreach column [lrange $east_columns 0 2] {
     set width [tcl::mathfunc::max {*}[lmap inst $column {width_of $inst}]]
     place_column $column $x R0
     set x [expr {$x + $width + $macro_channel}]
 }
-set east_end [expr {$x - $macro_channel}]
-puts [format "Macro row from %.2f to %.2f um, centre channel at %.2f um" $west_end $east_end $centre_x]
+
+# Spread the east undo banks to the core's east edge
+# Nothing east of the staging cluster needs the cell area there, so the two undo banks share that width and the
+# channels in front of their pins widen to hold the logic that serves them. The last bank is flush with the core edge.
+set east_undo [lrange $east_columns 3 end]
+set undo_width 0.0
+foreach column $east_undo {
+    set undo_width [expr {$undo_width + [width_of [lindex $column 0]]}]
+}
+set x [expr {$x - $macro_channel}]
+set undo_channel [expr {floor(($core_x0 + $core_width - $x - $undo_width) / [llength $east_undo] / $site_width) * $site_width}]
+foreach column $east_undo {
+    set x [expr {$x + $undo_channel}]
+    if {$column eq [lindex $east_undo end]} {
+        set x [expr {$core_x0 + $core_width - [width_of [lindex $column 0]]}]
+    }
+    place_column $column $x R0
+    set x [expr {$x + [width_of [lindex $column 0]]}]
+}
+set east_end $x
+puts [format "Macro row from %.2f to %.2f um, centre channel at %.2f um, east undo channels %.2f um" \
+    $west_end $east_end $centre_x $undo_channel]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         $inst setPlacementStatus FIRM
