@@ -61,7 +61,10 @@ set pin_layers_west {M4 M6}
 # Power grid
 set supply_pin_layer M9
 set strap_pitch 5.4
-set chip_grid_pitch 21.6
+set riser_pitch 5.4
+set riser_width 0.416
+set macro_strap_pitch 1.08
+set chip_grid_pitch 10.8
 set chip_grid_width 1.6
 
 # Placement

@@ -1,46 +1,65 @@
 # Supply bump points for the IR analysis
-# The chip's bumps sit on every second M9 strap of each supply net, every 43.2 um along it (twice the chip grid's
-# pitch), and the drop is computed from these points alone, not from every strap end.
+# The chip's bumps form a staggered array. Each net's bumps lie on a 43.2 um square lattice, the VSS lattice offset
+# by half a pitch in both directions from the VDD one, so that neighbouring bumps are 30.5 um apart. A 16 um pad is
+# centred 2.7 um beside one M9 strap of its own net and feeds that strap along the pad's whole height, so each pad
+# becomes a row of points on the strap under it rather than a single point.
 set database [expr {[info exists ::env(BUMPS_DB)] ? $::env(BUMPS_DB) : "build/flow/final.odb"}]
 set output [expr {[info exists ::env(BUMPS_OUT)] ? $::env(BUMPS_OUT) : "signoff/tcu.bumps.toml"}]
 set pitch 43.2
+set pad 16.0
+set first_row 10.8
+set beside 2.7
 read_db $database
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {double([$die xMax]) / $dbu}]
+set die_height [expr {double([$die yMax]) / $dbu}]
 
 # Collect the M9 straps of each net
-set lines {}
 foreach net_name {VDD VSS} {
     set straps {}
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach box [$swire getWires] {
             if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
-            lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            lappend straps [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
         }
     }
     if {![llength $straps]} {
         error "no M9 straps on $net_name in $database"
     }
+    set m9($net_name) [lsort -real -index 0 $straps]
+}
 
-    # Place the points along every second strap
-    set horizontal [expr {[lindex $straps 0 2] - [lindex $straps 0 0] > [lindex $straps 0 3] - [lindex $straps 0 1]}]
-    set straps [lsort -integer -index [expr {$horizontal ? 1 : 0}] $straps]
+# Place the pads from the first VDD strap, VSS half a pitch away in both directions
+set origin_x [expr {([lindex $m9(VDD) 0 0] + [lindex $m9(VDD) 0 2]) / 2 + $beside}]
+set origin(VDD) [list $origin_x $first_row]
+set origin(VSS) [list [expr {$origin_x + $pitch / 2}] [expr {$first_row + $pitch / 2}]]
+
+# Put points on each strap under a pad, one strap width apart
+set lines {}
+foreach net_name {VDD VSS} {
+    lassign $origin($net_name) x0 y0
     set points {}
-    foreach {strap skipped} $straps {
-        lassign $strap x0 y0 x1 y1
-        set length [expr {double($horizontal ? $x1 - $x0 : $y1 - $y0) / $dbu}]
-        for {set along [expr {$pitch / 2}]} {$along < $length} {set along [expr {$along + $pitch}]} {
-            if {$horizontal} {
-                set x [expr {double($x0) / $dbu + $along}]
-                set y [expr {double($y0 + $y1) / 2 / $dbu}]
-            } else {
-                set x [expr {double($x0 + $x1) / 2 / $dbu}]
-                set y [expr {double($y0) / $dbu + $along}]
+    set pads 0
+    for {set x $x0} {$x < $die_width} {set x [expr {$x + $pitch}]} {
+        for {set y $y0} {$y + $pad / 2 <= $die_height} {set y [expr {$y + $pitch}]} {
+            set fed 0
+            foreach strap $m9($net_name) {
+                lassign $strap sx0 sy0 sx1 sy1
+                if {$sx0 < $x - $pad / 2 || $sx1 > $x + $pad / 2} continue
+                set width [expr {$sx1 - $sx0}]
+                set bottom [expr {max($y - $pad / 2, $sy0)}]
+                set top [expr {min($y + $pad / 2, $sy1)}]
+                for {set along [expr {$bottom + $width / 2}]} {$along <= $top - $width / 2 + 1e-6} {set along [expr {$along + $width}]} {
+                    lappend points [format {["M9", %.3f, %.3f]} [expr {($sx0 + $sx1) / 2}] $along]
+                    set fed 1
+                }
             }
-            lappend points [format {["M9", %.3f, %.3f]} $x $y]
+            incr pads $fed
         }
     }
-    puts "$net_name: [llength $points] bump points on [expr {([llength $straps] + 1) / 2}] of [llength $straps] M9 straps"
+    puts "$net_name: [llength $points] bump points under $pads pads"
     lappend lines "sources.$net_name = \[[join $points {, }]\]"
 }
 
