@@ -211,3 +211,43 @@ on the chains.
 
 Scan insertion has not been run on the current netlist, and its report
 replaces these estimates.
+
+Bump plan
+=========
+
+The block's IR figure assumes that the chip feeds its M9 straps from a
+flip-chip bump array laid out as below. If the chip's bump plan differs, the
+block's drop must be computed again with the chip's bumps
+(``scripts/bumps.tcl`` writes the points that the IR analysis uses).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Bump pitch of each net
+     - 43.2 um in x and in y (four M9 strap pitches)
+   * - Rail alternation
+     - staggered: the VSS lattice is offset by 21.6 um in x and y from the
+       VDD lattice, so VDD and VSS alternate along each diagonal and the
+       nearest bumps are 30.5 um apart
+   * - Pad
+     - 16 um across, on the pad layer over M9
+   * - VDD bump centres, from the die's lower-left corner
+     - x = 16.58 + 43.2 i, y = 10.80 + 43.2 j (27 on the block)
+   * - VSS bump centres
+     - x = 38.18 + 43.2 i, y = 32.40 + 43.2 j (24 on the block; the last
+       column lies past the east edge)
+   * - Landing
+     - each pad is centred 2.7 um beside one M9 strap of its own net and
+       joins that strap over its whole 16 um height; the other net's strap
+       under the pad is not joined
+   * - Chip grid under the pads
+     - M8 and M9 straps 1.6 um wide, 10.8 um pitch for each net, the two
+       nets 5.4 um apart; VDD M9 straps centred at x = 13.88 + 10.8 k
+
+The IR analysis holds each net's supply ideal at points spaced one strap
+width (1.6 um) along the strap under each pad, 10 points a pad. With these
+bumps the block's static drop is 2.30% on VDD and 2.36% on VSS (limit 3%)
+at 134 mW and 0.70 V, measured with the grid of the design plan, section
+"Supply grid", on the routed database of the first full pass.

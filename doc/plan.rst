@@ -1104,12 +1104,9 @@ Trunk and power
 The trunk runs east and west on M6 over the macros, whose obstructions stop at
 M4, and drops to the port stations on M5 and M7. Signals use M1 to M7.
 
-The power grid has M1 and M2 rails, M5 and M6 straps over the core and the
-macro rings, and M8 and M9 straps in the chip grid's pattern, with the block's
-supply pins on M9. The macros' supply pins on M4 connect to M5. Static IR drop
-is held to 3% per rail (18.9 mV at 0.63 V), with the SRAMs at 3 mW for each
-256x128 and 1.5 mW for each other macro, 36 mW in all. The cells' share comes
-from the workload run's activity.
+The supply grid is described in section "Supply grid". Its IR analysis
+assumes the power below, and the cells' share comes from the workload run's
+activity on the routed netlist.
 
 .. list-table::
    :header-rows: 1
@@ -1117,13 +1114,210 @@ from the workload run's activity.
    * - Power and IR figure
      - Value
    * - Static IR drop limit, each rail
-     - 3%, 18.9 mV
+     - 3%, 21.0 mV at the typical corner (0.70 V) where the check computes it
    * - SRAM power assumed in the IR analysis
      - 36 mW (8 x 3 mW and 8 x 1.5 mW)
-   * - Cell power
-     - from the workload run's activity, once the grid is analysed
+   * - Total power of the first full pass on the workload
+     - 134 mW at 889 ps (whole ``signoff run --record``, flow of commit
+       d6e1b43)
 
-No IR analysis has been run yet, so the drop is a limit here, not a result.
+Supply grid
+===========
+
+The grid takes the supply from the chip's bumps down to every cell rail and
+SRAM pin. Each via joins two adjacent layers, except the one-cut stack from
+the rails to M5, and each layer's straps cross the next layer's straps. The
+block's supply pins are its M9 straps. The chip's bump plan that feeds them
+is stated in the Ivinghoe-TCU integration notes, section "Bump plan", and
+the IR analysis assumes it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+     - Width (um)
+     - Pitch of each net (um)
+     - Share of the layer's tracks
+   * - M1, M2
+     - rails on every row boundary, joined along their length
+     - 0.018
+     - 0.54
+     - the cells' rails
+   * - M5
+     - VDD and VSS pairs, vertical; over the two descriptor macros wider
+       pairs of their own
+     - 0.12 (0.312 over the descriptors)
+     - 5.4 (1.08 over the descriptors)
+     - 7% (64% over the descriptors)
+   * - M6
+     - pairs, horizontal; over the descriptors one pair for every second
+       pin pair
+     - 0.288
+     - 5.4 (1.536 over the descriptors)
+     - 14% (44% over the descriptors)
+   * - M7
+     - risers, pairs, vertical
+     - 0.416
+     - 5.4
+     - 18%
+   * - M8
+     - chip grid, horizontal, the two nets evenly interleaved
+     - 1.6
+     - 10.8
+     - 30%
+   * - M9
+     - chip grid and block pins, vertical, evenly interleaved
+     - 1.6
+     - 10.8
+     - 30%
+
+.. list-table::
+   :header-rows: 1
+
+   * - Connection
+     - Cuts at each crossing
+   * - M2 rail to M5 strap, through M3 and M4 shapes the rail's width
+     - V2 3, V3 2, V4 2
+   * - SRAM M4 pin to M5
+     - V4 2 (held to two, see below)
+   * - M5 to M6
+     - V5 2 (bars 0.288 um long)
+   * - M6 to M7, cut pitch 0.078 um
+     - V6 20 (4 by 5)
+   * - M7 to M8, cut pitch 0.078 um
+     - V7 105 (21 by 5)
+   * - M8 to M9, cut pitch 0.114 um
+     - V8 196 (14 by 14)
+
+The cut pitches from V6 up keep 45 nm between cuts, as the DRC deck wants,
+and pdngen's default arrays do not. The M7 risers replace the stacked vias
+from M5 to M8 of the first full pass, whose 1.6 um landing shapes on M6 and
+M7 broke the deck's M6 width and V7 enclosure rules.
+
+IR budget
+---------
+
+The sign-off IR check computes static drop at the typical corner (0.70 V),
+so the limit of 3% per rail is 21.0 mV. It is shared along the path from a
+bump to a cell as in the table below. The estimates take each strap as a
+line that collects a uniform current from the strip it serves and delivers it
+to the straps above at both ends of each span, which drops r·J·W·L²/8 (r the
+strap's resistance per micron, J the current per area, W the strip's width,
+L the span). Sheet resistances are those that the sign-off check uses: the
+ASAP7 platform's RC settings for M1 to M7 (1.27, 0.83, 0.65, 0.49, 0.46, 0.38
+and 0.40 ohm a square) and 0.40 ohm a square for M8 and M9, per cut 17.2 ohm
+for V1 to V3, 11.8 for V4 and V5, 8.2 for V6 and V7 and 6.3 for V8. The
+extraction rules of the platform give M8 and M9 slightly less (about 0.34 and
+0.36 ohm a square), so the budget is on the safe side there.
+
+The first full pass drew 134 mW at 0.70 V, 191 mA on each rail, or
+4.1 uA/um2 over the core. The densest 20 um bins in the west hold 1.7 times
+the core's mean cell area, so the grid below the chip grid is sized for
+J = 10 uA/um2, and the chip grid for 6 uA/um2 over a bump's 43.2 um cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 40 12 12
+
+   * - Part of the path
+     - Estimate
+     - Estimate (mV)
+     - Budget (mV)
+   * - Bump pad to M9 and the M8 and M9 mesh
+     - 11 mA a bump; mesh of 2.7 ohm a square in each direction, fed along
+       16 um of strap
+     - 6.3
+     - 7.7
+   * - M8 span between M9 crossings
+     - 0.25 ohm/um, W = L = 10.8 um
+     - 0.4
+     - included above
+   * - V7, M7 riser, V6
+     - riser 0.96 ohm/um, W = 5.4 um, L = 10.8 um; 0.58 mA through 105
+       cuts, 0.29 mA through 20
+     - 0.9
+     - 5.6
+   * - M6 strap between risers
+     - 1.32 ohm/um, W = L = 5.4 um
+     - 0.3
+     - included above
+   * - V5
+     - 0.29 mA through 2 cuts
+     - 1.7
+     - included above
+   * - M5 strap between M6 straps
+     - 3.86 ohm/um, W = L = 5.4 um
+     - 0.8
+     - 4.2
+   * - Rail stack V2 to V4 and the rails
+     - 29 uA through 20 ohm; M1 and M2 together 27.9 ohm/um, W = 0.54 um,
+       L = 5.4 um
+     - 1.1
+     - included above
+   * - SRAM pins, in place of the two rows above: M4 pin, V4 and the M5 and
+       M6 straps over the macro
+     - descriptor macro, 2.1 mA in 88 um2, drawn at the middle of its pins
+     - 3
+     - 4.2
+   * - Margin
+     -
+     -
+     - 3.5
+   * - Total, cells (SRAMs)
+     -
+     - 11.5 (12.6)
+     - 21.0
+
+The sign-off check draws each macro's current at the middle of its M4 pins,
+so the few cuts near the middle of each pin carry most of it. The descriptor
+macros (``fakeram7_64x28``, 1.5 mW in 88 um2, 24 uA/um2) therefore have M5
+straps 0.312 um wide every 1.08 um across their pins and M6 straps over
+every second pin pair, which lift the current to M6 within a micron. The
+cuts from the pins to those straps are held to two at each crossing,
+because pdngen draws a wider array's M4 shape as tall as the pin (96 nm),
+an even multiple of the 24 nm minimum that the deck's M4.W.3 rule forbids.
+A descriptor is 6 um tall, so one of the two nets has no M8 strap over it,
+and its current climbs the risers for up to 4 um; risers every 5.4 um share
+it between two or three of them. The last-writer ways (1.5 mW in 281 um2)
+and the large SRAMs (3 mW or 1.5 mW in 702 to 1,404 um2) draw a third of
+the descriptors' density or less and use the core's M5 straps over them.
+
+Measured drop
+-------------
+
+The sign-off IR check needs extracted parasitics for its power figure, so it
+cannot run on a placed database (it stops with "extraction found no routed
+net"). The grid was therefore judged by building it into a copy of the
+routed database of the first full pass (flow of commit d6e1b43, with that
+pass's cells, signal wires and earlier macro row) and running
+``signoff run signoff/tcu.toml --only ir`` on it, at that pass's 134 mW. The
+figures below are from the grid of commit e5d2530, and
+``runs/supply-grid.rst`` records the variants before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - VDD
+     - VSS
+   * - Worst drop (limit 3%, 21.0 mV)
+     - 2.30%, 16.1 mV
+     - 2.36%, 16.5 mV
+   * - Worst place
+     - last-writer way 1 (descriptors 13.7 mV)
+     - last-writer way 1 (descriptor A 16.1 mV)
+   * - Standard cells, median and largest
+     - 2.5 mV, 12.3 mV
+     - 2.2 mV, 11.5 mV
+
+The cells stay near the budget's estimate of 11.5 mV at their largest (a
+``BUFx16f`` of the clock tree in the west half) and far under it at the
+median. The SRAMs exceed the estimate of 12.6 mV by about 4 mV, because the
+check draws each macro's current at the middle of its pins and the
+descriptors' risers carry it up to 4 um to the M8 strap of the other net.
+All of it lies within the 21.0 mV limit. The check has not yet run on the
+new floorplan, which needs a routed database.
 
 Protocol models
 ===============

@@ -139,3 +139,66 @@ with it.
      - 0
      -
      -
+   * - supply grid variant so-ir-2, IR on the first pass's routed database (supply-grid.rst)
+     - variant on 612a667
+     - IR check only; VDD 3.15%, VSS 3.49%
+     -
+     -
+     -
+     -
+     -
+     -
+   * - supply grid variant so-ir-3, IR on the first pass's routed database (supply-grid.rst)
+     - variant on 612a667
+     - IR check only; VDD 3.09%, VSS 4.28%
+     -
+     -
+     -
+     -
+     -
+     -
+   * - supply grid variant so-ir-4, IR on the first pass's routed database (supply-grid.rst)
+     - variant on 612a667
+     - IR check only; VDD 2.74%, VSS 4.05%
+     -
+     -
+     -
+     -
+     -
+     -
+   * - supply grid variant so-ir-5, IR on the first pass's routed database (supply-grid.rst)
+     - variant on 612a667
+     - IR check only; VDD 2.00%, VSS 2.53%
+     -
+     -
+     -
+     -
+     -
+     -
+   * - supply grid variant so-ir-6, IR on the first pass's routed database (supply-grid.rst)
+     - variant on 612a667
+     - IR check only; VDD 2.30%, VSS 2.36%
+     -
+     -
+     -
+     -
+     -
+     -
+   * - committed grid so-ir-7, IR on the first pass's routed database (supply-grid.rst)
+     - e5d2530
+     - IR check only; VDD 2.30%, VSS 2.36%
+     -
+     -
+     -
+     -
+     - none judged in three windows of the grid alone
+     -
+   * - new floorplan and grid, whole flow to detailed placement (supply-grid.rst)
+     - e5d2530
+     - detailed placement
+     - -3.7
+     - -36.8
+     -
+     -
+     -
+     - 23,678
