@@ -70,3 +70,32 @@ proc report_closure {stage} {
     tee -file $report -append -quiet {report_checks -path_delay min -fields {slew cap input_pin fanout} -digits 1}
     puts "$stage: hold WNS [format %.1f [sta::worst_slack -min]] ps, TNS [format %.1f [sta::total_negative_slack -min]] ps"
 }
+
+# Repair and report one corner a session
+# With both corners loaded, the timer gives clk_axi the slow corner's latency up to the divider's gate at the fast
+# corner too, and no common-path credit at either, as sign-off does not. Stages that repair or judge hold load one.
+proc read_kit_corner {corner} {
+    define_corners $corner
+    set libs [expr {$corner eq "slow" ? $::slow_libs : $::fast_libs}]
+    foreach lib [concat $libs $::macro_libs] {
+        read_liberty -corner $corner $lib
+    }
+}
+
+proc load_corner_stage {stage corner} {
+    read_kit_corner $corner
+    read_db $::out/$stage.odb
+    set_parasitics
+    set ::clock_tree_built 1
+    read_constraints $::env(FUNC_SDC)
+    set_dont_use $::place_dont_use
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# Start a pass of the running stage in a session of its own, with its output in the log
+proc run_pass {script pass} {
+    puts "Starting pass $pass of $script"
+    set ::env(FLOW_PASS) $pass
+    exec openroad -no_init -exit $script >@ stdout 2>@ stderr
+    unset ::env(FLOW_PASS)
+}
