@@ -139,3 +139,12 @@ with it.
      - 0
      -
      -
+   * - hold repair one corner a session, chains ordered by clock leaf, on the tree of commit 205f352 (hold-repair.rst)
+     - b99fbc5
+     - repair after the clock tree; 6,700 hold buffers
+     - +1.0
+     - 0.0
+     - +4.7
+     -
+     -
+     -
