@@ -841,6 +841,13 @@ known once ``rst_n`` has been applied in functional mode, and no chain ends
 on the retiming flop behind ``rst_n`` or ``s_axi_aresetn``. Every scan input
 and output has a buffer beside its pin.
 
+Once the clock tree is built, the repair stage (``flow/cts.tcl``) relinks
+each half band so that the flops of one clock leaf follow each other, leaves
+in the order of their mean position, and keeps each chain's first and last
+flop. A link inside one leaf sees almost no skew and needs no hold buffer,
+so this cuts the links across leaves from about 5,000 to about 1,700 for 11%
+more scan wire (the record of the hold repair).
+
 The ASAP7 scan flop has only an inverted output, so each flop inverts the
 shifted bit. A chain of odd length delivers the complement of what was shifted
 in.
