@@ -26,7 +26,7 @@ FLOW_COMMON := flow/settings.tcl flow/common.tcl
 OPENROAD := openroad -no_init -exit
 STAMP := scripts/stamp.sh
 
-.PHONY: all synth floorplan pdn scan global_place place stitch clock_tree cts global_route detail_route fill finish gds image flow-ci check-floorplan check-cases signoff-early clean-flow FORCE
+.PHONY: all synth floorplan pdn scan global_place place stitch clock_tree cts global_route detail_route eco fill finish gds image flow-ci check-floorplan check-cases signoff-early clean-flow FORCE
 FORCE:
 
 all: place
@@ -64,7 +64,8 @@ $(eval $(call stage,clock_tree,$(FLOW_OUT)/stitched.odb,flow/closure.tcl $(FUNC_
 $(eval $(call stage,cts,$(FLOW_OUT)/clock_tree.odb,flow/closure.tcl $(FUNC_SDC) $(SHIFT_SDC),cts))
 $(eval $(call stage,global_route,$(FLOW_OUT)/cts.odb,flow/closure.tcl $(FUNC_SDC) $(SHIFT_SDC),global_route))
 $(eval $(call stage,detail_route,$(FLOW_OUT)/global_route.odb,flow/closure.tcl $(FUNC_SDC),routed))
-$(eval $(call stage,fill,$(FLOW_OUT)/routed.odb,flow/closure.tcl $(FUNC_SDC),filled))
+$(eval $(call stage,eco,$(FLOW_OUT)/routed.odb,flow/closure.tcl $(FUNC_SDC),eco))
+$(eval $(call stage,fill,$(FLOW_OUT)/eco.odb,flow/closure.tcl $(FUNC_SDC),filled))
 $(eval $(call stage,finish,$(FLOW_OUT)/filled.odb,flow/closure.tcl $(FUNC_SDC),final))
 
 # GDS with the SRAMs as black boxes

@@ -1,6 +1,6 @@
 # Filler cells
 source flow/closure.tcl
-load_closure_stage routed
+load_closure_stage eco
 
 # Fill the rows with fillers of every threshold flavour
 # Each flavour has its own implant, so a gap beside an SLVT cell takes an SLVT filler. Decap cells are left out

@@ -1,0 +1,217 @@
+# Repair on the routed database
+source flow/closure.tcl
+
+# Run the passes, one corner each
+# Hold at FF is repaired first and slew, capacitance, setup and hold at SS after it, so that the last changes are
+# judged at the corner that binds them. Both passes change the database before one detailed route, because a
+# detailed route on this block costs as much as routing it afresh. A last session reports FF on the final wires.
+if {![info exists ::env(FLOW_PASS)]} {
+    foreach pass {extract fast slow report} {
+        run_pass flow/eco.tcl $pass
+    }
+    exit
+}
+set pass $::env(FLOW_PASS)
+
+# Extract the routed wires and read them for one corner
+proc extract {spef corner} {
+    define_process_corner -ext_model_index 0 typical
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $::out/$spef.spef
+    read_spef -corner $corner $::out/$spef.spef
+}
+
+# Report timing, slew and capacitance
+proc report_eco {stage} {
+    report_closure $stage
+    tee -file $::out/reports/${stage}_electrical.rpt -quiet \
+        {report_check_types -max_slew -max_capacitance -violators -digits 1}
+    puts [format "%s: %d slew and %d capacitance violations" $stage [sta::max_slew_violation_count] \
+        [sta::max_capacitance_violation_count]]
+}
+
+# Record every instance's master, place, nets and placement status
+proc snapshot {} {
+    set state [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set nets [lmap iterm [$inst getITerms] {
+            expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}
+        }]
+        dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] \
+            $nets [$inst getPlacementStatus]]
+    }
+    return $state
+}
+
+# Repair, legalize and give the changed nets guides
+# Every cell that the repair did not touch is locked while the new and changed ones are legalized, so that only
+# those move. The wires of every net on a new, changed or removed cell are destroyed, and the incremental global
+# route gives those nets guides, so the detailed router routes them and leaves the other wires in place.
+proc repair_round {repairs} {
+    set block [ord::get_db_block]
+    set before [snapshot]
+    set_routing_adjustments
+    global_route -start_incremental
+    uplevel #0 $repairs
+
+    # Lock the cells that the repair left alone
+    set after [snapshot]
+    set changed [dict create]
+    dict for {name record} $after {
+        if {![dict exists $before $name] || [lrange [dict get $before $name] 0 3] ne [lrange $record 0 3]} {
+            dict set changed $name 1
+        } elseif {[lindex $record 4] ni {NONE UNPLACED}} {
+            [$block findInst $name] setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    dict for {name record} $after {
+        if {![dict exists $changed $name] && [lindex $record 4] ni {NONE UNPLACED}} {
+            [$block findInst $name] setPlacementStatus [lindex $record 4]
+        }
+    }
+    check_placement -verbose
+
+    # Destroy the wires of the nets on changed cells
+    set nets [dict create]
+    set removed 0
+    dict for {name record} $before {
+        if {![dict exists $after $name]} {
+            incr removed
+        } elseif {![dict exists $changed $name]} {
+            continue
+        }
+        foreach net [lindex $record 3] {
+            dict set nets $net 1
+        }
+    }
+    dict for {name flag} $changed {
+        foreach iterm [[$block findInst $name] getITerms] {
+            if {[$iterm getNet] ne "NULL"} {
+                dict set nets [[$iterm getNet] getName] 1
+            }
+        }
+    }
+    set destroyed 0
+    dict for {name flag} $nets {
+        set net [$block findNet $name]
+        if {$name eq "" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+    }
+    puts "ECO: [dict size $changed] new or changed cells, $removed removed, wires of $destroyed nets destroyed"
+    global_route -end_incremental -congestion_report_file $::out/reports/eco_congestion.rpt
+    global_connect
+}
+
+# Route the changed nets
+# A routed block's detailed route can stop with DRT-1231 on a pin of a net that the round did not touch, whose
+# old wire blocks the pin's access points. That net's wire is destroyed as well and the route run again.
+proc route_round {stage} {
+    set block [ord::get_db_block]
+    set unrouted 0
+    set unguided 0
+    foreach net [$block getNets] {
+        if {[$net getWire] ne "NULL" || [$net getSigType] in {POWER GROUND} || [$net getITermCount] < 2} continue
+        incr unrouted
+        if {![llength [$net getGuides]]} {
+            incr unguided
+        }
+    }
+    puts "$stage: $unrouted nets to route, $unguided of them without guides"
+    set route [list detailed_route -output_drc $::out/reports/${stage}_drc.rpt -droute_end_iter 64 -verbose 1]
+    for {set attempt 1} {$attempt <= 3} {incr attempt} {
+        set route_log ""
+        if {![catch {tee -variable route_log $route} message]} {
+            set report $::out/reports/${stage}_drc.rpt
+            set violations 0
+            if {[file exists $report]} {
+                set channel [open $report]
+                set violations [regexp -all -line {^\s*violation type} [read $channel]]
+                close $channel
+            }
+            puts "$stage: $violations routing violations in the router's report"
+            return
+        }
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+        if {![llength $pins]} {
+            error $message
+        }
+        foreach {line pin} $pins {
+            set inst [$block findInst [file dirname $pin]]
+            set net [[$inst findITerm [file tail $pin]] getNet]
+            puts "ECO: destroying the wire of [$net getName] for $pin"
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    error "detailed routing failed three times"
+}
+
+# Read the routed wires over the placement estimate
+# The nets that an earlier pass changed have lost their wires, and their parasitics in the SPEF are out of date,
+# so they are estimated from placement again.
+proc read_routed {spef corner} {
+    estimate_parasitics -placement
+    read_spef -corner $corner $::out/$spef.spef
+    set estimated 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getWire] ne "NULL" || [$net getSigType] in {POWER GROUND} || [$net getITermCount] < 2} continue
+        est::estimate_parasitic_net [get_nets [$net getName]]
+        incr estimated
+    }
+    puts "Read $spef.spef at $corner, $estimated nets without wires estimated from placement"
+}
+
+# Hold buffers
+# The ASAP7 delay cells (HB1xp67 to HB4xp67) are barred with every other xp67 cell, but they pad a hold miss of
+# 100 ps at FF with far fewer cells than BUFx2, so they are allowed for hold repair here.
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+switch $pass {
+    extract {
+        # Extract the routed database and report SS
+        load_corner_stage routed slow
+        extract routed slow
+        report_eco eco_before_slow
+    }
+    fast {
+        # Repair hold at FF
+        load_corner_stage routed fast
+        read_routed routed fast
+        report_eco eco_before_fast
+        repair_round {
+            unset_dont_use $hold_cells
+            repair_timing -hold -hold_margin $hold_margin_ps
+        }
+        report_eco eco_fast_repaired
+        write_stage eco_fast
+    }
+    slow {
+        # Repair slew, capacitance, setup and hold at SS
+        load_corner_stage eco_fast slow
+        read_routed routed slow
+        report_eco eco_slow_before_repair
+        repair_round {
+            repair_design
+            repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -skip_buffer_removal
+            unset_dont_use $hold_cells
+            repair_timing -hold -hold_margin $hold_margin_ps
+        }
+        report_eco eco_slow_repaired
+
+        # Route and extract both passes' changes
+        route_round eco
+        extract eco slow
+        check_antennas -report_file $out/reports/eco_antennas.rpt
+        report_eco eco
+        write_stage eco
+    }
+    report {
+        # Report FF on the final wires
+        load_corner_stage eco fast
+        read_spef -corner fast $out/eco.spef
+        report_eco eco_fast
+    }
+}
