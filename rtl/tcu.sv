@@ -175,8 +175,7 @@ module tcu
   logic [3:0]                  hdr_wr_accept;
 
   // Walk reads
-  logic                        walk_chain;
-  logic [SLOT_W-1:0]           walk_link_slot;
+  logic                        walk_follow;
   logic                        walk_jump_valid;
   logic [SLOT_W-1:0]           walk_jump_slot;
   logic [7:0]                  walk_header_row;
@@ -356,8 +355,7 @@ module tcu
   tcu_staging u_staging (
     .clk               (clk),
     .rst_n             (unit_rst_n[UNIT_STAGING]),
-    .walk_chain        (walk_chain),
-    .walk_link_slot    (walk_link_slot),
+    .walk_follow       (walk_follow),
     .walk_jump_valid   (walk_jump_valid),
     .walk_jump_slot    (walk_jump_slot),
     .walk_header_row   (walk_header_row),
@@ -438,8 +436,7 @@ module tcu
     .pick_discard      (pick_discard),
     .pick_cause        (pick_cause),
     .pick_take         (pick_take),
-    .walk_chain        (walk_chain),
-    .walk_link_slot    (walk_link_slot),
+    .walk_follow       (walk_follow),
     .walk_jump_valid   (walk_jump_valid),
     .walk_jump_slot    (walk_jump_slot),
     .walk_header_row   (walk_header_row),

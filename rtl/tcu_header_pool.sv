@@ -71,7 +71,10 @@ module tcu_header_pool #(
   logic [SHARED-1:0]  shared;
   logic [SHARED-1:0]  free;
   logic [SHARED-1:0]  pick;
+  logic [SHARED-1:0]  shared_next;
+  logic [SHARED-1:0]  free_next;
   logic               two_free;
+  logic               room_q;
   logic [3:0]         offer_valid;
   logic [3:0]         offer_busy;
   logic [7:0]         offer_held;
@@ -93,10 +96,24 @@ module tcu_header_pool #(
   assign free = ~shared;
   assign pick = free & (~free + 1'b1);
 
-  // Admit a record only if a shared entry is left for it after this cycle's insert, because
-  // its own insert comes a cycle after it is staged
-  assign two_free = (free & (free - 1'b1)) != '0;
-  assign room = two_free || (free != '0 && !insert);
+  // Admit a record only if two shared entries are free at the start of its cycle, one for
+  // the insert of the record before it and one for its own, which comes a cycle after it is
+  // staged. The test is made a cycle ahead on the next entry state, so room is a flop and the
+  // pool's arbitration stays off the input buffer's load enable. It gives up the cycles with
+  // exactly one free entry and no insert.
+  assign shared_next = (shared & ~served[ENTRIES-1:8]) | ({SHARED{insert}} & pick);
+  assign free_next = ~shared_next;
+  assign two_free = (free_next & (free_next - 1'b1)) != '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      room_q <= 1'b1;
+    end else begin
+      room_q <= two_free;
+    end
+  end
+
+  assign room = room_q;
 
   always_comb begin
     pick_row = '0;
@@ -199,7 +216,7 @@ module tcu_header_pool #(
       if (!rst_n) begin
         valid_q <= 1'b0;
       end else begin
-        valid_q <= (valid_q && !served[8+e]) || (insert && pick[e]);
+        valid_q <= shared_next[e];
       end
     end
 

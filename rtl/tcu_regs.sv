@@ -102,6 +102,7 @@ module tcu_regs
   logic                    fetched_q;
   logic [DESC_W-1:0]       outcome_a_q;
   logic [DESC_W-1:0]       outcome_b_q;
+  logic [10:0]             free_slots_q;
 
   // Accept transfers only while out of reset and not about to enter it
   assign access_ready = early_rst_n && rst_n;
@@ -232,12 +233,20 @@ module tcu_regs
     end
   end
 
+  // Copy the free slot count beside the read multiplexer. The count comes from the slot
+  // allocator across the core, and without the copy that wire and the multiplexer share the
+  // one core cycle from a clk edge to the clk_axi edge after it. The copy reloads in every
+  // cycle and needs no reset.
+  always_ff @(posedge clk) begin
+    free_slots_q <= free_slots;
+  end
+
   // Read multiplexer
   always_comb begin
     rd_data = '0;
     case (rd_addr)
       ADDR_ID: rd_data = ID_VALUE;
-      ADDR_STATUS: rd_data = {5'd0, free_slots, 12'd0, rollback_active, version, fatal_q, stat_busy_q};
+      ADDR_STATUS: rd_data = {5'd0, free_slots_q, 12'd0, rollback_active, version, fatal_q, stat_busy_q};
       ADDR_RTN_LATENCY: rd_data = {28'd0, rtn_latency_q};
       ADDR_FLIP_GAP: rd_data = {16'd0, flip_gap_q};
       ADDR_IRQ_STATUS: rd_data = {29'd0, protocol_irq_q, rejected_irq_q, fatal_q};

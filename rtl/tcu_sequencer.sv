@@ -19,8 +19,7 @@ module tcu_sequencer
   input  logic [1:0]   pick_cause,
   output logic         pick_take,
 
-  output logic         walk_chain,
-  output logic [9:0]   walk_link_slot,
+  output logic         walk_follow,
   output logic         walk_jump_valid,
   output logic [9:0]   walk_jump_slot,
   output logic [7:0]   walk_header_row,
@@ -299,10 +298,9 @@ module tcu_sequencer
   assign jump_taken = !walk_halt_q & !chain & jump_valid;
   assign queue_pop = jump_taken & jump_source_q[0];
 
-  // Give the staging banks the chain and the jump apart, so that each bank's address mux
-  // meets the late chain decision last
-  assign walk_chain = chain_taken;
-  assign walk_link_slot = link_next;
+  // Give the staging banks the jump and only the registered half of the chain decision. They
+  // decode the end flag and the next slot from each header bank's read data themselves.
+  assign walk_follow = !walk_halt_q & header_follow_q;
   assign walk_jump_valid = !walk_halt_q & jump_valid;
   assign walk_jump_slot = jump_slot;
   assign walk_header_row = walk_header_slot[7:0];

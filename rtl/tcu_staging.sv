@@ -4,8 +4,7 @@ module tcu_staging (
   input  logic             clk,
   input  logic             rst_n,
 
-  input  logic             walk_chain,
-  input  logic [9:0]       walk_link_slot,
+  input  logic             walk_follow,
   input  logic             walk_jump_valid,
   input  logic [9:0]       walk_jump_slot,
   input  logic [7:0]       walk_header_row,
@@ -25,7 +24,10 @@ module tcu_staging (
 );
 
   logic [3:0]        header_walk;
+  logic              walk_chain;
+  logic [3:0][3:0]   chain_from;
   logic [3:0]        chain_here;
+  logic [3:0][7:0]   link_row;
   logic [3:0]        jump_here;
   logic [3:0][7:0]   jump_row;
   logic [3:0]        entry_walk;
@@ -35,12 +37,31 @@ module tcu_staging (
   logic [3:0][63:0]  header_read;
   logic [3:0][127:0] entry_read;
 
-  // Decode the walk and write banks
-  // The jump side comes from registers and is resolved against the header writes first.
-  // The chain, which follows a header read in the same cycle, then steers the last mux.
+  // Decode the chain from each header bank's own read data
+  // The header read that a chain follows ends in the same cycle, and the two header stacks
+  // stand on either side of the centre channel. Each bank's end flag and next bank are
+  // decoded before the stacks' data meet, so the merge only ORs finished candidates into the
+  // last mux of each address. The sequencer decodes the same chain from the merged data.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      chain_here[b] = walk_chain && walk_link_slot[9:8] == 2'(b);
+      chain_here[b] = 1'b0;
+      link_row[b] = '0;
+      for (int s = 0; s < 4; s++) begin
+        chain_from[s][b] = walk_follow && header_select_q[s] && !header_read[s][47]
+                           && header_read[s][46:45] == 2'(b);
+        chain_here[b] = chain_here[b] || chain_from[s][b];
+        link_row[b] = link_row[b] | ({8{chain_from[s][b]}} & header_read[s][44:37]);
+      end
+    end
+  end
+
+  assign walk_chain = chain_here != '0;
+
+  // Decode the walk and write banks
+  // The jump side comes from registers and is resolved against the header writes first.
+  // The chain then steers the last mux.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
       jump_here[b] = walk_jump_valid && walk_jump_slot[9:8] == 2'(b);
       jump_row[b] = jump_here[b] ? walk_jump_slot[7:0] : hdr_wr_row[b];
       header_walk[b] = chain_here[b] || (!walk_chain && jump_here[b]);
@@ -56,7 +77,7 @@ module tcu_staging (
       .clk        (clk),
       .enable     (header_walk[b] || hdr_wr_valid[b]),
       .write      (!header_walk[b]),
-      .address    (chain_here[b] ? walk_link_slot[7:0] : (walk_chain ? hdr_wr_row[b] : jump_row[b])),
+      .address    (chain_here[b] ? link_row[b] : (walk_chain ? hdr_wr_row[b] : jump_row[b])),
       .write_data (hdr_wr_data[b]),
       .read_data  (header_read[b])
     );
