@@ -129,6 +129,12 @@ writes do not collide with the walk, because the walk's bank is excluded.
 transaction after reset with one record in each group already spreads over
 all four banks.
 
+The free slot count in ``STATUS`` is the sum of the four banks' registered
+occupancy and follows the pointers by three cycles. The register block keeps
+its own copy of the count beside its read multiplexer, because the count
+crosses the core from the slot allocator and the read data have only the one
+core cycle from a ``clk`` edge to the ``clk_axi`` edge after it.
+
 Header chain
 ------------
 
@@ -168,9 +174,13 @@ the group arrives, the old tail moves to a shared entry with its next slot
 pointing to the new record. At close, each tail takes the first slot of the
 next nonempty group, or the end flag, and is written from the tail entry
 itself. A tail that still waits when a record of its group arrives from the
-next transaction moves to a shared entry unchanged. A record waits while no
-shared entry is free, and also when the last free entry is about to be taken
-by an insert already under way.
+next transaction moves to a shared entry unchanged. A record is staged only
+when at least two shared entries are free at the start of its cycle, one for
+the insert already under way and one for its own. The pool makes this test a
+cycle ahead on the next state of its shared entries and keeps the result in a
+register, so the input buffer's staging decision starts from a flop and not
+from the pool's arbitration. The test gives up the cycles in which exactly one
+entry is free and no insert is under way.
 
 Each bank has two write offers in registers, filled from the pool with tails
 ahead of shared entries. The header macros then see flop outputs, and the
@@ -323,7 +333,13 @@ with its own register copy of the state decode and of the halt
 (``jump_source_q``, ``walk_halt_q``), loaded from the next state. Each header
 bank resolves the jump against its own header write first, and the chain
 (the header output of the cycle) steers only the last mux and the bank
-select. Each staging bank registers the walk's entry read for itself, a
+select. The staging banks decode the chain themselves from each header
+macro's read data, with only the registered half of the decision
+(``walk_follow``, the follow flag and the halt) from the sequencer. The end
+flag, next bank and next row of each macro become one candidate per target
+bank before the data of the two header stacks meet across the centre
+channel, so the merge is the last OR ahead of the address mux. The sequencer
+decodes the same chain from the merged data for its own registers. Each staging bank registers the walk's entry read for itself, a
 select and a row loaded at the header read, so an entry macro's address pins
 see a 2:1 mux of registers beside the macro. The copies differ in function
 from the registers that they repeat (one-hot, complemented or loaded under

@@ -285,3 +285,124 @@ Not run
   scratch stitch below and failed there on ``scan_out``.
 - No proof that the new RTL equals the frozen one. The testbench and the
   mutants check stand for it.
+
+Input buffer, chain decode and status read
+==========================================
+
+On the global routes of commit a662427 three kinds of path missed at SS
+(table above): the input buffer's load enable in ``tcu_ingest`` at
+-163.2 ps, the chain loop and the header macros' enables at -117.4 and
+-130.6 ps, and the ``clk_axi`` read data from ``free_slots`` at -96.7 ps.
+Commit 0aa42fd changes the RTL for each of them. No cycle moves at a port,
+and the walk keeps its latency.
+
+Cause
+-----
+
+The input buffer's enable (``advance``, the load enable of ``main_q``,
+``main_reserved_q`` and ``main_tag_bit_q``, 248 flops) waited for the
+header pool's room. On the global routes the path starts at a shared entry's
+valid flop, counts the free entries (``two_free``), leaves the pool and
+crosses to the staging decision and the enable tree:
+
+.. code-block:: text
+
+     1   14.4  163.9   70.0  627.7 ^ _065532_/Y (NAND2x1_ASAP7_75t_SL)
+     2    2.2   63.0  108.2  785.7 v _065533_/Y (INVx1_ASAP7_75t_L)
+     1    1.4   40.5   56.1  907.9 ^ _065568_/Y (NOR2x1_ASAP7_75t_L)
+     1    1.3   53.7  107.3 1050.9 v _076589_/Y (NOR2x1_ASAP7_75t_L)
+    31   26.2  117.4   73.5 1244.4 ^ place10877/Y (BUFx3_ASAP7_75t_L)
+
+Four single-load cells there take 56 to 108 ps each, which is wire between
+the pool and the input buffer, and the tree of the 248-flop enable takes
+another 250 ps. The same path was 797 ps long after detailed placement
+(+44.3 ps). On the frozen RTL the enable also held ``upd_valid``, and the
+worst path into the buffer started at that port (-35.4 ps). The pool's path
+became the worst one when ``upd_valid`` left the enable. Its length on the
+frozen RTL's routes, and the placement of the pool against the buffer in the
+two netlists, were not compared, so the 126 ps are not explained further.
+
+In the chain loop a header macro's end flag and next slot were merged across
+the centre channel first (about 300 ps from the macro's output through the
+merge and its buffers) and then decoded into the bank select, whose 14 loads per bank came
+after a buffer of 110 ps. The same decoded select drives the macros'
+``ce_in`` and ``we_in``.
+
+``clk_axi`` is ``clk`` divided by two (``-edges {1 2 5}``), and there is no
+multicycle path, so a path from a ``clk`` register to the AXI4-Lite read data
+has the one core cycle from a ``clk`` edge to the next ``clk_axi`` edge.
+``free_slots`` is a register of the slot allocator, and its wire to the
+read multiplexer took about 310 ps of repeaters, ahead of the multiplexer
+and ten hold buffers on the read data path.
+
+Change
+------
+
+- The header pool decides its room a cycle ahead, on the next state of its
+  shared entries, and keeps the result in a register (``room_q``). A record
+  is staged only when two shared entries are free at the start of its
+  cycle, which gives up the cycles with exactly one free entry and no
+  insert under way. The testbench's rate did not move.
+- The staging banks decode the chain from each header macro's read data
+  before the two stacks' data meet. The sequencer gives them only the
+  registered half of the decision (``walk_follow``, the follow flag gated
+  by the halt) in place of ``walk_chain`` and ``walk_link_slot``. The merge is
+  the last OR ahead of each address mux and of the bank select.
+- The register block keeps a copy of the free slot count beside its read
+  multiplexer (``free_slots_q``), so the count in ``STATUS`` follows the
+  pointers by three cycles instead of two. The testbench reads it at idle.
+
+The input buffer itself was not split or pipelined. See "Open" below.
+
+Results after detailed placement
+--------------------------------
+
+``make place FLOW_OUT=build/flow3 THREADS=3`` on commit 0aa42fd, and the
+database of commit a662427 from the run above, each with ``report_checks``
+on placement parasitics, ideal clocks and SS. Data path and slack:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - a662427
+     - 0aa42fd
+   * - Input buffer load enable, worst
+     - 796.8 ps, +44.3 ps (from the pool's ``g_shared[0].valid_q``)
+     - 827.1 ps, +13.4 ps (from ``main_reserved_q``, no path from the pool)
+   * - Chain loop, header macro to a header address
+     - 784.2 ps, +29.8 ps
+     - 753.0 ps, +61.0 ps
+   * - Staging ``ce_in``, ``we_in``, worst
+     - 772.5 ps, +41.5 ps (header macro to a header ``we_in``)
+     - 796.0 ps, +18.0 ps (``main_reserved_q`` to an entry ``ce_in``)
+   * - ``free_slots`` to ``s_axi_rdata``
+     - 491.8 ps, +343.4 ps
+     - 284.4 ps, +556.4 ps (from ``free_slots_q``)
+   * - Worst ``clk_axi`` path
+     - +209.3 ps (``s_axi_araddr``)
+     - +239.1 ps (``rtn_latency``)
+   * - ``upd_valid``
+     - +20.0 ps
+     - +6.3 ps
+   * - Whole block after detailed placement (WNS, TNS)
+     - +1.3 ps, 0
+     - +0.3 ps, 0 (``u_sequencer.list_last_q``, as before)
+   * - Whole block after global placement (WNS, TNS)
+     - -49.0 ps, -6,797 ps
+     - -6.0 ps, -30.7 ps
+   * - Cells after synthesis, macros included; flops
+     - 57,926; 11,732
+     - 58,226; 11,744
+   * - Synthesized area (um2), of which standard cells
+     - 21,898, 7,438
+     - 21,920, 7,460
+   * - Cell area after scan, A (um2); core
+     - 8,293; 372.65 by 124.20 um
+     - 8,316; the same
+
+The 300 added cells were not itemized. At placement the chain loop gains 31 ps, the status
+read 213 ps, and the input buffer's enable loses 31 ps, because its worst
+path now starts at the reserved-field check, whose reduction, ``drop`` and
+the 248-flop tree make 827 ps. The placement estimate does not show the long
+wires of the global routes, so the routes are the judge (below).
