@@ -955,10 +955,16 @@ commits 742475d and a662427, because the walk's address paths into the
 staging macros missed setup on the first full pass and on the rebuilt clock
 tree's global routes. The change put the walk's addresses on registers
 beside the macros (see section "Walk and issue") and kept the function and
-every cycle count at the ports. The run record "Walk address paths into the
-staging macros" in ``runs/`` gives the reports behind it. The figures below
-are those of the synthesis and floorplan stages of commit a662427 (``make
-floorplan``), beside those of the first freeze. A later RTL change needs a
+every cycle count at the ports. Commit 0aa42fd followed, because the input
+buffer's enable, the chain loop and the status read missed on the global
+routes of commit a662427. It registers the header pool's room (section
+"Header chain"), decodes the chain at each header bank (section "Walk and
+issue") and copies the free slot count beside the register read multiplexer
+(section "Bank choice"). Only the count in ``STATUS`` moves, by one cycle.
+The run record "Walk address paths into the staging macros" in ``runs/``
+gives the reports behind both changes. The figures below are those of the
+synthesis and floorplan stages of commit 0aa42fd (``make place`` from
+synthesis), beside those of commit a662427 and the first freeze. A later RTL change needs a
 reason from a report, a review finding or a failing test, and is recorded
 with it in ``runs/``.
 
@@ -966,35 +972,43 @@ with it in ``runs/``.
    :header-rows: 1
 
    * - Frozen figure
+     - Commit 0aa42fd
      - Commit a662427
      - Commit d66842a
    * - ``N_INFLIGHT``
      - 16
      - 16
+     - 16
    * - Cells after synthesis, the 16 macros included
+     - 58,226
      - 57,926
      - 58,271
    * - Flops
+     - 11,744
      - 11,732
      - 11,683
    * - Synthesized area, standard cells and macros (um2)
+     - 21,920 (7,460 of standard cells)
      - 21,898 (7,438 of standard cells)
      - 21,893 (7,433 of standard cells)
    * - Cell area after scan, A (um2)
+     - 8,316
      - 8,293
      - 8,285
    * - Core at 50%, width by height (um)
      - 372.65 by 124.20 (46,284 um2, 49.9% used)
+     - the same (49.9% used)
      - the same (49.8% used)
    * - Die, with the margins above (um)
      - 385.61 by 128.52
+     - the same
      - the same
 
 The synthesis report counts the 16 macros at their Liberty area, 14,460 um2
 in all, and the standard cells take the rest. An earlier version of this
 table subtracted the macros' LEF area (14,782 um2) instead and gave
-7,111 um2. The outline did not move, because A grew by 8 um2 and the core is
-rounded to whole rows and sites.
+7,111 um2. The outline did not move, because A grew by 8 um2 and then by
+23 um2, and the core is rounded to whole rows and sites.
 
 Sizes in this section that depend on the width, and the clock distances
 derived from them, are quoted at an earlier estimate of 9,000 um2 for A,

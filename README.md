@@ -30,10 +30,13 @@ judged on global routes only.
 RTL freeze: the RTL was frozen at commit d66842a and changed after the
 freeze at commits 742475d and a662427, which put the walk's addresses into
 the staging macros on registers beside them, because those paths missed
-setup on the first full pass and on the rebuilt tree's global routes
-(`runs/walk-address.rst`). At commit a662427, with `N_INFLIGHT` 16,
-synthesis gives 57,926 cells (the 16 macros included) and 21,898 um2 of
-area (7,438 um2 of standard cells and the macros at their Liberty area of
+setup on the first full pass and on the rebuilt tree's global routes, and at
+commit 0aa42fd, which registers the header pool's room, decodes the chain at
+each header bank and copies the free slot count beside the register read
+multiplexer, because those paths missed on the global routes of commit
+a662427 (`runs/walk-address.rst`). At commit 0aa42fd, with `N_INFLIGHT` 16,
+synthesis gives 58,226 cells (the 16 macros included) and 21,920 um2 of
+area (7,460 um2 of standard cells and the macros at their Liberty area of
 14,460 um2), and the core stays 372.65 x 124.20 um at 50% utilization and
 3:1 (die 385.61 x 128.52 um). The routed figures below are those of the RTL
 of commit d66842a. A later RTL change needs a reason from a report, a
