@@ -129,6 +129,12 @@ writes do not collide with the walk, because the walk's bank is excluded.
 transaction after reset with one record in each group already spreads over
 all four banks.
 
+The free slot count in ``STATUS`` is the sum of the four banks' registered
+occupancy and follows the pointers by three cycles. The register block keeps
+its own copy of the count beside its read multiplexer, because the count
+crosses the core from the slot allocator and the read data have only the one
+core cycle from a ``clk`` edge to the ``clk_axi`` edge after it.
+
 Header chain
 ------------
 
@@ -168,9 +174,13 @@ the group arrives, the old tail moves to a shared entry with its next slot
 pointing to the new record. At close, each tail takes the first slot of the
 next nonempty group, or the end flag, and is written from the tail entry
 itself. A tail that still waits when a record of its group arrives from the
-next transaction moves to a shared entry unchanged. A record waits while no
-shared entry is free, and also when the last free entry is about to be taken
-by an insert already under way.
+next transaction moves to a shared entry unchanged. A record is staged only
+when at least two shared entries are free at the start of its cycle, one for
+the insert already under way and one for its own. The pool makes this test a
+cycle ahead on the next state of its shared entries and keeps the result in a
+register, so the input buffer's staging decision starts from a flop and not
+from the pool's arbitration. The test gives up the cycles in which exactly one
+entry is free and no insert is under way.
 
 Each bank has two write offers in registers, filled from the pool with tails
 ahead of shared entries. The header macros then see flop outputs, and the
@@ -323,7 +333,13 @@ with its own register copy of the state decode and of the halt
 (``jump_source_q``, ``walk_halt_q``), loaded from the next state. Each header
 bank resolves the jump against its own header write first, and the chain
 (the header output of the cycle) steers only the last mux and the bank
-select. Each staging bank registers the walk's entry read for itself, a
+select. The staging banks decode the chain themselves from each header
+macro's read data, with only the registered half of the decision
+(``walk_follow``, the follow flag and the halt) from the sequencer. The end
+flag, next bank and next row of each macro become one candidate per target
+bank before the data of the two header stacks meet across the centre
+channel, so the merge is the last OR ahead of the address mux. The sequencer
+decodes the same chain from the merged data for its own registers. Each staging bank registers the walk's entry read for itself, a
 select and a row loaded at the header read, so an entry macro's address pins
 see a 2:1 mux of registers beside the macro. The copies differ in function
 from the registers that they repeat (one-hot, complemented or loaded under
@@ -946,10 +962,16 @@ commits 742475d and a662427, because the walk's address paths into the
 staging macros missed setup on the first full pass and on the rebuilt clock
 tree's global routes. The change put the walk's addresses on registers
 beside the macros (see section "Walk and issue") and kept the function and
-every cycle count at the ports. The run record "Walk address paths into the
-staging macros" in ``runs/`` gives the reports behind it. The figures below
-are those of the synthesis and floorplan stages of commit a662427 (``make
-floorplan``), beside those of the first freeze. A later RTL change needs a
+every cycle count at the ports. Commit 0aa42fd followed, because the input
+buffer's enable, the chain loop and the status read missed on the global
+routes of commit a662427. It registers the header pool's room (section
+"Header chain"), decodes the chain at each header bank (section "Walk and
+issue") and copies the free slot count beside the register read multiplexer
+(section "Bank choice"). Only the count in ``STATUS`` moves, by one cycle.
+The run record "Walk address paths into the staging macros" in ``runs/``
+gives the reports behind both changes. The figures below are those of the
+synthesis and floorplan stages of commit 0aa42fd (``make place`` from
+synthesis), beside those of commit a662427 and the first freeze. A later RTL change needs a
 reason from a report, a review finding or a failing test, and is recorded
 with it in ``runs/``.
 
@@ -957,35 +979,43 @@ with it in ``runs/``.
    :header-rows: 1
 
    * - Frozen figure
+     - Commit 0aa42fd
      - Commit a662427
      - Commit d66842a
    * - ``N_INFLIGHT``
      - 16
      - 16
+     - 16
    * - Cells after synthesis, the 16 macros included
+     - 58,226
      - 57,926
      - 58,271
    * - Flops
+     - 11,744
      - 11,732
      - 11,683
    * - Synthesized area, standard cells and macros (um2)
+     - 21,920 (7,460 of standard cells)
      - 21,898 (7,438 of standard cells)
      - 21,893 (7,433 of standard cells)
    * - Cell area after scan, A (um2)
+     - 8,316
      - 8,293
      - 8,285
    * - Core at 50%, width by height (um)
      - 372.65 by 124.20 (46,284 um2, 49.9% used)
+     - the same (49.9% used)
      - the same (49.8% used)
    * - Die, with the margins above (um)
      - 385.61 by 128.52
+     - the same
      - the same
 
 The synthesis report counts the 16 macros at their Liberty area, 14,460 um2
 in all, and the standard cells take the rest. An earlier version of this
 table subtracted the macros' LEF area (14,782 um2) instead and gave
-7,111 um2. The outline did not move, because A grew by 8 um2 and the core is
-rounded to whole rows and sites.
+7,111 um2. The outline did not move, because A grew by 8 um2 and then by
+23 um2, and the core is rounded to whole rows and sites.
 
 Sizes in this section that depend on the width, and the clock distances
 derived from them, are quoted at an earlier estimate of 9,000 um2 for A,
