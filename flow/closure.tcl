@@ -99,3 +99,8 @@ proc run_pass {script pass} {
     exec openroad -no_init -exit $script >@ stdout 2>@ stderr
     unset ::env(FLOW_PASS)
 }
+
+# Least setup slack at FF that hold repair at FF may leave
+# A session with FF alone cannot see setup at SS. Hold buffers added at FF took about three times as much slack
+# at SS as at FF in the repair after the tree, so a path left with this much at FF should still meet SS.
+set fast_hold_setup_margin_ps 200

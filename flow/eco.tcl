@@ -164,11 +164,6 @@ proc read_routed {spef corner} {
     puts "Read $spef.spef at $corner, $estimated nets without wires estimated from placement"
 }
 
-# Hold buffers
-# The ASAP7 delay cells (HB1xp67 to HB4xp67) are barred with every other xp67 cell, but they pad a hold miss of
-# 100 ps at FF with far fewer cells than BUFx2, so they are allowed for hold repair here.
-set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-
 switch $pass {
     extract {
         # Extract the routed database and report SS
@@ -178,12 +173,13 @@ switch $pass {
     }
     fast {
         # Repair hold at FF
+        # This session cannot see setup at SS, so a hold buffer may not take FF setup slack below a margin. On the
+        # routed database of the first pass, the worst setup path at SS (-156 ps) kept 108 ps at FF.
         load_corner_stage routed fast
         read_routed routed fast
         report_eco eco_before_fast
         repair_round {
-            unset_dont_use $hold_cells
-            repair_timing -hold -hold_margin $hold_margin_ps
+            repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $fast_hold_setup_margin_ps
         }
         report_eco eco_fast_repaired
         write_stage eco_fast
@@ -196,7 +192,6 @@ switch $pass {
         repair_round {
             repair_design
             repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -skip_buffer_removal
-            unset_dont_use $hold_cells
             repair_timing -hold -hold_margin $hold_margin_ps
         }
         report_eco eco_slow_repaired
