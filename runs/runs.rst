@@ -149,7 +149,7 @@ with it.
      -
      -
    * - ECO on the first pass's routed database, before the route (eco.rst); figures on extracted wires and, for changed nets, the placement estimate
-     - 80593f1 and the setup margin of the FF pass
+     - 5f1e757
      - ECO repair; its detailed route unfinished
      - +0.1
      - 0.0
