@@ -5,6 +5,7 @@ read_db $out/stitched.odb
 set_parasitics
 read_constraints $::env(FUNC_SDC)
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set_dont_use $place_dont_use
 
 # Estimate clock wires on the trunk's layer
@@ -16,8 +17,11 @@ set_wire_rc -clock -layer $clock_estimate_layer
 # The tree builder would put the macros on a tree of their own, clocked well before the registers that they
 # exchange data with. They are hung on the register tree's nearest leaf once it is built.
 set macro_clocks {}
+set macro_boxes {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "clk"} {
             lappend macro_clocks [list $iterm [[$iterm getNet] getName]]
@@ -27,26 +31,279 @@ foreach inst [$block getInsts] {
 }
 puts "Disconnected [llength $macro_clocks] macro clock pins"
 
-# Build the tree
-# On the global routes, trunk wires of up to 250 um between buffers and leaf clusters spread over 90 um delayed
-# some leaves by 130 ps more than their neighbours, which the placement estimate did not show.
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
-    {*}$clock_tree_args -repair_clock_nets
+# Collect the clock sinks
+set clock_net [[$block findBTerm clk] getNet]
+set sinks {}
+foreach iterm [$clock_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $iterm $x $y]
+}
+puts "Clock sinks on clk: [llength $sinks]"
 
-# Buffer the clock at its pin
-# The tree's root buffer is placed at the centre of its sinks, so without a buffer at the pin the port's weak
-# driver would charge the wire from the southwest corner to the centre.
-insert_buffer -buffer_cell $clock_root_buffer -net [get_nets clk] -buffer_name clk_pin_buffer
-set pin_buffer [[lindex [[[$block findBTerm clk] getNet] getITerms] 0] getInst]
+# Lay out the trunk's route from the core, the macros and the sinks
+# It runs from the clock pin east along the south edge to the column west of the macro row, north up that column
+# to the mean height of the registers above the row, and east along them.
 set core [$block getCoreArea]
-$pin_buffer setLocation [$core xMin] [$core yMin]
-$pin_buffer setPlacementStatus PLACED
-puts "Placed [$pin_buffer getName] at the clock pin's corner"
+set row_west [$core xMax]
+set row_top [$core yMin]
+foreach box $macro_boxes {
+    lassign $box x0 y0 x1 y1
+    set row_west [expr {min($row_west, $x0)}]
+    set row_top [expr {max($row_top, $y1)}]
+}
+lassign {0 0 0 0} column_sum column_count band_sum band_count
+foreach sink $sinks {
+    lassign $sink iterm x y
+    if {$x < $row_west} {
+        set column_sum [expr {$column_sum + $x}]
+        incr column_count
+    }
+    if {$y > $row_top} {
+        set band_sum [expr {$band_sum + $y}]
+        incr band_count
+    }
+}
+set column_x [expr {$column_count ? $column_sum / $column_count : [$core xMin]}]
+set spine_y [expr {$band_count ? $band_sum / $band_count : ([$core yMin] + [$core yMax]) / 2}]
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set start_y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax])}]
+set route [list [list [$core xMin] $start_y] [list $column_x $start_y] [list $column_x $spine_y] \
+    [list [$core xMax] $spine_y]]
+puts [format "Trunk route: from (%.1f, %.1f) east to x %.1f, north to y %.1f, east to x %.1f" \
+    [expr {double([$core xMin]) / $dbu}] [expr {double($start_y) / $dbu}] [expr {double($column_x) / $dbu}] \
+    [expr {double($spine_y) / $dbu}] [expr {double([$core xMax]) / $dbu}]]
+
+# Distance along the trunk's route of the point nearest to (x, y)
+proc route_position {x y} {
+    set best_distance ""
+    set position 0
+    set length 0
+    foreach from [lrange $::route 0 end-1] to [lrange $::route 1 end] {
+        lassign $from x0 y0
+        lassign $to x1 y1
+        set along_x [expr {min(max($x, min($x0, $x1)), max($x0, $x1))}]
+        set along_y [expr {min(max($y, min($y0, $y1)), max($y0, $y1))}]
+        set distance [expr {abs($x - $along_x) + abs($y - $along_y)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+            set best_distance $distance
+            set position [expr {$length + abs($along_x - $x0) + abs($along_y - $y0)}]
+        }
+        set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+    }
+    return $position
+}
+
+# Point on the trunk's route at a distance along it
+proc route_point {position} {
+    foreach from [lrange $::route 0 end-1] to [lrange $::route 1 end] {
+        lassign $from x0 y0
+        lassign $to x1 y1
+        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        if {$position <= $length} {
+            set fraction [expr {$length ? double($position) / $length : 0.0}]
+            return [list [expr {round($x0 + $fraction * ($x1 - $x0))}] [expr {round($y0 + $fraction * ($y1 - $y0))}]]
+        }
+        set position [expr {$position - $length}]
+    }
+    return [lindex $::route end]
+}
+
+# Move a point off the macros and their halos, to the nearest free side
+proc clear_of_macros {x y} {
+    set halo [expr {round(($::macro_halo + 1.0) * $::dbu)}]
+    foreach box $::macro_boxes {
+        lassign $box x0 y0 x1 y1
+        lassign [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]] x0 y0 x1 y1
+        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+        set exits [lsort -integer -index 0 [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+            [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]]
+        lassign [lindex $exits 0] distance x y
+    }
+    set core [[ord::get_db_block] getCoreArea]
+    return [list [expr {min(max($x, [$core xMin]), [$core xMax])}] [expr {min(max($y, [$core yMin]), [$core yMax])}]]
+}
+
+# Add a clock buffer at a point, driving a new net
+proc add_clock_buffer {master_name name input output_name x y} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+    set output [odb::dbNet_create $block $output_name]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    lassign [clear_of_macros $x $y] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+# Group the sinks for the taps
+# The first groups are strips of equal count along the trunk. They are then refined to the sinks nearest each
+# group's centre, which gives the channels between macros and the far end of the column groups of their own.
+set positioned [lsort -real -index 3 [lmap sink $sinks {
+    lassign $sink iterm x y
+    list $iterm $x $y [route_position $x $y]
+}]]
+set tap_count [expr {max(1, round(double([llength $sinks]) / $clock_tap_sinks))}]
+set centres {}
+for {set tap 0} {$tap < $tap_count} {incr tap} {
+    set first [expr {$tap * [llength $positioned] / $tap_count}]
+    set last [expr {($tap + 1) * [llength $positioned] / $tap_count - 1}]
+    lassign {0.0 0.0} sum_x sum_y
+    foreach member [lrange $positioned $first $last] {
+        set sum_x [expr {$sum_x + [lindex $member 1]}]
+        set sum_y [expr {$sum_y + [lindex $member 2]}]
+    }
+    set size [expr {$last - $first + 1}]
+    lappend centres [list [expr {$sum_x / $size}] [expr {$sum_y / $size}]]
+}
+for {set round 0} {$round < $clock_tap_rounds} {incr round} {
+    set members [lrepeat [llength $centres] {}]
+    foreach member $positioned {
+        lassign $member iterm x y
+        set best 0
+        set best_distance ""
+        set index 0
+        foreach centre $centres {
+            lassign $centre centre_x centre_y
+            set distance [expr {($x - $centre_x) ** 2 + ($y - $centre_y) ** 2}]
+            if {$best_distance eq "" || $distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+            incr index
+        }
+        lset members $best [concat [lindex $members $best] [list $member]]
+    }
+    set groups {}
+    set centres {}
+    foreach group $members {
+        if {![llength $group]} continue
+        lassign {0.0 0.0} sum_x sum_y
+        foreach member $group {
+            set sum_x [expr {$sum_x + [lindex $member 1]}]
+            set sum_y [expr {$sum_y + [lindex $member 2]}]
+        }
+        lappend groups $group
+        lappend centres [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+    }
+}
+
+# Place the trunk's repeaters
+# The pin buffer sits at the clock pin's corner, so the port's weak driver sees only a few microns of wire. Repeaters
+# follow at the spacing that the stage delay derivation gives, up to the last tap.
+set tap_positions [lmap centre $centres {route_position {*}$centre}]
+set trunk_end [tcl::mathfunc::max {*}$tap_positions]
+set spacing [expr {round($clock_trunk_spacing_um * $dbu)}]
+set trunk_nets {}
+set input $clock_net
+for {set segment 0} {$segment * $spacing < $trunk_end} {incr segment} {
+    lassign [route_point [expr {$segment * $spacing}]] x y
+    set name [expr {$segment ? "clkbuf_trunk_$segment" : "clk_pin_buffer"}]
+    set buffer [add_clock_buffer $clock_trunk_buffer $name $input clknet_trunk_$segment $x $y]
+    set input [[$buffer findITerm Y] getNet]
+    lappend trunk_nets $input
+    puts [format "%-16s at (%.1f, %.1f)" $name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+# Branch a tap buffer off a rib for each group and move the group's sinks to it
+# Taps hung on the trunk itself, each with its input and branch wire, made the trunk about half again slower per
+# 100 um. The taps of each stretch hang instead on a rib, driven by a buffer beside the stretch's repeater and run
+# along the trunk. The stretch's clock gates hang on a second rib, whose buffer takes the repeater's input, so
+# that they are clocked one stage earlier than the taps, about the extra depth of a gated branch. A gate among a
+# tap's sinks would also make the tree builder split the tap into a tree for gates and one for registers.
+proc add_rib {kind segment input} {
+    set net [[ord::get_db_block] findNet clknet_${kind}_$segment]
+    if {$net ne "NULL"} {
+        return $net
+    }
+    lassign [route_point [expr {$segment * $::spacing}]] x y
+    set rib [add_clock_buffer $::clock_trunk_buffer clkbuf_${kind}_$segment $input clknet_${kind}_$segment $x $y]
+    return [[$rib findITerm Y] getNet]
+}
+
+set taps {}
+foreach group $groups position $tap_positions {
+    set tap [llength $taps]
+    lassign [route_point $position] x y
+    set segment [expr {min(int($position / $spacing), [llength $trunk_nets] - 1)}]
+    set rib_net [add_rib rib $segment [lindex $trunk_nets $segment]]
+    set buffer [add_clock_buffer $clock_trunk_buffer clkbuf_tap_$tap $rib_net clknet_tap_$tap $x $y]
+    set net [[$buffer findITerm Y] getNet]
+    foreach member $group {
+        set iterm [lindex $member 0]
+        $iterm disconnect
+        if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            set feed [expr {$segment ? [lindex $trunk_nets [expr {$segment - 1}]] : $clock_net}]
+            $iterm connect [add_rib gates $segment $feed]
+        } else {
+            $iterm connect $net
+        }
+    }
+    lappend taps [list $buffer $net]
+    puts [format "clkbuf_tap_%-3d at (%.1f, %.1f) on clknet_rib_%d, %d sinks centred at (%.1f, %.1f)" $tap \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $segment [llength $group] \
+        [expr {[lindex $centres $tap 0] / $dbu}] [expr {[lindex $centres $tap 1] / $dbu}]]
+}
 estimate_parasitics -placement
 
+# Build a tree below each tap and each clock gate
+# Only the listed nets get a tree. A gate's output is listed too, or its registers would hang on the gate unbuffered.
+set tree_nets [lmap tap $taps {[lindex $tap 1] getName}]
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_enable {*}$clock_tree_args -repair_clock_nets
+
+# Drive the tree builder's leaf buffers from the taps
+# Below each tap the tree builder adds a root buffer and a branch level, two buffer delays over some 40 um that the
+# tap buffer makes unnecessary. The leaf buffers are moved onto the tap net and the upper levels removed.
+set removed 0
+foreach tap $taps {
+    lassign $tap buffer net
+    set pending [list $net]
+    set leaves {}
+    set upper {}
+    while {[llength $pending]} {
+        set pending [lassign $pending current]
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {![string match BUF* [[$inst getMaster] getName]]} continue
+            set output [[$inst findITerm Y] getNet]
+            set buffers_only 1
+            foreach load [$output getITerms] {
+                if {![$load isOutputSignal] && ![string match BUF* [[[$load getInst] getMaster] getName]]} {
+                    set buffers_only 0
+                }
+            }
+            if {$buffers_only} {
+                lappend upper $inst
+                lappend pending $output
+            } else {
+                lappend leaves $inst
+            }
+        }
+    }
+    foreach leaf $leaves {
+        [$leaf findITerm A] disconnect
+        [$leaf findITerm A] connect $net
+    }
+    foreach inst $upper {
+        set output [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+    }
+    incr removed [llength $upper]
+}
+puts "Removed $removed tree buffers above the leaves of the taps"
+
 # Bypass the tree builder's delay buffers
-# They balance the register tree against the tree that it builds for the clock gates, which is moved below, and
-# chain about 450 ps in front of the divider's gate. Each is removed and its loads joined to its input net.
+# The taps are balanced by padding below, and the gates by moving them, so no delay buffer is kept.
 set bypassed 0
 foreach inst [$block getInsts] {
     if {![string match delaybuf* [$inst getName]]} continue
@@ -62,7 +319,6 @@ foreach inst [$block getInsts] {
     incr bypassed
 }
 puts "Bypassed $bypassed delay buffers"
-estimate_parasitics -placement
 
 # Read the tree's latencies
 set ::clock_tree_built 1
@@ -109,14 +365,84 @@ proc mean_arrival {iterms} {
     return [expr {$sum / [llength $iterms]}]
 }
 
+# Pad each rib and tap to the latest one
+# The east end of the trunk sets the insertion, so every other rib, and then every other tap, gets repeaters in
+# front of its buffer, as many as bring its registers' mean arrival nearest the latest one's. One that comes out
+# late on the global routes loses repeaters the same way. New repeaters sit beside the buffer. The parasitics must
+# be estimated again after each pass, since an edited net has none until then.
+proc tap_arrival {tap} {
+    lassign [walk_tree [lindex $tap 1]] nets registers
+    return [mean_arrival $registers]
+}
+
+proc tap_pads {buffer} {
+    set block [ord::get_db_block]
+    set pads {}
+    set net [[$buffer findITerm A] getNet]
+    while {1} {
+        set driver [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}]
+        if {![string match "[$buffer getName]_pad*" [$driver getName]]} break
+        lappend pads $driver
+        set net [[$driver findITerm A] getNet]
+    }
+    return $pads
+}
+
+proc pad_taps {taps {target ""}} {
+    set block [ord::get_db_block]
+    set arrivals [lmap tap $taps {tap_arrival $tap}]
+    if {$target eq ""} {
+        set target [tcl::mathfunc::max {*}$arrivals]
+    }
+    foreach tap $taps arrival $arrivals {
+        set buffer [lindex $tap 0]
+        set name [$buffer getName]
+        set change [expr {round(($target - $arrival) / $::clock_pad_step_ps)}]
+        set pads [tap_pads $buffer]
+        for {set count 0} {$count < $change} {incr count} {
+            set index 0
+            while {[$block findInst ${name}_pad$index] ne "NULL"} {
+                incr index
+            }
+            lassign [$buffer getLocation] x y
+            set pad [add_clock_buffer $::clock_pad_buffer ${name}_pad$index [[$buffer findITerm A] getNet] \
+                clknet_${name}_pad$index $x $y]
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm A] connect [[$pad findITerm Y] getNet]
+        }
+        foreach pad [lrange $pads 0 [expr {-$change - 1}]] {
+            set input [[$pad findITerm A] getNet]
+            set output [[$pad findITerm Y] getNet]
+            odb::dbInst_destroy $pad
+            odb::dbNet_destroy $output
+            [$buffer findITerm A] connect $input
+        }
+        puts [format "%-16s %5.1f ps, target %5.1f ps, %+d repeaters, %d in front" $name $arrival $target $change \
+            [llength [tap_pads $buffer]]]
+    }
+    return $target
+}
+set ribs [lmap segment [lsort -integer [lmap net [$block getNets] {
+    expr {[regexp {^clknet_rib_([0-9]+)$} [$net getName] all segment] ? $segment : [continue]}
+}]] {list [$block findInst clkbuf_rib_$segment] [$block findNet clknet_rib_$segment]}]
+# Taps are padded to the ribs' target rather than to the latest tap, which may be a group in a channel between
+# macros at the end of a long branch.
+foreach pass {1 2} {
+    set target [pad_taps $ribs]
+    estimate_parasitics -placement
+}
+foreach pass {1 2} {
+    pad_taps $taps $target
+    estimate_parasitics -placement
+}
+
 # Move each clock gate to the tree net that balances its branch
 # The tree builder clocks the gates about as late as the ungated registers, so the gated registers came out one
 # gate and two buffer levels (about 110 ps) late. Each gate is moved to the tree point, within reach, whose
 # arrival plus an estimate of the added wire (0.15 ps/um) is nearest the ungated registers' mean arrival less its
-# branch's delay. On the placement estimate the points are the tree's buffer outputs and every gate moves; on the
-# global routes they are the tree's load pins, whose arrival includes the wire to them, and a gate moves only when
-# that brings it more than 5 ps nearer.
-set dbu [$block getDbUnitsPerMicron]
+# branch's delay. On the placement estimate the points are the tree's buffer outputs; on the global routes they are
+# the tree's load pins, whose arrival includes the wire to them, and a gate moves only when that brings it more than
+# 5 ps nearer.
 proc balance_gates {points min_gain} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -141,23 +467,15 @@ proc balance_gates {points min_gain} {
         set depth [expr {[mean_arrival $branch_registers] - $now}]
         set wanted [expr {$target - $depth}]
         lassign [$gate getAvgXY] found gate_x gate_y
-        if {$points eq "outputs"} {
-            lassign {"" 0 0} best best_miss best_distance
-        } else {
-            lassign [list [$gate getNet] [expr {abs($now - $wanted)}] 0] best best_miss best_distance
-        }
-        set stay_miss $best_miss
+        lassign [list [$gate getNet] [expr {abs($now - $wanted)}] 0] best best_miss best_distance
         foreach candidate $candidates {
             lassign $candidate net net_arrival x y
             set distance [expr {double(abs($x - $gate_x) + abs($y - $gate_y)) / $dbu}]
             if {$distance > $::clock_gate_reach_um} continue
             set miss [expr {abs($net_arrival + 0.15 * $distance - $wanted)}]
-            if {$best eq "" || $miss < $best_miss - $min_gain} {
+            if {$miss < $best_miss - $min_gain} {
                 lassign [list $net $miss $distance] best best_miss best_distance
             }
-        }
-        if {$best eq ""} {
-            error "no tree net within $::clock_gate_reach_um um of [[$gate getInst] getName]"
         }
         puts [format "%-48s at %5.1f ps, branch %5.1f ps, wanted %5.1f ps, on %s (%.0f um, %.1f ps off)" \
             [[$gate getInst] getName] $now $depth $wanted [$best getName] $best_distance $best_miss]
@@ -198,7 +516,7 @@ estimate_parasitics -placement
 # A macro clock pin loads 25 fF, as much as a whole leaf of registers, so a pin hung on a register leaf came out
 # 150 ps late. Its own buffer takes the input of the nearest leaf buffer, one that drives only registers, and is
 # placed beside the pin.
-lassign [walk_tree [[$block findBTerm clk] getNet]] tree_nets
+lassign [walk_tree $clock_net] tree_nets
 set leaf_buffers {}
 foreach net $tree_nets {
     set registers 0
@@ -252,39 +570,41 @@ estimate_parasitics -placement
 report_clock_skew
 report_setup clock_tree
 
-# Double width and spacing on the trunk
-# The plan's trunk is double width: at about 20 ohm/um on M4 and M5, the wire, not the buffers, set the delay of
-# the upper levels. Every clock net that drives no register or macro pin gets the rule.
-create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
-set trunk 0
+# Widen the trunk
+# Only the trunk's own nets get the rule, tens of them. The kit's deck forbids M6 and M7 wires of an even multiple of
+# the minimum width (M6.W.3, M7.W.3), so the trunk takes the LEF width table's next width.
+create_ndr -name clock_trunk -width [list M6:M7 $clock_trunk_width_um] -spacing [list M6:M7 $clock_trunk_spacing_rule_um]
+set widened 0
 foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set leaf 0
-    foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {![$iterm isOutputSignal] && ([$master isSequential] || [$master isBlock])} {
-            set leaf 1
-        }
-    }
-    if {!$leaf} {
+    if {[regexp {^clknet_(trunk|rib)_[0-9]+$} [$net getName]]} {
         assign_ndr -ndr clock_trunk -net [$net getName]
-        incr trunk
+        incr widened
     }
 }
-puts "Trunk nets with double width and spacing: $trunk"
+puts "Trunk nets widened: $widened"
 
-# Balance the clock gates again on the global routes
-# Routed wires run longer than the placement estimate's, and unevenly, so the gates are moved once more with the
-# arrivals that the global routes give, and the moved nets routed again.
+# Pad the taps and balance the clock gates again on the global routes
+# Routed wires run longer than the placement estimate's, and unevenly, so both are corrected with the arrivals that
+# the global routes give, and the changed nets routed again.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_routing_adjustments
 global_route
+route_clock_trunk
 estimate_parasitics -global_routing
 report_clock_skew
+global_route -start_incremental
+set target [pad_taps $ribs]
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+global_route -start_incremental
+pad_taps $taps $target
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
 global_route -start_incremental
 balance_gates loads 5
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_clock_skew
 write_stage clock_tree
-
