@@ -209,17 +209,22 @@ for {set segment 0} {$segment * $spacing < $trunk_end} {incr segment} {
 
 # Branch a tap buffer off a rib for each group and move the group's sinks to it
 # Taps hung on the trunk itself, each with its input and branch wire, made the trunk about half again slower per
-# 100 um. The taps of each stretch hang instead on a rib, driven by a buffer beside the stretch's repeater and run
-# along the trunk. The stretch's clock gates hang on a second rib, whose buffer takes the repeater's input, so
+# 100 um. The taps of each stretch hang instead on ribs of a few taps each, driven by buffers beside the stretch's
+# repeater and run along the trunk. The stretch's clock gates hang on a second rib, whose buffer takes the repeater's input, so
 # that they are clocked one stage earlier than the taps, about the extra depth of a gated branch. A gate among a
 # tap's sinks would also make the tree builder split the tap into a tree for gates and one for registers.
 proc add_rib {kind segment input} {
-    set net [[ord::get_db_block] findNet clknet_${kind}_$segment]
-    if {$net ne "NULL"} {
-        return $net
+    set block [ord::get_db_block]
+    for {set index 0} {[$block findNet clknet_${kind}_${segment}_$index] ne "NULL"} {incr index} {
+        set net [$block findNet clknet_${kind}_${segment}_$index]
+        set loads [expr {[llength [$net getITerms]] - 1}]
+        if {$kind eq "gates" || $loads < $::clock_rib_taps} {
+            return $net
+        }
     }
     lassign [route_point [expr {$segment * $::spacing}]] x y
-    set rib [add_clock_buffer $::clock_trunk_buffer clkbuf_${kind}_$segment $input clknet_${kind}_$segment $x $y]
+    set name ${kind}_${segment}_$index
+    set rib [add_clock_buffer $::clock_trunk_buffer clkbuf_$name $input clknet_$name $x $y]
     return [[$rib findITerm Y] getNet]
 }
 
@@ -242,8 +247,8 @@ foreach group $groups position $tap_positions {
         }
     }
     lappend taps [list $buffer $net]
-    puts [format "clkbuf_tap_%-3d at (%.1f, %.1f) on clknet_rib_%d, %d sinks centred at (%.1f, %.1f)" $tap \
-        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $segment [llength $group] \
+    puts [format "clkbuf_tap_%-3d at (%.1f, %.1f) on %s, %d sinks centred at (%.1f, %.1f)" $tap \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$rib_net getName] [llength $group] \
         [expr {[lindex $centres $tap 0] / $dbu}] [expr {[lindex $centres $tap 1] / $dbu}]]
 }
 estimate_parasitics -placement
@@ -413,18 +418,22 @@ proc pad_taps {taps {target ""}} {
         foreach pad [lrange $pads 0 [expr {-$change - 1}]] {
             set input [[$pad findITerm A] getNet]
             set output [[$pad findITerm Y] getNet]
+            set loads [lmap iterm [$output getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
             odb::dbInst_destroy $pad
+            foreach load $loads {
+                $load disconnect
+                $load connect $input
+            }
             odb::dbNet_destroy $output
-            [$buffer findITerm A] connect $input
         }
         puts [format "%-16s %5.1f ps, target %5.1f ps, %+d repeaters, %d in front" $name $arrival $target $change \
             [llength [tap_pads $buffer]]]
     }
     return $target
 }
-set ribs [lmap segment [lsort -integer [lmap net [$block getNets] {
-    expr {[regexp {^clknet_rib_([0-9]+)$} [$net getName] all segment] ? $segment : [continue]}
-}]] {list [$block findInst clkbuf_rib_$segment] [$block findNet clknet_rib_$segment]}]
+set ribs [lmap name [lsort -dictionary [lmap net [$block getNets] {
+    expr {[regexp {^clknet_(rib_[0-9]+_[0-9]+)$} [$net getName] all name] ? $name : [continue]}
+}]] {list [$block findInst clkbuf_$name] [$block findNet clknet_$name]}]
 # Taps are padded to the ribs' target rather than to the latest tap, which may be a group in a channel between
 # macros at the end of a long branch.
 foreach pass {1 2} {
@@ -442,7 +451,8 @@ foreach pass {1 2} {
 # arrival plus an estimate of the added wire (0.15 ps/um) is nearest the ungated registers' mean arrival less its
 # branch's delay. On the placement estimate the points are the tree's buffer outputs; on the global routes they are
 # the tree's load pins, whose arrival includes the wire to them, and a gate moves only when that brings it more than
-# 5 ps nearer.
+# 5 ps nearer. The padding repeaters' nets are left out, because their small buffers would drive the gates'
+# branches at over 100 ps of slew.
 proc balance_gates {points min_gain} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -452,6 +462,7 @@ proc balance_gates {points min_gain} {
         [llength $gates]]
     set candidates {}
     foreach net $tree_nets {
+        if {[string match *_pad* [$net getName]]} continue
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal] == ($points eq "outputs")} {
                 lassign [$iterm getAvgXY] found x y
@@ -576,7 +587,7 @@ report_setup clock_tree
 create_ndr -name clock_trunk -width [list M6:M7 $clock_trunk_width_um] -spacing [list M6:M7 $clock_trunk_spacing_rule_um]
 set widened 0
 foreach net [$block getNets] {
-    if {[regexp {^clknet_(trunk|rib)_[0-9]+$} [$net getName]]} {
+    if {[regexp {^clknet_(trunk_[0-9]+|rib_[0-9]+_[0-9]+)$} [$net getName]]} {
         assign_ndr -ndr clock_trunk -net [$net getName]
         incr widened
     }
@@ -589,7 +600,6 @@ puts "Trunk nets widened: $widened"
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_routing_adjustments
 global_route
-route_clock_trunk
 estimate_parasitics -global_routing
 report_clock_skew
 global_route -start_incremental
@@ -607,4 +617,12 @@ balance_gates loads 5
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_clock_skew
+
+# Check that every clock gate is still on the tree
+lassign [walk_tree $clock_net] tree_nets registers gates
+set all_gates [llength [lmap inst [$block getInsts] {expr {[string match ICG* [[$inst getMaster] getName]] ? 1 : [continue]}}]]
+if {[llength $gates] != $all_gates} {
+    error "[llength $gates] of $all_gates clock gates are reached from the clock pin"
+}
+puts "Clock pins reached from clk: [llength $registers] registers and SRAM pins, [llength $gates] clock gates"
 write_stage clock_tree

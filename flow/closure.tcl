@@ -18,13 +18,13 @@ set clock_gate_reach_um 40
 # Clock trunk
 set clock_trunk_buffer BUFx16f_ASAP7_75t_SL
 set clock_trunk_spacing_um 80
-set clock_tap_sinks 400
+set clock_tap_sinks 300
 set clock_tap_rounds 10
+set clock_rib_taps 3
 set clock_pad_buffer BUFx2_ASAP7_75t_SL
 set clock_pad_step_ps 16
-set clock_trunk_width_um 0.16
-set clock_trunk_spacing_rule_um 0.072
-set clock_trunk_layers M6-M7
+set clock_trunk_width_um 0.032
+set clock_trunk_spacing_rule_um 0.064
 
 # Timing repair
 set hold_margin_ps 10
@@ -63,40 +63,6 @@ proc load_closure_stage {stage} {
     read_constraints $::env(FUNC_SDC)
     set_dont_use $::place_dont_use
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
-}
-
-# Route the clock trunk again on M6 and M7
-# The router's clock layer range holds every clock net that drives no register, the taps, pads and gated trees'
-# upper levels too, and with M6 and M7 for all of them global routing overflowed. After each global route the nets
-# with the trunk's rule are routed once more with that range alone.
-proc route_clock_trunk {} {
-    set block [ord::get_db_block]
-    global_route -start_incremental
-    set_routing_layers -signal $::signal_layers -clock $::clock_trunk_layers
-    set count 0
-    foreach net [$block getNets] {
-        set rule [$net getNonDefaultRule]
-        if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} continue
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                $iterm disconnect
-                $iterm connect $net
-                break
-            }
-        }
-        incr count
-    }
-    global_route -end_incremental
-    set_routing_layers -signal $::signal_layers -clock $::clock_layers
-    set layers {}
-    foreach net [$block getNets] {
-        set rule [$net getNonDefaultRule]
-        if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} continue
-        foreach guide [$net getGuides] {
-            dict incr layers [[$guide getLayer] getName]
-        }
-    }
-    puts "Routed $count trunk nets again on $::clock_trunk_layers, guides by layer: $layers"
 }
 
 # Global routing resources
