@@ -15,6 +15,17 @@ set clock_tree_args {-distance_between_buffers 40 -sink_clustering_max_diameter 
 # A clock gate is moved to a tree net at most this far away
 set clock_gate_reach_um 40
 
+# Clock trunk
+set clock_trunk_buffer BUFx16f_ASAP7_75t_SL
+set clock_trunk_spacing_um 80
+set clock_tap_sinks 300
+set clock_tap_rounds 10
+set clock_rib_taps 3
+set clock_pad_buffer BUFx2_ASAP7_75t_SL
+set clock_pad_step_ps 16
+set clock_trunk_width_um 0.032
+set clock_trunk_spacing_rule_um 0.064
+
 # Timing repair
 set hold_margin_ps 10
 
