@@ -56,6 +56,7 @@ CMD_END = 0x13
 CMD_CHECK_COUNTERS = 0x14
 CMD_WAIT_RESTORE = 0x15
 CMD_AXI_PRESSURE = 0x16
+CMD_CHECK_GAP = 0x17
 
 # AXI write flags
 WRITE_WHILE_BUSY = 1
@@ -69,6 +70,7 @@ ROLLBACKS_EXACT = 2
 EVENT_COPY = 1
 EVENT_REISSUE = 2
 EVENT_FATAL_FLIP = 3
+EVENT_WRITER_PASSED = 4
 
 # Transaction outcome classes
 COMMITTED = 1
@@ -380,6 +382,10 @@ class Case:
         self.stream()
         self.script.append(("mark", text))
 
+    def check_gap(self, first_record, count, lag):
+        """Idle ports while the count transactions from first_record were ready; the one before them wrote."""
+        self.script.append(("check_gap", first_record, count, lag))
+
     def rate(self, label, first_record, last_record, figure=False):
         self.script.append(("rate", label, first_record, last_record, figure))
 
@@ -567,6 +573,10 @@ class Model:
         first = self.records[first_record].transaction
         last = self.records[last_record].transaction
         self.emit(CMD_RATE, first, last, int(figure), *text_fields(label, 4))
+
+    def step_check_gap(self, first_record, count, lag):
+        first = self.records[first_record].transaction
+        self.emit(CMD_CHECK_GAP, first - 1, first, count, lag)
 
     def step_wait_restore(self, cycles):
         self.emit(CMD_WAIT_RESTORE, cycles)
@@ -1106,6 +1116,7 @@ def build_registers():
             case.outcome(references[trial % 16])
             case.wait_idle()
             trial += 1
+
     case.tag_limit = 64
 
     case.mark("outcome of a reused tag")
@@ -1248,6 +1259,47 @@ def pending_writer_trial(case, length, gap):
         case.transaction([(key, case.partial_mask(), False)])
 
 
+# Cycles from a transaction's last record to its first write in an idle unit
+ISSUE_LAG = 15
+GAP_TRIALS = (0, 4, 10, 14, 18, 22, 26, 30)
+
+
+def disjoint_issue_trial(case, gap):
+    """A writer whose tail headers share one bank, then one-record transactions that share no set with it."""
+    last_bank = [group % 4 for group in range(8)]
+
+    def place(key):
+        group = key >> 18
+        last_bank[group] = (last_bank[group] + 1) % 4
+        return last_bank[group]
+
+    # Align every group on bank 3 with one transaction
+    aligner = []
+    for group in range(8):
+        aligner += [case.fresh_key(group) for _ in range(3 - group % 4)]
+    case.transaction([(key, 0xFFFF, False) for key in aligner])
+    for key in aligner:
+        place(key)
+    assert last_bank == [3] * 8
+
+    # Write one record per group in bank 0, each key in a set of its own
+    sets = {checker_set(key) for key in aligner}
+    keys = []
+    for group in range(8):
+        keys.append(case.key_where(group, lambda key: checker_set(key) not in sets))
+        sets.add(checker_set(keys[-1]))
+    case.transaction([(key, 0xFFFF, False) for key in keys], gap=gap)
+    assert all(place(key) == 0 for key in keys)
+
+    # Follow with disjoint one-record transactions, which may pass the pending writer
+    first = len(case.records)
+    for group in (1, 2, 3, 5, 6, 7):
+        key = case.key_where(group, lambda key: checker_set(key) not in sets)
+        sets.add(checker_set(key))
+        case.transaction([(key, 0xFFFF, False)])
+    return first, len(case.records) - first
+
+
 def build_dependency_ordering():
     case = Case("dependency_ordering", 12, 100000)
     case.mark("32 records ending in group 7")
@@ -1296,6 +1348,17 @@ def build_dependency_ordering():
         for gap in range(10):
             case.reset_core(16, lambda: pending_writer_trial(case, length, gap))
             case.wait_idle()
+
+    case.mark("disjoint issue after rst_n")
+    # From rst_n the last-writer table and the recency filter are empty, and no two keys of a trial share a
+    # set, so no transaction can depend on another. The ports must then stay busy from the cycle in which a
+    # follower is ready until it is issued, and a follower must pass the writer in some trial.
+    for gap in GAP_TRIALS:
+        trial = []
+        case.reset_core(16, lambda: trial.append(disjoint_issue_trial(case, gap)))
+        case.wait_idle()
+        case.check_gap(trial[0][0], trial[0][1], ISSUE_LAG)
+    case.script.append(("expect_event", EVENT_WRITER_PASSED, 1))
     case.finish()
     return case
 

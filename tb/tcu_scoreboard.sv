@@ -53,6 +53,7 @@ module tcu_scoreboard
   int first_cycle [];
   int last_cycle [];
   int accept_flips [];
+  int accept_cycle [];
   bit live [];
   bit issued [];
 
@@ -177,6 +178,7 @@ module tcu_scoreboard
     last_cycle = new[transaction_count];
     issued = new[transaction_count];
     accept_flips = new[record_count];
+    accept_cycle = new[record_count];
     live = new[record_count];
     for (int t = 0; t < transaction_count; t++) begin
       flipped[t] = 1'b0;
@@ -195,6 +197,7 @@ module tcu_scoreboard
       logic [63:0] signature;
       live[r] = 1'b0;
       accept_flips[r] = -1;
+      accept_cycle[r] = 0;
       record = record_at(r);
       signature = attribution_hash(record.upd_data[164:144], record.upd_data[143:128], record.upd_data[127:0]);
       if (by_signature.exists(signature)) begin
@@ -212,10 +215,19 @@ module tcu_scoreboard
     return initial_value(key);
   endfunction
 
-  function automatic void note_accept(int number, int visible_flips);
+  function automatic int accepted_at(int number);
+    return accept_cycle[number];
+  endfunction
+
+  function automatic int first_write_at(int t);
+    return first_cycle[t];
+  endfunction
+
+  function automatic void note_accept(int number, int visible_flips, int cycle);
     record_t record;
     record = record_at(number);
     accept_flips[number] = visible_flips;
+    accept_cycle[number] = cycle;
     if (record.transaction != NONE && int'(record.transaction) > highest_accepted) begin
       highest_accepted = record.transaction;
     end

@@ -137,6 +137,7 @@ module tcu_tb;
   bit fatal_seen;
   int fatal_cycle;
   int fatal_flips;
+  int writer_passed;
   int stream_queue[$];
   int after_reset[$];
   int current_record;
@@ -147,6 +148,7 @@ module tcu_tb;
   string waiting_for;
   logic [31:0] noise;
   logic [20:0] last_key [8];
+  bit port_busy [int];
   packet_t packets[$];
   int packets_checked;
   bit finished;
@@ -180,6 +182,7 @@ module tcu_tb;
     fatal_seen = 1'b0;
     fatal_cycle = 0;
     fatal_flips = 0;
+    writer_passed = 0;
     current_record = NONE;
     gap_left = 0;
     accepted = 0;
@@ -314,6 +317,7 @@ module tcu_tb;
       last_activity = cycle;
     end
     if (active == 1) begin
+      port_busy[cycle] = 1'b1;
       last_progress = cycle;
       last_activity = cycle;
       if (fatal_seen && cycle > fatal_cycle + FATAL_DRAIN) begin
@@ -414,7 +418,7 @@ module tcu_tb;
         $display("cycle %0d: record %0d accepted", cycle, current_record);
       end
       accepted++;
-      u_score.note_accept(current_record, flips);
+      u_score.note_accept(current_record, flips, cycle);
       last_progress = cycle;
       // Records are offered from the release only after a reset in a run, not at power-on
       if (first_after_release && reset_counts) begin
@@ -700,6 +704,46 @@ module tcu_tb;
     end
   endtask
 
+  // Ports idle while a transaction that depends on no other was ready, after a writer whose header writes wait
+  // The writer's tail headers share one bank, and a follower's own header write can queue behind them for
+  // a cycle beyond the lag, so one idle cycle is allowed.
+  task automatic check_gap(int writer, int first, int count, int lag);
+    int writer_first;
+    int passed;
+    writer_first = u_score.first_write_at(writer);
+    passed = 0;
+    for (int t = first; t < first + count; t++) begin
+      transaction_t transaction;
+      int ready;
+      int first_write;
+      int idle;
+      transaction = u_score.transaction_at(t);
+      ready = u_score.accepted_at(int'(transaction.first) + int'(transaction.count) - 1) + lag;
+      first_write = u_score.first_write_at(t);
+      idle = 0;
+      for (int c = ready; c < first_write; c++) begin
+        if (!port_busy.exists(c)) begin
+          idle++;
+        end
+      end
+      if (first_write != 0 && first_write < writer_first) begin
+        passed++;
+      end
+      $display("cycle %0d: transaction %0d ready by cycle %0d, first write at %0d, %0d idle port cycles before it",
+               cycle, t, ready, first_write, idle);
+      if (first_write == 0) begin
+        bench_fail($sformatf("transaction %0d was never seen on the ports", t));
+      end
+      if (idle > 1) begin
+        bench_fail($sformatf("ports idle for %0d cycles while transaction %0d, which depends on no other, was ready",
+                             idle, t));
+      end
+    end
+    writer_passed += passed;
+    $display("cycle %0d: %0d of %0d transactions issued before older transaction %0d, first write at %0d", cycle,
+             passed, count, writer, writer_first);
+  endtask
+
   task automatic check_image();
     int checked;
     checked = 0;
@@ -876,6 +920,9 @@ module tcu_tb;
         end else if (command[63:32] == EVENT_FATAL_FLIP) begin
           count = fatal_flips;
           what = "version changes after a rejected RESTORE";
+        end else if (command[63:32] == EVENT_WRITER_PASSED) begin
+          count = writer_passed;
+          what = "transactions issued before an older writer with header writes waiting";
         end
         $display("cycle %0d: %0d %s", cycle, count, what);
         if (count < int'(command[95:64])) begin
@@ -914,6 +961,9 @@ module tcu_tb;
         end
         wait_cycles(command[63:32]);
         $display("cycle %0d: rollback under way, %0d RESTOREs so far", cycle, u_score.restores - seen);
+      end
+      CMD_CHECK_GAP: begin
+        check_gap(command[63:32], command[95:64], command[127:96], command[159:128]);
       end
       CMD_CHECK_COUNTERS: begin
         waiting_for = "counters";

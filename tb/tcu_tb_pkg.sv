@@ -30,6 +30,7 @@ package tcu_tb_pkg;
   localparam int CMD_CHECK_COUNTERS = 'h14;
   localparam int CMD_WAIT_RESTORE = 'h15;
   localparam int CMD_AXI_PRESSURE = 'h16;
+  localparam int CMD_CHECK_GAP = 'h17;
 
   // Flags of CMD_CHECK_COUNTERS: the model's figure is exact, else a lower bound
   localparam int ENTRIES_EXACT = 1;
@@ -41,6 +42,7 @@ package tcu_tb_pkg;
   localparam int EVENT_COPY = 1;
   localparam int EVENT_REISSUE = 2;
   localparam int EVENT_FATAL_FLIP = 3;
+  localparam int EVENT_WRITER_PASSED = 4;
 
   // Transaction outcome classes
   localparam int COMMITTED = 1;
