@@ -1212,7 +1212,15 @@ def build_fatal_restore():
     return case
 
 
-def pending_writer_trial(case, length, gap):
+# One-record transactions before the short walk, its length and the writer's gaps, with the blocked
+# dependent's ID that each row reaches (N_INFLIGHT 16): 0 to 4 and 7; 3 and 7 to 9; 3 and 8 to 10; 3 to 6
+# and 9; 3 to 6 and 10; 3 to 6 and 11; 3 to 6 and 12; 1, 2, 5, 6 and 13; 0 to 2, 4 and 14; 0 to 3 and 15
+PENDING_WRITER_ROWS = ((1, 2, range(4, 9)), (4, 3, range(3, 7)), (5, 2, range(3, 6)), (6, 4, range(3, 8)),
+                       (7, 3, range(3, 8)), (8, 2, range(3, 8)), (9, 2, range(6, 11)), (12, 2, range(15, 20)),
+                       (12, 3, range(19, 23)), (13, 3, range(21, 25)))
+
+
+def pending_writer_trial(case, length, gap, before):
     last_bank = [group % 4 for group in range(8)]
 
     def place(key):
@@ -1220,27 +1228,23 @@ def pending_writer_trial(case, length, gap):
         last_bank[group] = (last_bank[group] + 1) % 4
         return last_bank[group]
 
-    # Choose groups for the transactions between the aligner and the writer, none of which may pass bank 3
-    capacity = [3 - group % 4 for group in range(8)]
-    groups = []
-    for group in (0, 4, 1, 5, 0, 4, 2, 6, 0, 4, 1, 5):
-        if len(groups) < 8 + length and capacity[group] > 0:
-            capacity[group] -= 1
-            groups.append(group)
+    # Choose groups for the transactions between the aligner and the writer, three of them after the short one
+    pattern = (0, 4, 1, 5, 0, 4, 2, 6, 0, 4, 1, 5, 3, 7, 2, 6)
+    groups = [pattern[position % len(pattern)] for position in range(before + length + 3)]
 
     # Align every group on bank 3; the twelve group 7 records only lengthen the walk
     aligner = []
     for group in range(8):
-        aligner += [case.fresh_key(group) for _ in range(3 - groups.count(group) - group % 4)]
+        aligner += [case.fresh_key(group) for _ in range((3 - groups.count(group) - group % 4) % 4)]
     aligner += [case.fresh_key(7) for _ in range(12)]
     case.transaction([(key, 0xFFFF, False) for key in aligner])
 
-    # Queue five one-record transactions, a short one whose walk holds the pick, and three more
+    # Queue one-record transactions, a short one whose walk holds the pick, and three more
     between = [case.fresh_key(group) for group in groups]
-    for key in between[:5]:
+    for key in between[:before]:
         case.transaction([(key, 0xFFFF, False)])
-    case.transaction([(key, 0xFFFF, False) for key in between[5:5 + length]])
-    for key in between[5 + length:]:
+    case.transaction([(key, 0xFFFF, False) for key in between[before:before + length]])
+    for key in between[before + length:]:
         case.transaction([(key, 0xFFFF, False)])
     for key in aligner + between:
         place(key)
@@ -1341,12 +1345,14 @@ def build_dependency_ordering():
     case.mark("pending writer after rst_n")
     # Each trial starts from rst_n, so that the banks, the free IDs and the active filter half are known.
     # The writer's eight records then share one bank, and its eight tail headers keep it pending for eight
-    # cycles while its dependents become ready, with IDs 0 to 7 held and a short walk holding the pick.
-    # The sweep moves that hold across the window. The first dependent finds its writer only in filter
-    # half 0, on position 174 of the first bank, where the mutation check's draw inverts a bit.
-    for length in (2, 3, 4):
-        for gap in range(10):
-            case.reset_core(16, lambda: pending_writer_trial(case, length, gap))
+    # cycles while its dependents become ready and a short walk holds the pick. The number of one-record
+    # transactions queued before the short walk sets which IDs the dependents get, and each row of the
+    # sweep moves the hold across the window for its IDs, so that every ID is held blocked in some trial.
+    # The first dependent finds its writer only in filter half 0, on position 174 of the first bank, where
+    # the mutation check's draw inverts a bit.
+    for before, length, gaps in PENDING_WRITER_ROWS:
+        for gap in gaps:
+            case.reset_core(16, lambda: pending_writer_trial(case, length, gap, before))
             case.wait_idle()
 
     case.mark("disjoint issue after rst_n")
