@@ -26,6 +26,7 @@ REG_ENTRIES = 0x02C
 REG_FLIPS = 0x030
 REG_ROLLBACKS = 0x034
 REG_ERROR_LOG = 0x040
+REG_OUTCOME_SELECT = 0x050
 ID_VALUE = 0x54435501
 COUNTER_REGS = (REG_COMMITTED, REG_REJECTED, REG_PROTOCOL_ERRORS, REG_ENTRIES, REG_FLIPS, REG_ROLLBACKS)
 
@@ -1050,6 +1051,7 @@ def build_registers():
         case.axi_read(address, 0)
     case.axi_write(REG_ID, 0, any_response=True)
     case.axi_read(REG_ID, ID_VALUE)
+    case.axi_read(REG_OUTCOME_SELECT, 0)
 
     case.mark("rejection interrupt")
     case.background(100)
@@ -1127,6 +1129,9 @@ def build_registers():
     case.wait_idle()
     case.outcome(63, 62, 0)
     case.outcome(63, 63, 0)
+    case.axi_read(REG_OUTCOME_SELECT, 63)
+    case.outcome(62, 63, 0)
+    case.axi_read(REG_OUTCOME_SELECT, 62)
 
     case.mark("counter clear")
     for address in COUNTER_REGS:
