@@ -147,8 +147,8 @@ states of the message model in 198 s and 4,938,260 states of the checker
 model in 156 s (4,632,492 before), and ``make model-faults THREADS=2`` caught
 all ten planted faults.
 
-Results
--------
+Results on the frozen RTL
+-------------------------
 
 All function checks ran with ``THREADS=2`` in ``build/`` of the worktree, on
 the shared machine at a load of 11 to 14. The before column is the testbench
@@ -191,3 +191,213 @@ instead of 9 s and ``bench`` 88 s instead of 42 s.
 Not checked: the trials for mutants 15 and 24 were counted on the mutant
 bench of this draw only, and another ``--seed`` was not run. The flow and the
 rest of sign-off were not run for these commits, since no RTL changed.
+
+Runs on the RTL of commit 0aa42fd
+---------------------------------
+
+Commit 0aa42fd registers the header pool's room, decodes the chain per header
+bank and copies the free slot count beside the register read multiplexer. The
+draw is taken from each expression's text, so most mutants keep their numbers.
+``signoff run signoff/tcu.toml --only mutants -j 2`` on commit aca67c8 (that
+RTL with the testbench of commit 39a7ee4) gave:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 314 s
+   note: all: set aside by rule, without proof, and redrawn: 6. Each changes only a RAM's idle pins,
+     unused reads or order of words, or scan mode
+   note: survivor 93 (control): rtl/tcu_trunk.sv:180: '|port_valid' stuck at 1, in the logic of
+     u_trunk.g_quarter[1].rtn_valid_q
+   note: survivor 94 (control): rtl/tcu_ingest.sv:474: u_ingest.abandon inverted as the condition of
+     'end else if (abandon) begin', in the logic of u_ingest.close_head
+   note: survivor 97 (control): rtl/tcu_header_pool.sv:106: u_ingest.u_header_pool.two_free stuck at 1
+
+Mutants 93 and 94 are the two argued above. Mutants 6 and 97 are new.
+
+Mutant 6: a fetch that never meets another
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 6 holds ``sw_fetch_valid`` at 0 as the condition that clears
+``sw_b_have_q`` in ``tcu_descriptors``. A new fetch then loads the flag from
+``sw_b_ready && !sw_finish`` instead of clearing it, and the flag stays set
+only if the fetch starts while the previous one has read descriptor B and not
+yet A. The next fetch would then finish on the old B. ``tcu_regs`` never starts
+a fetch in that state. It issues a fetch only while none is outstanding
+(``issue = request_q && !outstanding_q``), and ``outstanding_q`` falls only
+after ``sw_done``. The cycle of ``sw_finish`` clears both have flags, and both
+read flags are clear by then. At every ``sw_fetch_valid`` the flag and
+``sw_b_read_q`` are therefore 0, and the mutant loads the same 0 as the design.
+No port or register can show it, and no test can kill it without a change to
+the RTL.
+
+The registers run already reaches the nearest case. A monitor of the
+descriptor unit, bound into a scratch build of the bench and not kept, counted
+17 writes to ``OUTCOME_SELECT`` that arrived while a fetch was outstanding, 16
+of them after that fetch had read B while closes kept A busy. The register unit
+held each one until the first fetch had ended. Eight more trials of that kind,
+started 2 to 20 cycles into bursts of 64 one-record transactions, passed on the
+run's mutant bench with ``+signoff_mutant=6`` and were dropped again. The
+``registers``, ``axi_reset`` and ``workload`` runs pass on that bench too.
+
+Signoff set mutant 6 aside in both runs recorded here. Where its analysis does
+not finish in time, the mutant stays a survivor, and the argument above then
+answers it.
+
+Mutant 97: the header pool is never full
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 97 holds ``two_free`` of the header pool at 1, so ``room`` never falls.
+Ingest would then admit a record when no shared entry is free, and the insert
+of a replaced tail would be lost with its header. No run fills the pool that
+far. The scratch monitor showed at most 4 of the 6 shared entries taken in any
+of the twelve runs, and ``room_q`` low only in reset.
+
+Trials built to fill the pool did no better. After an aligner they streamed
+transactions of one record per group, from group 7 down, so that each record
+replaces a tail still waiting to be written, and the aligner's length (24
+values) set how far the walk trails ingest. The pool again held at most 4
+entries. The bank choice keeps a new record out of the bank that the walk
+reads, so a transaction's eight tails spread over several banks whenever the
+walk could block them, and they drain one per bank per cycle. The trials were
+not kept. The room test of commit 0aa42fd is unchecked by the testbench. This
+is a weakness of the bench, not an argued equivalence.
+
+False dependencies at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The requirements let disjoint transactions commit back to back. A false
+dependency does not show in any rate run. A local copy of ``tcu_pick`` in which
+every ID is also blocked by all older allocated IDs (scratch, never committed)
+passes ``workload`` at 0.999 entries per cycle and the dependent chains of
+``short_transactions`` at 1.000, because a dependent is picked in the cycle
+after its writer. The order shows only while an older transaction is not
+ready, that is, while its header writes wait.
+
+The new phase "disjoint issue after rst_n" of ``dependency_ordering`` has eight
+trials, each from rst_n. An aligner brings every group's last bank to 3, and a
+writer then puts one record of each group in bank 0, so its eight tail headers
+take eight cycles to write. Six one-record transactions follow. No two keys of
+a trial share a checker set, and the table and filter are empty after rst_n, so
+nothing depends on anything. For each follower the bench counts the idle port
+cycles from its last record plus 15 cycles (the lag a of the plan) to its first
+write and fails above one. It also counts the followers issued before their
+writer and fails the phase if there are none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Result
+   * - RTL of commit 0aa42fd
+     - pass; 31 of 48 followers issued before their writer, at most one idle
+       cycle
+   * - serialised copy of the pick
+     - ``BENCH FAIL cycle 15285: ports idle for 2 cycles while transaction
+       1262, which depends on no other, was ready``; with the failure made a
+       message, at most 1, 2 and 5 idle cycles in the first, second and other
+       six trials, no follower issued before its writer, and ``BENCH FAIL
+       cycle 16869: the case this phase exists for was not exercised``
+
+The idle cycle that the check allows occurs on the RTL. In five trials the
+last follower's own header write queues behind the writer's tails, and a
+monitor of the pick showed its pending bit clear two cycles after the
+writer's. The writer is then picked first, as the oldest, and the follower's
+window holds one idle cycle. Against the serialised copy the idle count
+alone misses the first trial, where only the missing overtake shows it, and
+has a margin of one cycle in the second and four in the others. Both rest on
+the RTL's timing.
+
+Held pick on every ID
+~~~~~~~~~~~~~~~~~~~~~
+
+Yosys unrolls the candidate loop of ``tcu_pick``, so a mutant of the hold term
+sits in one ID. The draw still places mutant 25 in ID 8. A local copy of the
+pick in which a plusarg lets the hold of one chosen ID ignore its blockers
+(scratch, never committed) showed that the old sweep of the phase "pending
+writer after rst_n" caught IDs 3, 4 and 8 to 10 and missed the other eleven.
+
+The dependents' IDs follow from the number of one-record transactions queued
+before the short walk, so the phase now sweeps that number too. Single-trial
+cases at 618 points (0 to 15 queued transactions, walk lengths 2 to 4, writer
+gaps up to 27 cycles, three transactions after the short walk), each run with
+every ID mutated, gave the ten rows that the phase now uses, 45 trials in all
+against 30. Another 630 points with five to nine transactions after the short
+walk caught no ID. With ``N_INFLIGHT`` 16, the blocked dependent of each ID is
+picked early in at least three trials:
+
+.. list-table::
+   :header-rows: 1
+
+   * - IDs
+     - Failing trials of 45, each ID
+   * - 0 to 4
+     - 11, 13, 11, 25, 13
+   * - 5 to 10
+     - 6, 5, 5, 5, 7, 5
+   * - 11 to 15
+     - 4, 4, 5, 3, 3
+
+Every one of the 16 copies fails the full run, for example ``BENCH FAIL cycle
+13821: transaction 1171 issued while older transaction 1170, which writes entry
+05e778, is not`` for ID 15. Mutant 15, the filter bit, fails 36 of the 45
+trials run alone on the mutant bench of the run above (25 of 30 before). The
+phase still rests on the RTL's timing and on its choice of the lowest free ID,
+and nothing at the ports shows that a hold was reached. A shift of a cycle or
+two now leaves each ID covered by a neighbouring gap.
+
+Register read
+~~~~~~~~~~~~~
+
+Coverage listed the read case of ``OUTCOME_SELECT`` as missed, since no run
+read that register. The ``registers`` run now reads it after reset and after
+two fetch pairs in which the later write must win.
+
+Results on the RTL of commit 0aa42fd
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All function checks ran with ``THREADS=3`` in the worktree's build folder.
+The before column is commit aca67c8 (the testbench of commit 39a7ee4), the
+after column commit 034d0f8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before
+     - After
+   * - ``make mutants``, all modules (bar 26 of 30)
+     - 30 of 30 (6 set aside and redrawn)
+     - 30 of 30 (6 set aside and redrawn)
+   * - ``make mutants``, control logic (bar 14 of 20)
+     - 17 of 20 (93, 94 and 97 survive)
+     - 17 of 20 (93, 94 and 97 survive)
+   * - ``make coverage``, lines
+     - 99.70% (1,321 of 1,325)
+     - 99.77% (1,322 of 1,325)
+   * - ``make coverage``, branches
+     - 98.98% (581 of 587)
+     - 99.15% (582 of 587)
+   * - ``make bench``, entries per cycle of the workload run
+     - 0.998
+     - 0.998
+   * - simulated cycles of the twelve runs
+     - 95,237
+     - 101,684
+   * - hold-term copies of the pick caught, one per ID
+     - 5 of 16
+     - 16 of 16
+   * - serialised copy of the pick
+     - passes every run
+     - fails ``dependency_ordering``
+
+The mutation check took 314 s before (``-j 2``) and 215 s after. The lines
+still missed are the default arms of the rollback engine's two case
+statements, which no state reaches, and the branches also the jump that is
+not taken at once and a drain during a pending reissue.
+
+Not checked: mutant 6 was never simulated by signoff, which set it aside in
+both runs, and another ``--seed`` was not run. No run fills the header pool,
+so mutant 97 and the room test stay open. The local copies of the pick and
+the descriptor and pool monitors were scratch builds and are not in the
+repository. ``gatesim``, the flow and the rest of sign-off were not run for
+these commits, since no RTL changed.
