@@ -58,6 +58,7 @@ CMD_CHECK_COUNTERS = 0x14
 CMD_WAIT_RESTORE = 0x15
 CMD_AXI_PRESSURE = 0x16
 CMD_CHECK_GAP = 0x17
+CMD_WATCH_STALLS = 0x18
 
 # AXI write flags
 WRITE_WHILE_BUSY = 1
@@ -72,6 +73,7 @@ EVENT_COPY = 1
 EVENT_REISSUE = 2
 EVENT_FATAL_FLIP = 3
 EVENT_WRITER_PASSED = 4
+EVENT_INGEST_HELD = 5
 
 # Transaction outcome classes
 COMMITTED = 1
@@ -387,6 +389,10 @@ class Case:
         """Idle ports while the count transactions from first_record were ready; the one before them wrote."""
         self.script.append(("check_gap", first_record, count, lag))
 
+    def watch_stalls(self, first_record, count):
+        """Count the cycles in which one of these records waits for upd_ready."""
+        self.script.append(("watch_stalls", first_record, count))
+
     def rate(self, label, first_record, last_record, figure=False):
         self.script.append(("rate", label, first_record, last_record, figure))
 
@@ -578,6 +584,9 @@ class Model:
     def step_check_gap(self, first_record, count, lag):
         first = self.records[first_record].transaction
         self.emit(CMD_CHECK_GAP, first - 1, first, count, lag)
+
+    def step_watch_stalls(self, first_record, count):
+        self.emit(CMD_WATCH_STALLS, first_record, count)
 
     def step_wait_restore(self, cycles):
         self.emit(CMD_WAIT_RESTORE, cycles)
@@ -1309,6 +1318,32 @@ def disjoint_issue_trial(case, gap):
     return first, len(case.records) - first
 
 
+def pool_full_trial(case, gap):
+    """Returns the first record and the count of the transaction that must find the header pool full."""
+    # Bring every group's last bank to 0, from rst_n's bank g mod 4
+    aligner = []
+    for group in range(8):
+        aligner += [case.fresh_key(group) for _ in range(-group % 4)]
+    case.transaction([(key, 0xFFFF, False) for key in aligner])
+
+    # Put three records of each group in banks 1 to 3, so that this walk never reads bank 0, after the
+    # aligner's walk has ended
+    case.transaction([(case.fresh_key(group), 0xFFFF, False) for _ in range(3) for group in range(8)], gap=40)
+
+    # Put one record of each group in bank 0, whose walk then reads header bank 0 for eight cycles
+    case.transaction([(case.fresh_key(group), 0xFFFF, False) for group in range(8)])
+
+    # Close eight tails in bank 0 as that walk begins
+    case.transaction([(case.fresh_key(group), 0xFFFF, False) for _ in range(4) for group in range(8)], gap=gap)
+
+    # Replace the waiting tails and link two records of each group, which needs more than the six shared
+    # entries while bank 0 is read
+    first = len(case.records)
+    case.transaction([(case.fresh_key(group), 0xFFFF, False) for group in range(8) for _ in range(2)])
+    case.transaction([(case.fresh_key(group), 0xFFFF, False) for group in range(8)])
+    return first, 16
+
+
 def build_dependency_ordering():
     case = Case("dependency_ordering", 12, 100000)
     case.mark("32 records ending in group 7")
@@ -1359,6 +1394,16 @@ def build_dependency_ordering():
         for gap in gaps:
             case.reset_core(16, lambda: pending_writer_trial(case, length, gap, before))
             case.wait_idle()
+
+    case.mark("header pool full after rst_n")
+    # The gap before the closing transaction moves its close across the walk of bank 0. Ingest must stop
+    # while the pool is full, which shows as records waiting for upd_ready, in some trial.
+    for gap in range(6):
+        trial = []
+        case.reset_core(16, lambda: trial.append(pool_full_trial(case, gap)))
+        case.watch_stalls(*trial[0])
+        case.wait_idle()
+    case.script.append(("expect_event", EVENT_INGEST_HELD, 1))
 
     case.mark("disjoint issue after rst_n")
     # From rst_n the last-writer table and the recency filter are empty, and no two keys of a trial share a

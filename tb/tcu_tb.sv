@@ -138,6 +138,8 @@ module tcu_tb;
   int fatal_cycle;
   int fatal_flips;
   int writer_passed;
+  bit stall_watched [int];
+  int watched_stalls;
   int stream_queue[$];
   int after_reset[$];
   int current_record;
@@ -183,6 +185,7 @@ module tcu_tb;
     fatal_cycle = 0;
     fatal_flips = 0;
     writer_passed = 0;
+    watched_stalls = 0;
     current_record = NONE;
     gap_left = 0;
     accepted = 0;
@@ -413,6 +416,9 @@ module tcu_tb;
     record = u_score.record_at(current_record);
     upd_valid = 1'b1;
     upd_data = record.upd_data;
+    if (!upd_ready && stall_watched.exists(current_record)) begin
+      watched_stalls++;
+    end
     if (upd_ready) begin
       if (trace) begin
         $display("cycle %0d: record %0d accepted", cycle, current_record);
@@ -923,6 +929,9 @@ module tcu_tb;
         end else if (command[63:32] == EVENT_WRITER_PASSED) begin
           count = writer_passed;
           what = "transactions issued before an older writer with header writes waiting";
+        end else if (command[63:32] == EVENT_INGEST_HELD) begin
+          count = watched_stalls;
+          what = "cycles in which a watched record waited for upd_ready";
         end
         $display("cycle %0d: %0d %s", cycle, count, what);
         if (count < int'(command[95:64])) begin
@@ -961,6 +970,11 @@ module tcu_tb;
         end
         wait_cycles(command[63:32]);
         $display("cycle %0d: rollback under way, %0d RESTOREs so far", cycle, u_score.restores - seen);
+      end
+      CMD_WATCH_STALLS: begin
+        for (int i = 0; i < int'(command[95:64]); i++) begin
+          stall_watched[int'(command[63:32]) + i] = 1'b1;
+        end
       end
       CMD_CHECK_GAP: begin
         check_gap(command[63:32], command[95:64], command[127:96], command[159:128]);

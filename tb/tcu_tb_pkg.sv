@@ -31,6 +31,7 @@ package tcu_tb_pkg;
   localparam int CMD_WAIT_RESTORE = 'h15;
   localparam int CMD_AXI_PRESSURE = 'h16;
   localparam int CMD_CHECK_GAP = 'h17;
+  localparam int CMD_WATCH_STALLS = 'h18;
 
   // Flags of CMD_CHECK_COUNTERS: the model's figure is exact, else a lower bound
   localparam int ENTRIES_EXACT = 1;
@@ -43,6 +44,7 @@ package tcu_tb_pkg;
   localparam int EVENT_REISSUE = 2;
   localparam int EVENT_FATAL_FLIP = 3;
   localparam int EVENT_WRITER_PASSED = 4;
+  localparam int EVENT_INGEST_HELD = 5;
 
   // Transaction outcome classes
   localparam int COMMITTED = 1;
