@@ -213,6 +213,7 @@ RTL with the testbench of commit 39a7ee4) gave:
    note: survivor 97 (control): rtl/tcu_header_pool.sv:106: u_ingest.u_header_pool.two_free stuck at 1
 
 Mutants 93 and 94 are the two argued above. Mutants 6 and 97 are new.
+Mutant 97 is caught after the changes below, and mutant 6 cannot be.
 
 Mutant 6: a fetch that never meets another
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -239,28 +240,55 @@ started 2 to 20 cycles into bursts of 64 one-record transactions, passed on the
 run's mutant bench with ``+signoff_mutant=6`` and were dropped again. The
 ``registers``, ``axi_reset`` and ``workload`` runs pass on that bench too.
 
-Signoff set mutant 6 aside in both runs recorded here. Where its analysis does
+Signoff set mutant 6 aside in every run recorded here. Where its analysis does
 not finish in time, the mutant stays a survivor, and the argument above then
 answers it.
 
-Mutant 97: the header pool is never full
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Mutant 97: a header pool that is never full
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Mutant 97 holds ``two_free`` of the header pool at 1, so ``room`` never falls.
-Ingest would then admit a record when no shared entry is free, and the insert
-of a replaced tail would be lost with its header. No run fills the pool that
-far. The scratch monitor showed at most 4 of the 6 shared entries taken in any
-of the twelve runs, and ``room_q`` low only in reset.
+Ingest then admits a record when no shared entry is free, and the insert of a
+replaced tail is lost with its header. No run filled the pool that far. The
+scratch monitor showed at most 4 of the 6 shared entries taken in any of the
+twelve runs, and ``room_q`` low only in reset.
 
-Trials built to fill the pool did no better. After an aligner they streamed
-transactions of one record per group, from group 7 down, so that each record
-replaces a tail still waiting to be written, and the aligner's length (24
-values) set how far the walk trails ingest. The pool again held at most 4
-entries. The bank choice keeps a new record out of the bank that the walk
-reads, so a transaction's eight tails spread over several banks whenever the
-walk could block them, and they drain one per bank per cycle. The trials were
-not kept. The room test of commit 0aa42fd is unchecked by the testbench. This
-is a weakness of the bench, not an argued equivalence.
+Shared entries pile up only in a bank whose header writes the walk blocks, and
+the bank choice keeps a new record out of the bank that the walk reads. Tails
+closing in one bank therefore spread whenever a walk of rotating banks passes
+over them. Streams of one-record-per-group transactions behind an aligner of
+24 lengths reached 4 entries and were dropped.
+
+The new phase "header pool full after rst_n" of ``dependency_ordering`` has six
+trials from rst_n. An aligner brings every group's last bank to 0. A
+transaction with three records of each group (banks 1 to 3) follows after the
+aligner's walk, so that its own walk never reads bank 0. A transaction with one
+record of each group in bank 0 comes next, and its walk reads header bank 0 for
+eight cycles. A 32-record transaction then closes eight tails in bank 0 as that
+walk begins, and the next transaction, two records of each group, replaces the
+waiting tails and links its own records, which needs more than the six shared
+entries. The gap before the closing transaction (0 to 5 cycles) moves its
+close across the walk. The bench counts the cycles in which the last
+transaction's records wait for ``upd_ready`` and fails the phase without one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Result
+   * - RTL of commit 0aa42fd
+     - pass; ingest stops in all six trials, 12 cycles in all, and in the third
+       all six shared entries are taken
+   * - local pool with ``two_free`` held at 1
+     - ``BENCH FAIL cycle 15843: WRITE on group 2 to entry 0a3194 (mask ffff,
+       data 0c4eb513...) matches no record`` in the third trial, where an
+       insert finds all six entries taken; ingest never stops in any trial, so
+       the phase's count fails as well
+
+Only the gap of 2 cycles fills the pool far enough to lose a header. The
+stalls come in every trial, so a change that moves the window far enough to
+lose them fails the phase, but one that moves only the loss out of the sweep
+passes unnoticed.
 
 False dependencies at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -292,11 +320,11 @@ writer and fails the phase if there are none.
      - pass; 31 of 48 followers issued before their writer, at most one idle
        cycle
    * - serialised copy of the pick
-     - ``BENCH FAIL cycle 15285: ports idle for 2 cycles while transaction
-       1262, which depends on no other, was ready``; with the failure made a
+     - ``BENCH FAIL cycle 17556: ports idle for 2 cycles while transaction
+       1298, which depends on no other, was ready``; with the failure made a
        message, at most 1, 2 and 5 idle cycles in the first, second and other
        six trials, no follower issued before its writer, and ``BENCH FAIL
-       cycle 16869: the case this phase exists for was not exercised``
+       cycle 19140: the case this phase exists for was not exercised``
 
 The idle cycle that the check allows occurs on the RTL. In five trials the
 last follower's own header write queues behind the writer's tails, and a
@@ -357,7 +385,7 @@ Results on the RTL of commit 0aa42fd
 
 All function checks ran with ``THREADS=3`` in the worktree's build folder.
 The before column is commit aca67c8 (the testbench of commit 39a7ee4), the
-after column commit 034d0f8.
+after column commit d2a7410.
 
 .. list-table::
    :header-rows: 1
@@ -370,7 +398,7 @@ after column commit 034d0f8.
      - 30 of 30 (6 set aside and redrawn)
    * - ``make mutants``, control logic (bar 14 of 20)
      - 17 of 20 (93, 94 and 97 survive)
-     - 17 of 20 (93, 94 and 97 survive)
+     - 18 of 20 (93 and 94 survive)
    * - ``make coverage``, lines
      - 99.70% (1,321 of 1,325)
      - 99.77% (1,322 of 1,325)
@@ -382,22 +410,24 @@ after column commit 034d0f8.
      - 0.998
    * - simulated cycles of the twelve runs
      - 95,237
-     - 101,684
+     - 103,955
    * - hold-term copies of the pick caught, one per ID
      - 5 of 16
      - 16 of 16
    * - serialised copy of the pick
      - passes every run
      - fails ``dependency_ordering``
+   * - most shared entries of the header pool taken in any run
+     - 4 of 6
+     - 6 of 6
 
-The mutation check took 314 s before (``-j 2``) and 215 s after. The lines
+The mutation check took 314 s before (``-j 2``) and 184 s after. The lines
 still missed are the default arms of the rollback engine's two case
-statements, which no state reaches, and the branches also the jump that is
-not taken at once and a drain during a pending reissue.
+statements, which no state reaches, and the branches also the two jumps that
+are not taken at once and a drain during a pending reissue.
 
 Not checked: mutant 6 was never simulated by signoff, which set it aside in
-both runs, and another ``--seed`` was not run. No run fills the header pool,
-so mutant 97 and the room test stay open. The local copies of the pick and
-the descriptor and pool monitors were scratch builds and are not in the
+every run, and another ``--seed`` was not run. The local copies of the pick
+and the header pool and the monitors were scratch builds and are not in the
 repository. ``gatesim``, the flow and the rest of sign-off were not run for
 these commits, since no RTL changed.

@@ -257,9 +257,9 @@ with it.
      -
      -
      -
-   * - testbench on the RTL of commit 0aa42fd: disjoint issue, held pick on every ID, OUTCOME_SELECT read (mutants.rst)
-     - 034d0f8
-     - function checks only; mutants 30 of 30 and 17 of 20, coverage 99.77%
+   * - testbench on the RTL of commit 0aa42fd: disjoint issue, held pick on every ID, full header pool, OUTCOME_SELECT read (mutants.rst)
+     - d2a7410
+     - function checks only; mutants 30 of 30 and 18 of 20, coverage 99.77%
        of lines and 99.15% of branches, 0.998 entries per cycle
      -
      -

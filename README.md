@@ -63,8 +63,8 @@ uncertainty, scan flops and clock gates, unless a row says otherwise.
 | SLVT share | at most 35% of cells | 1.9% (1,322 of 67,960 logic cells) | `scripts/check_final.tcl` on the routed database, flow of commit d6e1b43 |
 | Static IR drop | at most 3% per rail | 8.89% on VDD, 8.98% on VSS, at an SRAM; standard cells up to 5.4% (134 mW) | whole `signoff run --record`, flow of commit d6e1b43 |
 | DRC | no class of error beyond a stock block's | M6.W.2 (200) and V7.M7.EN.1 (20) at the grid's stacked vias, on 102 of 507 windows | same run |
-| Coverage | 90% of lines and branches | 99.77% lines, 99.15% branches | `make coverage THREADS=3`, commit 034d0f8 (RTL of commit 0aa42fd); passes in the whole run of the first full pass |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (two survivors can change no port, one is untested, `runs/mutants.rst`) | `make mutants THREADS=3`, commit 034d0f8 (RTL of commit 0aa42fd); 28 of 30 in the whole `signoff run --record`, flow of commit d6e1b43 |
+| Coverage | 90% of lines and branches | 99.77% lines, 99.15% branches | `make coverage THREADS=3`, commit d2a7410 (RTL of commit 0aa42fd); passes in the whole run of the first full pass |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (the two survivors can change no port, `runs/mutants.rst`) | `make mutants THREADS=3`, commit d2a7410 (RTL of commit 0aa42fd); 28 of 30 in the whole `signoff run --record`, flow of commit d6e1b43 |
 | Protocol models | no error | message model 18.9 million states, checker model 4.9 million (freeing IDs as the RTL does), no error; all ten planted faults caught | `make model THREADS=2` and `make model-faults THREADS=2`, commit b3885a2 |
 
 The runs behind these figures are described in `runs/`, with the table of
@@ -202,21 +202,21 @@ the stations, layers and latency of each stage-group port are in the
 - The header read reaches `wr_op`, `wr_table`, `wr_index`, `wr_mask` and
   `wr_ver` in exactly 6 cycles, the limit, counted from the cycle in which the
   read address is at the macro.
-- Three mutants survive the testbench on the RTL of commit 0aa42fd: a return
+- Two mutants survive the testbench on the RTL of commit 0aa42fd, a return
   clock-gate enable held open and the head slot of a discarded transaction,
-  which `runs/mutants.rst` argues can change no port, and the header pool's
-  room held high, which no run reaches, because no run fills the pool beyond
-  4 of its 6 shared entries, so the room test is untested. A fourth, the
-  descriptor unit's fetch flag (mutant 6), can change no port either and is
-  set aside by signoff. The run that catches the recency-filter bit and the
-  pick's hold on each in-flight ID (the "pending writer after rst_n" phase of
-  `dependency_ordering`) rests on the RTL's timing and shows nothing at the
-  ports when a change moves its window out of the sweep. The run that catches
-  a false dependency between disjoint transactions (the "disjoint issue after
-  rst_n" phase) rests on it too, but fails rather than passes when no
-  follower overtakes its writer. It allows one idle port cycle, so in one of
-  its eight trials only the missing overtake shows a false dependency, and in
-  another the margin is one cycle.
+  and a third, the descriptor unit's fetch flag, is set aside by signoff.
+  `runs/mutants.rst` argues that none of them can change a port. The runs that
+  catch the recency-filter bit and the pick's hold on each in-flight ID (the
+  "pending writer after rst_n" phase of `dependency_ordering`), a full header
+  pool (its "header pool full after rst_n" phase) and a false dependency
+  between disjoint transactions (its "disjoint issue after rst_n" phase) rest
+  on the RTL's timing. The first shows nothing at the ports when a change
+  moves its window out of the sweep. The other two require ingest to stop
+  and a follower to overtake its writer, so they fail when their window
+  leaves entirely, but the pool phase loses a header in one trial only. The
+  false-dependency check allows one idle port cycle, so in one of its eight
+  trials only the missing overtake shows a false dependency, and in another
+  the margin is one cycle.
 - `max_length` commits 0.661 entries per cycle over its window (about 0.49 in
   steady state), as the specification derives for transactions above about
   500 records.
