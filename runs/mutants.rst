@@ -285,8 +285,8 @@ transaction's records wait for ``upd_ready`` and fails the phase without one.
        insert finds all six entries taken; ingest never stops in any trial, so
        the phase's count fails as well
 
-Only the gap of 2 cycles fills the pool far enough to lose a header. The
-stalls come in every trial, so a change that moves the window far enough to
+Only the gap of 2 cycles fills the pool far enough to lose a header, and the
+sweep spans two cycles on either side of it. The stalls come in every trial, so a change that moves the window far enough to
 lose them fails the phase, but one that moves only the loss out of the sweep
 passes unnoticed.
 
