@@ -26,6 +26,7 @@ REG_ENTRIES = 0x02C
 REG_FLIPS = 0x030
 REG_ROLLBACKS = 0x034
 REG_ERROR_LOG = 0x040
+REG_OUTCOME_SELECT = 0x050
 ID_VALUE = 0x54435501
 COUNTER_REGS = (REG_COMMITTED, REG_REJECTED, REG_PROTOCOL_ERRORS, REG_ENTRIES, REG_FLIPS, REG_ROLLBACKS)
 
@@ -56,6 +57,8 @@ CMD_END = 0x13
 CMD_CHECK_COUNTERS = 0x14
 CMD_WAIT_RESTORE = 0x15
 CMD_AXI_PRESSURE = 0x16
+CMD_CHECK_GAP = 0x17
+CMD_WATCH_STALLS = 0x18
 
 # AXI write flags
 WRITE_WHILE_BUSY = 1
@@ -69,6 +72,8 @@ ROLLBACKS_EXACT = 2
 EVENT_COPY = 1
 EVENT_REISSUE = 2
 EVENT_FATAL_FLIP = 3
+EVENT_WRITER_PASSED = 4
+EVENT_INGEST_HELD = 5
 
 # Transaction outcome classes
 COMMITTED = 1
@@ -380,6 +385,14 @@ class Case:
         self.stream()
         self.script.append(("mark", text))
 
+    def check_gap(self, first_record, count, lag):
+        """Idle ports while the count transactions from first_record were ready; the one before them wrote."""
+        self.script.append(("check_gap", first_record, count, lag))
+
+    def watch_stalls(self, first_record, count):
+        """Count the cycles in which one of these records waits for upd_ready."""
+        self.script.append(("watch_stalls", first_record, count))
+
     def rate(self, label, first_record, last_record, figure=False):
         self.script.append(("rate", label, first_record, last_record, figure))
 
@@ -567,6 +580,13 @@ class Model:
         first = self.records[first_record].transaction
         last = self.records[last_record].transaction
         self.emit(CMD_RATE, first, last, int(figure), *text_fields(label, 4))
+
+    def step_check_gap(self, first_record, count, lag):
+        first = self.records[first_record].transaction
+        self.emit(CMD_CHECK_GAP, first - 1, first, count, lag)
+
+    def step_watch_stalls(self, first_record, count):
+        self.emit(CMD_WATCH_STALLS, first_record, count)
 
     def step_wait_restore(self, cycles):
         self.emit(CMD_WAIT_RESTORE, cycles)
@@ -1040,6 +1060,7 @@ def build_registers():
         case.axi_read(address, 0)
     case.axi_write(REG_ID, 0, any_response=True)
     case.axi_read(REG_ID, ID_VALUE)
+    case.axi_read(REG_OUTCOME_SELECT, 0)
 
     case.mark("rejection interrupt")
     case.background(100)
@@ -1106,6 +1127,7 @@ def build_registers():
             case.outcome(references[trial % 16])
             case.wait_idle()
             trial += 1
+
     case.tag_limit = 64
 
     case.mark("outcome of a reused tag")
@@ -1116,6 +1138,9 @@ def build_registers():
     case.wait_idle()
     case.outcome(63, 62, 0)
     case.outcome(63, 63, 0)
+    case.axi_read(REG_OUTCOME_SELECT, 63)
+    case.outcome(62, 63, 0)
+    case.axi_read(REG_OUTCOME_SELECT, 62)
 
     case.mark("counter clear")
     for address in COUNTER_REGS:
@@ -1201,7 +1226,15 @@ def build_fatal_restore():
     return case
 
 
-def pending_writer_trial(case, length, gap):
+# One-record transactions before the short walk, its length and the writer's gaps, with the blocked
+# dependent's ID that each row reaches (N_INFLIGHT 16): 0 to 4 and 7; 3 and 7 to 9; 3 and 8 to 10; 3 to 6
+# and 9; 3 to 6 and 10; 3 to 6 and 11; 3 to 6 and 12; 1, 2, 5, 6 and 13; 0 to 2, 4 and 14; 0 to 3 and 15
+PENDING_WRITER_ROWS = ((1, 2, range(4, 9)), (4, 3, range(3, 7)), (5, 2, range(3, 6)), (6, 4, range(3, 8)),
+                       (7, 3, range(3, 8)), (8, 2, range(3, 8)), (9, 2, range(6, 11)), (12, 2, range(15, 20)),
+                       (12, 3, range(19, 23)), (13, 3, range(21, 25)))
+
+
+def pending_writer_trial(case, length, gap, before):
     last_bank = [group % 4 for group in range(8)]
 
     def place(key):
@@ -1209,27 +1242,23 @@ def pending_writer_trial(case, length, gap):
         last_bank[group] = (last_bank[group] + 1) % 4
         return last_bank[group]
 
-    # Choose groups for the transactions between the aligner and the writer, none of which may pass bank 3
-    capacity = [3 - group % 4 for group in range(8)]
-    groups = []
-    for group in (0, 4, 1, 5, 0, 4, 2, 6, 0, 4, 1, 5):
-        if len(groups) < 8 + length and capacity[group] > 0:
-            capacity[group] -= 1
-            groups.append(group)
+    # Choose groups for the transactions between the aligner and the writer, three of them after the short one
+    pattern = (0, 4, 1, 5, 0, 4, 2, 6, 0, 4, 1, 5, 3, 7, 2, 6)
+    groups = [pattern[position % len(pattern)] for position in range(before + length + 3)]
 
     # Align every group on bank 3; the twelve group 7 records only lengthen the walk
     aligner = []
     for group in range(8):
-        aligner += [case.fresh_key(group) for _ in range(3 - groups.count(group) - group % 4)]
+        aligner += [case.fresh_key(group) for _ in range((3 - groups.count(group) - group % 4) % 4)]
     aligner += [case.fresh_key(7) for _ in range(12)]
     case.transaction([(key, 0xFFFF, False) for key in aligner])
 
-    # Queue five one-record transactions, a short one whose walk holds the pick, and three more
+    # Queue one-record transactions, a short one whose walk holds the pick, and three more
     between = [case.fresh_key(group) for group in groups]
-    for key in between[:5]:
+    for key in between[:before]:
         case.transaction([(key, 0xFFFF, False)])
-    case.transaction([(key, 0xFFFF, False) for key in between[5:5 + length]])
-    for key in between[5 + length:]:
+    case.transaction([(key, 0xFFFF, False) for key in between[before:before + length]])
+    for key in between[before + length:]:
         case.transaction([(key, 0xFFFF, False)])
     for key in aligner + between:
         place(key)
@@ -1246,6 +1275,73 @@ def pending_writer_trial(case, length, gap):
     # Depend on the writer, first through the filter alone
     for key in keys[:6]:
         case.transaction([(key, case.partial_mask(), False)])
+
+
+# Cycles from a transaction's last record to its first write in an idle unit
+ISSUE_LAG = 15
+GAP_TRIALS = (0, 4, 10, 14, 18, 22, 26, 30)
+
+
+def disjoint_issue_trial(case, gap):
+    """A writer whose tail headers share one bank, then one-record transactions that share no set with it."""
+    last_bank = [group % 4 for group in range(8)]
+
+    def place(key):
+        group = key >> 18
+        last_bank[group] = (last_bank[group] + 1) % 4
+        return last_bank[group]
+
+    # Align every group on bank 3 with one transaction
+    aligner = []
+    for group in range(8):
+        aligner += [case.fresh_key(group) for _ in range(3 - group % 4)]
+    case.transaction([(key, 0xFFFF, False) for key in aligner])
+    for key in aligner:
+        place(key)
+    assert last_bank == [3] * 8
+
+    # Write one record per group in bank 0, each key in a set of its own
+    sets = {checker_set(key) for key in aligner}
+    keys = []
+    for group in range(8):
+        keys.append(case.key_where(group, lambda key: checker_set(key) not in sets))
+        sets.add(checker_set(keys[-1]))
+    case.transaction([(key, 0xFFFF, False) for key in keys], gap=gap)
+    assert all(place(key) == 0 for key in keys)
+
+    # Follow with disjoint one-record transactions, which may pass the pending writer
+    first = len(case.records)
+    for group in (1, 2, 3, 5, 6, 7):
+        key = case.key_where(group, lambda key: checker_set(key) not in sets)
+        sets.add(checker_set(key))
+        case.transaction([(key, 0xFFFF, False)])
+    return first, len(case.records) - first
+
+
+def pool_full_trial(case, gap):
+    """Returns the first record and the count of the transaction that must find the header pool full."""
+    # Bring every group's last bank to 0, from rst_n's bank g mod 4
+    aligner = []
+    for group in range(8):
+        aligner += [case.fresh_key(group) for _ in range(-group % 4)]
+    case.transaction([(key, 0xFFFF, False) for key in aligner])
+
+    # Put three records of each group in banks 1 to 3, so that this walk never reads bank 0, after the
+    # aligner's walk has ended
+    case.transaction([(case.fresh_key(group), 0xFFFF, False) for _ in range(3) for group in range(8)], gap=40)
+
+    # Put one record of each group in bank 0, whose walk then reads header bank 0 for eight cycles
+    case.transaction([(case.fresh_key(group), 0xFFFF, False) for group in range(8)])
+
+    # Close eight tails in bank 0 as that walk begins
+    case.transaction([(case.fresh_key(group), 0xFFFF, False) for _ in range(4) for group in range(8)], gap=gap)
+
+    # Replace the waiting tails and link two records of each group, which needs more than the six shared
+    # entries while bank 0 is read
+    first = len(case.records)
+    case.transaction([(case.fresh_key(group), 0xFFFF, False) for group in range(8) for _ in range(2)])
+    case.transaction([(case.fresh_key(group), 0xFFFF, False) for group in range(8)])
+    return first, 16
 
 
 def build_dependency_ordering():
@@ -1289,13 +1385,36 @@ def build_dependency_ordering():
     case.mark("pending writer after rst_n")
     # Each trial starts from rst_n, so that the banks, the free IDs and the active filter half are known.
     # The writer's eight records then share one bank, and its eight tail headers keep it pending for eight
-    # cycles while its dependents become ready, with IDs 0 to 7 held and a short walk holding the pick.
-    # The sweep moves that hold across the window. The first dependent finds its writer only in filter
-    # half 0, on position 174 of the first bank, where the mutation check's draw inverts a bit.
-    for length in (2, 3, 4):
-        for gap in range(10):
-            case.reset_core(16, lambda: pending_writer_trial(case, length, gap))
+    # cycles while its dependents become ready and a short walk holds the pick. The number of one-record
+    # transactions queued before the short walk sets which IDs the dependents get, and each row of the
+    # sweep moves the hold across the window for its IDs, so that every ID is held blocked in some trial.
+    # The first dependent finds its writer only in filter half 0, on position 174 of the first bank, where
+    # the mutation check's draw inverts a bit.
+    for before, length, gaps in PENDING_WRITER_ROWS:
+        for gap in gaps:
+            case.reset_core(16, lambda: pending_writer_trial(case, length, gap, before))
             case.wait_idle()
+
+    case.mark("header pool full after rst_n")
+    # The gap before the closing transaction moves its close across the walk of bank 0. Ingest must stop
+    # while the pool is full, which shows as records waiting for upd_ready, in some trial.
+    for gap in range(6):
+        trial = []
+        case.reset_core(16, lambda: trial.append(pool_full_trial(case, gap)))
+        case.watch_stalls(*trial[0])
+        case.wait_idle()
+    case.script.append(("expect_event", EVENT_INGEST_HELD, 1))
+
+    case.mark("disjoint issue after rst_n")
+    # From rst_n the last-writer table and the recency filter are empty, and no two keys of a trial share a
+    # set, so no transaction can depend on another. The ports must then stay busy from the cycle in which a
+    # follower is ready until it is issued, and a follower must pass the writer in some trial.
+    for gap in GAP_TRIALS:
+        trial = []
+        case.reset_core(16, lambda: trial.append(disjoint_issue_trial(case, gap)))
+        case.wait_idle()
+        case.check_gap(trial[0][0], trial[0][1], ISSUE_LAG)
+    case.script.append(("expect_event", EVENT_WRITER_PASSED, 1))
     case.finish()
     return case
 
