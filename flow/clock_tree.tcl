@@ -370,13 +370,18 @@ proc mean_arrival {iterms} {
     return [expr {$sum / [llength $iterms]}]
 }
 
-# Pad each rib and tap to the latest one
-# The east end of the trunk sets the insertion, so every other rib, and then every other tap, gets repeaters in
-# front of its buffer, as many as bring its registers' mean arrival nearest the latest one's. One that comes out
-# late on the global routes loses repeaters the same way. New repeaters sit beside the buffer. The parasitics must
-# be estimated again after each pass, since an edited net has none until then.
+# Pad each rib, tap and gate rib to the latest rib
+# The east end of the trunk sets the insertion, so every other rib, and then every tap and gate rib, gets repeaters
+# in front of its buffer, as many as bring its registers' mean arrival nearest the latest rib's. The registers of a
+# gate rib are those behind its gates. One that comes out late on the global routes loses repeaters the same way.
+# New repeaters sit beside the buffer. The parasitics must be estimated again after each pass, since an edited net
+# has none until then.
 proc tap_arrival {tap} {
-    lassign [walk_tree [lindex $tap 1]] nets registers
+    lassign [walk_tree [lindex $tap 1]] nets registers gates
+    foreach gate $gates {
+        lassign [walk_tree [[[$gate getInst] findITerm GCLK] getNet]] branch_nets branch_registers
+        lappend registers {*}$branch_registers
+    }
     return [mean_arrival $registers]
 }
 
@@ -386,7 +391,7 @@ proc tap_pads {buffer} {
     set net [[$buffer findITerm A] getNet]
     while {1} {
         set driver [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}]
-        if {![string match "[$buffer getName]_pad*" [$driver getName]]} break
+        if {$driver eq "" || ![string match "[$buffer getName]_pad*" [$driver getName]]} break
         lappend pads $driver
         set net [[$driver findITerm A] getNet]
     }
@@ -431,9 +436,14 @@ proc pad_taps {taps {target ""}} {
     }
     return $target
 }
-set ribs [lmap name [lsort -dictionary [lmap net [$block getNets] {
-    expr {[regexp {^clknet_(rib_[0-9]+_[0-9]+)$} [$net getName] all name] ? $name : [continue]}
-}]] {list [$block findInst clkbuf_$name] [$block findNet clknet_$name]}]
+proc rib_units {kind} {
+    set block [ord::get_db_block]
+    return [lmap name [lsort -dictionary [lmap net [$block getNets] {
+        expr {[regexp "^clknet_(${kind}_\[0-9\]+_\[0-9\]+)\$" [$net getName] all name] ? $name : [continue]}
+    }]] {list [$block findInst clkbuf_$name] [$block findNet clknet_$name]}]
+}
+set ribs [rib_units rib]
+set gate_ribs [rib_units gates]
 # Taps are padded to the ribs' target rather than to the latest tap, which may be a group in a channel between
 # macros at the end of a long branch.
 foreach pass {1 2} {
@@ -442,6 +452,10 @@ foreach pass {1 2} {
 }
 foreach pass {1 2} {
     pad_taps $taps $target
+    estimate_parasitics -placement
+}
+foreach pass {1 2} {
+    pad_taps $gate_ribs $target
     estimate_parasitics -placement
 }
 
@@ -607,11 +621,13 @@ set target [pad_taps $ribs]
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
-global_route -start_incremental
-pad_taps $taps $target
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
+foreach units [list $taps $gate_ribs] {
+    global_route -start_incremental
+    pad_taps $units $target
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
 global_route -start_incremental
 balance_gates loads 5
 global_route -end_incremental
