@@ -233,14 +233,20 @@ foreach group $groups position $tap_positions {
     set tap [llength $taps]
     lassign [route_point $position] x y
     set segment [expr {min(int($position / $spacing), [llength $trunk_nets] - 1)}]
-    set rib_net [add_rib rib $segment [lindex $trunk_nets $segment]]
+    set feed [expr {$segment ? [lindex $trunk_nets [expr {$segment - 1}]] : $clock_net}]
+    lassign [route_point [expr {$segment * $spacing}]] rib_x rib_y
+    lassign [lindex $centres $tap] centre_x centre_y
+    if {abs($centre_x - $rib_x) + abs($centre_y - $rib_y) > $clock_deep_tap_um * $dbu} {
+        set rib_net [add_rib deep $segment $feed]
+    } else {
+        set rib_net [add_rib rib $segment [lindex $trunk_nets $segment]]
+    }
     set buffer [add_clock_buffer $clock_trunk_buffer clkbuf_tap_$tap $rib_net clknet_tap_$tap $x $y]
     set net [[$buffer findITerm Y] getNet]
     foreach member $group {
         set iterm [lindex $member 0]
         $iterm disconnect
         if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-            set feed [expr {$segment ? [lindex $trunk_nets [expr {$segment - 1}]] : $clock_net}]
             $iterm connect [add_rib gates $segment $feed]
         } else {
             $iterm connect $net
@@ -250,6 +256,29 @@ foreach group $groups position $tap_positions {
     puts [format "clkbuf_tap_%-3d at (%.1f, %.1f) on %s, %d sinks centred at (%.1f, %.1f)" $tap \
         [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$rib_net getName] [llength $group] \
         [expr {[lindex $centres $tap 0] / $dbu}] [expr {[lindex $centres $tap 1] / $dbu}]]
+}
+
+# Move each gate rib to the centre of its clock gates
+# Beside the repeater, the eastern gate rib drove its gates over 120 um of wire, which cost 53 ps and gave 164 ps of
+# slew at the gates' clock pins. Its input wire from the repeater is a single branch, which costs less.
+foreach net [$block getNets] {
+    if {![regexp {^clknet_gates_[0-9]+_[0-9]+$} [$net getName]]} continue
+    lassign {0 0 0} sum_x sum_y count
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+    }
+    lassign [clear_of_macros [expr {$sum_x / $count}] [expr {$sum_y / $count}]] x y
+    $driver setLocation $x $y
+    puts [format "%-16s moved to (%.1f, %.1f) among %d clock gates" [$driver getName] [expr {double($x) / $dbu}] \
+        [expr {double($y) / $dbu}] $count]
 }
 estimate_parasitics -placement
 
@@ -402,7 +431,9 @@ proc pad_taps {taps {target ""}} {
     set block [ord::get_db_block]
     set arrivals [lmap tap $taps {tap_arrival $tap}]
     if {$target eq ""} {
-        set target [tcl::mathfunc::max {*}$arrivals]
+        set target [tcl::mathfunc::max {*}[lmap tap $taps arrival $arrivals {
+            expr {$arrival - [llength [tap_pads [lindex $tap 0]]] * $::clock_pad_step_ps}
+        }]]
     }
     foreach tap $taps arrival $arrivals {
         set buffer [lindex $tap 0]
@@ -442,7 +473,7 @@ proc rib_units {kind} {
         expr {[regexp "^clknet_(${kind}_\[0-9\]+_\[0-9\]+)\$" [$net getName] all name] ? $name : [continue]}
     }]] {list [$block findInst clkbuf_$name] [$block findNet clknet_$name]}]
 }
-set ribs [rib_units rib]
+set ribs [concat [rib_units rib] [rib_units deep]]
 set gate_ribs [rib_units gates]
 # Taps are padded to the ribs' target rather than to the latest tap, which may be a group in a channel between
 # macros at the end of a long branch.
