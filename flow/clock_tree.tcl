@@ -1,5 +1,6 @@
 # Clock tree
 source flow/closure.tcl
+source flow/clock.tcl
 read_kit_corners
 read_db $out/stitched.odb
 set_parasitics
@@ -109,35 +110,6 @@ proc route_point {position} {
     return [lindex $::route end]
 }
 
-# Move a point off the macros and their halos, to the nearest free side
-proc clear_of_macros {x y} {
-    set halo [expr {round(($::macro_halo + 1.0) * $::dbu)}]
-    foreach box $::macro_boxes {
-        lassign $box x0 y0 x1 y1
-        lassign [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]] x0 y0 x1 y1
-        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
-        set exits [lsort -integer -index 0 [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
-            [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]]
-        lassign [lindex $exits 0] distance x y
-    }
-    set core [[ord::get_db_block] getCoreArea]
-    return [list [expr {min(max($x, [$core xMin]), [$core xMax])}] [expr {min(max($y, [$core yMin]), [$core yMax])}]]
-}
-
-# Add a clock buffer at a point, driving a new net
-proc add_clock_buffer {master_name name input output_name x y} {
-    set block [ord::get_db_block]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
-    set output [odb::dbNet_create $block $output_name]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $input
-    [$buffer findITerm Y] connect $output
-    lassign [clear_of_macros $x $y] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    return $buffer
-}
-
 # Group the sinks for the taps
 # The first groups are strips of equal count along the trunk. They are then refined to the sinks nearest each
 # group's centre, which gives the channels between macros and the far end of the column groups of their own.
@@ -233,20 +205,14 @@ foreach group $groups position $tap_positions {
     set tap [llength $taps]
     lassign [route_point $position] x y
     set segment [expr {min(int($position / $spacing), [llength $trunk_nets] - 1)}]
-    set feed [expr {$segment ? [lindex $trunk_nets [expr {$segment - 1}]] : $clock_net}]
-    lassign [route_point [expr {$segment * $spacing}]] rib_x rib_y
-    lassign [lindex $centres $tap] centre_x centre_y
-    if {abs($centre_x - $rib_x) + abs($centre_y - $rib_y) > $clock_deep_tap_um * $dbu} {
-        set rib_net [add_rib deep $segment $feed]
-    } else {
-        set rib_net [add_rib rib $segment [lindex $trunk_nets $segment]]
-    }
+    set rib_net [add_rib rib $segment [lindex $trunk_nets $segment]]
     set buffer [add_clock_buffer $clock_trunk_buffer clkbuf_tap_$tap $rib_net clknet_tap_$tap $x $y]
     set net [[$buffer findITerm Y] getNet]
     foreach member $group {
         set iterm [lindex $member 0]
         $iterm disconnect
         if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            set feed [expr {$segment ? [lindex $trunk_nets [expr {$segment - 1}]] : $clock_net}]
             $iterm connect [add_rib gates $segment $feed]
         } else {
             $iterm connect $net
@@ -256,29 +222,6 @@ foreach group $groups position $tap_positions {
     puts [format "clkbuf_tap_%-3d at (%.1f, %.1f) on %s, %d sinks centred at (%.1f, %.1f)" $tap \
         [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$rib_net getName] [llength $group] \
         [expr {[lindex $centres $tap 0] / $dbu}] [expr {[lindex $centres $tap 1] / $dbu}]]
-}
-
-# Move each gate rib to the centre of its clock gates
-# Beside the repeater, the eastern gate rib drove its gates over 120 um of wire, which cost 53 ps and gave 164 ps of
-# slew at the gates' clock pins. Its input wire from the repeater is a single branch, which costs less.
-foreach net [$block getNets] {
-    if {![regexp {^clknet_gates_[0-9]+_[0-9]+$} [$net getName]]} continue
-    lassign {0 0 0} sum_x sum_y count
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-            continue
-        }
-        lassign [$iterm getAvgXY] found x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-        incr count
-    }
-    lassign [clear_of_macros [expr {$sum_x / $count}] [expr {$sum_y / $count}]] x y
-    $driver setLocation $x $y
-    puts [format "%-16s moved to (%.1f, %.1f) among %d clock gates" [$driver getName] [expr {double($x) / $dbu}] \
-        [expr {double($y) / $dbu}] $count]
 }
 estimate_parasitics -placement
 
@@ -359,124 +302,11 @@ set ::clock_tree_built 1
 read_mode $::env(FUNC_SDC)
 estimate_parasitics -placement
 
-# Walk a clock net down through buffers
-# Returns the nets passed, the register and macro clock pins reached and the clock gates met, which end a branch.
-proc walk_tree {net} {
-    set nets {}
-    set registers {}
-    set gates {}
-    set pending [list $net]
-    while {[llength $pending]} {
-        set pending [lassign $pending current]
-        lappend nets $current
-        foreach iterm [$current getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set master [[$iterm getInst] getMaster]
-            if {[string match ICG* [$master getName]]} {
-                lappend gates $iterm
-            } elseif {[$master isSequential] || [$master isBlock]} {
-                lappend registers $iterm
-            } elseif {[regexp {^(BUF|INV)} [$master getName]]} {
-                set output [[$iterm getInst] findITerm Y]
-                if {[$output getNet] ne "NULL"} {
-                    lappend pending [$output getNet]
-                }
-            }
-        }
-    }
-    return [list $nets $registers $gates]
-}
-
-proc arrival {iterm} {
-    return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
-}
-
-proc mean_arrival {iterms} {
-    set sum 0.0
-    foreach iterm $iterms {
-        set sum [expr {$sum + [arrival $iterm]}]
-    }
-    return [expr {$sum / [llength $iterms]}]
-}
-
 # Pad each rib, tap and gate rib to the latest rib
-# The east end of the trunk sets the insertion, so every other rib, and then every tap and gate rib, gets repeaters
-# in front of its buffer, as many as bring its registers' mean arrival nearest the latest rib's. The registers of a
-# gate rib are those behind its gates. One that comes out late on the global routes loses repeaters the same way.
-# New repeaters sit beside the buffer. The parasitics must be estimated again after each pass, since an edited net
-# has none until then.
-proc tap_arrival {tap} {
-    lassign [walk_tree [lindex $tap 1]] nets registers gates
-    foreach gate $gates {
-        lassign [walk_tree [[[$gate getInst] findITerm GCLK] getNet]] branch_nets branch_registers
-        lappend registers {*}$branch_registers
-    }
-    return [mean_arrival $registers]
-}
-
-proc tap_pads {buffer} {
-    set block [ord::get_db_block]
-    set pads {}
-    set net [[$buffer findITerm A] getNet]
-    while {1} {
-        set driver [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}]
-        if {$driver eq "" || ![string match "[$buffer getName]_pad*" [$driver getName]]} break
-        lappend pads $driver
-        set net [[$driver findITerm A] getNet]
-    }
-    return $pads
-}
-
-proc pad_taps {taps {target ""}} {
-    set block [ord::get_db_block]
-    set arrivals [lmap tap $taps {tap_arrival $tap}]
-    if {$target eq ""} {
-        set target [tcl::mathfunc::max {*}[lmap tap $taps arrival $arrivals {
-            expr {$arrival - [llength [tap_pads [lindex $tap 0]]] * $::clock_pad_step_ps}
-        }]]
-    }
-    foreach tap $taps arrival $arrivals {
-        set buffer [lindex $tap 0]
-        set name [$buffer getName]
-        set change [expr {round(($target - $arrival) / $::clock_pad_step_ps)}]
-        set pads [tap_pads $buffer]
-        for {set count 0} {$count < $change} {incr count} {
-            set index 0
-            while {[$block findInst ${name}_pad$index] ne "NULL"} {
-                incr index
-            }
-            lassign [$buffer getLocation] x y
-            set pad [add_clock_buffer $::clock_pad_buffer ${name}_pad$index [[$buffer findITerm A] getNet] \
-                clknet_${name}_pad$index $x $y]
-            [$buffer findITerm A] disconnect
-            [$buffer findITerm A] connect [[$pad findITerm Y] getNet]
-        }
-        foreach pad [lrange $pads 0 [expr {-$change - 1}]] {
-            set input [[$pad findITerm A] getNet]
-            set output [[$pad findITerm Y] getNet]
-            set loads [lmap iterm [$output getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
-            odb::dbInst_destroy $pad
-            foreach load $loads {
-                $load disconnect
-                $load connect $input
-            }
-            odb::dbNet_destroy $output
-        }
-        puts [format "%-16s %5.1f ps, target %5.1f ps, %+d repeaters, %d in front" $name $arrival $target $change \
-            [llength [tap_pads $buffer]]]
-    }
-    return $target
-}
-proc rib_units {kind} {
-    set block [ord::get_db_block]
-    return [lmap name [lsort -dictionary [lmap net [$block getNets] {
-        expr {[regexp "^clknet_(${kind}_\[0-9\]+_\[0-9\]+)\$" [$net getName] all name] ? $name : [continue]}
-    }]] {list [$block findInst clkbuf_$name] [$block findNet clknet_$name]}]
-}
-set ribs [concat [rib_units rib] [rib_units deep]]
-set gate_ribs [rib_units gates]
 # Taps are padded to the ribs' target rather than to the latest tap, which may be a group in a channel between
 # macros at the end of a long branch.
+set ribs [rib_units rib]
+set gate_ribs [rib_units gates]
 foreach pass {1 2} {
     set target [pad_taps $ribs]
     estimate_parasitics -placement
@@ -491,61 +321,6 @@ foreach pass {1 2} {
 }
 
 # Move each clock gate to the tree net that balances its branch
-# The tree builder clocks the gates about as late as the ungated registers, so the gated registers came out one
-# gate and two buffer levels (about 110 ps) late. Each gate is moved to the tree point, within reach, whose
-# arrival plus an estimate of the added wire (0.15 ps/um) is nearest the ungated registers' mean arrival less its
-# branch's delay. On the placement estimate the points are the tree's buffer outputs; on the global routes they are
-# the tree's load pins, whose arrival includes the wire to them, and a gate moves only when that brings it more than
-# 5 ps nearer. The padding repeaters' nets are left out, because their small buffers would drive the gates'
-# branches at over 100 ps of slew.
-proc balance_gates {points min_gain} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    lassign [walk_tree [[$block findBTerm clk] getNet]] tree_nets registers gates
-    set target [mean_arrival $registers]
-    puts [format "Ungated clock pins: %d, mean arrival %.1f ps, %d clock gates" [llength $registers] $target \
-        [llength $gates]]
-    set candidates {}
-    foreach net $tree_nets {
-        if {[string match *_pad* [$net getName]]} continue
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal] == ($points eq "outputs")} {
-                lassign [$iterm getAvgXY] found x y
-                lappend candidates [list $net [arrival $iterm] $x $y]
-            }
-        }
-    }
-    set moves {}
-    foreach gate $gates {
-        lassign [walk_tree [[[$gate getInst] findITerm GCLK] getNet]] branch_nets branch_registers
-        if {![llength $branch_registers]} continue
-        set now [arrival $gate]
-        set depth [expr {[mean_arrival $branch_registers] - $now}]
-        set wanted [expr {$target - $depth}]
-        lassign [$gate getAvgXY] found gate_x gate_y
-        lassign [list [$gate getNet] [expr {abs($now - $wanted)}] 0] best best_miss best_distance
-        foreach candidate $candidates {
-            lassign $candidate net net_arrival x y
-            set distance [expr {double(abs($x - $gate_x) + abs($y - $gate_y)) / $dbu}]
-            if {$distance > $::clock_gate_reach_um} continue
-            set miss [expr {abs($net_arrival + 0.15 * $distance - $wanted)}]
-            if {$miss < $best_miss - $min_gain} {
-                lassign [list $net $miss $distance] best best_miss best_distance
-            }
-        }
-        puts [format "%-48s at %5.1f ps, branch %5.1f ps, wanted %5.1f ps, on %s (%.0f um, %.1f ps off)" \
-            [[$gate getInst] getName] $now $depth $wanted [$best getName] $best_distance $best_miss]
-        if {$best ne [$gate getNet]} {
-            lappend moves [list $gate $best]
-        }
-    }
-    foreach move $moves {
-        lassign $move gate net
-        $gate disconnect
-        $gate connect $net
-    }
-    puts "Moved [llength $moves] clock gates"
-}
 balance_gates outputs 0
 
 # Remove tree buffers left without loads
@@ -639,37 +414,14 @@ foreach net [$block getNets] {
 }
 puts "Trunk nets widened: $widened"
 
-# Pad the taps and balance the clock gates again on the global routes
-# Routed wires run longer than the placement estimate's, and unevenly, so both are corrected with the arrivals that
-# the global routes give, and the changed nets routed again.
+# Route the design globally, then the trunk alone, and balance the tree on those routes
+# The router gives its clock layer range to every clock net that drives no register pin, about 150 nets here, and
+# with M6 and M7 for all of them its first route did not leave its overflow passes. The design is therefore routed
+# with the flow's range first. A second session routes the trunk and ribs alone on M6 and M7, and a third pads the
+# tree and moves the gates again on the routes that result.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_routing_adjustments
 global_route
-estimate_parasitics -global_routing
-report_clock_skew
-global_route -start_incremental
-set target [pad_taps $ribs]
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
-foreach units [list $taps $gate_ribs] {
-    global_route -start_incremental
-    pad_taps $units $target
-    detailed_placement
-    global_route -end_incremental
-    estimate_parasitics -global_routing
-}
-global_route -start_incremental
-balance_gates loads 5
-global_route -end_incremental
-estimate_parasitics -global_routing
-report_clock_skew
-
-# Check that every clock gate is still on the tree
-lassign [walk_tree $clock_net] tree_nets registers gates
-set all_gates [llength [lmap inst [$block getInsts] {expr {[string match ICG* [[$inst getMaster] getName]] ? 1 : [continue]}}]]
-if {[llength $gates] != $all_gates} {
-    error "[llength $gates] of $all_gates clock gates are reached from the clock pin"
-}
-puts "Clock pins reached from clk: [llength $registers] registers and SRAM pins, [llength $gates] clock gates"
-write_stage clock_tree
+write_db $out/clock_tree_routed.odb
+run_pass flow/clock_trunk.tcl trunk
+run_pass flow/clock_trunk.tcl balance

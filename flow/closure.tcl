@@ -21,12 +21,12 @@ set clock_trunk_spacing_um 80
 set clock_tap_sinks 300
 set clock_tap_rounds 10
 set clock_rib_taps 3
-# A tap whose group centre lies farther than this from its stretch's repeater hangs on the repeater's input
-set clock_deep_tap_um 50
 set clock_pad_buffer BUFx2_ASAP7_75t_SL
 set clock_pad_step_ps 16
 set clock_trunk_width_um 0.032
 set clock_trunk_spacing_rule_um 0.064
+# The trunk and ribs are routed alone on these layers
+set clock_trunk_layers M6-M7
 
 # Timing repair
 set hold_margin_ps 10
