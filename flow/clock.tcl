@@ -155,7 +155,9 @@ proc rib_units {kind} {
 # branch's delay. On the placement estimate the points are the tree's buffer outputs; on the global routes they are
 # the tree's load pins, whose arrival includes the wire to them, and a gate moves only when that brings it more than
 # 5 ps nearer. The padding repeaters' nets are left out, because their small buffers would drive the gates'
-# branches at over 100 ps of slew.
+# branches at over 100 ps of slew. So are the trunk and ribs, which keep their own layers only while unchanged, and
+# every net whose driver is out of reach: on the global routes, gates hung on a gate rib 110 um away because a
+# neighbour's pin on it was near, until its buffer drove 14 gates through 217 um of wire at 266 ps of slew.
 proc balance_gates {points min_gain} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -165,11 +167,14 @@ proc balance_gates {points min_gain} {
         [llength $gates]]
     set candidates {}
     foreach net $tree_nets {
-        if {[string match *_pad* [$net getName]]} continue
+        if {[regexp {_pad[0-9]+$|^clknet_(trunk|rib)_} [$net getName]]} continue
+        set driver [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+        if {$driver eq ""} continue
+        lassign [$driver getAvgXY] found driver_x driver_y
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal] == ($points eq "outputs")} {
                 lassign [$iterm getAvgXY] found x y
-                lappend candidates [list $net [arrival $iterm] $x $y]
+                lappend candidates [list $net [arrival $iterm] $x $y $driver_x $driver_y]
             }
         }
     }
@@ -183,9 +188,10 @@ proc balance_gates {points min_gain} {
         lassign [$gate getAvgXY] found gate_x gate_y
         lassign [list [$gate getNet] [expr {abs($now - $wanted)}] 0] best best_miss best_distance
         foreach candidate $candidates {
-            lassign $candidate net net_arrival x y
+            lassign $candidate net net_arrival x y driver_x driver_y
             set distance [expr {double(abs($x - $gate_x) + abs($y - $gate_y)) / $dbu}]
-            if {$distance > $::clock_gate_reach_um} continue
+            set span [expr {double(abs($driver_x - $gate_x) + abs($driver_y - $gate_y)) / $dbu}]
+            if {$distance > $::clock_gate_reach_um || $span > $::clock_gate_reach_um} continue
             set miss [expr {abs($net_arrival + 0.15 * $distance - $wanted)}]
             if {$miss < $best_miss - $min_gain} {
                 lassign [list $net $miss $distance] best best_miss best_distance

@@ -45,8 +45,9 @@ report_clock_skew
 
 # Pad the taps and balance the clock gates again on the global routes
 # Routed wires run longer than the placement estimate's, and unevenly, so both are corrected with the arrivals that
-# the global routes give, and the changed nets routed again. These routes take the flow's clock layers, and the
-# trunk keeps its own while its pins stay in their routing cells.
+# the global routes give, and the changed nets routed again. A repeater put in front of a rib or tap changes a trunk
+# or rib net, so those passes route with the trunk's layers, and the gates' pass with the flow's.
+set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 global_route -start_incremental
 set target [pad_taps $ribs]
 detailed_placement
@@ -59,6 +60,7 @@ foreach units [list $taps $gate_ribs] {
     global_route -end_incremental
     estimate_parasitics -global_routing
 }
+set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
 balance_gates loads 5
 global_route -end_incremental
