@@ -29,6 +29,13 @@ proc add_clock_buffer {master_name name input output_name x y} {
     return $buffer
 }
 
+# Nets routed alone on the trunk's layers: the trunk, its ribs and the feeds of far clock gates
+proc trunk_net_names {} {
+    return [lmap net [[ord::get_db_block] getNets] {
+        expr {[regexp {^clknet_(trunk_[0-9]+|rib_[0-9]+_[0-9]+|gates_[0-9]+_1)$} [$net getName]] ? [$net getName] : [continue]}
+    }]
+}
+
 # Walk a clock net down through buffers
 # Returns the nets passed, the register and macro clock pins reached and the clock gates met, which end a branch.
 proc walk_tree {net} {
@@ -167,7 +174,7 @@ proc balance_gates {points min_gain} {
         [llength $gates]]
     set candidates {}
     foreach net $tree_nets {
-        if {[regexp {_pad[0-9]+$|^clknet_(trunk|rib)_} [$net getName]]} continue
+        if {[regexp {_pad[0-9]+$|^clknet_(trunk_|rib_|gates_[0-9]+_1$)} [$net getName]]} continue
         set driver [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
         if {$driver eq ""} continue
         lassign [$driver getAvgXY] found driver_x driver_y

@@ -10,10 +10,7 @@ if {$pass eq "trunk"} {
     load_closure_stage clock_tree_routed
     set_routing_adjustments
     set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
-    set block [ord::get_db_block]
-    set trunk_nets [lmap net [$block getNets] {
-        expr {[regexp {^clknet_(trunk_[0-9]+|rib_[0-9]+_[0-9]+)$} [$net getName]] ? [$net getName] : [continue]}
-    }]
+    set trunk_nets [trunk_net_names]
     puts "Routing [llength $trunk_nets] trunk and rib nets on $clock_trunk_layers"
     set_nets_to_route $trunk_nets
     global_route
@@ -68,8 +65,8 @@ estimate_parasitics -global_routing
 report_clock_skew
 
 # Report the trunk's wire by layer
-foreach net [$block getNets] {
-    if {![regexp {^clknet_(trunk_[0-9]+|rib_[0-9]+_[0-9]+)$} [$net getName]]} continue
+foreach name [trunk_net_names] {
+    set net [$block findNet $name]
     set lengths {}
     foreach guide [$net getGuides] {
         set box [$guide getBox]
