@@ -224,41 +224,6 @@ foreach group $groups position $tap_positions {
         [expr {[lindex $centres $tap 0] / $dbu}] [expr {[lindex $centres $tap 1] / $dbu}]]
 }
 
-# Feed far clock gates from the stretch before
-# On the trunk's layers the taps' registers came out about 60 ps ahead of the gated port stations at the east end,
-# whose gates hung on the last gate rib through up to 130 um of wire. Gates farther east of their stretch's repeater
-# than the reach therefore take a second gate rib of the stretch before, with its input, and a repeater at their
-# centre on the trunk's line, so that the long wire runs along the trunk and is routed with it.
-set reach [expr {$clock_gate_reach_um * $dbu}]
-for {set segment 2} {$segment < [llength $trunk_nets]} {incr segment} {
-    set net [$block findNet clknet_gates_${segment}_0]
-    if {$net eq "NULL"} continue
-    lassign [route_point [expr {$segment * $spacing}]] rib_x rib_y
-    set far {}
-    set sum_x 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        lassign [$iterm getAvgXY] found x y
-        if {$x - $rib_x > $reach} {
-            lappend far $iterm
-            incr sum_x $x
-        }
-    }
-    if {![llength $far]} continue
-    set earlier [expr {$segment - 1}]
-    lassign [route_point [expr {$earlier * $spacing}]] x y
-    set feed [add_clock_buffer $clock_trunk_buffer clkbuf_gates_${earlier}_1 [lindex $trunk_nets [expr {$earlier - 1}]] \
-        clknet_gates_${earlier}_1 $x $y]
-    set centre_x [expr {$sum_x / [llength $far]}]
-    set end [add_clock_buffer $clock_trunk_buffer clkbuf_gates_${earlier}_1_end [[$feed findITerm Y] getNet] \
-        clknet_gates_${earlier}_1_end $centre_x $rib_y]
-    foreach iterm $far {
-        $iterm disconnect
-        $iterm connect [[$end findITerm Y] getNet]
-    }
-    puts [format "%d clock gates of stretch %d on clkbuf_gates_%d_1, repeated at x %.1f" [llength $far] $segment \
-        $earlier [expr {double($centre_x) / $dbu}]]
-}
 estimate_parasitics -placement
 
 # Build a tree below each tap and each clock gate
@@ -332,6 +297,43 @@ foreach inst [$block getInsts] {
     incr bypassed
 }
 puts "Bypassed $bypassed delay buffers"
+
+# Feed far clock gates from the stretch before
+# On the trunk's layers the taps' registers came out about 60 ps ahead of the gated port stations at the east end,
+# whose gates hung on the last gate rib through up to 130 um of wire. Gates farther east of their stretch's repeater
+# than the reach therefore take a second gate rib of the stretch before, with its input, and a repeater at their
+# centre on the trunk's line, so that the long wire runs along the trunk and is routed with it. This follows the
+# tree builder, which moves each gate to the centre of its registers.
+set reach [expr {$clock_gate_reach_um * $dbu}]
+for {set segment 2} {$segment < [llength $trunk_nets]} {incr segment} {
+    set net [$block findNet clknet_gates_${segment}_0]
+    if {$net eq "NULL"} continue
+    lassign [route_point [expr {$segment * $spacing}]] rib_x rib_y
+    set far {}
+    set sum_x 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {$x - $rib_x > $reach} {
+            lappend far $iterm
+            incr sum_x $x
+        }
+    }
+    if {![llength $far]} continue
+    set earlier [expr {$segment - 1}]
+    lassign [route_point [expr {$earlier * $spacing}]] x y
+    set feed [add_clock_buffer $clock_trunk_buffer clkbuf_gates_${earlier}_1 [lindex $trunk_nets [expr {$earlier - 1}]] \
+        clknet_gates_${earlier}_1 $x $y]
+    set centre_x [expr {$sum_x / [llength $far]}]
+    set end [add_clock_buffer $clock_trunk_buffer clkbuf_gates_${earlier}_1_end [[$feed findITerm Y] getNet] \
+        clknet_gates_${earlier}_1_end $centre_x $rib_y]
+    foreach iterm $far {
+        $iterm disconnect
+        $iterm connect [[$end findITerm Y] getNet]
+    }
+    puts [format "%d clock gates of stretch %d on clkbuf_gates_%d_1, repeated at x %.1f" [llength $far] $segment \
+        $earlier [expr {double($centre_x) / $dbu}]]
+}
 
 # Read the tree's latencies
 set ::clock_tree_built 1
