@@ -305,11 +305,11 @@ set moved 0
 foreach inst [$block getInsts] {
     if {![string match BUF* [[$inst getMaster] getName]]} continue
     set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL"} continue
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
     lassign {0 0 0 0} sum_x sum_y count others
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
-        if {![[[$iterm getInst] getMaster] isSequential]} {
+        if {![[[$iterm getInst] getMaster] isSequential] || [[$iterm getMTerm] getName] ne "CLK"} {
             incr others
             continue
         }
