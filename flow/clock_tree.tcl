@@ -298,33 +298,6 @@ foreach inst [$block getInsts] {
 }
 puts "Bypassed $bypassed delay buffers"
 
-# Move each leaf buffer to the centre of its registers
-# The tree builder's clusters can straddle a macro: a leaf in one channel between macros drove 27 registers in the
-# next, 20 um away across the macro, at 77 ps of slew, and was the latest on the global routes.
-set moved 0
-foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-    lassign {0 0 0 0} sum_x sum_y count others
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        if {![[[$iterm getInst] getMaster] isSequential] || [[$iterm getMTerm] getName] ne "CLK"} {
-            incr others
-            continue
-        }
-        lassign [$iterm getAvgXY] found x y
-        incr sum_x $x
-        incr sum_y $y
-        incr count
-    }
-    if {!$count || $others} continue
-    lassign [clear_of_macros [expr {$sum_x / $count}] [expr {$sum_y / $count}]] x y
-    $inst setLocation $x $y
-    incr moved
-}
-puts "Moved $moved leaf buffers to the centre of their registers"
-
 # Feed far clock gates from the stretch before
 # On the trunk's layers the taps' registers came out about 60 ps ahead of the gated port stations at the east end,
 # whose gates hung on the last gate rib through up to 130 um of wire. Gates farther east of their stretch's repeater
