@@ -646,147 +646,269 @@ cleared in the last cycle before the core leaves reset, which fixes the phase
 after release. This can stretch one ``clk_axi`` period and never shortens
 one.
 
-Insertion budget
-----------------
+Clock distribution
+------------------
 
-The farthest register sink is the port station of group 7, at 15/16 of the
-width and near the north edge, which is about 354 + 122 = 476 um (Manhattan)
-from the corner for the outline estimate below. An RVT ``BUFx12f`` chain on
-M6 costs about 48 ps per 100 um. The SS tables (0.63 V, 100 C, 40 ps input
-slew, 20 fF for 100 um of M6 and the next input) split this into 42 ps of
-buffer and 6 ps of wire. With the wire share unchanged, an LVT chain costs
-about 38 ps and an SLVT chain about 32 ps per 100 um. The estimate uses M6
-resistance from the kit's RC settings (11.9 ohm/um). The tree must therefore
-be built and estimated on M6 and M7, not with the platform's default clock
-wire (51 ohm/um).
+The registers lie in two regions: a column west of the macro row, beside the
+input pins, and a band about 39 um tall north of the macros across the whole
+width. About 1,500 more sit in the channels between macro columns, and the
+SRAM clock pins are on the macros' edges next to the band or in those
+channels. The clock pin is at the south end of the west edge, so the
+distribution is a trunk that follows the registers: from the pin east along
+the south edge to the middle of the column, north up the column to the mean
+height of the band's registers, and east along the band. The trunk's
+repeaters are placed at fixed distances along that route, and the taps hang on
+it through ribs. ``flow/clock_tree.tcl`` finds the route from the core, the
+macros and the sinks, so a wider macro row or a few more registers move it
+without a change to the script.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 24 12 12 12
+   :widths: 16 22 36 26
 
-   * - Stage, ``clk`` to the port station of group 7
+   * - Level
      - Cell
-     - RVT (ps)
-     - Budget (ps)
-     - Budget Vt
-   * - Root buffer at the pin
-     - ``BUFx16f``
-     - 36
+     - Placed
+     - Drives
+   * - Pin buffer
+     - ``BUFx16f`` SLVT
+     - at the clock pin's corner of the core
+     - the first stretch of trunk
+   * - Trunk repeater
+     - ``BUFx16f`` SLVT
+     - every 80 um along the route
+     - the next stretch, and the ribs beside it
+   * - Rib
+     - ``BUFx16f`` SLVT
+     - beside a repeater, on its output
+     - up to three taps along the stretch
+   * - Gate rib
+     - ``BUFx16f`` SLVT
+     - beside a repeater, on its input
+     - the stretch's clock gates
+   * - Far gate feed
+     - ``BUFx16f`` SLVT, twice
+     - beside the repeater before, on its input, and at the gates' centre
+       on the trunk's line
+     - the clock gates that lie farther than 40 um east of their stretch's
+       repeater
+   * - Tap
+     - ``BUFx16f`` SLVT
+     - on the route, nearest its group's centre
+     - the leaf buffers of its group
+   * - Leaf
+     - ``BUFx12f`` SLVT
+     - by the tree builder, clusters at most 40 um across
+     - registers, or one SRAM clock pin
+
+The sinks of ``clk`` are cut into groups of about 300, first as strips of equal
+count along the route and then refined to the sinks nearest each group's
+centre, which gives the channels between macros groups of their own. The tree
+builder builds each group's tree below its tap (``clock_tree_synthesis
+-clk_nets`` with the tap nets and every clock gate's output), and the root and
+branch level that it puts between the tap and the leaf buffers are then
+removed, because the tap already drives the whole group. Clock gates are not
+among a tap's sinks: a gate there makes the tree builder split the tap into a
+tree for gates and one for registers, a level deeper.
+
+Stage delays
+------------
+
+The stage delays below are taken from the SS tables (0.63 V, 100 C) and the
+wire values of the kit's extraction rules: M6 has 11.9 ohm/um and M7
+12.5 ohm/um, and at double spacing between M5 and M7 an M6 wire has
+0.174 fF/um (0.185 fF/um for M7). Each wire is taken as its resistance
+driving half its own capacitance and the whole load at its far end, which
+overstates the delay of a stretch whose loads are spread along it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Stage, ``BUFx16f`` SLVT unless named
+     - Cell (ps)
+     - Wire (ps)
+     - Stage (ps)
+   * - Trunk repeater, 80 um of M6, the next repeater and one rib
+     - 28
+     - 11
+     - 39
+   * - The same with three taps on the stretch instead of a rib
+     - 33
+     - 18
+     - 51
+   * - Rib, 30 um and four taps
+     - 27
+     - 4
+     - 31
+   * - Tap, 60 um and twelve leaf buffers
+     - 31
      - 24
-     - SLVT
-   * - Trunk, 476 um on M6 and M7
-     - ``BUFx12f`` each 100 um
-     - 228
-     - 152
-     - SLVT
-   * - Branch buffer
-     - ``BUFx12f``
-     - 42
-     - 32
-     - LVT
-   * - Clock gate, 5 fF load
-     - ``ICGx1``
-     - 56
-     - 56
-     - RVT
-   * - Leaf buffer, 75 ps input slew
-     - ``BUFx12f``
-     - 50
-     - 37
-     - LVT
-   * - Sum
-     - all stages
-     - 412
-     - 301
-     - mixed
+     - 55
+   * - Leaf ``BUFx12f``, 25 um and thirty register clock pins
+     - 33
+     - 6
+     - 39
+
+An unloaded repeater every 80 um costs about 49 ps per 100 um, close to the
+optimum of this buffer on M6 (about 43 ps per 100 um at 100 to 120 um, where
+the slew reaches 40 to 50 ps). Taps on the trunk itself would cost about
+64 ps per 100 um, so they hang on ribs. A ``BUFx24`` is slower at these loads
+and a ``BUFx12f`` has the same input, so the trunk uses the ``BUFx16f``.
+
+Insertion
+---------
+
+The east end of the band sets the insertion: its tap is about 430 um along
+the route from the pin, and 500 um (Manhattan) separates the pin from the
+farthest register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Stage, ``clk`` pin to the eastmost registers
+     - Estimate (ps)
+     - Sum (ps)
+   * - Pin buffer and four trunk repeaters, 400 um
+     - 193
+     - 193
+   * - Rib to the eastmost tap
+     - 31
+     - 224
+   * - Tap
+     - 55
+     - 279
+   * - Leaf buffer
+     - 39
+     - 318
    * - With 5% derate
-     - all stages
-     - 433
-     - 316
-     - mixed
+     -
+     - 334
 
-The RVT tree misses 350 ps. With SLVT root and trunk buffers and LVT branch
-and leaf buffers, the estimate is 316 ps, 34 ps under the limit. The SLVT
-buffers are a few tens of cells at most, far below the 35% limit on SLVT
-cells. The clock
-gate stays RVT because ``tcu_clock_gate`` names ``ICGx1_ASAP7_75t_R``. Its
-load is kept near 5 fF (one or two leaf buffers), since at 10 fF it takes
-88 ps.
+Measured at SS on the global routes of the tree of commit 7dbe6b4, derate
+included, the trunk on M6 and M7 reaches the inputs of repeaters 1, 2 and 3
+at 42, 77 and 116 ps, about 37 ps a stretch against the 39 ps above. The
+eastern taps' registers arrive at 286 to 328 ps. A gated branch below its
+gate (the gate, the tree builder's root and a leaf) takes about 115 ps, and
+the gated registers of the eastern port stations arrive at 328 to 362 ps.
 
-``clk_axi`` leaves the trunk near the corner, passes the divider's gate and
-feeds the AXI4-Lite slave at the west edge. Unbalanced, its path is about
-24 + 16 (50 um of trunk) + 56 + 32 + 37 = 165 ps, 173 ps with derate. The
-tree balances its sinks to the ``clk`` sinks that they exchange data with, which
-brings its insertion near the ``clk`` figure, well within 420 ps.
+Every other rib, and then every other tap, is padded to the latest rib with
+``BUFx2`` SLVT repeaters in front of its buffer (about 16 ps each at SS), as
+many as bring the mean arrival of its registers nearest the latest rib's.
+The latest rib is judged by its arrival less the repeaters already in front
+of it, so a rib padded on the placement estimate that turns out latest on the
+global routes loses its padding. The padding is done on the placement
+estimate and again on the global routes. Taps whose group lies at the end of
+a long branch into a channel come out later than the ribs' target and are
+not padded.
 
-Ungated sinks and sinks near the corner reach their leaves earlier and are
-padded by the tree builder. The skew limit of 80 ps is allocated as follows.
+A gated branch (the ``ICGx1`` gate, the tree builder's root below it and a
+leaf level) is about 110 ps deep, about one trunk stage more than a rib, a tap
+and a leaf. The gate rib of each stretch therefore takes its clock from the
+input of the stretch's repeater, and it is padded like a tap, counting the
+registers behind its gates. The port stations at the east end lie up to
+125 um east of the last repeater, too far for that rib to reach them in
+time, so gates more than 40 um east of their stretch's repeater are fed from
+a second gate rib of the stretch before, through a repeater on the trunk's
+line at their centre. Each gate is then moved, within 40 um, to the tree
+point whose arrival best balances its registers against the ungated
+registers' mean, first on the placement estimate and again on the global
+routes. The point's net must have its driver within 40 um too, and the trunk
+and ribs are never used, so that no net collects gates from far along it.
+``clk_axi`` is one such gated branch, in the column near the pin, so its
+insertion is that of ``clk`` and well within 420 ps.
+
+Skew budget
+-----------
 
 .. list-table::
    :header-rows: 1
 
    * - Source of skew
      - Budget (ps)
-   * - Residual imbalance between leaves (load and wire)
+   * - Padding, half a repeater on each side of the target
+     - 16
+   * - Leaves of one tap (wire from the tap and leaf loads)
      - 30
-   * - Gated against ungated leaves
+   * - Gated against ungated branches
      - 20
-   * - SRAM clock pins, hung on the register tree after it is built
-     - 20
+   * - SRAM clock pins on leaf buffers of their own
+     - 10
    * - Total, against 80
-     - 70
+     - 76
 
 Registers on port paths (the west input registers, the AXI4-Lite registers
 and the eight port stations) must lie within 30 ps of their mean arrival,
 because the port budgets count from that mean.
 
+Trunk wires
+-----------
+
+The trunk and rib nets, a few tens, get a non-default rule of double spacing
+(0.064 um) at the minimum width on M6 and M7. Double width cannot be used: the
+kit's deck forbids M6 and M7 wires whose width is an even multiple of the
+minimum (M6.W.3, M7.W.3), and the LEF's width table allows 0.032 um and then
+0.16 um. A 0.16 um trunk stopped global routing (GRT-0229) once the trunk was
+held to M6 and M7. Note that the global routes' parasitic estimate takes every
+wire at its layer's minimum-width values in any case.
+
+The router gives its clock layer range to every clock net that drives no
+register pin, about 150 nets here beside the trunk (the taps, the padding
+chains and the gated trees' roots). With M6 and M7 for all of them the first
+global route did not leave its overflow passes, and with the flow's range of
+M4 to M7 the trunk went to M4 and M5 (about 20 ohm/um). The stage therefore
+routes the design with the flow's range, then routes the trunk, its ribs and
+the far gate feeds alone on M6 and M7 in a session of its own, because the
+router keeps a list of nets to route for the rest of a session, and pads the
+tree again on the routes that result in a third session. Those repeaters
+change trunk and rib nets, so that pass routes with the trunk's range. In the
+tree of commit 7dbe6b4, 17 of the 18 nets lie on M6 and M7, and one rib,
+whose rule the router dropped for congestion (GRT-0273), on M4 and M5. Note
+that the trunk's routes do not count the other nets' tracks, and the other
+nets' routes do not count the trunk's, which the detailed router must
+resolve.
+
 Tree as built
 -------------
 
-The tree builder of the flow cannot follow this plan unaided. It builds one
-tree for the ungated registers and another for the clock gates, balances the
-two with delay buffers, and places its root at the centre of the sinks, so
-that the port's driver charges the wire from the corner. The clock tree stage
-(``flow/clock_tree.tcl``) therefore builds it with a buffer at least every
-40 um of trunk, leaf clusters at most 40 um across and no dummy loads, and
-then corrects the result in six steps.
+``flow/clock_tree.tcl`` builds the distribution in these steps.
 
-1. A ``BUFx16f`` SLVT buffer is placed at the clock pin's corner.
-2. Every delay buffer that the tree builder inserted is bypassed.
-3. Each clock gate is moved to the tree net, within 40 um, whose arrival plus
-   an estimate of the added wire (0.15 ps/um) is nearest the ungated
-   registers' mean arrival less the delay of the gate's own branch.
-4. Each SRAM clock pin gets a leaf buffer of its own, fed from the input of
+1. The SRAM clock pins are disconnected, so that the tree builder does not
+   put them on a tree of their own.
+2. The sinks are grouped, the route found, and the pin buffer, trunk
+   repeaters, ribs, gate ribs and taps placed, with each group moved to its
+   tap and each clock gate to its stretch's gate rib.
+3. The tree builder builds below the taps and the gates, and moves each gate
+   to the centre of its registers. Its levels above the leaves of each tap
+   are removed.
+4. Gates far east of their stretch get a feed from the stretch before.
+5. Ribs, then taps and gate ribs, are padded, and each clock gate is moved
+   to balance its branch.
+6. Each SRAM clock pin gets a leaf buffer of its own, fed from the input of
    the nearest leaf buffer that drives only registers, because a macro clock
    pin loads 25 fF.
-5. Every clock net that drives no register or macro pin gets double width
-   and spacing on M4 to M7.
-6. The design is routed globally, and each clock gate is moved once more,
-   to the tree pin whose arrival on the global routes balances it, when
-   that brings it more than 5 ps nearer; the moved nets are routed again.
+7. The tree is legalized, the trunk's rule assigned, and the design routed
+   globally. In a second session the trunk, ribs and far gate feeds are
+   routed alone on M6 and M7, and in a third, ribs, taps and gate ribs are
+   padded again and the gates moved again on the global routes' arrivals,
+   and the changed nets routed again.
 
-All clock buffers are SLVT ``BUFx12f`` and ``BUFx16f``. The SRAM clock pins
-are disconnected while the tree is built, so that the tree builder does not
-put them on the gates' tree. ``scripts/check_clocks.tcl`` measures insertion
-(the latest arrival at a register or macro clock pin, 5% late derate
-included) and skew (latest less earliest) for each clock and over both, at one
-corner per session, on extracted parasitics or on a stage's global routes,
-and fails when a figure is over its limit. The measured figures are in the
-table below. The port registers' distance from their mean is measured by the
-sign-off command's clock check.
+``scripts/check_clocks.tcl`` measures insertion (the latest arrival at a
+register or macro clock pin, 5% late derate included) and skew (latest less
+earliest) for each clock and over both, at one corner per session, on
+extracted parasitics or on a stage's global routes, and fails when a figure is
+over its limit. The port registers' distance from their mean is measured by
+the sign-off command's clock check.
 
-The first full pass (flow of commit d6e1b43) had the tree without the
-trunk settings and steps 5 and 6, balanced on wires estimated from
-placement, where it read 49 ps of skew. Routed and extracted it read 164 ps:
-a net of the fifth tree level (``clknet_5_25__leaf_clk_regs``, 68 fF of
-wire) delays its far leaves by up to 141 ps. The tree of commit 205f352
-reads 116 ps of skew on its stage's global routes, and 335.7 to 451.7 ps of
-insertion at SS, of which the segment from the corner pin to the root takes
-166 ps. Neither limit is met yet; the wide trunk held to M6 and M7, which
-the budget above assumes, overflowed global routing.
+The figures below were measured on the clock tree stage's global routes
+(``make check-clocks-tree``) of the tree of commit 7dbe6b4, built from the
+stitched database of the RTL of commit 0aa42fd. The runs behind them are
+recorded in the clock trunk run record.
 
 .. list-table::
    :header-rows: 1
+   :widths: 22 10 26 42
 
    * - Clock figure
      - Limit
@@ -794,29 +916,31 @@ the budget above assumes, overflowed global routing.
      - Measured
    * - ``clk`` insertion, largest
      - 350 ps
-     - 316 ps, estimate with SLVT and LVT buffers and derate
-     - 495.0 ps at SS, 396.0 ps at FF (routed, extracted, flow of commit d6e1b43); 451.7 ps at SS on the global routes of the tree of commit 205f352
+     - 334 ps, estimate above with derate
+     - 366.3 ps at SS, 267.2 ps at FF
    * - ``clk_axi`` insertion, largest
      - 420 ps
-     - near the ``clk`` figure once balanced
-     - 342.6 ps at SS, 246.3 ps at FF (routed, same run); 418.9 ps at SS (commit 205f352, global routes)
+     - that of ``clk``
+     - 314.6 ps at SS, 190.6 ps at FF
    * - Skew over both clocks
      - 80 ps
-     - 70 ps, budget above
-     - 164.4 ps at SS, 166.4 ps at FF (routed, same run); 116.0 ps at SS, 109.6 ps at FF (commit 205f352, global routes)
-   * - Port registers, largest distance from their mean
-     - 30 ps
-     - 30 ps, budget
-     - 31.4 ps at FF, 31.0 ps at SS: within the command's 44.45 ps (5% of the period), 1.4 ps over the 30 ps budget; 0 of 2,894 port registers over the command's limit (whole sign-off run, flow of commit d6e1b43)
+     - 76 ps, budget above
+     - 80.6 ps at SS, 84.8 ps at FF
+   * - Clock slew at a register pin, largest
+     - 60 ps at TT
+     - leaf loads of about 30 pins
+     - 76.9 ps at SS, 71.7 ps at FF, at one leaf; TT not measured
    * - SLVT share of cells
      - 35%
-     - a few tens of buffers
-     - 1.9% of logic cells (1,322 of 67,960) routed, flow of commit d6e1b43
+     - a few hundred clock buffers
+     - 1.5% (943 of 60,931 cells) after the clock tree stage
 
-Double-width wires are not available for the clock trunk. The technology
-LEF's width table for M6 and M7 allows only 0.032 um and 0.16 um or wider,
-so the trunk's non-default rule is double spacing at 0.032 um, or 0.16 um
-wide where resistance must come down.
+Neither the insertion nor the skew limit is met. The ungated registers' mean
+lies near 315 ps, and 28 register clock pins lie over 345 ps, in two leaves
+that the tree builder stretched across a macro or along a port station.
+The port registers' distance from their mean was last measured by the
+sign-off command on the first full pass, with an older tree, and has not
+been measured for this one.
 
 Resets
 ======

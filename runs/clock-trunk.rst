@@ -133,7 +133,7 @@ clock layer range only to all clock nets that drive no register pin at once,
 so the script keeps the flow's range of M4 to M7 (run I4), and the trunk is
 then routed on M4 and M5.
 
-Run I4 (the committed script of this record) on its stage's global routes:
+Run I4 (commit 6e9e4f9) on its stage's global routes:
 
 .. code-block:: text
 
@@ -149,3 +149,212 @@ Run I4 (the committed script of this record) on its stage's global routes:
 The ungated registers' mean is 365.3 ps on the global routes (342.1 ps on the
 placement estimate), the ribs lie within 19 ps of each other after padding,
 and the latest registers are gated ones in the port stations.
+
+Structure 3: the trunk routed alone on M6 and M7
+------------------------------------------------
+
+The runs below were built from the stitched database of the integrated run
+of commit aca67c8, which carries the RTL of commit 0aa42fd and the new
+floorplan (11,675 clock pins). Run P was built from that run's placed
+database before its stitched one was written; its clock net is the same. Each
+run is the clock tree stage run by hand on 4 threads with the script of the
+commit named, and each figure comes from ``scripts/check_clocks.tcl`` on the
+stage's database, as ``make check-clocks-tree`` runs it.
+
+Run P, the script of run I4 with the gate ribs padded like taps, showed
+where the insertion goes. On the global routes at SS the ungated registers'
+mean was 383.8 ps, set by the eastern rib (taps 25 to 27, up to 93 um from
+the rib), and every other rib was padded up to it. The trunk itself was
+routed on M4 and M5 (``clknet_trunk_2``: M4 90 um, no M6), at about 42 ps
+per 80 um stretch. Taps in the channels between macros came out 10 to 25 ps
+after the band's, and the east gate rib drove its gates through 124 um of
+wire:
+
+.. code-block:: text
+
+   clkbuf_gates_4_0/Y     out arr  201.0 slew  23.3  net clknet_gates_4_0 fanout 8
+   u_trunk.g_port[6].u_station.u_rtn_gate.u_icg/CLK  arr  254.4 slew 163.6
+
+The rib that set the target also kept a padding repeater from the placement
+estimate, because padding counted the latest padded arrival as the target.
+The target is now the latest arrival less the repeaters in front of each
+rib, so that rib loses them (commit 9aba069 onwards).
+
+Run J moved the far taps onto ribs taken from the repeater's input and the
+gate ribs to the centre of their gates. Both put more wire and pins on the
+trunk nets, and every later stretch slowed by about 12 ps. Both were taken
+back.
+
+Why the trunk was not on M6 and M7: the router applies its clock layer range
+to every clock net that drives no register clock pin, and an incremental
+route does not hold a changed range either. Rebuilt as new nets in an
+incremental route with M6 and M7 as both ranges, about half of the 48 trunk,
+rib and tap nets moved up, but the band's trunk stretches stayed on M4
+(``clknet_trunk_2``: M4 90 um) and two channel taps took M3. Routed alone
+(``set_nets_to_route``), the 16 trunk and rib nets all went to M6 and M7, the
+first session's guides of the other nets stayed in the database, and a later
+session could route incrementally on them (these trials used run P's
+database). The router keeps its list of nets for the rest of the session,
+so the stage now runs in three sessions: the tree and a first global route, the
+trunk and ribs alone on M6 and M7, and the padding and gate moves on the
+routes that result (commit 1c7a331, run K). On those routes the trunk
+reaches the last repeater's input at 160.9 ps, against 173.2 ps in run P.
+
+Run K's padding rerouted every trunk or rib net whose pins it changed, with
+the flow's range, so four of them fell back to M4 and M5. Its gate moves
+hung 14 gates on one gate rib through 217 um of wire:
+
+.. code-block:: text
+
+   u_trunk.u_centre_rtn_gate.u_icg/CLK   ICGx1_ASAP7_75t_R   arr  239.3 slew 266.5
+
+Run L pads with the trunk's layers and lets a gate move only to a net whose
+driver is within its reach, never to the trunk or a rib. Fifteen of the 16
+trunk and rib nets stayed on M6 and M7 (``clknet_rib_2_0`` lost its rule to
+congestion, GRT-0273). The ungated registers then reached 282 to 331 ps, and
+the port stations 6 and 7 became the latest: their gates arrived 50 to 63 ps
+after the time that balances them, with no earlier point within reach.
+
+Run M feeds the gates that lie more than the reach east of their stretch's
+repeater from a second gate rib of the stretch before, through a repeater on
+the trunk's line at their centre, the feed routed with the trunk. It picked
+the gates before the tree builder had moved them to their registers, so the
+port stations 5 to 7 stayed on the last gate rib. Run N picks them after:
+six gates of the last stretch take their clock from the input of the third
+repeater, through a feed of 159 um on M6 to a repeater at x 304.9 um, and
+their gated registers came within the ungated ones:
+
+.. code-block:: text
+
+   clkbuf_gates_3_1/A      (145.9, 102.5) arr 115.7
+   clkbuf_gates_3_1_end/A  (304.9, 102.7) arr 170.9 slew 89.0
+   u_trunk.g_port[7].u_station.u_op_gate.u_icg/CLK  arr 221.7 slew 66.7
+   gated port station 7 (op): 163 pins, 334.7 to 340.9 ps
+
+Run N (commit 7dbe6b4) is the best of this record. Its stage log lists the
+guides of the 18 trunk, rib and feed nets by layer: 17 lie on M6 and M7, and
+``clknet_rib_2_0``, whose rule the router dropped (GRT-0273), on M4 and M5.
+On its stage's global routes:
+
+.. code-block:: text
+
+   slow: FAIL clk insertion 285.7 to 366.3 ps over 11675 pins, limit 350 ps
+              latest   u_ingest.u_header_pool.entry_header[536]$_DFFE_PP_/CLK
+         FAIL clk skew 80.6 ps, limit 80 ps
+         pass clk_axi insertion 307.0 to 314.6 ps over 87 pins, limit 420 ps
+   fast: pass clk insertion 182.4 to 267.2 ps over 11675 pins, limit 350 ps
+         FAIL clk skew 84.8 ps, limit 80 ps
+
+Only 28 register clock pins lie over 345 ps at SS, in two leaves: one leaf
+of a tap in the channel east of staging entry bank 1, which the tree builder
+placed in the next channel, so that it drives its 27 registers across the
+macro (118 ps of slew at its input, 77 ps at the registers, up to 366.3 ps),
+and one leaf of the return gate of port station 6 (up to 362.3 ps). The next
+latest groups are the eastern gated stations at 337 to 343 ps on average. The
+earliest pins are those of the eastern tap 26 (285.7 ps), which the padding
+left early.
+
+Run O moved every clock leaf buffer to the centre of its registers after the
+tree builder, to shorten such leaves. It made every register about 50 ps
+later (334.1 to 416.4 ps at SS, skew 82.2 ps) and was taken back (commit
+60d0f9a). The cause was not analysed; the taps' nets, whose buffers the tree
+builder had placed for its own leaves, are the likely place. A first attempt at it (commit 1de221e) also
+moved data buffers that drive only flops and was stopped before its end.
+
+The integrated run of commit aca67c8 built main's tree (the script of commit
+6e9e4f9) on the same stitched database, and on its stage's global routes it
+read 366.6 to 451.0 ps at SS with 84.5 ps of skew, 230.6 to 316.8 ps at FF
+with 86.2 ps, and 395.9 to 403.6 ps for ``clk_axi``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - ``clk`` insertion SS (ps)
+     - Skew SS (ps)
+     - ``clk`` insertion FF (ps)
+     - Skew FF (ps)
+     - ``clk_axi`` SS (ps)
+   * - P
+     - e833d7c
+     - 352.4 to 411.7
+     - 59.3
+     - 229.4 to 306.1
+     - 83.3
+     - 373.0 to 380.8
+   * - J
+     - 9aba069
+     - 363.6 to 445.9
+     - 82.3
+     - 225.6 to 339.7
+     - 114.1
+     - 396.7 to 404.5
+   * - K
+     - 1c7a331
+     - 303.4 to 390.0
+     - 86.6
+     - 189.7 to 286.0
+     - 96.3
+     - 334.2 to 342.1
+   * - L
+     - 894017a
+     - 281.6 to 394.8
+     - 113.3
+     - 182.1 to 292.8
+     - 110.7
+     - 306.9 to 314.8
+   * - M
+     - 0e8135b
+     - 282.7 to 385.2
+     - 102.4
+     - 176.3 to 284.1
+     - 107.9
+     - 306.9 to 314.8
+   * - N
+     - 7dbe6b4
+     - 285.7 to 366.3
+     - 80.6
+     - 182.4 to 267.2
+     - 84.8
+     - 307.0 to 314.6
+   * - O
+     - c5fb730
+     - 334.1 to 416.4
+     - 82.2
+     - 205.7 to 298.8
+     - 93.1
+     - 350.4 to 359.2
+   * - main's tree on the same database
+     - 6e9e4f9
+     - 366.6 to 451.0
+     - 84.5
+     - 230.6 to 316.8
+     - 86.2
+     - 395.9 to 403.6
+
+The skew columns are the check's skew over both clocks, which equals that of
+``clk`` except in run P at FF (76.7 ps for ``clk``). Run P was built from the
+placed database, not the stitched one.
+
+What limits the insertion in run N is the depth of the distribution to the
+east end: the pin buffer, three stretches of trunk on M6 and M7 (42, 77 and
+116 ps at the inputs of repeaters 1 to 3), a rib or gate feed, a tap or gate,
+and one or two levels below it, each stage 25 to 45 ps at SS with the 5%
+derate. The ungated registers' mean lies near 315 ps, and the spread of about
+80 ps comes from the padding step of 16 to 20 ps, the channel taps and the
+tree builder's leaves, not from the trunk. Reaching 350 ps at the latest pin
+needs those leaves within about 15 ps of their tap's mean.
+
+The largest clock slew at a register pin in run N is 76.9 ps at SS and
+71.7 ps at FF, both at that channel leaf's registers. The sign-off command
+limits clock-pin slew to 60 ps at the typical corner, which was not
+measured, so that leaf may fail it.
+
+Not checked: the trunk's guides were routed without the other nets' usage,
+so the detailed router may detour them; the later stages of the flow
+(``flow/cts.tcl`` and ``flow/global_route.tcl``) route the design again with
+the flow's clock layers, which would put the trunk back on M4 and M5 unless
+they route it alone as this stage does; no run went past the clock tree
+stage, so setup, hold, the port registers' distance from their mean and the
+clock slew limits at sign-off were not measured for this tree.

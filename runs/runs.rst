@@ -257,3 +257,12 @@ with it.
      -
      -
      -
+   * - trunk and ribs routed alone on M6 and M7, far clock gates fed from the stretch before, on the stage's global routes (clock-trunk.rst, run N)
+     - 7dbe6b4
+     - clock tree; ``clk`` 285.7 to 366.3 ps and skew 80.6 ps at SS, skew 84.8 ps at FF
+     -
+     -
+     -
+     -
+     -
+     -
