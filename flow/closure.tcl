@@ -25,6 +25,8 @@ set clock_pad_buffer BUFx2_ASAP7_75t_SL
 set clock_pad_step_ps 16
 set clock_trunk_width_um 0.032
 set clock_trunk_spacing_rule_um 0.064
+# The trunk and ribs are routed alone on these layers
+set clock_trunk_layers M6-M7
 
 # Timing repair
 set hold_margin_ps 10
