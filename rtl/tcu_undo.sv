@@ -15,7 +15,7 @@ module tcu_undo (
 );
 
   logic [127:0] bank_data [4];
-  logic [1:0]   read_bank_q;
+  logic [127:0] bank_selected [4];
 
   // One bank per slot[9:8]
   // A write wins over a read of the same bank. Reads come only after the drain that precedes a
@@ -27,6 +27,8 @@ module tcu_undo (
     assign write_hit = undo_wr_valid && undo_wr_slot[9:8] == 2'(b);
     assign read_hit = undo_rd_valid && undo_rd_slot[9:8] == 2'(b);
 
+    logic read_q;
+
     tcu_ram_256x128 u_ram (
       .clk        (clk),
       .enable     (write_hit || read_hit),
@@ -35,15 +37,20 @@ module tcu_undo (
       .write_data (undo_wr_data),
       .read_data  (bank_data[b])
     );
-  end
 
-  // Select the bank that was read
-  always_ff @(posedge clk) begin
-    if (undo_rd_valid) begin
-      read_bank_q <= undo_rd_slot[9:8];
+    // Mark the bank that was read
+    // Each bank keeps its own select beside its macro, because one shared select register fanned out to 130
+    // mux inputs across the four banks and set the worst setup path into op_data.
+    always_ff @(posedge clk) begin
+      if (undo_rd_valid) begin
+        read_q <= read_hit;
+      end
     end
+
+    assign bank_selected[b] = read_q ? bank_data[b] : '0;
   end
 
-  assign undo_rd_data = bank_data[read_bank_q];
+  // Merge the banks
+  assign undo_rd_data = bank_selected[0] | bank_selected[1] | bank_selected[2] | bank_selected[3];
 
 endmodule
