@@ -49,9 +49,9 @@ uncertainty, scan flops and clock gates, unless a row says otherwise.
 
 | Target | Limit | Result | Made by |
 | --- | --- | --- | --- |
-| Core clock | 889 ps | WNS -156.0 ps, 1,574 endpoints (walk into a staging macro's address, 151 ps of clock skew against it) | whole `signoff run --record` on the routed database, flow of commit d6e1b43 |
-| Hold, SS, TT and FF | 8 ps uncertainty | -104.0 ps at FF (1,031 endpoints), -86.8 ps at TT, -65.3 ps at SS | same run |
-| Slew | Liberty's and the SDC's limits | 78 pins over 320 ps at SS (worst 380 ps); clock slew 63.4 ps at TT against 60 ps at 3 pins | same run |
+| Core clock | 889 ps | WNS -6.5 ps at SS, 12 endpoints (-22.6 ps before the ECO) | `signoff run --only slack,electrical,clocks,routing,ir` on the ECO database, flow of commit 19e44b5 (runs/second-full-pass.rst) |
+| Hold, SS, TT and FF | 8 ps uncertainty | -26.1 ps at FF (972 endpoints), -14.1 ps at TT, -0.6 ps at SS, at the return-bus port registers | same run |
+| Slew | Liberty's and the SDC's limits | 32 pins over 320 ps at SS, 41 at FF (scan enable in the reclaim unit); clock slew 124.0 ps at TT against 60 ps at 26 pins | same run |
 | Sustained commit rate | at least 0.99 entries per cycle | 0.998 | same run (bench); also CI |
 | Cells | about 50,000, `N_INFLIGHT` 16 to 48 | 57,910 after synthesis by the command's count (57,926 by Yosys's, the macros included), RTL of commit a662427; for the RTL of commit d66842a, 58,255 by the command's count (58,271 by Yosys's) and 67,960 logic cells routed, 5,967 of them hold buffers | `signoff run --only size,rtl` on the placed database of commit a662427; the whole run above and `scripts/check_final.tcl` on it |
 | Starting utilization | 50% | 49.8% after scan replacement, 52.5% routed | `scripts/check_final.tcl` on the routed database, flow of commit d6e1b43 |
@@ -61,8 +61,8 @@ uncertainty, scan flops and clock gates, unless a row says otherwise.
 | Insertion delay | 350 ps (420 ps on `clk_axi`) | 495.0 ps at SS, 396.0 ps at FF; `clk_axi` 342.6 ps at SS | `scripts/check_clocks.tcl` with the routed SPEF, flow of commit d6e1b43 |
 | Skew | 80 ps | 164.4 ps at SS, 166.4 ps at FF; the rebuilt tree 116.0 ps at SS on its global routes | same run; `make check-clocks-tree` on commit 205f352 |
 | SLVT share | at most 35% of cells | 1.9% (1,322 of 67,960 logic cells) | `scripts/check_final.tcl` on the routed database, flow of commit d6e1b43 |
-| Static IR drop | at most 3% per rail | 8.89% on VDD, 8.98% on VSS, at an SRAM; standard cells up to 5.4% (134 mW) | whole `signoff run --record`, flow of commit d6e1b43 |
-| DRC | no class of error beyond a stock block's | M6.W.2 (200) and V7.M7.EN.1 (20) at the grid's stacked vias, on 102 of 507 windows | same run |
+| Static IR drop | at most 3% per rail | 2.35% (16.5 mV), passes | same run, on the routed database before the ECO; also passes on the ECO database |
+| DRC | no class of error beyond a stock block's | not run on the flow of commit 19e44b5; the ECO database fails sign-off's routing check (1,108 violations left by the ECO's route), the database before it passes | same run |
 | Coverage | 90% of lines and branches | 99.77% lines, 99.15% branches | `make coverage THREADS=3`, commit d2a7410 (RTL of commit 0aa42fd); passes in the whole run of the first full pass |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (the two survivors can change no port, `runs/mutants.rst`) | `make mutants THREADS=3`, commit d2a7410 (RTL of commit 0aa42fd); 28 of 30 in the whole `signoff run --record`, flow of commit d6e1b43 |
 | Protocol models | no error | message model 18.9 million states, checker model 4.9 million (freeing IDs as the RTL does), no error; all ten planted faults caught | `make model THREADS=2` and `make model-faults THREADS=2`, commit b3885a2 |
@@ -171,6 +171,14 @@ the stations, layers and latency of each stage-group port are in the
 | `runs/` | the table of runs, their records and the layout picture |
 
 ## Open items and known weaknesses
+
+- The block is not signed off. The latest figures come from the flow of
+  commit 19e44b5 and five of sign-off's checks (runs/second-full-pass.rst).
+  Later commits merge a clock tree that routes its trunk alone on M6 and M7
+  (judged only on its stage's global routes, runs/clock-trunk.rst) and one
+  undo bank select register per bank (function checks only). The later stages
+  still route the whole design with M4 to M7 for clocks, which can take the
+  trunk back to M4 and M5. Neither change has been run through the full flow.
 
 - The design is not signed off. `signoff/pending` lists every check that
   has not passed, with its figure and cause; signoff keeps one list of open
