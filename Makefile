@@ -115,11 +115,11 @@ check-bumps: $(FLOW_OUT)/final.odb
 
 own-checks: check-final xcheck check-clocks check-scan check-latency check-bumps check-views check-final-cases check-views-cases
 
-# Whole sign-off from a clean checkout, outside CI
+# Whole sign-off from a clean checkout, outside CI; SIGNOFF_ARGS=--record writes the figures to runs/signoff.csv
 # Every own check runs even when the command or another check fails, and the target fails if any did.
 signoff: $(FLOW_OUT)/final.gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/tcu || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/tcu || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 

@@ -57,14 +57,25 @@ proc read_mode {sdc} {
 }
 
 # Load a stage after the clock tree
-proc load_closure_stage {stage} {
+proc load_closure_stage {stage {parasitics {}}} {
     read_kit_corners
     read_db $::out/$stage.odb
     set_parasitics
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+    uplevel #0 $parasitics
     set ::clock_tree_built 1
     read_constraints $::env(FUNC_SDC)
     set_dont_use $::place_dont_use
-    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# Repair slew, capacitance and fanout, the scan enable's tree too
+# Both modes hold the scan enable constant, so repair_design leaves its net unjudged; sign-off's electrical check
+# reads it, and after the second full pass's ECO 32 scan-enable pins in the reclaim unit were over the slew limit
+# at SS. The case analysis is lifted for the repair and set again as the functional constraints have it.
+proc repair_electrical {} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design
+    set_case_analysis 0 [get_ports scan_en]
 }
 
 # Global routing resources
@@ -95,14 +106,19 @@ proc read_kit_corner {corner} {
     }
 }
 
-proc load_corner_stage {stage corner} {
+# The constraints count port delays from the register whose clock arrives nearest the mean, chosen when they are
+# read, so the wire parasitics that the session times with are set first: read later, they left a register chosen
+# on a tree without wires, and the flow's hold slack at the return-bus port registers read about 30 ps better than
+# sign-off's (second full pass). The argument is the script that sets them.
+proc load_corner_stage {stage corner {parasitics {}}} {
     read_kit_corner $corner
     read_db $::out/$stage.odb
     set_parasitics
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+    uplevel #0 $parasitics
     set ::clock_tree_built 1
     read_constraints $::env(FUNC_SDC)
     set_dont_use $::place_dont_use
-    set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 
 # Start a pass of the running stage in a session of its own, with its output in the log

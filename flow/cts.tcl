@@ -43,10 +43,14 @@ proc cross_links {members} {
     return $count
 }
 
+set placement_estimate {
+    set_wire_rc -clock -layer $clock_estimate_layer
+    estimate_parasitics -placement
+}
+
 switch $pass {
     slow {
-        load_corner_stage clock_tree slow
-        set_wire_rc -clock -layer $clock_estimate_layer
+        load_corner_stage clock_tree slow $placement_estimate
         set block [ord::get_db_block]
         set dbu [$block getDbUnitsPerMicron]
 
@@ -136,8 +140,7 @@ switch $pass {
     }
     fast {
         # Repair hold at FF
-        load_corner_stage cts_slow fast
-        set_wire_rc -clock -layer $clock_estimate_layer
+        load_corner_stage cts_slow fast $placement_estimate
         estimate_parasitics -placement
         report_closure cts_fast_before_repair
         repair_timing -hold -hold_margin $hold_margin_ps
@@ -148,8 +151,7 @@ switch $pass {
     }
     final {
         # Repair setup at SS again, keeping the hold buffers
-        load_corner_stage cts_fast slow
-        set_wire_rc -clock -layer $clock_estimate_layer
+        load_corner_stage cts_fast slow $placement_estimate
         estimate_parasitics -placement
         repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -skip_buffer_removal
         detailed_placement
@@ -165,8 +167,7 @@ switch $pass {
     }
     report {
         # Report FF
-        load_corner_stage cts fast
-        set_wire_rc -clock -layer $clock_estimate_layer
+        load_corner_stage cts fast $placement_estimate
         estimate_parasitics -placement
         report_clock_skew
         report_closure cts_fast

@@ -1,12 +1,46 @@
 # Repair on the routed database
 source flow/closure.tcl
 
+# The route sessions' outcome: clean, retry, or the count of violations
+proc read_status {} {
+    set channel [open $::out/eco_route_status.txt]
+    set status [string trim [read $channel]]
+    close $channel
+    return $status
+}
+
+proc write_status {status} {
+    set channel [open $::out/eco_route_status.txt w]
+    puts $channel $status
+    close $channel
+}
+
 # Run the passes, one corner each
 # Hold at FF is repaired first and slew, capacitance, setup and hold at SS after it, so that the last changes are
 # judged at the corner that binds them. Both passes change the database before one detailed route, because a
-# detailed route on this block costs as much as routing it afresh. A last session reports FF on the final wires.
+# detailed route on this block costs as much as routing it afresh.
+# The route runs in sessions of its own. When the router stops with DRT-1231 (a pin without an access point, on a
+# net that the repair did not touch), the next session destroys that net's wire too and routes again, from the
+# database as the repair left it; a session whose route stopped is never written. If three sessions stop so, or a
+# route ends with violations in the router's report, a last session destroys every signal wire, keeps the guides
+# and routes the whole block. Two last sessions extract and report one corner each.
 if {![info exists ::env(FLOW_PASS)]} {
-    foreach pass {extract fast slow report} {
+    foreach pass {extract fast slow} {
+        run_pass flow/eco.tcl $pass
+    }
+    file delete -force $out/eco_route_nets.txt $out/eco_route_status.txt
+    set status retry
+    for {set attempt 1} {$attempt <= 3 && $status eq "retry"} {incr attempt} {
+        run_pass flow/eco.tcl route
+        set status [read_status]
+        puts "ECO route session $attempt: $status"
+    }
+    if {$status ne "clean"} {
+        run_pass flow/eco.tcl reroute
+        set status [read_status]
+        puts "ECO route of the whole block: $status"
+    }
+    foreach pass {final report} {
         run_pass flow/eco.tcl $pass
     }
     exit
@@ -107,10 +141,26 @@ proc repair_round {repairs} {
 }
 
 # Route the changed nets
-# A routed block's detailed route can stop with DRT-1231 on a pin of a net that the round did not touch, whose
-# old wire blocks the pin's access points. That net's wire is destroyed as well and the route run again.
+# Nets named by an earlier session's DRT-1231 lose their wires first. A route that stops with DRT-1231 adds the
+# nets of the pins that it names to that list, and the session ends without writing the database.
 proc route_round {stage} {
     set block [ord::get_db_block]
+    set listed {}
+    if {[file exists $::out/eco_route_nets.txt]} {
+        set channel [open $::out/eco_route_nets.txt]
+        set listed [split [string trim [read $channel]] "\n"]
+        close $channel
+    }
+    foreach name $listed {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "ECO: listed net $name is not in the database"
+        }
+        if {[$net getWire] ne "NULL"} {
+            puts "ECO: destroying the wire of $name, named by DRT-1231 in an earlier session"
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
     set unrouted 0
     set unguided 0
     foreach net [$block getNets] {
@@ -121,32 +171,35 @@ proc route_round {stage} {
         }
     }
     puts "$stage: $unrouted nets to route, $unguided of them without guides"
-    set route [list detailed_route -output_drc $::out/reports/${stage}_drc.rpt -droute_end_iter 64 -verbose 1]
-    for {set attempt 1} {$attempt <= 3} {incr attempt} {
-        set route_log ""
-        if {![catch {tee -variable route_log $route} message]} {
-            set report $::out/reports/${stage}_drc.rpt
-            set violations 0
-            if {[file exists $report]} {
-                set channel [open $report]
-                set violations [regexp -all -line {^\s*violation type} [read $channel]]
-                close $channel
-            }
-            puts "$stage: $violations routing violations in the router's report"
-            return
-        }
+    set report $::out/reports/${stage}_drc.rpt
+    file delete -force $report
+    set route_log ""
+    if {[catch {tee -variable route_log [list detailed_route -output_drc $report -droute_end_iter 64 -verbose 1]} \
+            message]} {
         set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
         if {![llength $pins]} {
             error $message
         }
+        set channel [open $::out/eco_route_nets.txt a]
         foreach {line pin} $pins {
             set inst [$block findInst [file dirname $pin]]
             set net [[$inst findITerm [file tail $pin]] getNet]
-            puts "ECO: destroying the wire of [$net getName] for $pin"
-            odb::dbWire_destroy [$net getWire]
+            puts "ECO: DRT-1231 at $pin; the next session destroys the wire of [$net getName]"
+            puts $channel [$net getName]
         }
+        close $channel
+        write_status retry
+        exit
     }
-    error "detailed routing failed three times"
+    set violations 0
+    if {![file exists $report]} {
+        error "ECO: the router wrote no report $report"
+    }
+    set channel [open $report]
+    set violations [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+    puts "$stage: $violations routing violations in the router's report"
+    write_status [expr {$violations ? "violations $violations" : "clean"}]
 }
 
 # Read the routed wires over the placement estimate
@@ -167,8 +220,7 @@ proc read_routed {spef corner} {
 switch $pass {
     extract {
         # Extract the routed database and report SS
-        load_corner_stage routed slow
-        extract routed slow
+        load_corner_stage routed slow {extract routed slow}
         report_eco eco_before_slow
     }
     fast {
@@ -176,8 +228,7 @@ switch $pass {
         # This session cannot see setup at SS, so a hold buffer may not take FF setup slack below a margin. On the
         # routed database of the first pass, no path had less than 108 ps of setup slack at FF while SS missed by
         # 156 ps.
-        load_corner_stage routed fast
-        read_routed routed fast
+        load_corner_stage routed fast {read_routed routed fast}
         report_eco eco_before_fast
         repair_round {
             repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $fast_hold_setup_margin_ps
@@ -187,27 +238,45 @@ switch $pass {
     }
     slow {
         # Repair slew, capacitance, setup and hold at SS
-        load_corner_stage eco_fast slow
-        read_routed routed slow
+        load_corner_stage eco_fast slow {read_routed routed slow}
         report_eco eco_slow_before_repair
         repair_round {
-            repair_design
+            repair_electrical
             repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -skip_buffer_removal
             repair_timing -hold -hold_margin $hold_margin_ps
         }
         report_eco eco_slow_repaired
-
-        # Route and extract both passes' changes
+        write_stage eco_repaired
+    }
+    route {
+        # Route both passes' changes
+        load_closure_stage eco_repaired
         route_round eco
-        extract eco slow
+        write_stage eco_routed
+    }
+    reroute {
+        # Route the whole block again on its guides
+        load_closure_stage eco_repaired
+        set destroyed 0
+        foreach net [[ord::get_db_block] getNets] {
+            if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+        puts "ECO: wires of $destroyed nets destroyed, guides kept"
+        route_round eco_reroute
+        write_stage eco_routed
+    }
+    final {
+        # Extract, check antennas and report SS
+        load_corner_stage eco_routed slow {extract eco slow}
         check_antennas -report_file $out/reports/eco_antennas.rpt
         report_eco eco
         write_stage eco
     }
     report {
         # Report FF on the final wires
-        load_corner_stage eco fast
-        read_spef -corner fast $out/eco.spef
+        load_corner_stage eco fast {read_spef -corner fast $::out/eco.spef}
         report_eco eco_fast
     }
 }
