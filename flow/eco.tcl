@@ -16,16 +16,17 @@ proc write_status {status} {
 }
 
 # Run the passes, one corner each
-# Hold at FF is repaired first and slew, capacitance, setup and hold at SS after it, so that the last changes are
+# The clock leaves are mended first, at TT, where sign-off judges clock slew, because they move clock arrivals.
+# Hold at FF is repaired next and slew, capacitance, setup and hold at SS after it, so that the last changes are
 # judged at the corner that binds them. Both passes change the database before one detailed route, because a
 # detailed route on this block costs as much as routing it afresh.
 # The route runs in sessions of its own. When the router stops with DRT-1231 (a pin without an access point, on a
 # net that the repair did not touch), the next session destroys that net's wire too and routes again, from the
 # database as the repair left it; a session whose route stopped is never written. If three sessions stop so, or a
 # route ends with violations in the router's report, a last session destroys every signal wire, keeps the guides
-# and routes the whole block. Two last sessions extract and report one corner each.
+# and routes the whole block. Three last sessions extract and report one corner each.
 if {![info exists ::env(FLOW_PASS)]} {
-    foreach pass {extract fast slow} {
+    foreach pass {extract clock fast slow} {
         run_pass flow/eco.tcl $pass
     }
     file delete -force $out/eco_route_nets.txt $out/eco_route_status.txt
@@ -40,12 +41,148 @@ if {![info exists ::env(FLOW_PASS)]} {
         set status [read_status]
         puts "ECO route of the whole block: $status"
     }
-    foreach pass {final report} {
+    foreach pass {final report report_typical} {
         run_pass flow/eco.tcl $pass
     }
     exit
 }
 set pass $::env(FLOW_PASS)
+
+# Clock leaves
+# On the routed database of the third full pass (flow of commit de850e9), sign-off read clock slew up to 113.8 ps
+# at TT (limit 60 ps) at 43 register clock pins on four leaves below one tap, each driven by a buffer that the
+# tree builder left up to 25 um from its registers, the leaf wire routed on the lowest layers; and the return
+# registers of port station 7 up to 45.1 ps after the mean clock arrival (limit 5% of the period, 44.45 ps).
+# A leaf whose register pins see more slew than clock_pin_slew_ps gets its buffer moved to the centre of its
+# loads. The clock gate above each register later than the mean by more than port_late_ps is made one size
+# larger: the port registers among them have the limit, and the others only come nearer the mean. One size only,
+# and no larger buffers below the gate: on that database at TT, the latest return register of port 7 came 40.8 ps
+# after the mean with an ICGx2 (44.6 ps as routed), 41.5 ps with an ICGx3, 42.7 ps with an ICGx4, and later with the
+# first buffer below the gate made larger, because each larger cell loads the net above it more.
+set clock_pin_slew_ps 50
+set port_late_ps 38
+set clock_gate_upsize {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R}
+
+# Report the worst register clock pin slew and the registers far from the mean clock arrival
+proc report_clock_pins {stage} {
+    set mean [mean_clock_arrival clk]
+    lassign {0 "" 0 0} worst worst_pin over late
+    foreach pin [all_registers -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin [get_full_name $pin]
+        }
+        if {$slew > $::clock_pin_slew_ps} {
+            incr over
+        }
+        set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+        if {$arrival - $mean > $::port_late_ps} {
+            incr late
+        }
+    }
+    puts [format "%s: clock pin slew up to %.1f ps (%s), %d pins over %d ps; %d registers later than the mean (%.1f ps) by more than %d ps" \
+        $stage $worst $worst_pin $over $::clock_pin_slew_ps $late $mean $::port_late_ps]
+}
+
+# Read a stage at TT with a SPEF
+proc load_typical_stage {stage spef} {
+    define_corners typical
+    foreach file [concat [lmap lib $::slow_libs {string map {_SS_ _TT_} $lib}] $::macro_libs] {
+        if {![file exists $file]} {
+            error "no typical Liberty $file"
+        }
+        read_liberty -corner typical $file
+    }
+    read_db $::out/$stage.odb
+    set_parasitics
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+    estimate_parasitics -placement
+    read_spef -corner typical $::out/$spef.spef
+    set ::clock_tree_built 1
+    read_constraints $::env(FUNC_SDC)
+    set_dont_use $::place_dont_use
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# The tree's own buffers below the trunk, ribs, taps and gate feeds
+proc leaf_buffer {inst} {
+    return [expr {$inst ne "" && [string match BUF* [[$inst getMaster] getName]] &&
+        ![regexp {^(clk_pin_buffer|clkbuf_(trunk|rib|tap|gates)_)} [$inst getName]]}]
+}
+
+# Move the buffers of slow leaves to the centre of their loads
+proc shorten_clock_leaves {} {
+    set drivers [dict create]
+    foreach pin [all_registers -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {$slew <= $::clock_pin_slew_ps} continue
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        set driver [net_driver $net]
+        if {![leaf_buffer $driver]} {
+            puts [format "ECO: clock slew %.1f ps at %s, whose driver is no leaf buffer; left" $slew [get_full_name $pin]]
+            continue
+        }
+        dict set drivers [$driver getName] $net
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    dict for {name net} $drivers {
+        set driver [[ord::get_db_block] findInst $name]
+        lassign {0 0 0} sum_x sum_y loads
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set box [[$iterm getInst] getBBox]
+            incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+            incr loads
+        }
+        set box [$driver getBBox]
+        set x [expr {$sum_x / $loads - [$box getDX] / 2}]
+        set y [expr {$sum_y / $loads - [$box getDY] / 2}]
+        lassign [$driver getLocation] old_x old_y
+        $driver setLocation $x $y
+        $driver setPlacementStatus PLACED
+        puts [format "ECO: leaf buffer %s moved %.1f um to the centre of its %d loads" $name \
+            [expr {double(abs($x - $old_x) + abs($y - $old_y)) / $dbu}] $loads]
+    }
+    return [dict size $drivers]
+}
+
+# Upsize the clock gates of late registers
+proc pull_late_registers {} {
+    set mean [mean_clock_arrival clk]
+    set gates [dict create]
+    set late 0
+    foreach pin [all_registers -clock_pins] {
+        set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+        if {$arrival - $mean <= $::port_late_ps} continue
+        incr late
+        set driver [net_driver [sta::sta_to_db_net [get_nets -of_objects $pin]]]
+        while {[leaf_buffer $driver]} {
+            set driver [net_driver [[$driver findITerm A] getNet]]
+        }
+        if {$driver ne "" && [dict exists $::clock_gate_upsize [[$driver getMaster] getName]]} {
+            dict set gates [$driver getName] 1
+        }
+    }
+    dict for {name flag} $gates {
+        set inst [[ord::get_db_block] findInst $name]
+        set master [[$inst getMaster] getName]
+        set larger [dict get $::clock_gate_upsize $master]
+        $inst swapMaster [[ord::get_db] findMaster $larger]
+        puts "ECO: clock gate $name from $master to $larger"
+    }
+    puts [format "ECO: %d registers later than the mean (%.1f ps) by more than %d ps, below %d clock gates" $late $mean \
+        $::port_late_ps [dict size $gates]]
+}
 
 # Extract the routed wires and read them for one corner
 proc extract {spef corner} {
@@ -223,12 +360,22 @@ switch $pass {
         load_corner_stage routed slow {extract routed slow}
         report_eco eco_before_slow
     }
+    clock {
+        # Mend the clock leaves at TT
+        load_typical_stage routed routed
+        report_clock_pins eco_clock_before
+        repair_round {
+            shorten_clock_leaves
+            pull_late_registers
+        }
+        write_stage eco_clock
+    }
     fast {
         # Repair hold at FF
         # This session cannot see setup at SS, so a hold buffer may not take FF setup slack below a margin. On the
         # routed database of the first pass, no path had less than 108 ps of setup slack at FF while SS missed by
         # 156 ps.
-        load_corner_stage routed fast {read_routed routed fast}
+        load_corner_stage eco_clock fast {read_routed routed fast}
         report_eco eco_before_fast
         repair_round {
             repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $fast_hold_setup_margin_ps
@@ -273,6 +420,11 @@ switch $pass {
         check_antennas -report_file $out/reports/eco_antennas.rpt
         report_eco eco
         write_stage eco
+    }
+    report_typical {
+        # Report the clock pins at TT on the final wires
+        load_typical_stage eco eco
+        report_clock_pins eco_typical
     }
     report {
         # Report FF on the final wires
