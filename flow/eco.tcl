@@ -288,15 +288,39 @@ proc route_round {stage} {
         set listed [split [string trim [read $channel]] "\n"]
         close $channel
     }
+    set mirror {R0 MY MY R0 MX R180 R180 MX}
     foreach name $listed {
         set net [$block findNet $name]
         if {$net eq "NULL"} {
             error "ECO: listed net $name is not in the database"
         }
-        if {[$net getWire] ne "NULL"} {
-            puts "ECO: destroying the wire of $name, named by DRT-1231 in an earlier session"
-            odb::dbWire_destroy [$net getWire]
+        # Destroying the listed net's wire alone left the same pin without an access point on the third full
+        # pass, so each standard cell on the net is mirrored in its place, which gives its pins new access
+        # points, and every net on it is routed again.
+        set nets [list $net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock] || ![dict exists $mirror [$inst getOrient]]} continue
+            set orient [$inst getOrient]
+            lassign [$inst getLocation] x y
+            $inst setOrient [dict get $mirror $orient]
+            $inst setLocation $x $y
+            puts "ECO: [$inst getName] mirrored from $orient to [$inst getOrient]"
+            foreach other [$inst getITerms] {
+                if {[$other getNet] ne "NULL" && [[$other getNet] getSigType] ni {POWER GROUND}} {
+                    lappend nets [$other getNet]
+                }
+            }
         }
+        foreach other [lsort -unique $nets] {
+            if {[$other getWire] ne "NULL"} {
+                puts "ECO: destroying the wire of [$other getName], named by DRT-1231 in an earlier session"
+                odb::dbWire_destroy [$other getWire]
+            }
+        }
+    }
+    if {[llength $listed]} {
+        check_placement -verbose
     }
     set unrouted 0
     set unguided 0
