@@ -110,6 +110,7 @@ check-latency: $(FLOW_OUT)/final.odb
 	python3 scripts/check_latency.py $(FLOW_OUT)/final.v --out build/latency
 
 check-bumps: $(FLOW_OUT)/final.odb
+	mkdir -p build/checks
 	BUMPS_DB=$(FLOW_OUT)/final.odb BUMPS_OUT=build/checks/bumps.toml $(OPENROAD) scripts/bumps.tcl
 	scripts/compare_bumps.sh build/checks/bumps.toml signoff/tcu.bumps.toml
 

@@ -440,10 +440,14 @@ switch $pass {
     }
     final {
         # Extract, check antennas and report SS
+        # extract_parasitics drops the router's patches from the wires, so the stage's database is the routed one
+        # as the route wrote it, and this session only reports. Written after the extraction, the third full
+        # pass's database lost them, and sign-off read 6,900 spacing violations and 24,311 V1 enclosure markers.
+        file copy -force $out/eco_routed.odb $out/eco.odb
+        puts "Wrote $out/eco.odb, a copy of $out/eco_routed.odb"
         load_corner_stage eco_routed slow {extract eco slow}
         check_antennas -report_file $out/reports/eco_antennas.rpt
         report_eco eco
-        write_stage eco
     }
     report_typical {
         # Report the clock pins at TT on the final wires

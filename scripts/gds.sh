@@ -18,6 +18,13 @@ echo "Writing $out/klayout.lyt"
 "$python" "$FLOW_HOME/util/generate_klayout_tech.py" --template "$platform/KLayout/asap7.lyt" \
     --output "$out/klayout.lyt" --lef-files "${lefs[@]}" --reference-dir "$out"
 
+# Read each routed wire as one path
+# By default KLayout's DEF reader splits a wire whose first or last segment is shorter than half its width and
+# draws it wrongly ("Joining path ... short-edged begin or end segments"): on the third full pass 11 M2 shapes of
+# the database were missing from the GDS, and sign-off's LVS check failed on them.
+sed -i 's|</lefdef>|<joined-paths>true</joined-paths></lefdef>|' "$out/klayout.lyt"
+grep -q "<joined-paths>true</joined-paths>" "$out/klayout.lyt"
+
 # Merge the cells' layout into the routed DEF
 echo "Streaming $out/final.def to $out/final.gds"
 cells=$(ls "$platform"/gds/asap7sc7p5t_28_{L,R,SL}_220121a.gds | tr '\n' ' ')

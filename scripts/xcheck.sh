@@ -47,7 +47,7 @@ echo "xcheck: $netlist, $(echo "$masters" | wc -l) masters, $(wc -l < "$stubs") 
 
 # Compile the testbench with the netlist
 echo "xcheck: compiling"
-iverilog -g2012 -o "$work/$name.vvp" -s tcu_xcheck_tb tests/xcheck/tcu_xcheck_tb.v tests/xcheck/ICGx1_ASAP7_75t_R.v \
+iverilog -g2012 -o "$work/$name.vvp" -s tcu_xcheck_tb tests/xcheck/tcu_xcheck_tb.v tests/xcheck/ICGx*_ASAP7_75t_R.v \
     "$cells" "$stubs" rtl/macros/*.sv "$netlist" > "$work/$name.compile.log" 2>&1 ||
     { tail -5 "$work/$name.compile.log"; fail "iverilog could not compile $netlist, see $work/$name.compile.log"; }
 echo "xcheck: compiled in $((SECONDS - started)) s"
