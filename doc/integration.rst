@@ -11,9 +11,11 @@ in the Ivinghoe-TCU interface specification, the floorplan and clocking in
 the Ivinghoe-TCU design plan, and the trunk to the stage-group ports as
 routed in the Ivinghoe-TCU bus plan.
 
-The block is not signed off. Every figure in these notes comes from the
-routed database of the first full pass (flow of commit d6e1b43) and the
-command named with it, and will be restated from the release run.
+The block is not signed off: setup misses by 7.0 ps at SS on two internal
+endpoints and 15 to 25 pins exceed the slew limit (``signoff/pending``).
+Every figure in these notes comes from the final database of the third full
+pass (flow of commit 59e54a3) and the command named with it, unless it names
+another run, and a release run will restate them.
 
 Hand-off views
 ==============
@@ -84,7 +86,7 @@ insertion delay and skew below are the latest arrival at the register and
 SRAM clock pins, with 5% late derate and the routed SPEF, one corner per
 session.
 
-.. list-table:: Clock insertion and skew (``scripts/check_clocks.tcl``, ``make check-clocks``, first full pass)
+.. list-table:: Clock insertion and skew (``scripts/check_clocks.tcl``, ``make check-clocks``, third full pass)
    :header-rows: 1
 
    * - Clock figure
@@ -93,23 +95,22 @@ session.
      - FF
    * - ``clk`` insertion, earliest to latest
      - 350 ps
-     - 330.7 to 495.0 ps
-     - 229.6 to 396.0 ps
-   * - ``clk_axi`` insertion, earliest to latest
+     - 267.3 to 325.7 ps
+     - 164.0 to 236.3 ps
+   * - ``clk_axi`` insertion, latest
      - 420 ps
-     - 336.9 to 342.6 ps
-     - 239.8 to 246.3 ps
+     - 283.7 ps
+     - 172.9 ps
    * - skew over both clocks
      - 80 ps
-     - 164.4 ps
-     - 166.4 ps
+     - 58.4 ps
+     - 72.3 ps
 
-The ``clk`` insertion and the skew miss their limits, as ``signoff/pending``
-records. The timing models
-carry the insertion as minimum and maximum clock-tree arcs on ``clk``:
-288.1 to 461.0 ps at SS and 204.2 to 372.4 ps at FF for a rising edge,
-without derate. Balance the chip's tree to them and time the ports from the
-models or flat.
+Every figure is within its limit, and sign-off's clocks check passes (clock
+slew at the register pins and the port registers' distance from their mean
+at every corner). The timing models carry the insertion as minimum and
+maximum clock-tree arcs on ``clk``; balance the chip's tree to them and time
+the ports from the models or flat.
 
 Timing at the ports
 ===================
@@ -159,8 +160,8 @@ on every port, and hold is checked at both corners.
      - 1,600 ps
 
 The measured slack of each stage-group port at SS and FF is in the bus plan,
-section "Port slack". On the first full pass the return bus of ``sg3`` misses
-hold at FF by 6.5 ps, and every other stage-group port passes.
+section "Port slack". On the third full pass every stage-group port meets its
+budgets at SS and FF.
 
 Timing models
 -------------
@@ -194,6 +195,12 @@ and of each model with its companion in ``sta``, under the same conditions,
 and fails when one port slack is more than 7 ps apart or the median more than
 1 ps.
 
+On the views of the third full pass the check fails: the ``scan_out``
+ports' arcs differ from flat timing by up to 10.0 ps at SS (26 comparisons
+over 7 ps) and 9.9 ps at FF (20), and every other port is within 7 ps. The
+cause has not been found; time ``scan_out`` flat. The table below is of the
+first full pass's views.
+
 .. list-table:: Model against flat timing (``scripts/check_views.py``, views of the first full pass's database)
    :header-rows: 1
 
@@ -216,8 +223,8 @@ The model was also written with a sharp edge at ``clk``, so a slow edge from
 the chip's spine delays the block's clock a little more than the model
 shows. For sign-off of the chip, time the block flat from ``tcu.v``,
 ``tcu.spef`` and ``tcu_func.sdc``. Read into ``sta`` with one corner's
-Liberty, these three give the whole sign-off run's figures: setup -156.0 ps
-at SS (TNS -48.4 ns), hold -65.3 ps at SS and -104.0 ps at FF.
+Liberty, these three give the whole sign-off run's figures: setup -7.0 ps
+at SS (2 endpoints inside the block), hold met at every corner.
 
 Supply grid
 ===========
@@ -227,6 +234,11 @@ the chip grid's pattern. The straps below are read from the database by
 ``scripts/views_lef.tcl`` (in ``build/views/logs/lef.log``), and the next run
 will restate them, since the grid script is being changed. Offsets run from
 the block's lower-left corner to the near edge of the first strap.
+The table below is of the first full pass; the grid of the third full pass
+(``build/views/logs/lef.log``) has 1.6 um straps at a 10.8 um pitch for each
+net: on M8, 11 ``VDD`` straps from 8.76 um and 12 ``VSS`` straps from
+3.36 um; on M9, 34 ``VDD`` straps from x = 13.08 um and 35 ``VSS`` straps
+from x = 7.68 um.
 
 .. list-table:: Chip-grid straps of the first full pass
    :header-rows: 1
@@ -271,9 +283,9 @@ Your grid must continue these straps over the block and reach them at the
 bump points of section "Bump plan". The block's static IR drop is held to 3%
 per rail from those points, and the drops of the levels add, so the chip's
 grid must deliver the supply there within the chip's share of the budget. On
-the first full pass the block's own drop is 8.89% on ``VDD`` and 8.98% on
-``VSS`` (whole ``signoff run``), which the grid change must bring under the
-limit. The SRAM power that the analysis assumes is given in the design plan,
+the third full pass the block's own drop is 2.29% (16.0 mV) on ``VDD`` and
+2.35% (16.4 mV) on ``VSS``, at ``u_checker.g_way[1].u_way.u_macro`` (whole
+``signoff run``), within the limit. The SRAM power that the analysis assumes is given in the design plan,
 section "Trunk and power".
 
 Resets
@@ -305,9 +317,9 @@ Scan
 ====
 
 The block has full scan over 16 chains from ``scan_in[15:0]`` to
-``scan_out[15:0]`` on the west edge, 11,683 flops in chains of 730 or 731,
+``scan_out[15:0]`` on the west edge, 11,746 flops in chains of 731 to 736,
 shifted at 250 MHz with ``scan_en`` and ``scan_mode`` at 1. One load takes
-731 cycles (2.92 us). Every flop inverts the bit that it shifts, so a chain
+736 cycles (2.94 us). Every flop inverts the bit that it shifts, so a chain
 of odd length delivers the complement of its input. Tie ``scan_en`` and
 ``scan_mode`` to 0 in functional operation. The SRAMs are not on the chains.
 Shift mode is timed from ``tcu_shift.sdc``, with 1,600 ps of each 4 ns
@@ -332,10 +344,9 @@ period left to the chip on every port.
      - 149.7 ps
      - 71.3 ps
 
-Setup has wide margins at 250 MHz, but 2 scan inputs at SS and 8 at FF miss
-hold against a minimum input delay of 0 at the mean clock arrival. Until the
-flow repairs them, the chip must hold each ``scan_in`` for at least 21 ps
-after that arrival.
+The table is of the first full pass. On the third full pass sign-off's
+shift-mode hold passes at every corner; the per-port table was not
+regenerated.
 
 Blockages and keep-outs
 =======================
@@ -363,9 +374,10 @@ by side, and the check about 2.
 What was not verified
 =====================
 
-- The block is not signed off. Setup (-156.0 ps at SS), hold (-104.0 ps at
-  FF), slew, clock slew, IR drop and DRC fail, each with its row in
-  ``signoff/pending``, and the views carry those misses with them.
+- The block is not signed off. Setup (-7.0 ps at SS) and slew (15 pins at
+  SS, 25 at FF) fail, each with its row in ``signoff/pending``, and the views
+  carry those misses with them. The models' ``scan_out`` arcs miss the views
+  check by up to 3 ps.
 - The views were not used in a chip-level flow. The LEF and the SS models
   were read by OpenROAD without an error, and both SDC files by ``sta`` with
   the netlist and SPEF (``tcu_shift.sdc`` gives setup 2,145.3 ps and hold
@@ -379,8 +391,7 @@ What was not verified
   tables depend on the load alone, so a driver much slower than a BUFx4 moves
   the flat figures away from the model's.
 - The AXI4-Lite multicycle relation at the chip has not been timed here.
-- The M8 and M9 straps, the IR figures and the bump points will change with
-  the next power grid.
+- DRC ran on 102 of the die's 507 windows that sign-off draws.
 
 Bump plan
 =========
@@ -420,4 +431,5 @@ The IR analysis holds each net's supply ideal at points spaced one strap
 width (1.6 um) along the strap under each pad, 10 points a pad. With these
 bumps the block's static drop is 2.30% on VDD and 2.36% on VSS (limit 3%)
 at 134 mW and 0.70 V, measured with the grid of the design plan, section
-"Supply grid", on the routed database of the first full pass.
+"Supply grid", on the routed database of the first full pass; on the third
+full pass 2.29% and 2.35% at 132.8 mW.

@@ -901,14 +901,16 @@ extracted parasitics or on a stage's global routes, and fails when a figure is
 over its limit. The port registers' distance from their mean is measured by
 the sign-off command's clock check.
 
-The figures below were measured on the clock tree stage's global routes
-(``make check-clocks-tree``) of the tree of commit 7dbe6b4, built from the
-stitched database of the RTL of commit 0aa42fd. The runs behind them are
-recorded in the clock trunk run record.
+The figures below were measured on the third full pass (flow of commit
+f5e9021, tree of commit 7dbe6b4, RTL of commit 0c45a21): on the clock tree
+stage's global routes (``make check-clocks-tree``), on the global route
+stage's routes, and on the final database's SPEF (``make check-clocks``, the
+sign-off command's clocks check for clock slew and the port registers). The
+run is recorded in the third full pass run record.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 10 26 42
+   :widths: 22 10 20 48
 
    * - Clock figure
      - Limit
@@ -917,30 +919,38 @@ recorded in the clock trunk run record.
    * - ``clk`` insertion, largest
      - 350 ps
      - 334 ps, estimate above with derate
-     - 366.3 ps at SS, 267.2 ps at FF
+     - 347.6 ps at SS on the tree stage's routes, 346.9 ps on the global
+       route stage's; 325.7 ps at SS and 236.3 ps at FF on the final SPEF
    * - ``clk_axi`` insertion, largest
      - 420 ps
      - that of ``clk``
-     - 314.6 ps at SS, 190.6 ps at FF
+     - 298.0 ps and 299.4 ps at SS; 283.7 ps at SS on the final SPEF
    * - Skew over both clocks
      - 80 ps
      - 76 ps, budget above
-     - 80.6 ps at SS, 84.8 ps at FF
+     - 65.2 ps at SS and 69.8 ps at FF on the tree stage's routes, 61.2 ps
+       and 76.8 ps on the global route stage's; 58.4 ps at SS and 72.3 ps at FF on the final SPEF
    * - Clock slew at a register pin, largest
      - 60 ps at TT
      - leaf loads of about 30 pins
-     - 76.9 ps at SS, 71.7 ps at FF, at one leaf; TT not measured
+     - 113.8 ps at TT on the routed database before the ECO, at 43 pins of
+       five leaves below tap 19 whose buffers lay up to 27 um from their
+       registers; 37.8 ps at TT after the ECO (flow's report), and met in the sign-off command's clocks check
+   * - Port registers from their mean
+     - 44.45 ps (5% of the period)
+     - half the skew budget
+     - 45.1 ps at SS on the routed database before the ECO, at the return
+       registers of port station 7; met at every corner after the ECO (sign-off command's clocks check)
    * - SLVT share of cells
      - 35%
      - a few hundred clock buffers
-     - 1.5% (943 of 60,931 cells) after the clock tree stage
+     - 1.5% (1,045 of 68,093 logic cells) on the final database
 
-Neither the insertion nor the skew limit is met. The ungated registers' mean
-lies near 315 ps, and 28 register clock pins lie over 345 ps, in two leaves
-that the tree builder stretched across a macro or along a port station.
-The port registers' distance from their mean was last measured by the
-sign-off command on the first full pass, with an older tree, and has not
-been measured for this one.
+The ECO stage mends the two clock misses that the routed database showed:
+it moves a leaf buffer to the centre of its registers where their clock slew
+exceeds 50 ps at TT, and makes the clock gate above registers more than
+38 ps after the mean one size larger (the return gate of port station 7, an
+ICGx1, became an ICGx2).
 
 Resets
 ======

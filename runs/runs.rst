@@ -276,3 +276,21 @@ with it.
      -
      -
      -
+   * - third full pass, routed database before the ECO (third-full-pass.rst)
+     - de850e9
+     - detailed route; sign-off's slack, electrical and clocks only
+     - -37.8
+     - -145.0
+     - -7.1 at SS; FF and TT met
+     - three gcells by one track after the first global route
+     - 0 in the router's report
+     - 23,674 (placement)
+   * - third full pass, ECO with clock pass and whole-block fallback route, whole sign-off (third-full-pass.rst)
+     - 59e54a3
+     - GDS; ``SIGNOFF FAIL`` only on pending rows whose checks now pass, then the recorded run below
+     - -7.0
+     - -7.9
+     - met at SS, TT and FF (+5.3); 7,222 hold buffers
+     -
+     - pass on 102 of 507 windows
+     - 9,525.2 (cells)

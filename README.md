@@ -11,36 +11,47 @@ SystemVerilog and built by the project's own Yosys and OpenROAD Tcl flow.
 
 ![The routed block, macros along the south edge](runs/final.png)
 
-The picture shows the routed database of the first full pass (flow of commit
-d6e1b43, RTL frozen at commit d66842a): the macro row on the south edge in
-data-flow order, the logic and clock and hold buffers above it, and the
+The picture shows the final database of the third full pass (flow of commit
+f5e9021, RTL of commit 0c45a21): the macro row on the south edge in
+data-flow order, the logic and the clock and hold buffers above it, and the
 stage-group pins along the north edge.
 
-The design is **not signed off**. The first full pass took the frozen RTL
-through scan stitching, the clock tree, repair, global and detailed routing,
-fill and the GDS, and the whole `signoff run signoff/tcu.toml --record` ran
-on it in both modes (`SIGNOFF FAIL`, recorded in `runs/signoff.csv`). The
-function, logic, layout, LVS and constraint checks pass; setup, hold, slew,
-clock slew, IR drop and DRC fail, each with its figure and cause in
-`signoff/pending`. The clock tree is the main cause of the timing misses,
-and the supply grid of the IR and DRC ones. `runs/first-full-pass.rst`
-records the pass. The clock tree has since been rebuilt (commit 205f352) and
-judged on global routes only.
+The design is **not signed off**. The whole `signoff run signoff/tcu.toml
+--record` on the final database of the third full pass (flow of commit
+59e54a3) passes every check but two: setup misses by 7.0 ps at SS on two
+header-pool endpoints (`slack`), and 15 pins at SS and 25 at FF exceed the
+320 ps slew limit (`electrical`). Hold, clock slew, port-register skew,
+routing, DRC on the deck's windows, LVS, static IR drop (2.35%), power,
+equivalence, gate-level simulation and the function checks pass. Each open
+item stands in `signoff/pending` with its figure and cause, and the run is
+recorded in `runs/signoff.csv`. Of the own checks, the views check fails on
+the models' `scan_out` arcs (up to 10.0 ps from flat timing against 7 ps);
+the others pass.
+
+Three full passes took the RTL from synthesis to the GDS
+(`runs/first-full-pass.rst`, `runs/second-full-pass.rst`,
+`runs/third-full-pass.rst`). Between them the clock distribution was built
+three ways (the tree builder's tree, a trunk with four taps, and the trunk
+with ribs routed alone on M6 and M7, `runs/clock-tree.rst` and
+`runs/clock-trunk.rst`), the supply grid was rebuilt
+(`runs/supply-grid.rst`), hold repair was moved to one corner a session,
+repair was added on the global routes and an ECO stage on the routed
+database, and the flow was made to read the port references after each
+session's parasitics, which brought its slack to that of sign-off.
 
 RTL freeze: the RTL was frozen at commit d66842a and changed after the
-freeze at commits 742475d and a662427, which put the walk's addresses into
-the staging macros on registers beside them, because those paths missed
-setup on the first full pass and on the rebuilt tree's global routes, and at
-commit 0aa42fd, which registers the header pool's room, decodes the chain at
-each header bank and copies the free slot count beside the register read
-multiplexer, because those paths missed on the global routes of commit
-a662427 (`runs/walk-address.rst`). At commit 0aa42fd, with `N_INFLIGHT` 16,
-synthesis gives 58,226 cells (the 16 macros included) and 21,920 um2 of
-area (7,460 um2 of standard cells and the macros at their Liberty area of
-14,460 um2), and the core stays 372.65 x 124.20 um at 50% utilization and
-3:1 (die 385.61 x 128.52 um). The routed figures below are those of the RTL
-of commit d66842a. A later RTL change needs a reason from a report, a
-review finding or a failing test.
+freeze at commits 742475d, a662427 and 0aa42fd, which put the walk's
+addresses into the staging macros on registers beside them, register the
+header pool's room, decode the chain at each header bank and copy the free
+slot count beside the register read multiplexer, because those paths missed
+setup on routed or globally routed databases (`runs/walk-address.rst`), and
+at commit 0c45a21, which gives the undo log one read-select register per
+bank beside its macro, because the shared select missed setup on the global
+routes (`runs/global-route-repair.rst`). At commit 0c45a21, with
+`N_INFLIGHT` 16, synthesis gives 57,813 cells (the 16 macros included) and
+21,903 um2 of area by Yosys's count, and the core stays 372.65 x 124.20 um
+at 50% utilization and 3:1 (die 385.61 x 128.52 um). A later RTL change
+needs a reason from a report, a review finding or a failing test.
 
 ## Targets and results
 
@@ -49,22 +60,24 @@ uncertainty, scan flops and clock gates, unless a row says otherwise.
 
 | Target | Limit | Result | Made by |
 | --- | --- | --- | --- |
-| Core clock | 889 ps | WNS -6.5 ps at SS, 12 endpoints (-22.6 ps before the ECO) | `signoff run --only slack,electrical,clocks,routing,ir` on the ECO database, flow of commit 19e44b5 (runs/second-full-pass.rst) |
-| Hold, SS, TT and FF | 8 ps uncertainty | -26.1 ps at FF (972 endpoints), -14.1 ps at TT, -0.6 ps at SS, at the return-bus port registers | same run |
-| Slew | Liberty's and the SDC's limits | 32 pins over 320 ps at SS, 41 at FF (scan enable in the reclaim unit); clock slew 124.0 ps at TT against 60 ps at 26 pins | same run |
+| Core clock | 889 ps | WNS -7.0 ps at SS, 2 of 25,063 endpoints in the header pool | whole `signoff run --record` on the final database, flow of commit 59e54a3 (runs/third-full-pass.rst) |
+| Hold, SS, TT and FF | 8 ps uncertainty | met in both modes at every corner (worst +5.3 ps) | same run |
+| Slew | Liberty's and the SDC's limits | 15 pins over 320 ps at SS and TT, 25 at FF | same run |
+| Clock slew and port registers | 60 ps at TT; 5% of the period from the mean | met | same run (`clocks`) |
 | Sustained commit rate | at least 0.99 entries per cycle | 0.998 | same run (bench); also CI |
-| Cells | about 50,000, `N_INFLIGHT` 16 to 48 | 57,910 after synthesis by the command's count (57,926 by Yosys's, the macros included), RTL of commit a662427; for the RTL of commit d66842a, 58,255 by the command's count (58,271 by Yosys's) and 67,960 logic cells routed, 5,967 of them hold buffers | `signoff run --only size,rtl` on the placed database of commit a662427; the whole run above and `scripts/check_final.tcl` on it |
-| Starting utilization | 50% | 49.8% after scan replacement, 52.5% routed | `scripts/check_final.tcl` on the routed database, flow of commit d6e1b43 |
-| Outline | three times as wide as tall | core 372.65 x 124.20 um | `make floorplan`, flow of commit fd1d5dc |
-| Staging read to farthest write port | at most 6 cycles | 5 cycles from the entry read, 6 from the header read | `scripts/check_latency.py` on the routed netlist, flow of commit d6e1b43 |
+| Cells | about 50,000, `N_INFLIGHT` 16 to 48 | 57,797 after synthesis by the command's count (57,813 by Yosys's, the macros included), RTL of commit 0c45a21; 68,093 logic cells routed, 7,222 of them hold buffers | same run; `scripts/check_final.tcl` on it |
+| Starting utilization | 50% | 50% at the floorplan, 52.5% routed | `scripts/check_final.tcl` on the final database, same flow |
+| Outline | three times as wide as tall | core 372.65 x 124.20 um, die 385.61 x 128.52 um | same run (`goals`) |
+| Staging read to farthest write port | at most 6 cycles | 5 cycles from the entry read, 6 from the header read | `scripts/check_latency.py` on the final netlist, same flow |
 | Flip at all ports | same cycle, at most 5 cycles after the decision | same cycle at all eight ports, 4 cycles | same run |
-| Insertion delay | 350 ps (420 ps on `clk_axi`) | 495.0 ps at SS, 396.0 ps at FF; `clk_axi` 342.6 ps at SS | `scripts/check_clocks.tcl` with the routed SPEF, flow of commit d6e1b43 |
-| Skew | 80 ps | 164.4 ps at SS, 166.4 ps at FF; the rebuilt tree 116.0 ps at SS on its global routes | same run; `make check-clocks-tree` on commit 205f352 |
-| SLVT share | at most 35% of cells | 1.9% (1,322 of 67,960 logic cells) | `scripts/check_final.tcl` on the routed database, flow of commit d6e1b43 |
-| Static IR drop | at most 3% per rail | 2.35% (16.5 mV), passes | same run, on the routed database before the ECO; also passes on the ECO database |
-| DRC | no class of error beyond a stock block's | not run on the flow of commit 19e44b5; the ECO database fails sign-off's routing check (1,108 violations left by the ECO's route), the database before it passes | same run |
-| Coverage | 90% of lines and branches | 99.77% lines, 99.15% branches | `make coverage THREADS=3`, commit d2a7410 (RTL of commit 0aa42fd); passes in the whole run of the first full pass |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (the two survivors can change no port, `runs/mutants.rst`) | `make mutants THREADS=3`, commit d2a7410 (RTL of commit 0aa42fd); 28 of 30 in the whole `signoff run --record`, flow of commit d6e1b43 |
+| Insertion delay | 350 ps (420 ps on `clk_axi`) | `clk` 267.3 to 325.7 ps at SS, 164.0 to 236.3 ps at FF; `clk_axi` up to 283.7 ps at SS | `scripts/check_clocks.tcl` with the final SPEF, same flow |
+| Skew | 80 ps | 58.4 ps at SS, 72.3 ps at FF | same run |
+| SLVT share | at most 35% of cells | 1.5% (1,045 of 68,093 logic cells) | `scripts/check_final.tcl`, same flow |
+| Static IR drop | at most 3% per rail | 2.29% (16.0 mV) on VDD, 2.35% (16.4 mV) on VSS | whole `signoff run --record` on the final database, flow of commit 59e54a3 (runs/third-full-pass.rst) |
+| DRC, LVS, routing | no class of error beyond a stock block's | pass (DRC on 102 of 507 windows) | same run |
+| Power | | 132.79 mW on the workload at 889 ps | same run |
+| Coverage | 90% of lines and branches | 99.77% lines, 99.15% branches | same run |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (survivors argued in `runs/mutants.rst`) | same run |
 | Protocol models | no error | message model 18.9 million states, checker model 4.9 million (freeing IDs as the RTL does), no error; all ten planted faults caught | `make model THREADS=2` and `make model-faults THREADS=2`, commit b3885a2 |
 
 The runs behind these figures are described in `runs/`, with the table of
@@ -108,7 +121,7 @@ Other targets:
 | `make place` | the flow through detailed placement, into `build/flow` |
 | `make finish`, `make gds` | the flow on to scan stitching, the clock tree, repair, routing, fill and the final views (`final.odb`, `final.def`, `final.v`, `final.spef`), and the GDS with the SRAMs as black boxes |
 | `make views` | the hand-off views in `build/views` from the final database (below); on a database copied from another build folder, add `-o build/flow/final.odb` so that make takes it as it is |
-| `make signoff` | the whole flow from a clean checkout, the whole `signoff run` and every own check below; it takes hours and runs outside CI |
+| `make signoff` | the whole flow from a clean checkout, the whole `signoff run` and every own check below; it takes hours and runs outside CI; `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv` |
 | `make own-checks` | the own checks on the final design, each also run against its bad input by `make check-final-cases` |
 | `make image` | the layout picture of the placed database |
 | `make bench`, `make coverage`, `make mutants` | the function checks of `signoff` alone |
@@ -172,41 +185,37 @@ the stations, layers and latency of each stage-group port are in the
 
 ## Open items and known weaknesses
 
-- The block is not signed off. The latest figures come from the flow of
-  commit 19e44b5 and five of sign-off's checks (runs/second-full-pass.rst).
-  Later commits merge a clock tree that routes its trunk alone on M6 and M7
-  (judged only on its stage's global routes, runs/clock-trunk.rst) and one
-  undo bank select register per bank (function checks only). The later stages
-  still route the whole design with M4 to M7 for clocks, which can take the
-  trunk back to M4 and M5. Neither change has been run through the full flow.
-
 - The design is not signed off. `signoff/pending` lists every check that
-  has not passed, with its figure and cause; signoff keeps one list of open
-  items, so there is no `tb/pending`.
-- Timing on the routed database misses by -156.0 ps (setup) and -104.0 ps
-  (hold at FF). The clock tree was balanced on the placement estimate, but
-  its upper nets are long at 20 ohm/um: `clknet_5_25__leaf_clk_regs`
-  carries 68 fF of wire and delays its far leaves by up to 141 ps, and the
-  routed skew is 164 ps at SS. Commit 205f352 rebuilds the tree (shorter
-  segments, double-width trunk, gates balanced again on global routes),
-  which reads 116 ps of skew at SS on its global routes; it has not been
-  routed, and it still misses both the 80 ps skew and the 350 ps insertion
-  limits, since the segment from the corner pin to the root alone takes
-  166 ps at SS. On its global routes hold improves to -45.7 ps, and the
-  worst setup path (-161.5 ps) is a 968 ps data path from the sequencer
-  into a staging header macro's address, about 180 ps longer than the
-  period allows: a logic or placement change, not a clock one.
-- The supply grid is too weak and its stacked vias break the deck: static
-  drop 8.98% at an SRAM and up to 5.4% at the standard cells in the west
-  half (134 mW), and M6.W.2 and V7.M7.EN.1 markers where the M5-to-M8 via
-  arrays span the 1.6 um M8 straps. Both need `flow/pdn.tcl` changed, which
-  reruns the flow from the grid.
-- The flow repairs slew only on global-route parasitics, and no repair or
-  ECO runs on the routed database yet (78 pins over the slew limit).
-- The flow repairs hold with the slow and fast corners loaded together,
-  which gives a divided clock the slow latency up to its divider at the fast
-  corner too, so some hold buffers on paths into `clk_axi` registers may not
-  be needed.
+  has not passed, with its latest figure and cause; signoff keeps one list
+  of open items, so there is no `tb/pending`. The setup miss comes from the
+  ECO's fallback route of the whole block, after which no repair runs; the
+  slew misses are one long placement-buffer net and the scan enable's branch
+  into port station 7, which the ECO repairs at SS only.
+- The final database was not made by one `make` from a clean checkout. The
+  flow ran in a fresh checkout on an empty build folder through detailed
+  routing at commit de850e9; the ECO stage was then changed twice and run on
+  copies of that folder's databases with their input digests (commits
+  d4beb7b and f5e9021), and its last three sessions, fill, finish and the
+  GDS were run again at commit 59e54a3 with `make -o build/flow/eco.odb`
+  (`runs/third-full-pass.rst`). A clean `make signoff` of the current commit
+  has not been run, so release 1.0 has not been made.
+- The ECO stage's incremental detailed route stops with DRT-1231 (a pin
+  without an access point) in its second iteration, at a different pin each
+  session, on pins whose nets the ECO did not change. Destroying the named
+  net's wire and mirroring its cells did not cure it on the third full pass,
+  and the stage fell back to routing the whole block again on its guides,
+  which costs about an hour.
+- The clock distribution meets its limits with a small margin at FF: on the
+  final SPEF the skew is 58.4 ps at SS and 72.3 ps at FF (limit 80 ps), and
+  the latest `clk` pin 325.7 ps at SS (limit 350 ps). The port stations at
+  the east end are the latest sinks, because their clock gates hang on a
+  165 um gate feed; the ECO made the return gate of port station 7 an ICGx2
+  to keep its registers within 44.45 ps of the mean.
+- 7,222 hold buffers (about 10% of the logic cells) were added, 6,977
+  before routing and 245 in the ECO. Most serve the return-bus port registers, whose inputs
+  have a minimum delay of 0 at the mean clock arrival while their clocks
+  arrive up to 45 ps after it, and scan links between clock leaves (2,193 of
+  11,746 links).
 - The header read reaches `wr_op`, `wr_table`, `wr_index`, `wr_mask` and
   `wr_ver` in exactly 6 cycles, the limit, counted from the cycle in which the
   read address is at the macro.
