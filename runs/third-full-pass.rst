@@ -279,3 +279,67 @@ stream's log has no such warning; the four-state check models the ICGx2;
 the bump check makes its folder. Only the ECO's last three sessions, fill,
 finish and the GDS were run again (``make -o build/flow/eco.odb gds``),
 on the ECO's routed database, whose content the fix does not change.
+
+Whole sign-off, recorded
+------------------------
+
+The same command on the rebuilt final database (commit 59e54a3), then again
+with ``signoff/pending`` holding only the open rows (commit 44fcf48), each
+with ``--record`` and about 27 minutes on 11 cores. The second run's
+verdict:
+
+.. code-block:: text
+
+   SIGNOFF OPEN tcu (not signed off): 26 passed; open: slack, electrical;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - setup -7.0 ps at SS, 2 of 25,063 endpoints; hold met at SS, TT and
+       FF in both modes (worst +5.3 ps)
+   * - electrical
+     - slew over 320 ps at 15 pins at SS and TT (worst 359.4 ps at
+       ``_095180_/A2``, driven over 106 um by ``place10769``) and 25 at FF
+       (worst 348.4 ps at the scan enable's pins in port station 7)
+   * - clocks
+     - pass: clock slew and the port registers' distance from their mean at
+       every corner
+   * - routing, drc, lvs
+     - pass: no routing violation; no marker in a judged rule on 102 of 507
+       windows; no shape of the database missing from the GDS
+   * - ir
+     - pass: 2.29% (16.0 mV) on VDD and 2.35% (16.4 mV) on VSS at
+       ``u_checker.g_way[1].u_way.u_macro``
+   * - power
+     - 132.8 mW on the workload at TT
+   * - coverage, mutants
+     - 99.77% of lines, 99.15% of branches; 29 of 30 and 18 of 20 mutants
+       caught
+   * - every other check
+     - pass
+
+``runs/signoff.csv`` holds the recorded figures. Own checks, on the rebuilt
+database (``make -k -o build/flow/eco.odb own-checks THREADS=3``): final
+layout, four-state, clocks (``clk`` 267.3 to 325.7 ps and skew 58.4 ps at SS,
+164.0 to 236.3 ps and 72.3 ps at FF), scan shift (11,746 flops, chains of
+731 to 736), latency, bumps (502 points) and the checks' bad inputs pass;
+the views check fails on the ``scan_out`` arcs of both models (up to
+10.0 ps at SS and 9.9 ps at FF from flat timing, limit 7 ps), while its LEF
+items pass. The bus plan's tables were regenerated from the same database.
+
+Not done
+--------
+
+- No repair after the ECO's whole-block route, so the 7.0 ps setup miss and
+  the slew misses stand; a second ECO round would cost another route.
+- DRT-1231 in the ECO's incremental route was not cured: destroying the
+  named net's wire and mirroring its cells moved it to another pin each
+  session.
+- A clean ``make signoff`` of one commit was not run: the stages were run as
+  this record describes.
+- The cause of the views check's ``scan_out`` difference was not looked
+  into.
