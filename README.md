@@ -12,7 +12,7 @@ SystemVerilog and built by the project's own Yosys and OpenROAD Tcl flow.
 ![The routed block, macros along the south edge](runs/final.png)
 
 The picture shows the final database of the third full pass (flow of commit
-f5e9021, RTL of commit 0c45a21): the macro row on the south edge in
+59e54a3, RTL of commit 0c45a21): the macro row on the south edge in
 data-flow order, the logic and the clock and hold buffers above it, and the
 stage-group pins along the north edge.
 
