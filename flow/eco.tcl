@@ -43,6 +43,41 @@ proc record_misses {corner} {
         $slew $capacitance]
 }
 
+# The misses at the limits in this session's corner, as a list of names; empty when it meets every limit
+proc corner_misses {} {
+    set misses {}
+    if {[sta::worst_slack -max] < 0} {
+        lappend misses setup
+    }
+    if {[sta::worst_slack -min] < 0} {
+        lappend misses hold
+    }
+    unset_case_analysis [get_ports scan_en]
+    if {[sta::max_slew_violation_count]} {
+        lappend misses slew
+    }
+    if {[sta::max_capacitance_violation_count]} {
+        lappend misses capacitance
+    }
+    set_case_analysis 0 [get_ports scan_en]
+    return $misses
+}
+
+# Repair a corner only where it misses a limit
+# The margins cover what the ECO's own route moves. A corner that meets every limit on the routed wires is left as it
+# is, so that no route follows where none is needed: on the routed database of commit 2f7fab7 the FF pass changed
+# 140 cells for its hold margin where the worst hold was +5.2 ps, and the router's first pass over those changes took
+# 46 minutes.
+proc repair_misses {corner repairs} {
+    set misses [corner_misses]
+    if {![llength $misses]} {
+        puts "ECO at $corner: no miss at the limits, no repair"
+        return
+    }
+    puts "ECO at $corner: [join $misses {, }] missed, repairing"
+    uplevel #0 [list repair_round $repairs]
+}
+
 # Stop on a miss that signoff/pending does not list
 # A miss that the pending list already carries, with its figure and cause, lets the stage go on to the final
 # database, since the release then goes out with that item open. Any other miss stops the flow here.
@@ -408,6 +443,12 @@ proc route_round {stage} {
         }
     }
     puts "$stage: $unrouted nets to route, $unguided of them without guides"
+    # Nothing changed: the routed wires stand, and the router, whose every pass visits the whole block, is not run
+    if {!$unrouted && ![llength $listed]} {
+        puts "$stage: no net to route, the router not run"
+        write_status clean
+        return
+    }
     set report $::out/reports/${stage}_drc.rpt
     file delete -force $report
     set route_log ""
@@ -483,7 +524,7 @@ switch $pass {
         # 156 ps.
         load_corner_stage $fast_from fast [list read_routed $base fast]
         report_eco ${prefix}_before_fast
-        repair_round {
+        repair_misses FF {
             repair_electrical $eco_slew_margin_percent
             repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin $fast_hold_setup_margin_ps
         }
@@ -494,7 +535,7 @@ switch $pass {
         # Repair slew, capacitance, setup and hold at SS
         load_corner_stage eco_fast slow [list read_routed $base slow]
         report_eco ${prefix}_slow_before_repair
-        repair_round {
+        repair_misses SS {
             repair_electrical $eco_slew_margin_percent
             repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -skip_buffer_removal
             repair_timing -hold -hold_margin $eco_hold_margin_ps

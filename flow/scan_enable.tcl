@@ -17,13 +17,19 @@ set enable [[$pin_buffer findITerm Y] getNet]
 set station_buffer BUFx6f_ASAP7_75t_L
 
 # Find each station's enable pins and their centre
+# A station's output registers to its stage group carry the port's name (sg<n>_wr_data and the like), not the
+# station's, and are driven from the station's buffer too. On the routed database of commit 2f7fab7 the sg7 output
+# registers were left to repair_design's tree from the pin buffer and reached 330.1 ps of slew at FF at 13 pins.
 set stations {}
 for {set station 0} {$station < 8} {incr station} {
     set pins {}
     lassign {0 0} sum_x sum_y
     foreach iterm [$enable getITerms] {
         set inst [$iterm getInst]
-        if {[string first "u_trunk.g_port\\\[$station\\\]." [$inst getName]] != 0} continue
+        set name [$inst getName]
+        if {[string first "u_trunk.g_port\\\[$station\\\]." $name] != 0 && [string first "sg${station}_" $name] != 0} {
+            continue
+        }
         lappend pins $iterm
         lassign [$inst getLocation] x y
         incr sum_x $x
@@ -40,9 +46,11 @@ set dbu [$block getDbUnitsPerMicron]
 set previous $enable
 foreach item [lsort -integer -index 1 $stations] {
     lassign $item station x y pins
+    # The buffer and its net are named apart: with one name for both, a SPEF node of the net (scan_en_station_0:815)
+    # reads as a pin of the buffer, and the parasitics' reader dropped such nodes (STA-1652) on commit 2f7fab7.
     set name scan_en_station_$station
     set net [odb::dbNet_create $block $name]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $station_buffer] $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $station_buffer] scan_en_buffer_$station]
     [$buffer findITerm A] connect $previous
     [$buffer findITerm Y] connect $net
     foreach iterm $pins {
@@ -51,7 +59,7 @@ foreach item [lsort -integer -index 1 $stations] {
     }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    puts [format "Scan enable: %s at (%.1f, %.1f) um drives %d pins of port station %d" $name \
+    puts [format "Scan enable: %s at (%.1f, %.1f) um drives %d pins of port station %d" [$buffer getName] \
         [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [llength $pins] $station]
     set previous $net
 }
