@@ -1039,6 +1039,11 @@ ECO, which read extracted wires, keep the constraints' derate.
    * - Hold, ECO
      - 10 ps
      - left hold met at every corner on the third full pass (+5.3 ps)
+   * - When the ECO repairs
+     - a miss
+     - a corner whose routed wires meet every limit (setup, hold, slew,
+       capacitance) is not repaired, so no route follows; the ECO margins
+       apply only to a corner that misses (from commit ca5fc4e)
    * - Slew and capacitance
      - 20% (5% in the ECO)
      - routed slews reached 359.4 ps at SS against 320 ps (12% over) on
@@ -1131,7 +1136,18 @@ station's enable pins and the next station's buffer, and ``repair_design``
 builds the tree below each one and the rest of the block's enable tree. The
 enable is constant in both modes, so its delay does not matter, only its
 slew. Left to ``repair_design`` alone, the branch into port station 7 reached
-348.4 ps at FF on the third full pass, against 320 ps.
+348.4 ps at FF on the third full pass, against 320 ps. A station's output
+registers to its stage group are named after their ports (``sg7_wr_data``,
+``sg7_wr_mask`` and the rest of the group's outputs), and are on the same
+station buffer from commit ca5fc4e: on the routed database of commit 2f7fab7
+they were still on ``repair_design``'s tree from the pin buffer, where a
+``BUFx16f`` drove 51 of them at the east end and 13 reached up to 330.1 ps at
+FF. From that commit each station buffer drives 313 enable pins (482 at
+stations 0 and 4), read at placement on a copy of that run's globally placed
+database. The buffers are named ``scan_en_buffer_<n>`` and their nets
+``scan_en_station_<n>``: with one name for both, a SPEF node of the net reads
+as a pin of the buffer, and the parasitics reader dropped those nodes
+(STA-1652) when the ECO read that run's SPEF.
 
 Once the clock tree is built, the repair stage (``flow/cts.tcl``) relinks
 each half band so that the flops of one clock leaf follow each other, leaves
