@@ -462,3 +462,145 @@ routed incrementally. It reached 10% of the first pass in 9 minutes with no
 violation and no DRT-1231, and then stopped at its 20 GB address-space limit
 (set so that it could not starve the attempt's own ECO beside it), so it
 decided nothing.
+
+The back end on the second attempt's routed database
+----------------------------------------------------
+
+To try the stages after the ECO before a release run reaches them, the
+second attempt's routed database was copied in as the ECO's output, in a
+fresh clone of commit ca5fc4e with an empty build folder, and
+``make -k -o build/flow/eco.odb views own-checks THREADS=4`` ran fill,
+finish, the GDS, the views and the own checks on it (about 40 minutes,
+beside the third attempt's first stages). The database has no ECO, and its
+station enable buffers carry the names of the flow before commit ca5fc4e.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own check
+     - Result
+   * - final layout
+     - pass: utilization 53.5%, density, SLVT share 1.5%, pin order
+   * - clocks
+     - pass: skew over both clocks 73.0 ps at SS and 76.2 ps at FF (limit
+       80 ps), insertion 162.9 to 239.1 ps at FF
+   * - latency, bumps
+     - pass
+   * - four-state simulation (``xcheck``)
+     - fail: Icarus Verilog stops on ``scan_en_station_0`` to ``_7``, each
+       declared as a net and as an instance
+   * - scan shift
+     - fail: Verilator stops on the same names ("Instance has the same name
+       as variable")
+   * - views, LEF parts and FF
+     - pass; at FF the model's port slacks are within 4.6 ps of flat timing
+       (11,020 compared); the ``scan_out`` arcs, 10 ps off on the third
+       full pass, are no longer among the differences at either corner
+   * - views, SS
+     - fail: 12 slacks of ``sg0_rtn_data`` inputs, rise only, 7.0 to 8.5 ps
+       off (limit 7 ps)
+   * - bad inputs of the final and views checks
+     - every bad input rejected, except the three whose own checks could not
+       compile the netlist (above)
+
+The station enable buffers were created with the names of their nets. The
+netlist then declares each name twice, which both simulators refuse, and
+the SPEF names both in its name map, so the parasitics reader reads the
+net's nodes (``scan_en_station_0:815``) as pins of the buffer and drops them
+(STA-1652, over 1,000 warnings on the ECO's reading of that SPEF). Commit
+ca5fc4e names the buffers ``scan_en_buffer_<n>``; the third attempt is the
+first run with it.
+
+At SS the model times ``sg0_rtn_data[107]`` rising 8.4 ps more kindly than
+flat timing (setup 947.7 ps against 939.3 ps; hold -100.7 against -92.7 ps).
+In the flat netlist the port drives a hold buffer (``BUFx2``) in the middle
+of the 24 fF of wire to the input buffer, and that buffer's output slew is
+99 ps. The comparison's ``BUFx4`` driver reaches the port 3.2 ps later into
+the routed wire than into the model's lumped pin capacitance (26.1 against
+22.9 ps), and the model's arc, taken at the driver's slew, is 5.2 ps shorter
+than the flat path from the port. Both parts point at the same cause: a weak
+hold buffer on the port's own wire makes the path sensitive to the input
+slew, which the model's table reproduces only in part. This was read on one
+port; the other eleven were not opened.
+
+The sg7 enable pins and the ECO's slew repair
+---------------------------------------------
+
+On the second attempt's database at FF, after the ECO's clock pass, the
+enable reaches ``sg7_wr_data[42]`` through a chain of 27 buffers of the
+slew repair (``BUFx16f`` and ``BUFx24``, each driving 40 to 68 loads and the
+next one), 2.47 ns after the pin. The last one drives 51 loads through a net
+with 13.1 fF of wire and 5,012 ohm of resistance in its extracted SPEF, 382
+ohm per fF against 186 for the estimate's signal wire (median over the
+block's 13,147 nets above 2 fF: 166; 90th percentile: 381). Its output slew
+is 14.8 ps and the far pins' 330.1 ps. With that session's parasitics,
+``repair_design -verbose`` reported 2 slew violations and inserted 4
+buffers on 6 nets, none of them on this net, while the timer counted the 13
+violations before and after. So the ECO's repair does not see the slew that
+the extracted wire gives these pins; how the repair weighs a net's
+parasitics was not read in its source. From commit ca5fc4e these registers
+hang on their station's enable buffer, so this net no longer exists.
+
+Third attempt: commit ca5fc4e
+=============================
+
+Commit ca5fc4e puts each stage group's output registers on their port
+station's enable buffer (313 enable pins per station buffer, 482 at
+stations 0 and 4), names the station buffers apart from their nets, lets
+the ECO repair a corner only where it misses a limit, and skips the router
+when no net lost its wire. It was started as the release run 7 minutes into
+a session, on the same machine as the second attempt: one
+``make signoff SIGNOFF_ARGS=--record THREADS=14`` in a fresh clone, with an
+empty build folder and an empty home folder.
+
+.. list-table:: Stages of the third attempt (flow's own figures, timing at SS unless the row says FF)
+   :header-rows: 1
+
+   * - Stage
+     - Setup (ps)
+     - Hold (ps)
+     - Time
+     - Notes
+   * - synthesis
+     -
+     -
+     - 1.4 min
+     - 57,813 cells
+   * - global placement
+     - +9.4
+     -
+     - 7.5 min
+     -
+   * - detailed placement
+     - +11.1
+     -
+     - 4.9 min
+     - 23,790 um2, 51%
+   * - scan stitch
+     - +11.7
+     -
+     - 10.4 min
+     -
+   * - clock tree
+     -
+     -
+     - 22.5 min
+     -
+   * - tree repair
+     - +10.6
+     - +16.9 at SS, +7.5 at FF
+     - 10.8 min
+     -
+   * - global route
+     - +9.7
+     - +12.4 at SS, +6.1 at FF
+     - 47.6 min
+     -
+   * - detailed route
+     -
+     -
+     -
+     - first pass 29 minutes (27,001 violations), second 38 minutes (4,936)
+
+Stage times include the back-end trial above, which ran beside the first
+stages.
