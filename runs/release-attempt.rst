@@ -513,9 +513,9 @@ first run with it.
 
 At SS the model times ``sg0_rtn_data[107]`` rising 8.4 ps more kindly than
 flat timing (setup 947.7 ps against 939.3 ps; hold -100.7 against -92.7 ps).
-In the flat netlist the port drives a hold buffer (``BUFx2``) in the middle
-of the 24 fF of wire to the input buffer, and that buffer's output slew is
-99 ps. The comparison's ``BUFx4`` driver reaches the port 3.2 ps later into
+In the flat netlist the port drives a hold buffer (``BUFx2``) part-way
+along its wire to the input buffer (12 fF of load on each side), and that
+buffer's output slew is 99 ps. The comparison's ``BUFx4`` driver reaches the port 3.2 ps later into
 the routed wire than into the model's lumped pin capacitance (26.1 against
 22.9 ps), and the model's arc, taken at the driver's slew, is 5.2 ps shorter
 than the flat path from the port. Both parts point at the same cause: a weak
