@@ -599,8 +599,133 @@ empty build folder and an empty home folder.
    * - detailed route
      -
      -
+     - 137.3 min
+     - no violation in the router's report (first pass 29 minutes and 27,001
+       violations, second 38 minutes and 4,936)
+   * - ECO, extract
+     - -9.7
+     - +13.5 at SS
      -
-     - first pass 29 minutes (27,001 violations), second 38 minutes (4,936)
+     - 18 slew violations at SS
+   * - ECO, clock pass at TT
+     -
+     -
+     -
+     - clock pin slew up to 82.2 ps, 2 pins over 50 ps; two leaf buffers
+       moved 2.4 and 4.0 um, the return gate of port station 7 made an
+       ICGx2; 3 cells
+   * - ECO, FF pass
+     - +179.1 at FF
+     - +1.8 at FF before, +10.0 after
+     -
+     - 57 slew violations before and after (repair_design found 7); 120
+       cells, 150 nets
+   * - ECO, SS pass
+     - -4.8 before, +13.1 after
+     - +14.0 at SS
+     -
+     - 18 slew violations before and after (repair_design found 6); 8 cells
+   * - ECO, incremental route
+     -
+     -
+     - 56 min
+     - 233 nets; first pass 23 minutes (1,268 violations), second 26
+       minutes (432); stopped with DRT-1231 a minute into the third
 
 Stage times include the back-end trial above, which ran beside the first
-stages.
+stages. Global route took 47.6 minutes at 14 threads against 41.2 at 10 on
+the second attempt; detailed route 137.3 against 175.5.
+
+The slew misses after the ECO's repairs are all scan-enable pins. At SS they
+are 18 output registers of port station 7 (``out_data``, up to 326.6 ps); at
+FF the same registers up to 341.1 ps, 18 ``sg6_wr_data`` registers, the
+enable pins of port stations 5 and 6, and the input of port station 7's
+enable buffer. Moving the stage groups' output registers onto their station's
+buffer took the misses off the ``sg7`` registers and put them on the
+stations' own trees, which ``repair_design`` builds below each station
+buffer on the estimate; as on the second attempt, the ECO's repair does not
+act on them.
+
+The route stopped with:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_checker.u_filter.bank0_q\[486\]$_DFF_P_/SE does not have access point
+
+an enable pin on one of ``repair_design``'s enable nets (``net15316``), as
+the first of the first attempt's three stops was (an enable pin of port
+station 6). The whole-block route on the guides then started. With the
+second round's repair and route still to come and the GDS and sign-off
+after them, the run could not end within the session, so it was stopped
+16 minutes into that route, 5 hours 19 minutes after its start. Fill, the
+GDS, sign-off, the views and the own checks were not run on this commit.
+
+Three attempts at the slew class
+--------------------------------
+
+The slew misses at the scan-enable pins have now had three attempts at the
+routed database:
+
+1. Commit b86f4ce: one buffer per port station, a 20% slew margin and a
+   100 um wire limit before routing, repair at FF. No pin broke the slew
+   or capacitance limit on the routed database.
+2. Commit 2f7fab7 (the same flow, leaf buffers of the clock centred): 13
+   pins at FF, up to 330.1 ps, on the ``sg7`` output registers on
+   ``repair_design``'s tree from the pin buffer.
+3. Commit ca5fc4e (those registers on their station's buffer): 18 pins at
+   SS, up to 326.6 ps, and 57 at FF, up to 341.1 ps, on the stations' own
+   trees.
+
+Each time the ECO's ``repair_design`` left the misses as they were. The
+cause found is that the enable trees are built by the repair on the
+placement estimate, while their routed nets come out with up to twice its
+resistance per unit of capacitance (section "The sg7 enable pins and the
+ECO's slew repair"), and the ECO's repair does not see the extracted slew.
+The next flow builds the enable tree to its leaves by script (below), so
+that no enable pin hangs on a net that the repair sized on the estimate.
+
+The enable tree to its leaves
+-----------------------------
+
+``flow/scan_enable.tcl`` now builds the enable tree down to leaf buffers:
+each station buffer drives only the next station's buffer and a root buffer
+(``BUFx12f``) beside it, the root drives the station's leaf buffers
+(``BUFx4f``), and every enable pin of the block, in the stations and
+outside them, hangs on a leaf buffer that drives at most 24 pins of one
+compact group (halved across the longer side until small enough), placed at
+their centre. ``repair_design`` builds only the tree from the pin buffer to
+the 512 leaves outside the stations. It was judged at detailed placement
+only: the place stage was run on a copy of the third attempt's globally
+placed database, and the slews of every enable pin (scan flops and clock
+gates) and of the script's buffer inputs were read on the placement
+estimate and again with twice the estimate's wire resistance, the ratio
+that the sg7 net of the second attempt was extracted with. The third
+attempt's own placed database was read the same way.
+
+.. list-table:: Enable slews at detailed placement (pins over 100 ps, worst)
+   :header-rows: 1
+
+   * - Reading
+     - Third attempt (station buffers)
+     - Leaf tree
+   * - Estimate, FF
+     - 1,437 pins; 24 over 256 ps; worst 264.2 ps
+     - 220 pins; none over 256 ps; worst 203.1 ps
+   * - Twice the resistance, FF
+     - 5,381 pins; 78 over 320 ps; worst 504.4 ps
+     - 393 pins; 34 over 320 ps; worst 375.4 ps
+   * - Estimate, SS
+     -
+     - 292 pins; none over 256 ps; worst 221.6 ps
+   * - Twice the resistance, SS
+     -
+     - 527 pins; 30 over 320 ps; worst 375.9 ps
+
+The worst pins left are the clock gate and ``sg7_wr_op`` registers of port
+station 7, whose leaf group spans more than its neighbours, and the inputs
+of the easternmost block leaves (``scan_en_leaf_buffer_block_509`` and
+``_510``, 191.5 ps on the estimate at FF and 368.4 ps with twice the
+resistance), which hang on ``repair_design``'s upper tree. The 256 ps is
+the limit less the placement repair's 20% margin. With twice the
+resistance the leaf tree still breaks 320 ps at 34 pins, so it is not yet
+shown to close the class; it has not been routed.
