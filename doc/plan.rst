@@ -1130,24 +1130,32 @@ of wire to the pin, the model's ``scan_out`` arcs were up to 10 ps off flat
 timing.
 
 The scan enable is distributed from its pin buffer on the west edge east
-along the port-station band (``flow/scan_enable.tcl``). One ``BUFx6f`` per
-port station, placed at the centre of that station's scan flops, drives the
-station's enable pins and the next station's buffer, and ``repair_design``
-builds the tree below each one and the rest of the block's enable tree. The
-enable is constant in both modes, so its delay does not matter, only its
-slew. Left to ``repair_design`` alone, the branch into port station 7 reached
-348.4 ps at FF on the third full pass, against 320 ps. A station's output
-registers to its stage group are named after their ports (``sg7_wr_data``,
-``sg7_wr_mask`` and the rest of the group's outputs), and are on the same
-station buffer from commit ca5fc4e: on the routed database of commit 2f7fab7
-they were still on ``repair_design``'s tree from the pin buffer, where a
-``BUFx16f`` drove 51 of them at the east end and 13 reached up to 330.1 ps at
-FF. From that commit each station buffer drives 313 enable pins (482 at
-stations 0 and 4), read at placement on a copy of that run's globally placed
-database. The buffers are named ``scan_en_buffer_<n>`` and their nets
-``scan_en_station_<n>``: with one name for both, a SPEF node of the net reads
-as a pin of the buffer, and the parasitics reader dropped those nodes
-(STA-1652) when the ECO read that run's SPEF.
+along the port-station band (``flow/scan_enable.tcl``), and the script builds
+the tree down to leaf buffers, so that no enable pin hangs on a net that a
+repair sized on the placement estimate. One ``BUFx6f`` per port station,
+placed at the centre of that station's scan flops, drives the next station's
+buffer and a ``BUFx12f`` root beside it. The root drives the station's leaf
+buffers (``BUFx4f``), each driving at most 24 enable pins of one compact
+group (halved across the longer side until small enough) and placed at their
+centre. A station's output registers to its stage group are named after
+their ports (``sg7_wr_data`` and the rest of the group's outputs) and belong
+to that station. The block's other enable pins are grouped under 512 leaf
+buffers the same way, and ``repair_design`` builds only the tree from the
+pin buffer to those leaves. The enable is constant in both modes, so its
+delay does not matter, only its slew. Buffers and nets are named apart
+(``scan_en_buffer_<n>`` on ``scan_en_station_<n>``, and so on): with one name
+for both, the netlist declared the name twice, which both simulators refuse,
+and the SPEF's nodes of the net read as pins of the buffer.
+
+The enable nets need this because the repair judges them on the estimate,
+while one of them was extracted with twice the estimate's resistance per
+unit of capacitance (382 against 186 ohm per fF), and the ECO's repair did
+not act on the slew misses that this gave on three routed databases (the run
+record "Release attempts", section "Three attempts at the slew class"). At detailed
+placement the worst enable slew at FF reads 203.1 ps on the estimate and
+375.4 ps with twice its resistance (264.2 and 504.4 ps with station buffers
+alone); the 34 pins still over 320 ps in the second reading are at port
+station 7's operand gate and the easternmost block leaves.
 
 Once the clock tree is built, the repair stage (``flow/cts.tcl``) relinks
 each half band so that the flops of one clock leaf follow each other, leaves

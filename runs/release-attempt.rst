@@ -1,5 +1,9 @@
-Release attempt: the run of commit b86f4ce
-==========================================
+Release attempts
+================
+
+Three clean ``make signoff`` runs were started as the release run, of
+commits b86f4ce, 2f7fab7 and ca5fc4e; none reached its GDS. The first is
+described from here to the section "Second attempt: commit 2f7fab7".
 
 The release run is one ``make signoff SIGNOFF_ARGS=--record THREADS=10`` of
 commit b86f4ce, in a fresh clone with an empty build folder and an empty

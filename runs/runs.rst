@@ -321,3 +321,21 @@ with it.
      - not read
      - 0 in the router's report
      - 23,793 (placement)
+   * - third release attempt, routed database, the flow's extraction before the ECO (release-attempt.rst, section "Third attempt")
+     - ca5fc4e
+     - detailed route (137 minutes at 14 threads); stopped in the ECO's whole-block route after DRT-1231
+     - -9.7
+     - -14.5
+     - +13.5 at SS, +1.8 at FF
+     - not read
+     - 0 in the router's report
+     - 23,790 (placement)
+   * - enable tree built to its leaves, detailed placement on the third attempt's global placement (release-attempt.rst, section "The enable tree to its leaves")
+     - 24713b8
+     - detailed placement
+     - +9.4
+     - 0.0
+     -
+     -
+     -
+     - 23,800

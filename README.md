@@ -42,6 +42,16 @@ attempt"). On its routed database the flow's report read clock-pin slew at
 TT up to 67.2 ps (104.1 ps on the first attempt), and the ECO's repairs
 changed 152 cells (311 on the first attempt).
 
+A third clean `make signoff`, of commit ca5fc4e, ran on the same machine at
+14 threads (detailed route 137 minutes) and was stopped in its ECO, 5 hours
+19 minutes after its start (same record, section "Third attempt"). Its ECO
+repaired setup from -9.7 ps to +13.1 ps at SS, but its incremental route
+stopped with DRT-1231 at a scan-enable pin in the router's third pass, and
+the flow's reports still listed 18 scan-enable pins over the slew limit at
+SS and 57 at FF, on the trees that `repair_design` built below the station
+buffers. From commit 24713b8 the enable tree is built by script down to
+leaf buffers of at most 24 pins; it has been judged at placement only.
+
 Three full passes took the RTL from synthesis to the GDS
 (`runs/first-full-pass.rst`, `runs/second-full-pass.rst`,
 `runs/third-full-pass.rst`). Between them the clock distribution was built
@@ -207,17 +217,34 @@ the stations, layers and latency of each stage-group port are in the
   setup and hold in both modes at every corner (setup +3.0 ps at SS, hold
   +5.2 ps at FF), and its electrical check finds 13 scan-enable pins of the
   `sg7` output registers at up to 330.1 ps at FF (limit 320 ps), on the
-  enable tree's branch from the west pin to the east end. The ECO's repair at
-  FF left them as they were; the cause has not been found.
+  enable tree's branch from the west pin to the east end. On that of commit
+  ca5fc4e the flow reads 18 scan-enable pins over the limit at SS and 57 at
+  FF after its ECO. In all three release attempts the ECO's `repair_design`
+  left these misses as they were: it found 2 and 7 slew violations where the
+  timer, reading the extracted SPEF, counted 13 and 57. One such enable net
+  was extracted with twice the estimate's resistance per unit of
+  capacitance. The enable tree is now built by script to its leaves (see the
+  design plan's scan section); at placement it still breaks 320 ps at 34
+  pins when read with twice the estimate's resistance, and it has not been
+  routed.
+- The Liberty views have not been checked on a final database of the
+  current flow. The back end run on the routed database of commit 2f7fab7
+  (no ECO) passed the views check at FF and the LEF parts, and missed at SS
+  by up to 8.5 ps (limit 7 ps) at 12 slacks of `sg0_rtn_data`, where a hold
+  buffer on the port's own wire makes the path sensitive to input slew. The
+  same run found that the station enable buffers shared their nets' names,
+  which stopped both simulators of the own checks; commit ca5fc4e renamed
+  them.
 - Release 1.0 has not been made. Neither clean `make signoff` reached its
   GDS within a session (`runs/release-attempt.rst`): that of commit b86f4ce
   stopped with its machine after the ECO's whole-block route, and that of
   commit 2f7fab7 ran on a machine on which detailed routing took 175 minutes
-  (71 before) and was stopped in the ECO. From its stage times the whole run
-  would take about eight hours there on 10 threads, longer than a session
-  can hold; it must be
-  started at the very start of one, on the faster kind of machine or with
-  more threads.
+  (71 before) and was stopped in the ECO, and that of commit ca5fc4e, at 14
+  threads on the same machine, was stopped in the ECO's whole-block route
+  after 5 hours 19 minutes. A run whose ECO falls back to the whole-block
+  route does not fit a session on this machine; it must be started at the
+  very start of one, on the faster kind of machine, or with an ECO that
+  routes incrementally to the end.
 - The ECO stage's incremental detailed route stopped with DRT-1231 (a pin
   without an access point) in each of six sessions on the third full pass
   and the first release attempt, at a different pin each time, in most cases
