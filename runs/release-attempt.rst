@@ -658,7 +658,12 @@ The route stopped with:
 
 an enable pin on one of ``repair_design``'s enable nets (``net15316``), as
 the first of the first attempt's three stops was (an enable pin of port
-station 6). The whole-block route on the guides then started. With the
+station 6). Of the four pins named by DRT-1231 in the release attempts,
+three are scan-enable pins and one a scan input, all on scan flops; the
+enable nets are the block's largest signal nets (40 to 68 loads each on the
+second attempt's database), whose wires cross many of the router's worker
+boxes. That fits the reading of the router's source above, and it is one
+more reason to keep each enable net small; it was not tested. The whole-block route on the guides then started. With the
 second round's repair and route still to come and the GDS and sign-off
 after them, the run could not end within the session, so it was stopped
 16 minutes into that route, 5 hours 19 minutes after its start. Fill, the
@@ -733,3 +738,9 @@ resistance), which hang on ``repair_design``'s upper tree. The 256 ps is
 the limit less the placement repair's 20% margin. With twice the
 resistance the leaf tree still breaks 320 ps at 34 pins, so it is not yet
 shown to close the class; it has not been routed.
+
+For the views' miss at SS, a candidate is to keep hold buffers off the
+wire between each input port and its port buffer (for instance by marking
+those nets untouchable during hold repair), so that the port's own wire
+sees only the port buffer and the hold buffers hang on the port buffer's
+strong output. It has not been tried.
