@@ -660,7 +660,7 @@ an enable pin on one of ``repair_design``'s enable nets (``net15316``), as
 the first of the first attempt's three stops was (an enable pin of port
 station 6). Of the four pins named by DRT-1231 in the release attempts,
 three are scan-enable pins and one a scan input, all on scan flops; the
-enable nets are the block's largest signal nets (40 to 68 loads each on the
+enable nets are among the block's largest signal nets (up to 68 loads each on the
 second attempt's database), whose wires cross many of the router's worker
 boxes. That fits the reading of the router's source above, and it is one
 more reason to keep each enable net small; it was not tested. The whole-block route on the guides then started. With the
