@@ -744,3 +744,11 @@ wire between each input port and its port buffer (for instance by marking
 those nets untouchable during hold repair), so that the port's own wire
 sees only the port buffer and the hold buffers hang on the port buffer's
 strong output. It has not been tried.
+
+On the third attempt's own global routes (commit ca5fc4e), read the same way
+at FF with the global routes' layer RC, no enable pin is over 320 ps
+(worst 254.2 ps, at a header-pool register, just under the limit less the
+20% margin), and with twice the layers' resistance 1,155 are. The routed
+database then had 57 over the limit at FF. The estimate at global route is
+therefore kinder than the extracted wires on these nets, and twice the
+resistance is harsher; the routed count lies between the two readings.
