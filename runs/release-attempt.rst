@@ -752,3 +752,41 @@ at FF with the global routes' layer RC, no enable pin is over 320 ps
 database then had 57 over the limit at FF. The estimate at global route is
 therefore kinder than the extracted wires on these nets, and twice the
 resistance is harsher; the routed count lies between the two readings.
+
+The leaf tree to global route
+-----------------------------
+
+The flow of commit 24713b8 was run from detailed placement to global route
+(``make global_route THREADS=14``) in a fresh clone whose build folder held
+copies of the third attempt's databases up to global placement, which the
+change does not touch.
+
+.. list-table:: Leaf tree against the third attempt (flow's own figures, timing at SS unless the row says FF)
+   :header-rows: 1
+
+   * - Stage
+     - Third attempt (ca5fc4e)
+     - Leaf tree (24713b8)
+   * - detailed placement, setup
+     - +11.1 ps
+     - +9.4 ps
+   * - scan stitch, setup
+     - +11.7 ps
+     - +0.8 ps (worst path into the undo log's bank 3 macro)
+   * - tree repair, setup; hold at SS and FF
+     - +10.6 ps; +16.9 ps, +7.5 ps
+     - +10.2 ps; +12.8 ps, +9.1 ps
+   * - global route, setup; hold at SS and FF
+     - +9.7 ps; +12.4 ps, +6.1 ps
+     - +9.4 ps; +16.6 ps, +8.1 ps
+   * - hold buffers (tree repair, global route)
+     -
+     - 6,801 and 579
+   * - stage times (tree, repair, global route)
+     - 22.5, 10.8, 47.6 min
+     - 14.2, 8.2, 36.7 min
+
+The stitch figure is on ideal clocks before the tree and its repair; the
+setup and hold after them are level with the third attempt's. The slower
+times of the third attempt's first stages include the back-end trial that
+ran beside them.
