@@ -790,3 +790,11 @@ The stitch figure is on ideal clocks before the tree and its repair; the
 setup and hold after them are level with the third attempt's. The slower
 times of the third attempt's first stages include the back-end trial that
 ran beside them.
+
+Read on the global routes at FF as for the third attempt above, the leaf
+tree has 312 enable pins over 100 ps (7,127 on the third attempt) and none
+over 320 ps (worst 245.3 ps); with twice the layers' resistance, 118 over
+320 ps (1,155), worst 441.7 ps (450.6 ps). The worst pins are now the inputs
+of the easternmost block leaves (``scan_en_leaf_buffer_block_511``), on the
+upper tree that ``repair_design`` builds; the count is the enable pins of
+scan flops and clock gates and the inputs of the script's buffers.
