@@ -63,6 +63,16 @@ proc corner_misses {} {
     return $misses
 }
 
+# Repair setup by threshold swaps alone
+# A swap keeps the cell's wires, so setup met by swaps needs no route. The route is most of the ECO's time: on the
+# third release attempt (commit ca5fc4e) each pass of the incremental route over 233 nets took 23 to 26 minutes.
+proc repair_setup_by_swaps {} {
+    set before [sta::worst_slack -max]
+    repair_timing -setup -sequence vt_swap -setup_margin $::eco_setup_margin_ps -repair_tns 100 -skip_pin_swap \
+        -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
+    puts [format "ECO: setup by threshold swaps %.1f ps to %.1f ps" $before [sta::worst_slack -max]]
+}
+
 # Repair a corner only where it misses a limit
 # The margins cover what the ECO's own route moves. A corner that meets every limit on the routed wires is left as it
 # is, so that no route follows where none is needed: on the routed database of commit 2f7fab7 the FF pass changed
@@ -325,10 +335,23 @@ proc snapshot {} {
     return $state
 }
 
+# Whether a cell's change is a threshold swap alone
+# The kit's three threshold flavours of a cell have one layout but for the implant layers, so a cell that changed
+# only its flavour, in its place and on its nets, keeps its wires.
+proc threshold_swap {before after} {
+    set pattern {^(.+)_ASAP7_75t_(L|R|SL)$}
+    if {[lrange $before 1 3] ne [lrange $after 1 3] || ![regexp $pattern [lindex $before 0] -> base_before] || \
+            ![regexp $pattern [lindex $after 0] -> base_after]} {
+        return 0
+    }
+    return [expr {$base_before eq $base_after}]
+}
+
 # Repair, legalize and give the changed nets guides
-# Every cell that the repair did not touch is locked while the new and changed ones are legalized, so that only
-# those move. The wires of every net on a new, changed or removed cell are destroyed, and the incremental global
-# route gives those nets guides, so the detailed router routes them and leaves the other wires in place.
+# Every cell that the repair did not touch, or changed by a threshold swap alone, is locked while the new and
+# changed ones are legalized, so that only those move. The wires of every net on a new, changed or removed cell are
+# destroyed, and the incremental global route gives those nets guides, so the detailed router routes them and leaves
+# the other wires in place.
 proc repair_round {repairs} {
     set block [ord::get_db_block]
     set before [snapshot]
@@ -339,8 +362,14 @@ proc repair_round {repairs} {
     # Lock the cells that the repair left alone
     set after [snapshot]
     set changed [dict create]
+    set swapped 0
     dict for {name record} $after {
-        if {![dict exists $before $name] || [lrange [dict get $before $name] 0 3] ne [lrange $record 0 3]} {
+        if {[dict exists $before $name] && [lrange [dict get $before $name] 0 3] ne [lrange $record 0 3] && \
+                [threshold_swap [dict get $before $name] $record]} {
+            incr swapped
+        }
+        if {![dict exists $before $name] || ([lrange [dict get $before $name] 0 3] ne [lrange $record 0 3] && \
+                ![threshold_swap [dict get $before $name] $record])} {
             dict set changed $name 1
         } elseif {[lindex $record 4] ni {NONE UNPLACED}} {
             [$block findInst $name] setPlacementStatus LOCKED
@@ -383,7 +412,8 @@ proc repair_round {repairs} {
             incr destroyed
         }
     }
-    puts "ECO: [dict size $changed] new or changed cells, $removed removed, wires of $destroyed nets destroyed"
+    puts "ECO: [dict size $changed] new or changed cells, $removed removed, $swapped threshold swaps with their wires\
+        kept, wires of $destroyed nets destroyed"
     global_route -end_incremental -congestion_report_file $::out/reports/eco_congestion.rpt
     global_connect
 }
@@ -524,9 +554,13 @@ switch $pass {
         # 156 ps.
         load_corner_stage $fast_from fast [list read_routed $base fast]
         report_eco ${prefix}_before_fast
+        # Hold is repaired, to its margin, only where it misses: on the routed database of commit ca5fc4e the
+        # margin repair added 120 cells where slew alone had missed.
         repair_misses FF {
             repair_electrical $eco_slew_margin_percent
-            repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin $fast_hold_setup_margin_ps
+            if {[sta::worst_slack -min] < 0} {
+                repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin $fast_hold_setup_margin_ps
+            }
         }
         report_eco ${prefix}_fast_repaired
         write_stage eco_fast
@@ -536,9 +570,12 @@ switch $pass {
         load_corner_stage eco_fast slow [list read_routed $base slow]
         report_eco ${prefix}_slow_before_repair
         repair_misses SS {
-            repair_electrical $eco_slew_margin_percent
-            repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -skip_buffer_removal
-            repair_timing -hold -hold_margin $eco_hold_margin_ps
+            repair_setup_by_swaps
+            if {[llength [corner_misses]]} {
+                repair_electrical $eco_slew_margin_percent
+                repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -skip_buffer_removal
+                repair_timing -hold -hold_margin $eco_hold_margin_ps
+            }
         }
         report_eco ${prefix}_slow_repaired
         write_stage eco_repaired
