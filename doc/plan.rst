@@ -1044,6 +1044,20 @@ ECO, which read extracted wires, keep the constraints' derate.
      - a corner whose routed wires meet every limit (setup, hold, slew,
        capacitance) is not repaired, so no route follows; the ECO margins
        apply only to a corner that misses (from commit ca5fc4e)
+   * - Setup at SS, first repair
+     - threshold swaps
+     - a swap keeps the cell's footprint, place and nets, so its wires stay
+       and no route follows; the other repairs run only where setup, hold,
+       slew or capacitance still miss after it. On the third attempt's
+       routed database (commit ca5fc4e) swaps of 4 cells took SS setup from
+       -4.8 ps to +13.1 ps, read on a scratch copy; the incremental route of
+       the full repair's 233 nets took 23 to 26 minutes a pass (from commit
+       6f5a426)
+   * - Hold at FF in the ECO
+     - a hold miss
+     - hold is repaired only where it misses, not for margin alone where
+       only slew misses; on commit ca5fc4e's routed database the margin
+       repair added 120 cells with hold met at +1.8 ps (from commit 6f5a426)
    * - Slew and capacitance
      - 20% (5% in the ECO)
      - routed slews reached 359.4 ps at SS against 320 ps (12% over) on

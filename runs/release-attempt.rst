@@ -1,8 +1,10 @@
 Release attempts
 ================
 
-Three clean ``make signoff`` runs were started as the release run, of
-commits b86f4ce, 2f7fab7 and ca5fc4e; none reached its GDS. The first is
+Four clean ``make signoff`` runs were started as the release run, of
+commits b86f4ce, 2f7fab7, ca5fc4e and 6f5a426; the first three did not reach
+their GDS, and the fourth is described in the section "Fourth attempt:
+commit 6f5a426". The first is
 described from here to the section "Second attempt: commit 2f7fab7".
 
 The release run is one ``make signoff SIGNOFF_ARGS=--record THREADS=10`` of
@@ -798,3 +800,26 @@ over 320 ps (worst 245.3 ps); with twice the layers' resistance, 118 over
 of the easternmost block leaves (``scan_en_leaf_buffer_block_511``), on the
 upper tree that ``repair_design`` builds; the count is the enable pins of
 scan flops and clock gates and the inputs of the script's buffers.
+
+A detailed route of this flow (``make detail_route THREADS=14`` in the same
+clone, started at 16:58 UTC on 2026-12-23) was lost with its machine, which
+was replaced, after about 40 minutes of the route; no figure of it was read.
+
+Fourth attempt: commit 6f5a426
+------------------------------
+
+Commit 6f5a426 is the flow of commit 24713b8 (the leaf enable tree) with two
+changes to the ECO stage: at SS, setup is first repaired by threshold swaps
+alone, and the cells so changed keep their wires, since the kit's three
+threshold flavours of a cell differ only in their implant layers (the LEF
+macros of ``NAND2x1`` in the three flavours were compared and differ only in
+those layers' obstructions); the full repair runs only where a limit still
+misses after the swaps. At FF, hold is repaired only where it misses. On a
+scratch copy of the third attempt's routed database (commit ca5fc4e), the
+SS pass with swaps first took setup from -4.8 ps to +13.1 ps by swaps of 4
+cells; its 18 slew misses then ran the full repair (2 buffers, 12 nets'
+wires destroyed). That copy was not routed.
+
+The run is ``make signoff SIGNOFF_ARGS=--record THREADS=14`` in a fresh clone
+with an empty build folder and an empty home folder, started at 17:45 UTC on
+2026-12-23 on a replacement machine of the same kind (15 cores, 47 GB).

@@ -50,7 +50,13 @@ stopped with DRT-1231 at a scan-enable pin in the router's third pass, and
 the flow's reports still listed 18 scan-enable pins over the slew limit at
 SS and 57 at FF, on the trees that `repair_design` built below the station
 buffers. From commit 24713b8 the enable tree is built by script down to
-leaf buffers of at most 24 pins; it has been judged at placement only.
+leaf buffers of at most 24 pins; it has been judged at placement and at
+global route, where no enable pin is over 320 ps at FF (same record, section
+"The leaf tree to global route"). A fourth clean `make signoff`, of commit
+6f5a426 (the leaf tree, and an ECO that repairs setup at SS by threshold
+swaps first, which keep their wires, and hold at FF only where it misses),
+was started at 17:45 UTC on 2026-12-23 (same record, section "Fourth
+attempt").
 
 Three full passes took the RTL from synthesis to the GDS
 (`runs/first-full-pass.rst`, `runs/second-full-pass.rst`,
