@@ -1046,13 +1046,18 @@ ECO, which read extracted wires, keep the constraints' derate.
        apply only to a corner that misses (from commit ca5fc4e)
    * - Setup at SS, first repair
      - threshold swaps
-     - a swap keeps the cell's footprint, place and nets, so its wires stay
-       and no route follows; the other repairs run only where setup, hold,
-       slew or capacitance still miss after it. On the third attempt's
-       routed database (commit ca5fc4e) swaps of 4 cells took SS setup from
-       -4.8 ps to +13.1 ps, read on a scratch copy; the incremental route of
-       the full repair's 233 nets took 23 to 26 minutes a pass (from commit
-       6f5a426)
+     - a swap keeps the cell's footprint, place and nets, so its wires can
+       stay and no route follows; the other repairs run only where setup,
+       hold, slew or capacitance still miss after it. One session finds the
+       swaps inside an incremental global route and writes them to a list,
+       and the next makes them on the database before any timing, because
+       the end of an incremental global route destroys the wires of the
+       nets on a swapped cell (14 swaps left 32 nets to route on commit
+       6f5a426's routed database), and the resizer's swaps outside one
+       crashed in the global router's database callback. On the whole-block
+       route of commit 6f5a426's ECO, read on a scratch copy, 14 swaps took
+       SS setup from -3.9 ps to +6.5 ps with no net left without its wires
+       (from commit 6f5a426, in two sessions from the commit after it)
    * - Hold at FF in the ECO
      - a hold miss
      - hold is repaired only where it misses, not for margin alone where

@@ -64,13 +64,68 @@ proc corner_misses {} {
 }
 
 # Repair setup by threshold swaps alone
-# A swap keeps the cell's wires, so setup met by swaps needs no route. The route is most of the ECO's time: on the
-# third release attempt (commit ca5fc4e) each pass of the incremental route over 233 nets took 23 to 26 minutes.
-proc repair_setup_by_swaps {} {
+# A swap keeps the cell's footprint, place and nets, and so its wires, when it is made on the database alone. The
+# resizer's swaps cannot be made so: outside an incremental global route the global router's database callback
+# crashed on the first swap, and inside one the route's end destroys the wires of every net on a swapped cell (on the
+# routed database of commit 6f5a426, 14 swaps left 32 nets to route). So one session finds the swaps inside an
+# incremental global route, writes them to a list and ends without writing its database, and the next applies the
+# list to the database before any timing. The route is most of the ECO's time: on the third release attempt (commit
+# ca5fc4e) each pass of the incremental route over 233 nets took 23 to 26 minutes.
+proc unwired_nets {} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getWire] eq "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getITermCount] >= 2} {
+            incr count
+        }
+    }
+    return $count
+}
+
+proc find_swaps {} {
+    set swaps {}
     set before [sta::worst_slack -max]
-    repair_timing -setup -sequence vt_swap -setup_margin $::eco_setup_margin_ps -repair_tns 100 -skip_pin_swap \
-        -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
-    puts [format "ECO: setup by threshold swaps %.1f ps to %.1f ps" $before [sta::worst_slack -max]]
+    if {[sta::worst_slack -max] < 0} {
+        set cells_before [snapshot]
+        global_route -start_incremental
+        repair_timing -setup -sequence vt_swap -setup_margin $::eco_setup_margin_ps -repair_tns 100 -skip_pin_swap \
+            -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
+        dict for {name record} [snapshot] {
+            if {![dict exists $cells_before $name]} {
+                error "ECO: the threshold swaps added cell $name"
+            }
+            set old [dict get $cells_before $name]
+            if {[lrange $old 0 3] eq [lrange $record 0 3]} continue
+            if {![threshold_swap $old $record]} {
+                error "ECO: the threshold swaps changed $name beyond its flavour"
+            }
+            lappend swaps [list $name [lindex $record 0]]
+        }
+    }
+    puts [format "ECO: setup by threshold swaps %.1f ps to %.1f ps with %d swaps, to be made on the database" $before \
+        [sta::worst_slack -max] [llength $swaps]]
+    set channel [open $::out/eco_swaps.txt w]
+    foreach swap $swaps {
+        puts $channel $swap
+    }
+    close $channel
+}
+
+proc apply_swaps {} {
+    set block [ord::get_db_block]
+    set unwired [unwired_nets]
+    set channel [open $::out/eco_swaps.txt]
+    set swaps [split [string trim [read $channel]] "\n"]
+    close $channel
+    foreach swap $swaps {
+        lassign $swap name master_name
+        set inst [$block findInst $name]
+        set master [[ord::get_db] findMaster $master_name]
+        if {$inst eq "NULL" || $master eq "NULL"} {
+            error "ECO: swap $swap names no cell or master of the database"
+        }
+        $inst swapMaster $master
+    }
+    puts "ECO: [llength $swaps] threshold swaps made, nets without wires $unwired before and [unwired_nets] after"
 }
 
 # Repair a corner only where it misses a limit
@@ -138,7 +193,7 @@ proc judge_misses {} {
 # after 10 to 25 minutes each, while the whole-block route on the guides ended with no violation.
 set eco_route_sessions 1
 if {![info exists ::env(FLOW_PASS)]} {
-    foreach pass {extract clock fast slow} {
+    foreach pass {extract clock fast slow_swaps slow} {
         run_pass flow/eco.tcl $pass
     }
     set status [route_sessions]
@@ -151,7 +206,7 @@ if {![info exists ::env(FLOW_PASS)]} {
         # The third full pass's whole-block route took setup from +3.2 ps to -7.0 ps with no repair after it.
         file copy -force $out/eco_routed.odb $out/eco_rerouted.odb
         set ::env(ECO_BASE) eco_rerouted
-        foreach pass {extract fast slow} {
+        foreach pass {extract fast slow_swaps slow} {
             run_pass flow/eco.tcl $pass
         }
         set status [route_sessions]
@@ -351,7 +406,7 @@ proc threshold_swap {before after} {
 # Every cell that the repair did not touch, or changed by a threshold swap alone, is locked while the new and
 # changed ones are legalized, so that only those move. The wires of every net on a new, changed or removed cell are
 # destroyed, and the incremental global route gives those nets guides, so the detailed router routes them and leaves
-# the other wires in place.
+# the other wires in place. The incremental global route also destroys the wires of the nets on swapped cells.
 proc repair_round {repairs} {
     set block [ord::get_db_block]
     set before [snapshot]
@@ -412,10 +467,11 @@ proc repair_round {repairs} {
             incr destroyed
         }
     }
-    puts "ECO: [dict size $changed] new or changed cells, $removed removed, $swapped threshold swaps with their wires\
-        kept, wires of $destroyed nets destroyed"
+    puts "ECO: [dict size $changed] new or changed cells, $removed removed, $swapped threshold swaps in place, wires of\
+        $destroyed nets destroyed"
     global_route -end_incremental -congestion_report_file $::out/reports/eco_congestion.rpt
     global_connect
+    puts "ECO: [unwired_nets] nets without wires after the incremental global route"
 }
 
 # Route the changed nets
@@ -565,17 +621,19 @@ switch $pass {
         report_eco ${prefix}_fast_repaired
         write_stage eco_fast
     }
-    slow {
-        # Repair slew, capacitance, setup and hold at SS
+    slow_swaps {
+        # Find the threshold swaps that repair setup at SS; this session writes no database
         load_corner_stage eco_fast slow [list read_routed $base slow]
+        find_swaps
+    }
+    slow {
+        # Make the threshold swaps, then repair slew, capacitance, setup and hold at SS
+        load_corner_stage eco_fast slow "apply_swaps; read_routed $base slow"
         report_eco ${prefix}_slow_before_repair
         repair_misses SS {
-            repair_setup_by_swaps
-            if {[llength [corner_misses]]} {
-                repair_electrical $eco_slew_margin_percent
-                repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -skip_buffer_removal
-                repair_timing -hold -hold_margin $eco_hold_margin_ps
-            }
+            repair_electrical $eco_slew_margin_percent
+            repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -skip_buffer_removal
+            repair_timing -hold -hold_margin $eco_hold_margin_ps
         }
         report_eco ${prefix}_slow_repaired
         write_stage eco_repaired
