@@ -235,7 +235,13 @@ set pass $::env(FLOW_PASS)
 # and no larger buffers below the gate: on that database at TT, the latest return register of port 7 came 40.8 ps
 # after the mean with an ICGx2 (44.6 ps as routed), 41.5 ps with an ICGx3, 42.7 ps with an ICGx4, and later with the
 # first buffer below the gate made larger, because each larger cell loads the net above it more.
+# A leaf whose loads lie in two groups with more than leaf_split_gap_um between them along one axis is split in two
+# instead: a copy of its buffer, driven from the same net, drives the group away from the buffer from that group's
+# centre. On the routed database of commit 6f5a426 the leaf clkbuf_4_9__f_clknet_tap_19 drove four header-pool
+# registers beside it and four 23 um away, whose pins read 84.2 ps at TT; the move to the centre of all eight left the
+# buffer where it was, because the legalizer put it back in the only free sites near, its own.
 set clock_pin_slew_ps 50
+set leaf_split_gap_um 10
 set port_late_ps 38
 set clock_gate_upsize {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R}
 
@@ -295,8 +301,55 @@ proc leaf_buffer {inst} {
         ![regexp {^(clk_pin_buffer|clkbuf_(trunk|rib|tap|gates)_)} [$inst getName]]}]
 }
 
-# Move the buffers of slow leaves to the centre of their loads
+# The load pins of a leaf net, each with its centre
+proc leaf_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set box [[$iterm getInst] getBBox]
+        lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    return $loads
+}
+
+# The widest gap between a leaf's loads along either axis, as {gap axis cut}: the loads on one side of cut form one
+# group
+proc leaf_gap {loads} {
+    set best {0 0 0}
+    foreach axis {1 2} {
+        set values [lsort -integer [lmap load $loads {lindex $load $axis}]]
+        for {set i 1} {$i < [llength $values]} {incr i} {
+            set gap [expr {[lindex $values $i] - [lindex $values [expr {$i - 1}]]}]
+            if {$gap > [lindex $best 0]} {
+                set best [list $gap $axis [expr {([lindex $values $i] + [lindex $values [expr {$i - 1}]]) / 2}]]
+            }
+        }
+    }
+    return $best
+}
+
+# Place a leaf buffer at the centre of some loads, and note the place for the report after legalization
+proc place_at_centre {inst loads} {
+    lassign {0 0} sum_x sum_y
+    foreach load $loads {
+        incr sum_x [lindex $load 1]
+        incr sum_y [lindex $load 2]
+    }
+    set box [$inst getBBox]
+    set x [expr {$sum_x / [llength $loads] - [$box getDX] / 2}]
+    set y [expr {$sum_y / [llength $loads] - [$box getDY] / 2}]
+    lassign [$inst getLocation] old_x old_y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    dict set ::leaf_targets [$inst getName] [list $x $y]
+    return [expr {double(abs($x - $old_x) + abs($y - $old_y)) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# Move the buffers of slow leaves to the centre of their loads, or split a leaf whose loads lie in two groups
 proc shorten_clock_leaves {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set ::leaf_targets [dict create]
     set drivers [dict create]
     foreach pin [all_registers -clock_pins] {
         set slew [get_property $pin slew_max]
@@ -309,27 +362,55 @@ proc shorten_clock_leaves {} {
         }
         dict set drivers [$driver getName] $net
     }
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     dict for {name net} $drivers {
-        set driver [[ord::get_db_block] findInst $name]
-        lassign {0 0 0} sum_x sum_y loads
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set box [[$iterm getInst] getBBox]
-            incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-            incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-            incr loads
+        set driver [$block findInst $name]
+        set loads [leaf_loads $net]
+        lassign [leaf_gap $loads] gap axis cut
+        if {$gap <= $::leaf_split_gap_um * $dbu} {
+            puts [format "ECO: leaf buffer %s moved %.1f um to the centre of its %d loads" $name \
+                [place_at_centre $driver $loads] [llength $loads]]
+            continue
         }
+        # The group on the far side of the cut from the buffer goes to a copy of it
         set box [$driver getBBox]
-        set x [expr {$sum_x / $loads - [$box getDX] / 2}]
-        set y [expr {$sum_y / $loads - [$box getDY] / 2}]
-        lassign [$driver getLocation] old_x old_y
-        $driver setLocation $x $y
-        $driver setPlacementStatus PLACED
-        puts [format "ECO: leaf buffer %s moved %.1f um to the centre of its %d loads" $name \
-            [expr {double(abs($x - $old_x) + abs($y - $old_y)) / $dbu}] $loads]
+        set own [expr {$axis == 1 ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
+        set far {}
+        set near {}
+        foreach load $loads {
+            if {([lindex $load $axis] < $cut) != ($own < $cut)} {
+                lappend far $load
+            } else {
+                lappend near $load
+            }
+        }
+        set copy [odb::dbInst_create $block [$driver getMaster] ${name}_split]
+        set copy_net [odb::dbNet_create $block [$net getName]_split]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect [[$driver findITerm A] getNet]
+        [$copy findITerm Y] connect $copy_net
+        foreach load $far {
+            set iterm [lindex $load 0]
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        set moved [place_at_centre $copy $far]
+        puts [format "ECO: leaf %s split: %d of its %d loads lie %.1f um apart, and go to %s at their centre" \
+            [$net getName] [llength $far] [llength $loads] [expr {double($gap) / $dbu}] ${name}_split]
+        place_at_centre $driver $near
     }
     return [dict size $drivers]
+}
+
+# Report how far legalization took each placed leaf buffer from its place
+proc report_leaf_targets {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    dict for {name target} $::leaf_targets {
+        lassign [[$block findInst $name] getLocation] x y
+        lassign $target tx ty
+        puts [format "ECO: leaf buffer %s legalized %.1f um from its place" $name \
+            [expr {double(abs($x - $tx) + abs($y - $ty)) / $dbu}]]
+    }
 }
 
 # Upsize the clock gates of late registers
@@ -601,6 +682,7 @@ switch $pass {
             shorten_clock_leaves
             pull_late_registers
         }
+        report_leaf_targets
         write_stage eco_clock
     }
     fast {
