@@ -823,3 +823,170 @@ wires destroyed). That copy was not routed.
 The run is ``make signoff SIGNOFF_ARGS=--record THREADS=14`` in a fresh clone
 with an empty build folder and an empty home folder, started at 17:45 UTC on
 2026-12-23 on a replacement machine of the same kind (15 cores, 47 GB).
+
+The run reached its GDS and ran the whole sign-off and the own checks,
+with no database copied in and no stage run by hand. It gave **SIGNOFF
+FAIL**, so it is not the release run.
+
+.. list-table:: Fourth attempt, stages (flow's own figures; setup at SS unless the row says FF)
+   :header-rows: 1
+
+   * - Stage
+     - Setup
+     - Hold at SS, FF
+     - Time
+   * - synthesis to scan insertion
+     -
+     -
+     - 0.6, 0.2, 1.0, 0.1 min
+   * - global and detailed placement
+     - +9.4 ps
+     -
+     - 2.6, 2.1 min
+   * - scan stitch
+     - +0.8 ps
+     -
+     - 4.5 min
+   * - clock tree, tree repair
+     - +10.2 ps
+     - +12.8 ps, +9.1 ps
+     - 8.2, 5.2 min
+   * - global route
+     - +9.4 ps
+     - +16.6 ps, +8.1 ps
+     - 28.0 min
+   * - detailed route
+     -
+     -
+     - 44.7 min, no violation in the router's report
+   * - ECO, extract (routed SPEF)
+     - -9.8 ps
+     - +9.9 ps at SS
+     - no slew or capacitance violation at SS
+   * - ECO, clock pass at TT
+     -
+     -
+     - clock pin slew up to 85.2 ps, 4 pins over 50 ps; the leaf buffer
+       ``clkbuf_4_9__f_clknet_tap_19`` "moved 11.3 um", and the return gates
+       of port stations 6 and 7 made ICGx2
+   * - ECO, FF pass
+     - +176.4 ps at FF
+     - -6.8 ps at FF before, +10.0 ps after
+     - 18 slew violations before and after; 124 cells, 202 nets
+   * - ECO, SS pass
+     - -9.8 ps before, +15.9 ps after
+     - +14.5 ps at SS
+     - 5 threshold swaps
+   * - ECO, incremental route
+     -
+     -
+     - about 10 minutes; 1,056 and 389 violations in the first two
+       iterations, then DRT-1231 at ``sg7_wr_mask[2]$_DFF_P_/SI``
+   * - ECO, whole-block route on the guides
+     -
+     -
+     - about 40 minutes, no violation in the router's report
+   * - ECO, second round on those wires
+     - -3.9 ps before, +6.5 ps after 14 threshold swaps
+     - +12.7 ps at SS, +8.1 ps at FF
+     - no slew or capacitance violation at SS or FF
+   * - ECO, incremental route of the second round
+     -
+     -
+     - 32 nets; DRT-1231 at ``u_checker.head_q[104]$_DFFE_PP_/SI`` in the
+       router's third iteration, so the whole-block route's database stood
+   * - ECO, final (whole stage 99.6 min)
+     - -3.9 ps
+     - +12.7 ps at SS, +8.1 ps at FF
+     - no slew or capacitance violation; clock pin slew at TT up to
+       84.2 ps, 4 pins over 50 ps
+
+.. list-table:: Fourth attempt, sign-off (``signoff`` 1.6d, whole run with ``--record``)
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - clocks
+     - FAIL: clock slew at TT 84.2 ps (limit 60 ps) at
+       ``u_ingest.u_header_pool.g_offer[1].header_q[1][40]$_DFFE_PP_/CLK``,
+       4 of 11,746 pins over, in both modes
+   * - electrical
+     - FAIL only because ``signoff/pending`` still carried the slew row:
+       "nothing fails under the pending row tcu:electrical". No slew or
+       capacitance limit is broken; the slew class is closed by the leaf
+       enable tree
+   * - slack
+     - OPEN: setup -3.9 ps at SS, 1 of 25,063 endpoints
+       (``rtn_latency[0]$_SDFFE_PN0P_/QN`` to
+       ``u_trunk.g_port[0].u_station.u_rtn_gate.u_icg/ENA``); hold met
+       (+8.1 ps worst)
+   * - lock
+     - N/A in this run: the locked limits were not found from the clone's
+       folder. ``signoff run signoff/tcu.toml --only lock`` in the main
+       checkout on the same configuration passes
+   * - every other check
+     - PASS (24 in all): size, structure, bench (0.998 entries per cycle),
+       crossings, equiv, design, coverage, gatesim, grid, lvs, mutants,
+       placement, parasitics, corners, power (134.46 mW), macros, drc (102
+       of 507 windows), rtl, ir, routing, exceptions, constrained, sdc,
+       goals
+
+The figures went to ``runs/signoff.csv`` in the run's clone, and were
+copied to the repository with this record.
+
+Own checks on the same final database: ``check_final`` passes (all
+checks), ``xcheck`` passes, ``check_clocks`` finds every clock figure within
+its limit at SS and FF, the scan shift simulation passes (98 s), the latency
+check passes, and the bump comparison passes (502 points). The views check fails at SS:
+ten comparisons at five ``sg0_rtn_data`` ports (102, 105, 107, 110, 111)
+differ by up to 7.8 ps against 7 ps; FF passes (11,020 port slacks within
+7 ps, largest 4.5 ps). The ``scan_out`` arcs no longer differ.
+
+Three findings of this run, each read on its databases:
+
+1. **The threshold swaps lost their wires.** Inside the incremental global
+   route that ``repair_round`` opens, the global router marks the nets of
+   a swapped cell as changed, and the route's end destroys their wires: 14
+   swaps left 32 nets to route. A probe on the whole-block route's database
+   swapped one inverter alone (its nets kept their wires) and one inside an
+   incremental global route (both nets lost theirs at its end). Outside an
+   incremental global route the resizer's first swap crashed in the global
+   router's database callback (signal 11 in ``GlobalRouter::addDirtyNet``).
+   Commit 9c519c0 therefore finds the swaps in one session, writes them to a
+   list, and makes them in the next session on the database alone, before
+   any timing.
+2. **The clock pass's move did nothing.** The leaf
+   ``clkbuf_4_9__f_clknet_tap_19`` drives four ``g_offer[1].header_q``
+   registers near x = 166 um and four ``row_q`` registers beside itself
+   near x = 189 um, 22.6 um apart (92.7 um of wire, 66.0 um of it on M3).
+   The buffer stood at the same place in the routed database and in every
+   ECO database after the move: with every other cell locked, the legalizer
+   put it back in the only free sites near, its own. Commit 128efe6 splits
+   such a leaf (loads in two groups more than 10 um apart along one axis):
+   a copy of the buffer on the same input net drives the far group from its
+   centre, and the stage reports how far legalization took each buffer. On
+   a copy of this run's routed database at TT the split buffer was
+   legalized 6.3 um from its place, the leaf's eight pins read 8.3 to
+   14.5 ps on the placement estimate, and no clock pin of the block was
+   over 50 ps (worst 45.4 ps). That copy was not routed.
+3. **DRT-1231 at scan inputs again.** Both stops were at the ``SI`` pin of
+   an untouched ``SDFHx1`` register on an untouched net. For
+   ``sg7_wr_mask[2]$_DFF_P_`` no cell within 3 um in its row or the rows
+   beside it was new or changed, its stored preferred access point (M2) was
+   the same before and after the repair, and ``check_placement`` on the
+   repaired database was clean. The kit's ``SDFHx1`` has its ``D``, ``SE``
+   and ``SI`` pins on M2 as well as M1 (the ``SE`` shape spans 1.02 um of
+   the 1.35 um cell), and the routed wire of net ``_008959_`` touches the
+   ``SI`` shape on M2 at x = 332.289 to 332.312 um, 72 nm and more from the
+   access point at x = 332.217 um. A router worker whose box holds that
+   contact but not the access point would then find the pin without an
+   access point. That is the candidate cause; the router's box at the stop
+   was not read, so it is not shown.
+
+A scratch trial (not a release figure) took this run's whole-block route
+with the 14 swaps made on the database (commit 9c519c0's way) through the
+ECO's last passes, fill, finish, GDS and ``signoff run``: the router was not
+run (no net without its wires), the flow read setup +6.5 ps at SS and hold
++8.1 ps at FF, and sign-off's slack check passed every item ("nothing fails
+under the pending row tcu:slack"); clocks failed as above, since that copy
+had no leaf split.

@@ -339,3 +339,12 @@ with it.
      -
      -
      - 23,800
+   * - fourth release attempt, one clean ``make signoff SIGNOFF_ARGS=--record THREADS=14`` to the whole sign-off (release-attempt.rst, section "Fourth attempt")
+     - 6f5a426
+     - GDS, whole ``signoff run`` (SIGNOFF FAIL: clocks, electrical; open: slack) and own checks (views fail at SS)
+     - -3.9
+     - -3.9
+     - met at SS, TT and FF (+8.1 at FF)
+     - not read
+     - 0 in the router's report; sign-off's DRC, LVS and routing pass
+     - 9,971 (cells, sign-off's count)

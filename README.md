@@ -11,52 +11,47 @@ SystemVerilog and built by the project's own Yosys and OpenROAD Tcl flow.
 
 ![The routed block, macros along the south edge](runs/final.png)
 
-The picture shows the final database of the third full pass (flow of commit
-59e54a3, RTL of commit 0c45a21): the macro row on the south edge in
+The picture shows the final database of the fourth release attempt (commit
+6f5a426, RTL of commit 0c45a21): the macro row on the south edge in
 data-flow order, the logic and the clock and hold buffers above it, and the
 stage-group pins along the north edge.
 
 The design is **not signed off**, and release 1.0 has not been made. The
-last whole `signoff run signoff/tcu.toml --record` on a final database, that
-of the third full pass (flow of commit 59e54a3), passes every check but two:
-setup misses by 7.0 ps at SS on two header-pool endpoints (`slack`), and 15
-pins at SS and 25 at FF exceed the 320 ps slew limit (`electrical`). Each
-open item stands in `signoff/pending` with its figure and cause, and the run
-is recorded in `runs/signoff.csv`.
+last whole sign-off run is that of the fourth release attempt: one
+`make signoff SIGNOFF_ARGS=--record THREADS=14` of commit 6f5a426 in a clean
+clone with an empty build folder, which went from synthesis through the
+GDS, the whole `signoff run` and the own checks in about 4 hours
+(`runs/release-attempt.rst`, section "Fourth attempt"). It gave SIGNOFF FAIL
+with 24 checks passed:
 
-The flow of commit b86f4ce closes both on the routed database, before any
-ECO. A clean `make signoff` of that commit (`runs/release-attempt.rst`) routed
-with no violation, and sign-off's slack and electrical checks on its routed
-database pass setup in both modes at every corner and find no slew or
-capacitance violation; hold misses by 1.1 ps at one scan input at FF. The
-repair margins now come from the slack shifts measured between global route
-and the extracted route (design plan, section "Repair margins"). That run's
-ECO fell back to the whole-block route after DRT-1231, which ended clean,
-and the machine stopped before the ECO's second round.
+- `clocks` fails: clock slew at TT reaches 84.2 ps against 60 ps at 4 of
+  11,746 register clock pins, on one leaf whose loads lie in two groups
+  22.6 um apart.
+- `electrical` fails only because `signoff/pending` still carried the slew
+  row; no slew or capacitance limit is broken, so the scan-enable slew class
+  is closed by the enable tree built to its leaves (commit 24713b8).
+- `slack` is open: setup -3.9 ps at SS at one of 25,063 endpoints; hold is
+  met in both modes at every corner (worst +8.1 ps at FF).
+- The own checks pass but the views check, which misses at SS by up to
+  7.8 ps (limit 7 ps) at five `sg0_rtn_data` ports.
 
-A second clean `make signoff`, of commit 2f7fab7 (leaf buffers centred in
-the tree stage, one incremental ECO route before the fallback), ran on a
-replacement machine on which detailed routing took 175 minutes against 71,
-and was stopped in its ECO, before the GDS (same record, section "Second
-attempt"). On its routed database the flow's report read clock-pin slew at
-TT up to 67.2 ps (104.1 ps on the first attempt), and the ECO's repairs
-changed 152 cells (311 on the first attempt).
+The ECO's threshold swaps had repaired the setup miss to +6.5 ps, but their
+nets lost their wires at the end of the incremental global route and the
+route of those 32 nets stopped with DRT-1231. From commit 9c519c0 the swaps
+are made on the database and keep their wires; on a scratch copy of that
+run's whole-block route, sign-off's slack check then passes every item.
+From commit 128efe6 the ECO splits a clock leaf whose loads lie in two
+groups; on a copy of the routed database it brought that leaf's pins to
+8.3 to 14.5 ps at TT on the placement estimate, not yet routed. Each open
+item stands in `signoff/pending` with its figure and cause, and the run's
+figures are in `runs/signoff.csv`.
 
-A third clean `make signoff`, of commit ca5fc4e, ran on the same machine at
-14 threads (detailed route 137 minutes) and was stopped in its ECO, 5 hours
-19 minutes after its start (same record, section "Third attempt"). Its ECO
-repaired setup from -9.7 ps to +13.1 ps at SS, but its incremental route
-stopped with DRT-1231 at a scan-enable pin in the router's third pass, and
-the flow's reports still listed 18 scan-enable pins over the slew limit at
-SS and 57 at FF, on the trees that `repair_design` built below the station
-buffers. From commit 24713b8 the enable tree is built by script down to
-leaf buffers of at most 24 pins; it has been judged at placement and at
-global route, where no enable pin is over 320 ps at FF (same record, section
-"The leaf tree to global route"). A fourth clean `make signoff`, of commit
-6f5a426 (the leaf tree, and an ECO that repairs setup at SS by threshold
-swaps first, which keep their wires, and hold at FF only where it misses),
-was started at 17:45 UTC on 2026-12-23 (same record, section "Fourth
-attempt").
+The three attempts before it did not reach their GDS. The flow of commit
+b86f4ce closed setup and slew on its routed database before any ECO, but its
+ECO fell back to the whole-block route after DRT-1231 and the machine
+stopped. The second attempt, of commit 2f7fab7, and the third, of commit
+ca5fc4e, were stopped in their ECOs on a slower machine (detailed route 175
+and 137 minutes, against 44.7 on the fourth attempt's machine).
 
 Three full passes took the RTL from synthesis to the GDS
 (`runs/first-full-pass.rst`, `runs/second-full-pass.rst`,
@@ -90,22 +85,22 @@ uncertainty, scan flops and clock gates, unless a row says otherwise.
 
 | Target | Limit | Result | Made by |
 | --- | --- | --- | --- |
-| Core clock | 889 ps | WNS -7.0 ps at SS, 2 of 25,063 endpoints in the header pool | whole `signoff run --record` on the final database, flow of commit 59e54a3 (runs/third-full-pass.rst) |
-| Hold, SS, TT and FF | 8 ps uncertainty | met in both modes at every corner (worst +5.3 ps) | same run |
-| Slew | Liberty's and the SDC's limits | 15 pins over 320 ps at SS and TT, 25 at FF | same run |
-| Clock slew and port registers | 60 ps at TT; 5% of the period from the mean | met | same run (`clocks`) |
+| Core clock | 889 ps | WNS -3.9 ps at SS, 1 of 25,063 endpoints (a return clock gate's enable) | whole `make signoff SIGNOFF_ARGS=--record` of commit 6f5a426, fourth release attempt (runs/release-attempt.rst) (`slack`) |
+| Hold, SS, TT and FF | 8 ps uncertainty | met in both modes at every corner (worst +8.1 ps at FF) | same run (`slack`) |
+| Slew | Liberty's and the SDC's limits | met at every corner | same run (`electrical`) |
+| Clock slew and port registers | 60 ps at TT; 5% of the period from the mean | clock slew 84.2 ps at 4 of 11,746 pins; port registers met | same run (`clocks`) |
 | Sustained commit rate | at least 0.99 entries per cycle | 0.998 | same run (bench); also CI |
-| Cells | about 50,000, `N_INFLIGHT` 16 to 48 | 57,797 after synthesis by the command's count (57,813 by Yosys's, the macros included), RTL of commit 0c45a21; 68,093 logic cells routed, 7,222 of them hold buffers | same run; `scripts/check_final.tcl` on it |
-| Starting utilization | 50% | 50% at the floorplan, 52.5% routed | `scripts/check_final.tcl` on the final database, same flow |
+| Cells | about 50,000, `N_INFLIGHT` 16 to 48 | 57,797 after synthesis by the command's count (57,813 by Yosys's, the macros included), RTL of commit 0c45a21; 70,910 logic cells routed | same run; `scripts/check_final.tcl` on its final database |
+| Starting utilization | 50% | 50% at the floorplan, 53.5% routed | `scripts/check_final.tcl`, same run |
 | Outline | three times as wide as tall | core 372.65 x 124.20 um, die 385.61 x 128.52 um | same run (`goals`) |
-| Staging read to farthest write port | at most 6 cycles | 5 cycles from the entry read, 6 from the header read | `scripts/check_latency.py` on the final netlist, same flow |
+| Staging read to farthest write port | at most 6 cycles | 5 cycles from the entry read, 6 from the header read | `scripts/check_latency.py` on the final netlist, same run (LATENCY PASS) |
 | Flip at all ports | same cycle, at most 5 cycles after the decision | same cycle at all eight ports, 4 cycles | same run |
-| Insertion delay | 350 ps (420 ps on `clk_axi`) | `clk` 267.3 to 325.7 ps at SS, 164.0 to 236.3 ps at FF; `clk_axi` up to 283.7 ps at SS | `scripts/check_clocks.tcl` with the final SPEF, same flow |
-| Skew | 80 ps | 58.4 ps at SS, 72.3 ps at FF | same run |
-| SLVT share | at most 35% of cells | 1.5% (1,045 of 68,093 logic cells) | `scripts/check_final.tcl`, same flow |
-| Static IR drop | at most 3% per rail | 2.29% (16.0 mV) on VDD, 2.35% (16.4 mV) on VSS | whole `signoff run --record` on the final database, flow of commit 59e54a3 (runs/third-full-pass.rst) |
+| Insertion delay | 350 ps (420 ps on `clk_axi`) | `clk` 259.8 to 329.0 ps at SS, 166.3 to 238.3 ps at FF; `clk_axi` 273.2 to 277.8 ps at SS | `scripts/check_clocks.tcl` with the final SPEF, same run |
+| Skew | 80 ps | 69.2 ps at SS, 74.2 ps at FF over both clocks | same run |
+| SLVT share | at most 35% of cells | 1.7% (1,172 of 70,910 logic cells) | `scripts/check_final.tcl`, same run |
+| Static IR drop | at most 3% per rail | 2.28% (16.0 mV) on VDD, 2.35% (16.4 mV) on VSS | whole `make signoff SIGNOFF_ARGS=--record` of commit 6f5a426, fourth release attempt (runs/release-attempt.rst) (`ir`) |
 | DRC, LVS, routing | no class of error beyond a stock block's | pass (DRC on 102 of 507 windows) | same run |
-| Power | | 132.79 mW on the workload at 889 ps | same run |
+| Power | | 134.46 mW on the workload at 889 ps | same run |
 | Coverage | 90% of lines and branches | 99.77% lines, 99.15% branches | same run |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (survivors argued in `runs/mutants.rst`) | same run |
 | Protocol models | no error | message model 18.9 million states, checker model 4.9 million (freeing IDs as the RTL does), no error; all ten planted faults caught | `make model THREADS=2` and `make model-faults THREADS=2`, commit b3885a2 |
@@ -217,69 +212,63 @@ the stations, layers and latency of each stage-group port are in the
 
 - The design is not signed off. `signoff/pending` lists every check that
   has not passed, with its latest figure and cause; signoff keeps one list
-  of open items, so there is no `tb/pending`. The rows still carry the third
-  full pass's final database, the last one judged whole. On the routed
-  database of commit 2f7fab7, before its ECO, sign-off's slack check passes
-  setup and hold in both modes at every corner (setup +3.0 ps at SS, hold
-  +5.2 ps at FF), and its electrical check finds 13 scan-enable pins of the
-  `sg7` output registers at up to 330.1 ps at FF (limit 320 ps), on the
-  enable tree's branch from the west pin to the east end. On that of commit
-  ca5fc4e the flow reads 18 scan-enable pins over the limit at SS and 57 at
-  FF after its ECO. In all three release attempts the ECO's `repair_design`
-  left these misses as they were: it found 2 and 7 slew violations where the
-  timer, reading the extracted SPEF, counted 13 and 57. One such enable net
-  was extracted with twice the estimate's resistance per unit of
-  capacitance. The enable tree is now built by script to its leaves (see the
-  design plan's scan section); at placement it still breaks 320 ps at 34
-  pins when read with twice the estimate's resistance, and it has not been
-  routed.
-- The Liberty views have not been checked on a final database of the
-  current flow. The back end run on the routed database of commit 2f7fab7
-  (no ECO) passed the views check at FF and the LEF parts, and missed at SS
-  by up to 8.5 ps (limit 7 ps) at 12 slacks of `sg0_rtn_data`, where a hold
-  buffer on the port's own wire makes the path sensitive to input slew. The
-  same run found that the station enable buffers shared their nets' names,
-  which stopped both simulators of the own checks; commit ca5fc4e renamed
-  them.
-- Release 1.0 has not been made. Neither clean `make signoff` reached its
-  GDS within a session (`runs/release-attempt.rst`): that of commit b86f4ce
-  stopped with its machine after the ECO's whole-block route, and that of
-  commit 2f7fab7 ran on a machine on which detailed routing took 175 minutes
-  (71 before) and was stopped in the ECO, and that of commit ca5fc4e, at 14
-  threads on the same machine, was stopped in the ECO's whole-block route
-  after 5 hours 19 minutes. A run whose ECO falls back to the whole-block
-  route does not fit a session on this machine; it must be started at the
-  very start of one, on the faster kind of machine, or with an ECO that
-  routes incrementally to the end.
+  of open items, so there is no `tb/pending`. The rows carry the fourth
+  release attempt's whole sign-off run (commit 6f5a426): setup at SS
+  (`tcu:slack`, -3.9 ps at one endpoint), clock slew at TT (`tcu:clocks`,
+  84.2 ps at 4 pins) and the views at SS (`views`, 7.8 ps at five
+  `sg0_rtn_data` ports). The slew row is gone: that run's electrical check
+  found no slew or capacitance violation. The fixes for the setup and
+  clock-slew rows (commits 9c519c0 and 128efe6) have been judged on copies of
+  that run's databases only, not in a clean run.
+- The Liberty views check misses at SS on the fourth attempt's final
+  database: ten comparisons at five `sg0_rtn_data` ports differ by up to
+  7.8 ps against 7 ps, where a hold buffer on the port's own wire makes the
+  path sensitive to input slew (8.5 ps at 12 such slacks on the routed
+  database of commit 2f7fab7). FF passes, and the `scan_out` arcs no longer
+  differ. Keeping hold buffers off the wire between each input port and its
+  port buffer has not been tried.
+- Release 1.0 has not been made. Of four clean `make signoff` runs
+  (`runs/release-attempt.rst`), the first three did not reach their GDS
+  within a session; the fourth, of commit 6f5a426, took about 4 hours on the
+  faster kind of machine (detailed route 44.7 minutes, ECO 99.6 minutes with
+  its whole-block route) and gave SIGNOFF FAIL. The next clean run is of the
+  commits with the swap and leaf-split fixes, started at the start of a
+  session.
 - The ECO stage's incremental detailed route stopped with DRT-1231 (a pin
-  without an access point) in each of six sessions on the third full pass
-  and the first release attempt, at a different pin each time, in most cases
-  on nets that the ECO had not changed. In the router's public source the message comes
-  where a worker collects a pin because a routed wire of its net ends on it
-  inside the worker's box, and finds none of the pin's access points inside
-  that box; that this is what happens here was not checked. Destroying the
-  named nets' wires and mirroring their cells did not cure it, so the stage
-  now routes once incrementally, then the whole block on its guides (about
-  an hour on the faster machine), and then repairs and routes incrementally
-  once more. On the second release attempt, whose ECO changed 152 cells
-  (311 on the first), the incremental session passed the router's first
-  pass without DRT-1231 and was stopped 40% into the next iteration, so
-  whether it ends clean is not known.
-- The tree builder leaves some leaf buffers up to 36 um from their
-  registers, which broke the clock slew limit at TT once routed (104.1 ps at
-  66 pins on the first release attempt). The clock tree stage now moves them
-  to the centre of their registers before legalizing the tree; on the
-  routed database of commit 2f7fab7 the flow's report reads clock-pin slew
-  at TT up to 67.2 ps, 3 pins over 50 ps, and the ECO's clock pass changed 2
-  cells (12 on the first attempt).
+  without an access point) in every release attempt and six sessions
+  before, at a different pin each time, mostly on nets that the ECO had not
+  changed; both stops of the fourth attempt were at the `SI` pin of an
+  untouched `SDFHx1` register. In the router's public source the message
+  comes where a worker collects a pin because a routed wire of its net ends
+  on it inside the worker's box, and finds none of the pin's access points
+  inside that box. The kit's scan flops have their `D`, `SE` and `SI` pins
+  on M2 as well as M1, and on the fourth attempt the wire at the first
+  stop touches the `SI` shape 72 nm and more from its access point, so a
+  worker box between the two would give the message; the router's boxes
+  were not read, so this candidate cause is not shown. The stage therefore
+  routes once incrementally, then the whole block on its guides (about 40
+  minutes on the fourth attempt, which ended clean), and repairs once more;
+  with the swaps made on the database, that last repair needed no route on
+  a copy of the fourth attempt.
+- The tree builder leaves some leaf buffers far from some of their
+  registers, which breaks the clock slew limit at TT once routed (104.1 ps
+  at 66 pins on the first release attempt, 84.2 ps at 4 pins on the
+  fourth). The clock tree stage moves leaf buffers to the centre of their
+  registers before legalizing the tree, and the ECO's clock pass moves them
+  again, but a leaf whose registers lie in two groups stays long, and the
+  legalizer put the moved buffer back in its own sites on the fourth
+  attempt. From commit 128efe6 the ECO splits such a leaf; not yet routed.
 - The clock distribution meets its limits with a small margin at FF: on the
-  final SPEF the skew is 58.4 ps at SS and 72.3 ps at FF (limit 80 ps), and
-  the latest `clk` pin 325.7 ps at SS (limit 350 ps). The port stations at
-  the east end are the latest sinks, because their clock gates hang on a
-  165 um gate feed; the ECO made the return gate of port station 7 an ICGx2
-  to keep its registers within 44.45 ps of the mean.
-- 7,222 hold buffers (about 10% of the logic cells) were added, 6,977
-  before routing and 245 in the ECO. Most serve the return-bus port registers, whose inputs
+  fourth attempt's final SPEF the skew over both clocks is 69.2 ps at SS and
+  74.2 ps at FF (limit 80 ps), and the latest `clk` pin 329.0 ps at SS
+  (limit 350 ps). The port stations at the east end are the latest sinks,
+  because their clock gates hang on a 165 um gate feed; the ECO made the
+  return gates of port stations 6 and 7 ICGx2 to bring their registers
+  nearer the mean.
+- On the third full pass 7,222 hold buffers (about 10% of the logic cells)
+  were added, 6,977 before routing and 245 in the ECO; on the fourth
+  attempt 7,380 before routing (6,801 in the tree repair and 579 on the
+  global routes), and 124 cells new or changed in the ECO's FF pass. Most serve the return-bus port registers, whose inputs
   have a minimum delay of 0 at the mean clock arrival while their clocks
   arrive up to 45 ps after it, and scan links between clock leaves (2,193 of
   11,746 links).
