@@ -11,11 +11,14 @@ in the Ivinghoe-TCU interface specification, the floorplan and clocking in
 the Ivinghoe-TCU design plan, and the trunk to the stage-group ports as
 routed in the Ivinghoe-TCU bus plan.
 
-The block is not signed off: setup misses by 7.0 ps at SS on two internal
-endpoints and 15 to 25 pins exceed the slew limit (``signoff/pending``).
-Every figure in these notes comes from the final database of the third full
-pass (flow of commit 59e54a3) and the command named with it, unless it names
-another run, and a release run will restate them.
+The block is not signed off (``signoff/pending``): setup misses by 3.9 ps
+at SS at one internal endpoint, clock slew at TT reaches 84.2 ps against
+60 ps at four register clock pins inside the block, and the SS timing model
+differs from flat timing by up to 7.8 ps against 7 ps at five
+``sg0_rtn_data`` ports. Every figure in these notes comes from the final
+database of the fourth release attempt (one clean ``make signoff`` of commit
+6f5a426) and the command named with it, unless it names another run; that
+run is not a release, and the release run will restate them.
 
 Hand-off views
 ==============
@@ -86,7 +89,7 @@ insertion delay and skew below are the latest arrival at the register and
 SRAM clock pins, with 5% late derate and the routed SPEF, one corner per
 session.
 
-.. list-table:: Clock insertion and skew (``scripts/check_clocks.tcl``, ``make check-clocks``, third full pass)
+.. list-table:: Clock insertion and skew (``scripts/check_clocks.tcl``, ``make check-clocks``, fourth release attempt)
    :header-rows: 1
 
    * - Clock figure
@@ -95,20 +98,21 @@ session.
      - FF
    * - ``clk`` insertion, earliest to latest
      - 350 ps
-     - 267.3 to 325.7 ps
-     - 164.0 to 236.3 ps
+     - 259.8 to 329.0 ps
+     - 166.3 to 238.3 ps
    * - ``clk_axi`` insertion, latest
      - 420 ps
-     - 283.7 ps
-     - 172.9 ps
+     - 277.8 ps
+     - 168.4 ps
    * - skew over both clocks
      - 80 ps
-     - 58.4 ps
-     - 72.3 ps
+     - 69.2 ps
+     - 74.2 ps
 
-Every figure is within its limit, and sign-off's clocks check passes (clock
-slew at the register pins and the port registers' distance from their mean
-at every corner). The timing models carry the insertion as minimum and
+Every figure is within its limit. Sign-off's clocks check passes the port
+registers' distance from their mean at every corner and fails clock slew at
+TT: 84.2 ps against 60 ps at four registers inside the block on one leaf, a
+block-internal item that the next build is to close. The timing models carry the insertion as minimum and
 maximum clock-tree arcs on ``clk``; balance the chip's tree to them and time
 the ports from the models or flat.
 
@@ -160,8 +164,8 @@ on every port, and hold is checked at both corners.
      - 1,600 ps
 
 The measured slack of each stage-group port at SS and FF is in the bus plan,
-section "Port slack". On the third full pass every stage-group port meets its
-budgets at SS and FF.
+section "Port slack". On the fourth release attempt every stage-group port
+meets its budgets at SS and FF.
 
 Timing models
 -------------
@@ -195,57 +199,49 @@ and of each model with its companion in ``sta``, under the same conditions,
 and fails when one port slack is more than 7 ps apart or the median more than
 1 ps.
 
-On the views of the third full pass the check fails: the ``scan_out``
-ports' arcs differ from flat timing by up to 10.0 ps at SS (26 comparisons
-over 7 ps) and 9.9 ps at FF (20), and every other port is within 7 ps. The
-model leaves out the wire between an output and its driver, and each
-``scan_out`` was driven by a buffer beside the chain's last flop, up to
-43.2 ps of wire away from its pin (``scan_out[12]`` at SS). Every other
-output is driven from beside its pin. The flow from commit 3d3b99e drives
-each ``scan_out`` from a second buffer beside the pin; no final database has
-been built with it yet, so time ``scan_out`` flat on the third pass's views.
-The table below is of the first full pass's views.
+On the views of the fourth release attempt the check passes at FF and fails
+at SS at five ``sg0_rtn_data`` ports (102, 105, 107, 110 and 111), whose
+setup and hold slacks differ from flat timing by 7.1 to 7.8 ps in ten
+comparisons. A hold buffer on each of those ports' own wire, before its port
+buffer, makes the path sensitive to the input's edge, which the model holds
+at the BUFx4's transition. The ``scan_out`` arcs, which differed by up to
+10.0 ps on the third full pass, are now within 7 ps, since each
+``scan_out`` is driven from a buffer beside its pin. Time ``sg0_rtn_data``
+flat at SS.
 
-.. list-table:: Model against flat timing (``scripts/check_views.py``, views of the first full pass's database)
+.. list-table:: Model against flat timing (``scripts/check_views.py``, fourth release attempt)
    :header-rows: 1
 
    * - Corner
      - Port slacks compared
-     - Median difference, setup and hold
+     - Result
      - Largest difference
    * - SS
      - 11,020
-     - +0.4 ps, -0.3 ps
-     - +6.4 ps and -6.1 ps at ``sg4_rtn_data[39]``
+     - fail: 10 comparisons over 7 ps
+     - +7.8 ps at ``sg0_rtn_data[110]`` setup rise
    * - FF
      - 11,020
-     - +0.3 ps, -0.3 ps
-     - +4.3 ps and -4.3 ps at ``sg0_wr_op[1]`` and ``sg1_wr_op[0]``
+     - pass; median +0.4 ps setup, -0.3 ps hold
+     - +4.5 ps and -4.5 ps at ``sg0_wr_op[0]``
 
-The largest differences lie at return pins that carry about 10 fF of wire,
-where a BUFx4 gives a slower edge than the one the model was written with.
-The model was also written with a sharp edge at ``clk``, so a slow edge from
-the chip's spine delays the block's clock a little more than the model
-shows. For sign-off of the chip, time the block flat from ``tcu.v``,
-``tcu.spef`` and ``tcu_func.sdc``. Read into ``sta`` with one corner's
-Liberty, these three give the whole sign-off run's figures: setup -7.0 ps
-at SS (2 endpoints inside the block), hold met at every corner.
+The model was written with a sharp edge at ``clk``, so a slow edge from the
+chip's spine delays the block's clock a little more than the model shows.
+For sign-off of the chip, time the block flat from ``tcu.v``, ``tcu.spef``
+and ``tcu_func.sdc``. Read into ``sta`` with one corner's Liberty, these
+three give the whole sign-off run's figures: setup -3.9 ps at SS (1
+endpoint inside the block), hold met at every corner.
 
 Supply grid
 ===========
 
 ``VDD`` and ``VSS`` are pins on the block's M8 and M9 straps, which follow
 the chip grid's pattern. The straps below are read from the database by
-``scripts/views_lef.tcl`` (in ``build/views/logs/lef.log``), and the next run
-will restate them, since the grid script is being changed. Offsets run from
-the block's lower-left corner to the near edge of the first strap.
-The table below is of the first full pass; the grid of the third full pass
-(``build/views/logs/lef.log``) has 1.6 um straps at a 10.8 um pitch for each
-net: on M8, 11 ``VDD`` straps from 8.76 um and 12 ``VSS`` straps from
-3.36 um; on M9, 34 ``VDD`` straps from x = 13.08 um and 35 ``VSS`` straps
-from x = 7.68 um.
+``scripts/views_lef.tcl`` (in ``build/views/logs/lef.log``) on the fourth
+release attempt's final database. Offsets run from the block's lower-left
+corner to the near edge of the first strap.
 
-.. list-table:: Chip-grid straps of the first full pass
+.. list-table:: Chip-grid straps (fourth release attempt)
    :header-rows: 1
 
    * - Layer
@@ -258,39 +254,40 @@ from x = 7.68 um.
    * - M8
      - ``VSS``
      - horizontal
-     - 6
+     - 12
      - 1.6 um
-     - 21.6 um
+     - 10.8 um
      - y = 3.36 um
    * - M8
      - ``VDD``
      - horizontal
-     - 6
+     - 11
      - 1.6 um
-     - 21.6 um
-     - y = 6.56 um
+     - 10.8 um
+     - y = 8.76 um
    * - M9
      - ``VSS``
      - vertical
-     - 18
+     - 35
      - 1.6 um
-     - 21.6 um
+     - 10.8 um
      - x = 7.68 um
    * - M9
      - ``VDD``
      - vertical
-     - 18
+     - 34
      - 1.6 um
-     - 21.6 um
-     - x = 10.88 um
+     - 10.8 um
+     - x = 13.08 um
 
 Your grid must continue these straps over the block and reach them at the
 bump points of section "Bump plan". The block's static IR drop is held to 3%
 per rail from those points, and the drops of the levels add, so the chip's
 grid must deliver the supply there within the chip's share of the budget. On
-the third full pass the block's own drop is 2.29% (16.0 mV) on ``VDD`` and
-2.35% (16.4 mV) on ``VSS``, at ``u_checker.g_way[1].u_way.u_macro`` (whole
-``signoff run``), within the limit. The SRAM power that the analysis assumes is given in the design plan,
+the fourth release attempt the block's own drop is 2.28% (16.0 mV) on
+``VDD`` and 2.35% (16.4 mV) on ``VSS``, at
+``u_checker.g_way[1].u_way.u_macro`` (whole ``signoff run``), within the
+limit. The SRAM power that the analysis assumes is given in the design plan,
 section "Trunk and power".
 
 Resets
@@ -330,7 +327,7 @@ of odd length delivers the complement of its input. Tie ``scan_en`` and
 Shift mode is timed from ``tcu_shift.sdc``, with 1,600 ps of each 4 ns
 period left to the chip on every port.
 
-.. list-table:: Shift-mode port slack, worst bit (``scripts/port_timing.tcl`` in ``sta`` with ``constraints/shift.sdc`` and the routed SPEF, first full pass)
+.. list-table:: Shift-mode port slack, worst bit (``scripts/shift_port_table.py``, fourth release attempt, commit 6f5a426)
    :header-rows: 1
 
    * - Ports
@@ -339,19 +336,24 @@ period left to the chip on every port.
      - Hold SS
      - Hold FF
    * - ``scan_in``
-     - 2,158.0 ps
-     - 2,255.2 ps
-     - -7.9 ps (``scan_in[10]``)
-     - -20.4 ps (``scan_in[9]``)
+     - 2,187.8 ps
+     - 2,257.5 ps
+     - 9.9 ps
+     - 6.7 ps
    * - ``scan_out``
-     - 2,081.9 ps
-     - 2,203.9 ps
-     - 149.7 ps
-     - 71.3 ps
+     - 2,093.2 ps
+     - 2,221.5 ps
+     - 142.6 ps
+     - 69.0 ps
+   * - every other port but ``scan_en`` and ``scan_mode``
+     - 2,005.9 ps
+     - 2,160.0 ps
+     - 23.7 ps
+     - 8.0 ps
 
-The table is of the first full pass. On the third full pass sign-off's
-shift-mode hold passes at every corner; the per-port table was not
-regenerated.
+Every shift-mode port meets setup and hold at SS and FF on the fourth
+release attempt's routed SPEF. On the first full pass ``scan_in`` missed
+hold by up to 20.4 ps at FF.
 
 Blockages and keep-outs
 =======================
@@ -436,5 +438,6 @@ The IR analysis holds each net's supply ideal at points spaced one strap
 width (1.6 um) along the strap under each pad, 10 points a pad. With these
 bumps the block's static drop is 2.30% on VDD and 2.36% on VSS (limit 3%)
 at 134 mW and 0.70 V, measured with the grid of the design plan, section
-"Supply grid", on the routed database of the first full pass; on the third
-full pass 2.29% and 2.35% at 132.8 mW.
+"Supply grid", on the routed database of the first full pass; on the fourth
+release attempt 2.28% and 2.35% at 134.46 mW (whole ``signoff run``), and
+the bump comparison of the own checks matches the grid (502 points).
