@@ -202,9 +202,11 @@ and fails when one port slack is more than 7 ps apart or the median more than
 On the views of the fourth release attempt the check passes at FF and fails
 at SS at five ``sg0_rtn_data`` ports (102, 105, 107, 110 and 111), whose
 setup and hold slacks differ from flat timing by 7.1 to 7.8 ps in ten
-comparisons. A hold buffer on each of those ports' own wire, before its port
-buffer, makes the path sensitive to the input's edge, which the model holds
-at the BUFx4's transition. The ``scan_out`` arcs, which differed by up to
+comparisons. Each of those ports drives a hold buffer (``BUFx2``) as its
+only load, read on that database, and the difference is taken to come from
+that small cell's sensitivity to the input's edge, which the model holds at
+the BUFx4's transition; other ``sg0_rtn_data`` ports with such a buffer are
+within 7 ps, and the cause has not been shown. The ``scan_out`` arcs, which differed by up to
 10.0 ps on the third full pass, are now within 7 ps, since each
 ``scan_out`` is driven from a buffer beside its pin. Time ``sg0_rtn_data``
 flat at SS.
