@@ -222,9 +222,10 @@ the stations, layers and latency of each stage-group port are in the
   that run's databases only, not in a clean run.
 - The Liberty views check misses at SS on the fourth attempt's final
   database: ten comparisons at five `sg0_rtn_data` ports differ by up to
-  7.8 ps against 7 ps, where a hold buffer on the port's own wire makes the
-  path sensitive to input slew (8.5 ps at 12 such slacks on the routed
-  database of commit 2f7fab7). FF passes, and the `scan_out` arcs no longer
+  7.8 ps against 7 ps. Each of those ports drives a hold buffer as its only
+  load, which is taken to make the path sensitive to the input's edge; the
+  cause has not been shown (8.5 ps at 12 such slacks on the routed database
+  of commit 2f7fab7). FF passes, and the `scan_out` arcs no longer
   differ. Keeping hold buffers off the wire between each input port and its
   port buffer has not been tried.
 - Release 1.0 has not been made. Of four clean `make signoff` runs
