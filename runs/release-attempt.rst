@@ -940,7 +940,10 @@ its limit at SS and FF, the scan shift simulation passes (98 s), the latency
 check passes, and the bump comparison passes (502 points). The views check fails at SS:
 ten comparisons at five ``sg0_rtn_data`` ports (102, 105, 107, 110, 111)
 differ by up to 7.8 ps against 7 ps; FF passes (11,020 port slacks within
-7 ps, largest 4.5 ps). The ``scan_out`` arcs no longer differ.
+7 ps, largest 4.5 ps). The ``scan_out`` arcs no longer differ. The bad-input
+cases of the final-database and views checks were all rejected (13 and 3).
+The run ended at 22:00 UTC, 4 hours 15 minutes after its start, with make's
+exit status 2 from the sign-off and the views check.
 
 Three findings of this run, each read on its databases:
 

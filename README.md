@@ -20,7 +20,7 @@ The design is **not signed off**, and release 1.0 has not been made. The
 last whole sign-off run is that of the fourth release attempt: one
 `make signoff SIGNOFF_ARGS=--record THREADS=14` of commit 6f5a426 in a clean
 clone with an empty build folder, which went from synthesis through the
-GDS, the whole `signoff run` and the own checks in about 4 hours
+GDS, the whole `signoff run` and the own checks in 4 hours 15 minutes
 (`runs/release-attempt.rst`, section "Fourth attempt"). It gave SIGNOFF FAIL
 with 24 checks passed:
 
@@ -230,7 +230,7 @@ the stations, layers and latency of each stage-group port are in the
   port buffer has not been tried.
 - Release 1.0 has not been made. Of four clean `make signoff` runs
   (`runs/release-attempt.rst`), the first three did not reach their GDS
-  within a session; the fourth, of commit 6f5a426, took about 4 hours on the
+  within a session; the fourth, of commit 6f5a426, took 4 hours 15 minutes on the
   faster kind of machine (detailed route 44.7 minutes, ECO 99.6 minutes with
   its whole-block route) and gave SIGNOFF FAIL. The next clean run is of the
   commits with the swap and leaf-split fixes, started at the start of a
