@@ -956,6 +956,20 @@ exceeds 50 ps at TT, and makes the clock gate above registers more than
 38 ps after the mean one size larger (the return gate of port station 7, an
 ICGx1, became an ICGx2).
 
+On the fourth release attempt (commit 6f5a426) the final SPEF gave 84.2 ps
+at TT at 4 of 11,746 register pins, and sign-off's clocks check failed. The
+leaf (``clkbuf_4_9__f_clknet_tap_19``) drove four registers beside it and
+four 22.6 um away, and the ECO's move to the centre of all eight was undone
+by the legalizer, which put the buffer back in its own sites. From commit
+128efe6 the ECO splits a slow leaf whose loads lie in two groups more than
+10 um apart along one axis: a copy of its buffer, on the same input net,
+drives the far group from that group's centre, and the stage reports how far
+legalization took each buffer. On a copy of that routed database the split
+leaf's pins read 8.3 to 14.5 ps at TT on the placement estimate; the split
+has not been routed. The same run's final SPEF gave ``clk`` insertion 259.8
+to 329.0 ps at SS and 166.3 to 238.3 ps at FF, and skew over both clocks
+69.2 ps at SS and 74.2 ps at FF (``make check-clocks``).
+
 Repair margins
 ==============
 
