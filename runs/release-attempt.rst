@@ -993,3 +993,17 @@ run (no net without its wires), the flow read setup +6.5 ps at SS and hold
 +8.1 ps at FF, and sign-off's slack check passed every item ("nothing fails
 under the pending row tcu:slack"); clocks failed as above, since that copy
 had no leaf split.
+
+A second scratch trial ran the ECO stage of commit 128efe6 (swaps made on
+the database, and the leaf split) on a copy of this run's routed database,
+at 14 threads. Its clock pass split the leaf (the copy of the buffer
+legalized 6.3 um from its place, the original 0.6 um) and made the same two
+clock gates ICGx2; its FF pass changed 166 cells (124 in the release run)
+and left 595 nets without wires; its SS pass found 5 swaps (setup -9.8 ps to
++15.9 ps) and made them on the database with no net losing its wires. Its
+incremental route stopped with DRT-1231 at the same pin as the release run,
+``sg7_wr_mask[2]$_DFF_P_/SI``, in the router's third iteration (1,790 and
+394 violations in the first two), although the two routes had different
+nets to route (595 against 268). The stop is therefore tied to that pin and
+the router's iteration, not to the nets that the ECO changed, which fits the
+candidate cause above. The trial then went on to the whole-block route.
