@@ -34,6 +34,9 @@ with 24 checks passed:
   met in both modes at every corner (worst +8.1 ps at FF).
 - The own checks pass but the views check, which misses at SS by up to
   7.8 ps (limit 7 ps) at five `sg0_rtn_data` ports.
+- `lock` read N/A, because the locked limits were not found from the
+  clone's folder; `signoff run signoff/tcu.toml --only lock` in the
+  checkout passes on the same configuration.
 
 The ECO's threshold swaps had repaired the setup miss to +6.5 ps, but their
 nets lost their wires at the end of the incremental global route and the
