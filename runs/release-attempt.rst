@@ -1007,3 +1007,9 @@ incremental route stopped with DRT-1231 at the same pin as the release run,
 nets to route (595 against 268). The stop is therefore tied to that pin and
 the router's iteration, not to the nets that the ECO changed, which fits the
 candidate cause above. The trial then went on to the whole-block route.
+
+That trial's whole-block route ended, and its ECO's last passes read on the
+final wires: setup +5.7 ps and hold +13.8 ps at SS, hold +8.7 ps at FF, 9
+slew violations at FF (none at SS), and clock pin slew at TT up to 45.3 ps
+with no pin over 50 ps (84.2 ps in the release run). Its fill, GDS and
+sign-off had not run when the session ended.
