@@ -92,6 +92,30 @@ proc repair_electrical {{margin ""}} {
 }
 
 
+# Repair hold with the input ports' wires held
+# On the routed database of commit 6f5a426 the hold repair had put a BUFx2 between each of five sg0_rtn_data ports
+# and its port buffer, so that the port drove that hold buffer alone, and the views check read those ports' slacks
+# up to 7.8 ps from flat timing at SS (limit 7 ps). The wire from each data input to its port buffer is held while
+# hold is repaired, so that the repair buffers after the port buffer and every input drives the BUFx4 that
+# buffer_ports placed at its pin. Nets that were already held stay held.
+proc repair_hold {args} {
+    set held {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+            continue
+        }
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+    puts "Hold repair with [llength $held] input port nets held"
+    set status [catch {repair_timing -hold {*}$args} message options]
+    foreach net $held {
+        $net setDoNotTouch 0
+    }
+    return -options $options $message
+}
+
 # Global routing resources
 # The lowest layers also carry the cells' pin access and the rails' vias, so their capacity is cut the most.
 proc set_routing_adjustments {} {

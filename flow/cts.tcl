@@ -132,7 +132,7 @@ switch $pass {
         # The functional constraints also time the scan inputs' hold checks, whose arcs do not depend on the scan
         # enable, so the chain links are repaired here too.
         repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
-        repair_timing -hold -hold_margin $hold_margin_ps
+        repair_hold -hold_margin $hold_margin_ps
         detailed_placement
         estimate_parasitics -placement
         report_closure cts_slow_pass
@@ -143,7 +143,7 @@ switch $pass {
         load_corner_stage cts_slow fast $placement_estimate
         estimate_parasitics -placement
         report_closure cts_fast_before_repair
-        repair_timing -hold -hold_margin $hold_margin_ps
+        repair_hold -hold_margin $hold_margin_ps
         detailed_placement
         estimate_parasitics -placement
         report_closure cts_fast_pass

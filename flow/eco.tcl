@@ -35,6 +35,8 @@ proc record_misses {corner} {
     unset_case_analysis [get_ports scan_en]
     set slew [sta::max_slew_violation_count]
     set capacitance [sta::max_capacitance_violation_count]
+    tee -file $::out/reports/eco_misses_${corner}_electrical.rpt -quiet \
+        {report_check_types -max_slew -max_capacitance -violators -digits 1}
     set_case_analysis 0 [get_ports scan_en]
     set channel [open $::out/eco_misses_$corner.txt w]
     puts $channel [list $setup $hold $slew $capacitance]
@@ -61,6 +63,84 @@ proc corner_misses {} {
     }
     set_case_analysis 0 [get_ports scan_en]
     return $misses
+}
+
+# Repair the slew misses that repair_design leaves on the routed wires
+# repair_design judges a net on its own placement estimate, so a net whose extracted wire gives its far pins more
+# slew than the limit is left as it is: on the routed database of commit 2f7fab7, 13 scan-enable pins at FF (up to
+# 330.1 ps) before and after its repair, and on a copy of the fourth attempt's database after the ECO of commit
+# 128efe6, 9 slew violations at FF. Each such net gets a buffer halfway between its driver and the centre of its
+# missing pins, driving those pins, so that each part of the wire carries about half its resistance and
+# capacitance. The timer reads the routed parasitics here, so it names the pins that sign-off's extraction would.
+set wire_slew_buffer BUFx4f_ASAP7_75t_L
+proc repair_wire_slew {} {
+    unset_case_analysis [get_ports scan_en]
+    set text ""
+    tee -variable text -quiet {report_check_types -max_slew -violators -digits 1}
+    set count [sta::max_slew_violation_count]
+    set_case_analysis 0 [get_ports scan_en]
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set loads [dict create]
+    set parsed 0
+    foreach line [split $text "\n"] {
+        if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)\s*$} $line -> name]} continue
+        incr parsed
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} {
+            puts "ECO: slew miss at port $name, left to the repair"
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm isOutputSignal]} {
+            puts "ECO: slew miss at driver pin $name, left to the repair"
+            continue
+        }
+        if {[$net getSigType] eq "CLOCK"} {
+            puts "ECO: slew miss at clock pin $name, left to the clock pass"
+            continue
+        }
+        dict lappend loads [$net getName] [list $iterm $name]
+    }
+    if {$count && !$parsed} {
+        error "ECO: $count slew violations, none read from the report"
+    }
+    set inserted 0
+    dict for {name items} $loads {
+        set net [$block findNet $name]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getAvgXY]
+            }
+        }
+        if {$driver eq ""} {
+            foreach bterm [$net getBTerms] {
+                set driver [lrange [$bterm getFirstPinLocation] 1 2]
+            }
+        }
+        if {$driver eq ""} {
+            puts "ECO: net $name has no driver, its slew misses left"
+            continue
+        }
+        lassign {0 0} sum_x sum_y
+        foreach item $items {
+            lassign [[lindex $item 0] getAvgXY] found x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set count_pins [llength $items]
+        set x [expr {([lindex $driver end-1] + $sum_x / $count_pins) / 2.0 / $dbu}]
+        set y [expr {([lindex $driver end] + $sum_y / $count_pins) / 2.0 / $dbu}]
+        set pins [get_pins [lmap item $items {lindex $item 1}]]
+        insert_buffer -load_pins $pins -buffer_cell $::wire_slew_buffer -location [list $x $y] \
+            -buffer_name eco_slew -net_name eco_slew
+        incr inserted
+        puts [format "ECO: %s drives %d pins over the slew limit; a buffer at (%.1f, %.1f) um drives them" $name \
+            $count_pins $x $y]
+    }
+    puts "ECO: $count slew violations on the routed wires, $inserted buffers inserted halfway"
 }
 
 # Repair setup by threshold swaps alone
@@ -696,8 +776,9 @@ switch $pass {
         # margin repair added 120 cells where slew alone had missed.
         repair_misses FF {
             repair_electrical $eco_slew_margin_percent
+            repair_wire_slew
             if {[sta::worst_slack -min] < 0} {
-                repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin $fast_hold_setup_margin_ps
+                repair_hold -hold_margin $eco_hold_margin_ps -setup_margin $fast_hold_setup_margin_ps
             }
         }
         report_eco ${prefix}_fast_repaired
@@ -714,8 +795,9 @@ switch $pass {
         report_eco ${prefix}_slow_before_repair
         repair_misses SS {
             repair_electrical $eco_slew_margin_percent
+            repair_wire_slew
             repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -skip_buffer_removal
-            repair_timing -hold -hold_margin $eco_hold_margin_ps
+            repair_hold -hold_margin $eco_hold_margin_ps
         }
         report_eco ${prefix}_slow_repaired
         write_stage eco_repaired

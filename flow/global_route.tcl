@@ -76,7 +76,7 @@ switch $pass {
         report_closure global_route_slow_before_repair
         start_repair
         repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
-        repair_timing -hold -hold_margin $hold_margin_ps
+        repair_hold -hold_margin $hold_margin_ps
         end_repair
         report_closure global_route_slow_pass
         write_stage global_route_slow
@@ -87,7 +87,7 @@ switch $pass {
         report_closure global_route_fast_before_repair
         start_repair
         repair_electrical
-        repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $fast_hold_setup_margin_ps
+        repair_hold -hold_margin $hold_margin_ps -setup_margin $fast_hold_setup_margin_ps
         end_repair
         report_closure global_route_fast_pass
         write_stage global_route_fast
