@@ -1013,3 +1013,35 @@ final wires: setup +5.7 ps and hold +13.8 ps at SS, hold +8.7 ps at FF, 9
 slew violations at FF (none at SS), and clock pin slew at TT up to 45.3 ps
 with no pin over 50 ps (84.2 ps in the release run). Its fill, GDS and
 sign-off had not run when the session ended.
+
+Fifth attempt: commit 2b5b024
+=============================
+
+Commit 2b5b024 carries, against the fourth attempt, the threshold swaps made
+on the database (commit 9c519c0), the leaf split in the ECO's clock pass
+(commit 128efe6), and two changes of its own:
+
+- Hold repair holds the net from each data input to its port buffer, so
+  that its buffers go after the port buffer. On the placed database of this
+  commit at FF (a probe session, not a stage of the run), a plain
+  ``repair_timing -hold -hold_margin 30`` left 43 input ports driving a hold
+  buffer; with the nets held, one port drove a cell other than its
+  ``BUFx4`` (``scan_en``, whose own pin buffer is a ``BUFx16f``). This is
+  the candidate fix of the views miss at SS on the five ``sg0_rtn_data``
+  ports, each of which drove a hold buffer as its only load.
+- The ECO's FF and SS passes, after ``repair_design``, put a buffer
+  halfway between a driver and the centre of those of its load pins that
+  miss the slew limit on the routed parasitics, since ``repair_design``
+  judges each net on its estimate and left such misses as they were on the
+  second and third attempts. In the probe session above, with the slew
+  limit set to 150 ps to make misses, it read 17,676 violations, inserted
+  1,820 buffers and left 14,147, most of them at pins whose driver, not its
+  wire, sets the slew; so the step was seen to run and to act, and its
+  effect on the routed database's few misses is not known yet.
+  ``record_misses`` writes the violators behind the counts that the stage is
+  judged on to ``reports/eco_misses_<corner>_electrical.rpt``.
+
+It was started as the release run 36 minutes into a session, on a newly
+replaced machine: one ``make signoff SIGNOFF_ARGS=--record THREADS=14`` in a
+fresh clone beside the main checkout, with an empty build folder and an
+empty home folder, at 02:41 UTC.
