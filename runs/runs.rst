@@ -348,3 +348,12 @@ with it.
      - not read
      - 0 in the router's report; sign-off's DRC, LVS and routing pass
      - 9,971 (cells, sign-off's count)
+   * - fifth release attempt, one clean ``make signoff SIGNOFF_ARGS=--record THREADS=14`` to the whole sign-off (release-attempt.rst, section "Fifth attempt")
+     - 2b5b024
+     - GDS, whole ``signoff run`` (SIGNOFF FAIL: slack and clocks, each only for its stale pending row) and own checks (views fail at SS at one comparison)
+     - +9.4
+     - 0.0
+     - met at SS, TT and FF (+3.7 at FF)
+     - not read
+     - 0 in the router's report; sign-off's DRC, LVS and routing pass
+     - 9,999 (cells, sign-off's count)

@@ -11,44 +11,38 @@ SystemVerilog and built by the project's own Yosys and OpenROAD Tcl flow.
 
 ![The routed block, macros along the south edge](runs/final.png)
 
-The picture shows the final database of the fourth release attempt (commit
-6f5a426, RTL of commit 0c45a21): the macro row on the south edge in
+The picture shows the final database of the fifth release attempt (commit
+2b5b024, RTL of commit 0c45a21): the macro row on the south edge in
 data-flow order, the logic and the clock and hold buffers above it, and the
 stage-group pins along the north edge.
 
 The design is **not signed off**, and release 1.0 has not been made. The
-last whole sign-off run is that of the fourth release attempt: one
-`make signoff SIGNOFF_ARGS=--record THREADS=14` of commit 6f5a426 in a clean
-clone with an empty build folder, which went from synthesis through the
-GDS, the whole `signoff run` and the own checks in 4 hours 15 minutes
-(`runs/release-attempt.rst`, section "Fourth attempt"). It gave SIGNOFF FAIL
-with 24 checks passed:
+last whole sign-off run is that of the fifth release attempt: one
+`make signoff SIGNOFF_ARGS=--record THREADS=14` of commit 2b5b024 in a clean
+clone beside the checkout, with an empty build folder, which went from
+synthesis through the GDS, the whole `signoff run` and the own checks in
+about 3 hours 35 minutes (`runs/release-attempt.rst`, section "Fifth
+attempt"). It gave SIGNOFF FAIL with 26 checks passed:
 
-- `clocks` fails: clock slew at TT reaches 84.2 ps against 60 ps at 4 of
-  11,746 register clock pins, on one leaf whose loads lie in two groups
-  22.6 um apart.
-- `electrical` fails only because `signoff/pending` still carried the slew
-  row; no slew or capacitance limit is broken, so the scan-enable slew class
-  is closed by the enable tree built to its leaves (commit 24713b8).
-- `slack` is open: setup -3.9 ps at SS at one of 25,063 endpoints; hold is
-  met in both modes at every corner (worst +8.1 ps at FF).
-- The own checks pass but the views check, which misses at SS by up to
-  7.8 ps (limit 7 ps) at five `sg0_rtn_data` ports.
-- `lock` read N/A, because the locked limits were not found from the
-  clone's folder; `signoff run signoff/tcu.toml --only lock` in the
-  checkout passes on the same configuration.
+- `slack` and `clocks` fail only because `signoff/pending` still carried
+  their rows ("nothing fails under the pending row"): setup is met by
+  +9.4 ps at SS, hold by +3.7 ps at FF, and clock slew at TT reads 45.6 ps
+  against 60 ps. The swaps made on the database (commit 9c519c0) and the
+  ECO's leaf split (commit 128efe6) closed both classes. The rows are now
+  removed, and every other sign-off check passed, `lock` included.
+- The own checks pass but the views check, which misses at SS at one
+  comparison, `sg0_rtn_data[123]` setup rise, by 7.2 ps against 7 ps (ten
+  comparisons up to 7.8 ps on the fourth attempt). It is the one row left in
+  `signoff/pending`.
 
-The ECO's threshold swaps had repaired the setup miss to +6.5 ps, but their
-nets lost their wires at the end of the incremental global route and the
-route of those 32 nets stopped with DRT-1231. From commit 9c519c0 the swaps
-are made on the database and keep their wires; on a scratch copy of that
-run's whole-block route, sign-off's slack check then passes every item.
-From commit 128efe6 the ECO splits a clock leaf whose loads lie in two
-groups; on a copy of the routed database it brought that leaf's pins to
-8.3 to 14.5 ps at TT on the placement estimate, not yet routed. Each open
-item stands in `signoff/pending` with its figure and cause, and the run's
-figures are in `runs/signoff.csv`.
+A release needs a clean `make signoff` of a commit whose pending list
+matches its result. The commit after this run changes no flow input, and
+the flow runs at a pinned thread count, so a clean run of it is expected to
+give the same databases; that run has not been made. The run's figures are
+in `runs/signoff.csv`.
 
+The fourth attempt, of commit 6f5a426, reached its GDS and gave SIGNOFF FAIL
+on clock slew (84.2 ps at TT), setup (-3.9 ps at SS) and a stale slew row.
 The three attempts before it did not reach their GDS. The flow of commit
 b86f4ce closed setup and slew on its routed database before any ECO, but its
 ECO fell back to the whole-block route after DRT-1231 and the machine
@@ -88,22 +82,22 @@ uncertainty, scan flops and clock gates, unless a row says otherwise.
 
 | Target | Limit | Result | Made by |
 | --- | --- | --- | --- |
-| Core clock | 889 ps | WNS -3.9 ps at SS, 1 of 25,063 endpoints (a return clock gate's enable) | whole `make signoff SIGNOFF_ARGS=--record` of commit 6f5a426, fourth release attempt (runs/release-attempt.rst) (`slack`) |
-| Hold, SS, TT and FF | 8 ps uncertainty | met in both modes at every corner (worst +8.1 ps at FF) | same run (`slack`) |
+| Core clock | 889 ps | met, worst setup slack +9.4 ps at SS over 52,898 timed endpoints | whole `make signoff SIGNOFF_ARGS=--record` of commit 2b5b024, fifth release attempt (runs/release-attempt.rst) (`slack`) |
+| Hold, SS, TT and FF | 8 ps uncertainty | met in both modes at every corner (worst +3.7 ps at FF) | same run (`slack`) |
 | Slew | Liberty's and the SDC's limits | met at every corner | same run (`electrical`) |
-| Clock slew and port registers | 60 ps at TT; 5% of the period from the mean | clock slew 84.2 ps at 4 of 11,746 pins; port registers met | same run (`clocks`) |
+| Clock slew and port registers | 60 ps at TT; 5% of the period from the mean | clock slew 45.6 ps, no pin over; port registers at most 37.1 ps from their mean (limit 44.45 ps) | same run (`clocks`) |
 | Sustained commit rate | at least 0.99 entries per cycle | 0.998 | same run (bench); also CI |
-| Cells | about 50,000, `N_INFLIGHT` 16 to 48 | 57,797 after synthesis by the command's count (57,813 by Yosys's, the macros included), RTL of commit 0c45a21; 70,910 logic cells routed | same run; `scripts/check_final.tcl` on its final database |
+| Cells | about 50,000, `N_INFLIGHT` 16 to 48 | 57,797 after synthesis by the command's count (57,813 by Yosys's, the macros included), RTL of commit 0c45a21; 71,278 logic cells routed | same run; `scripts/check_final.tcl` on its final database |
 | Starting utilization | 50% | 50% at the floorplan, 53.5% routed | `scripts/check_final.tcl`, same run |
 | Outline | three times as wide as tall | core 372.65 x 124.20 um, die 385.61 x 128.52 um | same run (`goals`) |
 | Staging read to farthest write port | at most 6 cycles | 5 cycles from the entry read, 6 from the header read | `scripts/check_latency.py` on the final netlist, same run (LATENCY PASS) |
 | Flip at all ports | same cycle, at most 5 cycles after the decision | same cycle at all eight ports, 4 cycles | same run |
-| Insertion delay | 350 ps (420 ps on `clk_axi`) | `clk` 259.8 to 329.0 ps at SS, 166.3 to 238.3 ps at FF; `clk_axi` 273.2 to 277.8 ps at SS | `scripts/check_clocks.tcl` with the final SPEF, same run |
-| Skew | 80 ps | 69.2 ps at SS, 74.2 ps at FF over both clocks | same run |
-| SLVT share | at most 35% of cells | 1.7% (1,172 of 70,910 logic cells) | `scripts/check_final.tcl`, same run |
-| Static IR drop | at most 3% per rail | 2.28% (16.0 mV) on VDD, 2.35% (16.4 mV) on VSS | whole `make signoff SIGNOFF_ARGS=--record` of commit 6f5a426, fourth release attempt (runs/release-attempt.rst) (`ir`) |
+| Insertion delay | 350 ps (420 ps on `clk_axi`) | `clk` 264.6 to 326.5 ps at SS, 165.4 to 238.9 ps at FF; `clk_axi` 272.9 to 279.0 ps at SS | `scripts/check_clocks.tcl` with the final SPEF, same run |
+| Skew | 80 ps | 61.8 ps at SS, 74.6 ps at FF over both clocks | same run |
+| SLVT share | at most 35% of cells | 1.6% (1,162 of 71,278 logic cells) | `scripts/check_final.tcl`, same run |
+| Static IR drop | at most 3% per rail | 2.35% (16.4 mV), the worse rail | whole `make signoff SIGNOFF_ARGS=--record` of commit 2b5b024, fifth release attempt (runs/release-attempt.rst) (`ir`) |
 | DRC, LVS, routing | no class of error beyond a stock block's | pass (DRC on 102 of 507 windows) | same run |
-| Power | | 134.46 mW on the workload at 889 ps | same run |
+| Power | | 134.18 mW on the workload at 889 ps | same run |
 | Coverage | 90% of lines and branches | 99.77% lines, 99.15% branches | same run |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (survivors argued in `runs/mutants.rst`) | same run |
 | Protocol models | no error | message model 18.9 million states, checker model 4.9 million (freeing IDs as the RTL does), no error; all ten planted faults caught | `make model THREADS=2` and `make model-faults THREADS=2`, commit b3885a2 |
@@ -215,64 +209,64 @@ the stations, layers and latency of each stage-group port are in the
 
 - The design is not signed off. `signoff/pending` lists every check that
   has not passed, with its latest figure and cause; signoff keeps one list
-  of open items, so there is no `tb/pending`. The rows carry the fourth
-  release attempt's whole sign-off run (commit 6f5a426): setup at SS
-  (`tcu:slack`, -3.9 ps at one endpoint), clock slew at TT (`tcu:clocks`,
-  84.2 ps at 4 pins) and the views at SS (`views`, 7.8 ps at five
-  `sg0_rtn_data` ports). The slew row is gone: that run's electrical check
-  found no slew or capacitance violation. The fixes for the setup and
-  clock-slew rows (commits 9c519c0 and 128efe6) have been judged on copies of
-  that run's databases only, not in a clean run.
-- The Liberty views check misses at SS on the fourth attempt's final
-  database: ten comparisons at five `sg0_rtn_data` ports differ by up to
-  7.8 ps against 7 ps. Each of those ports drives a hold buffer as its only
-  load, which is taken to make the path sensitive to the input's edge; the
-  cause has not been shown (8.5 ps at 12 such slacks on the routed database
-  of commit 2f7fab7). FF passes, and the `scan_out` arcs no longer
-  differ. Keeping hold buffers off the wire between each input port and its
-  port buffer has not been tried.
-- Release 1.0 has not been made. Of four clean `make signoff` runs
+  of open items, so there is no `tb/pending`. It now holds one row, the
+  views at SS (`views`, 7.2 ps at `sg0_rtn_data[123]`), from the fifth
+  release attempt's whole run (commit 2b5b024). The slack and clock-slew
+  rows are gone: that run's sign-off found nothing under them.
+- The Liberty views check misses at SS on the fifth attempt's final
+  database at one comparison: `sg0_rtn_data[123]` setup rise, 957.7 ps flat
+  against 964.9 ps with the model. From commit 2b5b024 the hold repair
+  holds the wire from each data input to its port buffer, so that port
+  drives its `BUFx4` alone; on the fourth attempt five ports each drove a
+  hold buffer and ten comparisons missed, up to 7.8 ps. The cause of the
+  remaining difference has not been read. FF passes (largest 4.3 ps).
+- Release 1.0 has not been made. Of five clean `make signoff` runs
   (`runs/release-attempt.rst`), the first three did not reach their GDS
-  within a session; the fourth, of commit 6f5a426, took 4 hours 15 minutes on the
-  faster kind of machine (detailed route 44.7 minutes, ECO 99.6 minutes with
-  its whole-block route) and gave SIGNOFF FAIL. The next clean run is of the
-  commits with the swap and leaf-split fixes, started at the start of a
-  session.
+  within a session; the fourth (commit 6f5a426) and the fifth (commit
+  2b5b024) did, and gave SIGNOFF FAIL. The fifth failed only on the two
+  pending rows that its own fixes had closed. The next clean run is of the
+  commit that removed them.
 - The ECO stage's incremental detailed route stopped with DRT-1231 (a pin
   without an access point) in every release attempt and six sessions
   before, at a different pin each time, mostly on nets that the ECO had not
-  changed; both stops of the fourth attempt were at the `SI` pin of an
-  untouched `SDFHx1` register. In the router's public source the message
-  comes where a worker collects a pin because a routed wire of its net ends
-  on it inside the worker's box, and finds none of the pin's access points
-  inside that box. The kit's scan flops have their `D`, `SE` and `SI` pins
-  on M2 as well as M1, and on the fourth attempt the wire at the first
-  stop touches the `SI` shape 72 nm and more from its access point, so a
-  worker box between the two would give the message; the router's boxes
-  were not read, so this candidate cause is not shown. The stage therefore
-  routes once incrementally, then the whole block on its guides (about 40
-  minutes on the fourth attempt, which ended clean), and repairs once more;
-  with the swaps made on the database, that last repair needed no route on
-  a copy of the fourth attempt.
+  changed: the `SI` pin of an untouched `SDFHx1` register twice on the
+  fourth attempt, and an `SE` pin on a scan-enable leaf net on the fifth. In
+  the router's public source the message comes where a worker collects a
+  pin because a routed wire of its net ends on it inside the worker's box,
+  and finds none of the pin's access points inside that box. The kit's scan
+  flops have their `D`, `SE` and `SI` pins on M2 as well as M1, and on the
+  fourth attempt the wire at the first stop touches the `SI` shape 72 nm and
+  more from its access point, so a worker box between the two would give
+  the message; the router's boxes were not read, so this candidate cause is
+  not shown. The stage therefore routes once incrementally, then the whole
+  block on its guides (clean on both attempts that reached it), and repairs
+  once more; on the fifth attempt that last repair was 17 threshold swaps
+  made on the database, which needed no route.
 - The tree builder leaves some leaf buffers far from some of their
   registers, which breaks the clock slew limit at TT once routed (104.1 ps
   at 66 pins on the first release attempt, 84.2 ps at 4 pins on the
   fourth). The clock tree stage moves leaf buffers to the centre of their
-  registers before legalizing the tree, and the ECO's clock pass moves them
-  again, but a leaf whose registers lie in two groups stays long, and the
-  legalizer put the moved buffer back in its own sites on the fourth
-  attempt. From commit 128efe6 the ECO splits such a leaf; not yet routed.
+  registers before legalizing the tree, and the ECO's clock pass splits a
+  leaf whose registers lie in two groups (from commit 128efe6): on the
+  fifth attempt it read 70.9 ps at 4 pins before the ECO and 45.6 ps after.
 - The clock distribution meets its limits with a small margin at FF: on the
-  fourth attempt's final SPEF the skew over both clocks is 69.2 ps at SS and
-  74.2 ps at FF (limit 80 ps), and the latest `clk` pin 329.0 ps at SS
+  fifth attempt's final SPEF the skew over both clocks is 61.8 ps at SS and
+  74.6 ps at FF (limit 80 ps), and the latest `clk` pin 326.5 ps at SS
   (limit 350 ps). The port stations at the east end are the latest sinks,
   because their clock gates hang on a 165 um gate feed; the ECO made the
   return gates of port stations 6 and 7 ICGx2 to bring their registers
   nearer the mean.
+- Hold at FF moves far between global route and the routed wires: on the
+  fifth attempt from +2.0 ps to -27.2 ps, so that the ECO's FF pass changed
+  818 cells and left 1,801 nets to route (124 cells from +8.1 ps on the
+  fourth). The hold repair at global route ended below its margin at FF
+  there; why was not read.
 - On the third full pass 7,222 hold buffers (about 10% of the logic cells)
   were added, 6,977 before routing and 245 in the ECO; on the fourth
   attempt 7,380 before routing (6,801 in the tree repair and 579 on the
-  global routes), and 124 cells new or changed in the ECO's FF pass. Most serve the return-bus port registers, whose inputs
+  global routes), and 124 cells new or changed in the ECO's FF pass; on the
+  fifth 7,366 before routing (6,906 and 460) and 818 cells in the ECO's FF
+  pass. Most serve the return-bus port registers, whose inputs
   have a minimum delay of 0 at the mean clock arrival while their clocks
   arrive up to 45 ps after it, and scan links between clock leaves (2,193 of
   11,746 links).
