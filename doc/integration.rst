@@ -11,14 +11,14 @@ in the Ivinghoe-TCU interface specification, the floorplan and clocking in
 the Ivinghoe-TCU design plan, and the trunk to the stage-group ports as
 routed in the Ivinghoe-TCU bus plan.
 
-The block is not signed off (``signoff/pending``): setup misses by 3.9 ps
-at SS at one internal endpoint, clock slew at TT reaches 84.2 ps against
-60 ps at four register clock pins inside the block, and the SS timing model
-differs from flat timing by up to 7.8 ps against 7 ps at five
-``sg0_rtn_data`` ports. Every figure in these notes comes from the final
-database of the fourth release attempt (one clean ``make signoff`` of commit
-6f5a426) and the command named with it, unless it names another run; that
-run is not a release, and the release run will restate them.
+The block is not signed off (``signoff/pending``): the SS timing model
+differs from flat timing by 7.2 ps against 7 ps at one comparison,
+``sg0_rtn_data[123]`` setup rise. On that run every sign-off check passed
+but for two pending rows that nothing failed under. Every figure in these
+notes comes from the final database of the fifth release attempt (one clean
+``make signoff`` of commit 2b5b024) and the command named with it, unless it
+names another run; that run is not a release, and the release run will
+restate them.
 
 Hand-off views
 ==============
@@ -89,7 +89,7 @@ insertion delay and skew below are the latest arrival at the register and
 SRAM clock pins, with 5% late derate and the routed SPEF, one corner per
 session.
 
-.. list-table:: Clock insertion and skew (``scripts/check_clocks.tcl``, ``make check-clocks``, fourth release attempt)
+.. list-table:: Clock insertion and skew (``scripts/check_clocks.tcl``, ``make check-clocks``, fifth release attempt)
    :header-rows: 1
 
    * - Clock figure
@@ -98,21 +98,20 @@ session.
      - FF
    * - ``clk`` insertion, earliest to latest
      - 350 ps
-     - 259.8 to 329.0 ps
-     - 166.3 to 238.3 ps
+     - 264.6 to 326.5 ps
+     - 165.4 to 238.9 ps
    * - ``clk_axi`` insertion, latest
      - 420 ps
-     - 277.8 ps
-     - 168.4 ps
+     - 279.0 ps
+     - 170.7 ps
    * - skew over both clocks
      - 80 ps
-     - 69.2 ps
-     - 74.2 ps
+     - 61.8 ps
+     - 74.6 ps
 
 Every figure is within its limit. Sign-off's clocks check passes the port
-registers' distance from their mean at every corner and fails clock slew at
-TT: 84.2 ps against 60 ps at four registers inside the block on one leaf, a
-block-internal item that the next build is to close. The timing models carry the insertion as minimum and
+registers' distance from their mean at every corner (at most 37.1 ps,
+limit 44.45 ps) and clock slew at TT (45.6 ps, limit 60 ps). The timing models carry the insertion as minimum and
 maximum clock-tree arcs on ``clk``; balance the chip's tree to them and time
 the ports from the models or flat.
 
@@ -164,7 +163,7 @@ on every port, and hold is checked at both corners.
      - 1,600 ps
 
 The measured slack of each stage-group port at SS and FF is in the bus plan,
-section "Port slack". On the fourth release attempt every stage-group port
+section "Port slack". On the fifth release attempt every stage-group port
 meets its budgets at SS and FF.
 
 Timing models
@@ -180,7 +179,7 @@ your OCV to the model as to a cell.
 
 ``write_timing_model`` keeps one clock-to-output delay for each output, the
 latest, and the kit's smaller minimum pin capacitances make the earliest
-arrival up to 45.1 ps sooner at SS and 25.7 ps at FF. The ``_min`` companion
+arrival up to 37.7 ps sooner at SS and 18.9 ps at FF (fifth release attempt). The ``_min`` companion
 holds the earliest. Read both, so that hold at the stage groups uses it:
 
 .. code-block:: tcl
@@ -199,19 +198,19 @@ and of each model with its companion in ``sta``, under the same conditions,
 and fails when one port slack is more than 7 ps apart or the median more than
 1 ps.
 
-On the views of the fourth release attempt the check passes at FF and fails
-at SS at five ``sg0_rtn_data`` ports (102, 105, 107, 110 and 111), whose
-setup and hold slacks differ from flat timing by 7.1 to 7.8 ps in ten
-comparisons. Each of those ports drives a hold buffer (``BUFx2``) as its
-only load, read on that database, and the difference is taken to come from
-that small cell's sensitivity to the input's edge, which the model holds at
-the BUFx4's transition; other ``sg0_rtn_data`` ports with such a buffer are
-within 7 ps, and the cause has not been shown. The ``scan_out`` arcs, which differed by up to
-10.0 ps on the third full pass, are now within 7 ps, since each
-``scan_out`` is driven from a buffer beside its pin. Time ``sg0_rtn_data``
-flat at SS.
+On the views of the fifth release attempt the check passes at FF and fails
+at SS at one comparison: ``sg0_rtn_data[123]`` setup rise, 957.7 ps flat
+against 964.9 ps with the model. On the fourth attempt ten comparisons at
+five ``sg0_rtn_data`` ports missed, by up to 7.8 ps, each port driving a
+hold buffer (``BUFx2``) as its only load. From commit 2b5b024 the hold
+repair keeps its buffers off the wire between each data input and its port
+buffer, so every input drives its ``BUFx4``; the one remaining difference
+shows that the hold buffer was not the whole cause, and the rest has not
+been read. The ``scan_out`` arcs, which differed by up to 10.0 ps on the
+third full pass, are within 7 ps, since each ``scan_out`` is driven from a
+buffer beside its pin. Time ``sg0_rtn_data`` flat at SS.
 
-.. list-table:: Model against flat timing (``scripts/check_views.py``, fourth release attempt)
+.. list-table:: Model against flat timing (``scripts/check_views.py``, fifth release attempt)
    :header-rows: 1
 
    * - Corner
@@ -220,30 +219,30 @@ flat at SS.
      - Largest difference
    * - SS
      - 11,020
-     - fail: 10 comparisons over 7 ps
-     - +7.8 ps at ``sg0_rtn_data[110]`` setup rise
+     - fail: 1 comparison over 7 ps
+     - +7.2 ps at ``sg0_rtn_data[123]`` setup rise
    * - FF
      - 11,020
-     - pass; median +0.4 ps setup, -0.3 ps hold
-     - +4.5 ps and -4.5 ps at ``sg0_wr_op[0]``
+     - pass; median +0.3 ps setup, -0.3 ps hold
+     - +4.2 ps and -4.3 ps at ``sg0_wr_op[0]``
 
 The model was written with a sharp edge at ``clk``, so a slow edge from the
 chip's spine delays the block's clock a little more than the model shows.
 For sign-off of the chip, time the block flat from ``tcu.v``, ``tcu.spef``
 and ``tcu_func.sdc``. Read into ``sta`` with one corner's Liberty, these
-three give the whole sign-off run's figures: setup -3.9 ps at SS (1
-endpoint inside the block), hold met at every corner.
+three give the whole sign-off run's figures: setup met by 9.4 ps at SS,
+hold met at every corner (worst +3.7 ps at FF).
 
 Supply grid
 ===========
 
 ``VDD`` and ``VSS`` are pins on the block's M8 and M9 straps, which follow
 the chip grid's pattern. The straps below are read from the database by
-``scripts/views_lef.tcl`` (in ``build/views/logs/lef.log``) on the fourth
+``scripts/views_lef.tcl`` (in ``build/views/logs/lef.log``) on the fifth
 release attempt's final database. Offsets run from the block's lower-left
 corner to the near edge of the first strap.
 
-.. list-table:: Chip-grid straps (fourth release attempt)
+.. list-table:: Chip-grid straps (fifth release attempt)
    :header-rows: 1
 
    * - Layer
@@ -286,7 +285,7 @@ Your grid must continue these straps over the block and reach them at the
 bump points of section "Bump plan". The block's static IR drop is held to 3%
 per rail from those points, and the drops of the levels add, so the chip's
 grid must deliver the supply there within the chip's share of the budget. On
-the fourth release attempt the block's own drop is 2.28% (16.0 mV) on
+the fifth release attempt the block's own drop is 2.28% (16.0 mV) on
 ``VDD`` and 2.35% (16.4 mV) on ``VSS``, at
 ``u_checker.g_way[1].u_way.u_macro`` (whole ``signoff run``), within the
 limit. The SRAM power that the analysis assumes is given in the design plan,
@@ -329,7 +328,7 @@ of odd length delivers the complement of its input. Tie ``scan_en`` and
 Shift mode is timed from ``tcu_shift.sdc``, with 1,600 ps of each 4 ns
 period left to the chip on every port.
 
-.. list-table:: Shift-mode port slack, worst bit (``scripts/shift_port_table.py``, fourth release attempt, commit 6f5a426)
+.. list-table:: Shift-mode port slack, worst bit (``scripts/shift_port_table.py``, fifth release attempt, commit 2b5b024)
    :header-rows: 1
 
    * - Ports
@@ -338,22 +337,22 @@ period left to the chip on every port.
      - Hold SS
      - Hold FF
    * - ``scan_in``
-     - 2,187.8 ps
-     - 2,257.5 ps
-     - 9.9 ps
-     - 6.7 ps
+     - 2,174.7 ps
+     - 2,251.9 ps
+     - 15.9 ps
+     - 10.6 ps
    * - ``scan_out``
-     - 2,093.2 ps
-     - 2,221.5 ps
-     - 142.6 ps
-     - 69.0 ps
+     - 2,100.9 ps
+     - 2,231.5 ps
+     - 141.1 ps
+     - 67.6 ps
    * - every other port but ``scan_en`` and ``scan_mode``
-     - 2,005.9 ps
-     - 2,160.0 ps
-     - 23.7 ps
-     - 8.0 ps
+     - 2,005.2 ps
+     - 2,155.7 ps
+     - 21.8 ps
+     - 8.4 ps
 
-Every shift-mode port meets setup and hold at SS and FF on the fourth
+Every shift-mode port meets setup and hold at SS and FF on the fifth
 release attempt's routed SPEF. On the first full pass ``scan_in`` missed
 hold by up to 20.4 ps at FF.
 
@@ -440,6 +439,6 @@ The IR analysis holds each net's supply ideal at points spaced one strap
 width (1.6 um) along the strap under each pad, 10 points a pad. With these
 bumps the block's static drop is 2.30% on VDD and 2.36% on VSS (limit 3%)
 at 134 mW and 0.70 V, measured with the grid of the design plan, section
-"Supply grid", on the routed database of the first full pass; on the fourth
-release attempt 2.28% and 2.35% at 134.46 mW (whole ``signoff run``), and
+"Supply grid", on the routed database of the first full pass; on the fifth
+release attempt 2.28% and 2.35% at 134.18 mW (whole ``signoff run``), and
 the bump comparison of the own checks matches the grid (502 points).
