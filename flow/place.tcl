@@ -17,9 +17,27 @@ repair_design -slew_margin $slew_margin_percent -cap_margin $slew_margin_percent
 set_case_analysis 0 [get_ports scan_en]
 
 # Legalize and improve wire length
+# The input port buffers, which global placement left at their pins, are locked while the placement is improved
+# for wire length: on commit 2b5b024's flow improve_placement had moved 24 sg0_rtn_data buffers back 20 to 50 um
+# toward their registers.
 detailed_placement
+set port_buffers {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] eq "INPUT" && $net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getITermCount] == 1} {
+        set buffer [[lindex [$net getITerms] 0] getInst]
+        if {[string match BUFx4_* [[$buffer getMaster] getName]] && [$buffer getPlacementStatus] eq "PLACED"} {
+            $buffer setPlacementStatus LOCKED
+            lappend port_buffers $buffer
+        }
+    }
+}
 improve_placement
 optimize_mirroring
+foreach buffer $port_buffers {
+    $buffer setPlacementStatus PLACED
+}
+puts "Input port buffers held during the wire-length improvement: [llength $port_buffers]"
 estimate_parasitics -placement
 report_setup repair_design
 
