@@ -36,9 +36,9 @@ attempt"). It gave SIGNOFF FAIL with 26 checks passed:
   `signoff/pending`.
 
 A release needs a clean `make signoff` of a commit whose pending list
-matches its result. The commit after this run changes no flow input, and
-the flow runs at a pinned thread count, so a clean run of it is expected to
-give the same databases; that run has not been made. The run's figures are
+matches its result. Commit 9bbf272 keeps the input port buffers at their
+pins, the cause found for the views miss, so the next clean run builds new
+databases; it has not been made. The run's figures are
 in `runs/signoff.csv`.
 
 The fourth attempt, of commit 6f5a426, reached its GDS and gave SIGNOFF FAIL
@@ -215,17 +215,19 @@ the stations, layers and latency of each stage-group port are in the
   rows are gone: that run's sign-off found nothing under them.
 - The Liberty views check misses at SS on the fifth attempt's final
   database at one comparison: `sg0_rtn_data[123]` setup rise, 957.7 ps flat
-  against 964.9 ps with the model. From commit 2b5b024 the hold repair
-  holds the wire from each data input to its port buffer, so that port
-  drives its `BUFx4` alone; on the fourth attempt five ports each drove a
-  hold buffer and ten comparisons missed, up to 7.8 ps. The cause of the
-  remaining difference has not been read. FF passes (largest 4.3 ps).
+  against 964.9 ps with the model. That port's buffer stood 88.8 um from
+  its pin, and the model holds the 17 fF of wire between them at the
+  driver's edge; global placement and `improve_placement` had drawn 19
+  input buffers more than 40 um toward their registers. From commit 9bbf272
+  each input's port buffer stays at its pin (all within 10.3 um at global
+  route on a trial); no final database has been built with it, so the views
+  check has not run on it. FF passes (largest 4.3 ps).
 - Release 1.0 has not been made. Of five clean `make signoff` runs
   (`runs/release-attempt.rst`), the first three did not reach their GDS
   within a session; the fourth (commit 6f5a426) and the fifth (commit
   2b5b024) did, and gave SIGNOFF FAIL. The fifth failed only on the two
-  pending rows that its own fixes had closed. The next clean run is of the
-  commit that removed them.
+  pending rows that its own fixes had closed. The next clean run is of a
+  commit that has them removed and the port buffers kept at their pins.
 - The ECO stage's incremental detailed route stopped with DRT-1231 (a pin
   without an access point) in every release attempt and six sessions
   before, at a different pin each time, mostly on nets that the ECO had not
