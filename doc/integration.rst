@@ -204,9 +204,11 @@ against 964.9 ps with the model. On the fourth attempt ten comparisons at
 five ``sg0_rtn_data`` ports missed, by up to 7.8 ps, each port driving a
 hold buffer (``BUFx2``) as its only load. From commit 2b5b024 the hold
 repair keeps its buffers off the wire between each data input and its port
-buffer, so every input drives its ``BUFx4``; the one remaining difference
-shows that the hold buffer was not the whole cause, and the rest has not
-been read. The ``scan_out`` arcs, which differed by up to 10.0 ps on the
+buffer, so every input drives its ``BUFx4``. The remaining difference
+comes from the wire before that buffer: ``sg0_rtn_data[123]`` carries
+17 fF to a port buffer 88.8 um from its pin, which the model holds at the
+driver's edge. The flow after that run keeps each port buffer at its pin;
+no views have been written from it yet. The ``scan_out`` arcs, which differed by up to 10.0 ps on the
 third full pass, are within 7 ps, since each ``scan_out`` is driven from a
 buffer beside its pin. Time ``sg0_rtn_data`` flat at SS.
 
