@@ -21,7 +21,7 @@ last whole sign-off run is that of the fifth release attempt: one
 `make signoff SIGNOFF_ARGS=--record THREADS=14` of commit 2b5b024 in a clean
 clone beside the checkout, with an empty build folder, which went from
 synthesis through the GDS, the whole `signoff run` and the own checks in
-about 3 hours 35 minutes (`runs/release-attempt.rst`, section "Fifth
+3 hours 45 minutes (`runs/release-attempt.rst`, section "Fifth
 attempt"). It gave SIGNOFF FAIL with 26 checks passed:
 
 - `slack` and `clocks` fail only because `signoff/pending` still carried
