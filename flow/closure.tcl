@@ -75,6 +75,7 @@ proc load_closure_stage {stage {parasitics {}}} {
     set_dont_use $::place_dont_use
     if {$::calibrate_estimates && ![regexp {spef|extract|read_routed} $parasitics]} {
         derate_header_pool
+        derate_gate_enables
     }
 }
 
@@ -159,6 +160,7 @@ proc load_corner_stage {stage corner {parasitics {}}} {
     set_dont_use $::place_dont_use
     if {$::calibrate_estimates && ![regexp {spef|extract|read_routed} $parasitics]} {
         derate_header_pool
+        derate_gate_enables
     }
 }
 

@@ -220,6 +220,27 @@ proc derate_header_pool {} {
     puts "Header pool: [llength $cells] cells and [llength $nets] nets in the fan-in of [llength $endpoints] registers derated to $::header_pool_derate"
 }
 set header_pool_derate 1.10
+
+# Add the measured routing loss to the clock gates' enable paths
+# A clock gate's capture clock arrives about 150 ps before its registers', so its enable path has the block's
+# least spare time. On the sixth release attempt (commit 6300df0) the enable of port station 0's return gate read
+# +32.6 ps at global route and -12.2 ps extracted: a 44.8 ps loss, the largest of any endpoint there (register
+# endpoints lost at most 27.5 ps). Its 588 ps of underated data delay grew 47 ps, on a 77-load net whose branch to
+# the gate's OR3 ran back 37 um past its driver. Repairs on estimated wires therefore time the data paths into
+# every clock gate enable at 1.13, which is 1.05 plus that loss over that delay. Sign-off and the ECO, on extracted
+# wires, keep the constraints' derate.
+proc derate_gate_enables {} {
+    set endpoints [get_pins -quiet -hierarchical */ENA]
+    if {![llength $endpoints]} {
+        error "no clock gate enables to derate"
+    }
+    set cells [get_fanin -to $endpoints -only_cells -flat]
+    set nets [get_nets -quiet -of_objects [get_pins -quiet -of_objects $cells -filter "direction == output"]]
+    set_timing_derate -late -data -cell_delay $::gate_enable_derate $cells
+    set_timing_derate -late -data -net_delay $::gate_enable_derate $nets
+    puts "Clock gate enables: [llength $cells] cells and [llength $nets] nets in the fan-in of [llength $endpoints] enables derated to $::gate_enable_derate"
+}
+set gate_enable_derate 1.13
 if {![info exists calibrate_estimates]} {
     set calibrate_estimates 1
 }

@@ -4,6 +4,7 @@ load_stage global_place
 set_dont_use $place_dont_use
 estimate_parasitics -placement
 derate_header_pool
+derate_gate_enables
 
 # Distribute the scan enable along the port stations
 source flow/scan_enable.tcl

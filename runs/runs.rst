@@ -357,3 +357,12 @@ with it.
      - not read
      - 0 in the router's report; sign-off's DRC, LVS and routing pass
      - 9,999 (cells, sign-off's count)
+   * - sixth release attempt, one clean ``make signoff SIGNOFF_ARGS=--record THREADS=14`` (release-attempt.rst, section "Sixth attempt"); the ECO stage failed, so no GDS, sign-off or own checks
+     - 6300df0
+     - ECO (failed: setup -9.7 ps at SS after its whole-block route)
+     - -9.7
+     - -9.7
+     - met at SS and FF (+0.9 at FF)
+     - not read
+     - 0 in the router's report (detailed route and whole-block route)
+     - not read
