@@ -36,10 +36,18 @@ attempt"). It gave SIGNOFF FAIL with 26 checks passed:
   `signoff/pending`.
 
 A release needs a clean `make signoff` of a commit whose pending list
-matches its result. Commit 9bbf272 keeps the input port buffers at their
-pins, the cause found for the views miss, so the next clean run builds new
-databases; it has not been made. The run's figures are
-in `runs/signoff.csv`.
+matches its result. The fifth run's figures are in `runs/signoff.csv`.
+
+The sixth attempt, a clean run of commit 6300df0 (port buffers kept at their
+pins), stopped in the ECO stage. It failed on setup at SS, -9.7 ps at the
+enable of port station 0's return clock gate, after DRT-1231 had stopped
+both of its incremental routes. That enable read +32.6 ps at global route
+and -12.2 ps on the extracted route, the largest loss in the block. The
+fourth attempt had missed at the same endpoint. Commit aebeb9f times the
+data paths into every clock gate enable at a derate of 1.13 in the repairs
+before routing. A trial of it to detailed route in the main checkout read
++9.3 ps at SS at global route and routed clean. It has not been run through
+the ECO or sign-off (`runs/release-attempt.rst`, section "Sixth attempt").
 
 The fourth attempt, of commit 6f5a426, reached its GDS and gave SIGNOFF FAIL
 on clock slew (84.2 ps at TT), setup (-3.9 ps at SS) and a stale slew row.
@@ -222,7 +230,8 @@ the stations, layers and latency of each stage-group port are in the
   each input's port buffer stays at its pin (all within 10.3 um at global
   route on a trial); no final database has been built with it, so the views
   check has not run on it. FF passes (largest 4.3 ps).
-- Release 1.0 has not been made. Of five clean `make signoff` runs
+- Release 1.0 has not been made. The sixth clean run (commit 6300df0)
+  stopped in its ECO on setup at a clock gate enable; see above. Of the five before it
   (`runs/release-attempt.rst`), the first three did not reach their GDS
   within a session; the fourth (commit 6f5a426) and the fifth (commit
   2b5b024) did, and gave SIGNOFF FAIL. The fifth failed only on the two
