@@ -231,7 +231,7 @@ the stations, layers and latency of each stage-group port are in the
   route on a trial); no final database has been built with it, so the views
   check has not run on it. FF passes (largest 4.3 ps).
 - Release 1.0 has not been made. The sixth clean run (commit 6300df0)
-  stopped in its ECO on setup at a clock gate enable; see above. Of the five before it
+  stopped in its ECO on setup at a clock gate enable; see above. Of the five clean runs before it
   (`runs/release-attempt.rst`), the first three did not reach their GDS
   within a session; the fourth (commit 6f5a426) and the fifth (commit
   2b5b024) did, and gave SIGNOFF FAIL. The fifth failed only on the two
