@@ -46,7 +46,8 @@ and -12.2 ps on the extracted route, the largest loss in the block. The
 fourth attempt had missed at the same endpoint. Commit aebeb9f times the
 data paths into every clock gate enable at a derate of 1.13 in the repairs
 before routing. A trial of it to detailed route in the main checkout read
-+9.3 ps at SS at global route and routed clean. It has not been run through
++9.3 ps at SS at global route and routed clean, with that enable at
++43.3 ps on its extracted route (a probe session). It has not been run through
 the ECO or sign-off (`runs/release-attempt.rst`, section "Sixth attempt").
 
 The fourth attempt, of commit 6f5a426, reached its GDS and gave SIGNOFF FAIL
