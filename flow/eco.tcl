@@ -266,8 +266,11 @@ proc judge_misses {} {
 # The route runs in sessions of its own. When the router stops with DRT-1231 (a pin without an access point, on a
 # net that the repair did not touch), a next session may destroy that net's wire too and route again, from the
 # database as the repair left it; a session whose route stopped is never written. When eco_route_sessions
-# sessions stop so, or a route ends with violations in the router's report, a last session destroys every signal
-# wire, keeps the guides and routes the whole block. Three last sessions extract and report one corner each.
+# sessions stop so, or a route ends with violations in the router's report, a session destroys every signal wire,
+# keeps the guides and routes the whole block. A second round then repairs on those wires and routes its changes
+# the same way: incrementally first, and with the whole block again when that stops. When the second whole-block
+# route does not end clean, the first one's database stands. Three last sessions extract and report one corner
+# each.
 # One session: on the third full pass and on the release run of commit b86f4ce, each of the four retries that
 # destroyed the named net's wire (and mirrored its cells) stopped again with DRT-1231 at another untouched pin,
 # after 10 to 25 minutes each, while the whole-block route on the guides ended with no violation.
@@ -291,8 +294,17 @@ if {![info exists ::env(FLOW_PASS)]} {
         }
         set status [route_sessions]
         unset ::env(ECO_BASE)
+        # The second repair's changes are routed with the whole block again when its incremental route stops: on the
+        # sixth release attempt that route stopped with DRT-1231, and the first whole-block route's database, which
+        # read -9.7 ps at SS, stood without the 90 cells that the second repair had changed.
         if {$status ne "clean"} {
-            puts "ECO: the route after the second repair ended $status; the whole-block route's database stands"
+            puts "ECO: the route after the second repair ended $status; the whole block is routed again"
+            run_pass flow/eco.tcl reroute
+            set status [read_status]
+            puts "ECO second route of the whole block: $status"
+        }
+        if {$status ne "clean"} {
+            puts "ECO: the second whole-block route ended $status; the first whole-block route's database stands"
             file copy -force $out/eco_rerouted.odb $out/eco_routed.odb
         }
     }
