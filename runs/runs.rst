@@ -366,3 +366,12 @@ with it.
      - not read
      - 0 in the router's report (detailed route and whole-block route)
      - not read
+   * - seventh release attempt, one clean ``make signoff SIGNOFF_ARGS=--record THREADS=14`` to the whole sign-off (release-attempt.rst, section "Seventh attempt")
+     - 8cf6129
+     - GDS, whole ``signoff run`` (SIGNOFF FAIL: clocks, port skew 46.2 ps at SS at port station 6) and own checks (check-clocks fails on skew 89.6 ps; views pass)
+     - +4.1
+     - 0.0
+     - met at SS, TT and FF (+8.8)
+     - not read
+     - 0 in the router's report; sign-off's DRC, LVS and routing pass
+     - 9,986 (cells, sign-off's count)

@@ -11,44 +11,47 @@ SystemVerilog and built by the project's own Yosys and OpenROAD Tcl flow.
 
 ![The routed block, macros along the south edge](runs/final.png)
 
-The picture shows the final database of the fifth release attempt (commit
-2b5b024, RTL of commit 0c45a21): the macro row on the south edge in
+The picture shows the final database of the seventh release attempt
+(commit 8cf6129, RTL of commit 0c45a21): the macro row on the south edge in
 data-flow order, the logic and the clock and hold buffers above it, and the
 stage-group pins along the north edge.
 
 The design is **not signed off**, and release 1.0 has not been made. The
-last whole sign-off run is that of the fifth release attempt: one
-`make signoff SIGNOFF_ARGS=--record THREADS=14` of commit 2b5b024 in a clean
-clone beside the checkout, with an empty build folder, which went from
-synthesis through the GDS, the whole `signoff run` and the own checks in
-3 hours 45 minutes (`runs/release-attempt.rst`, section "Fifth
-attempt"). It gave SIGNOFF FAIL with 26 checks passed:
+last whole sign-off run is that of the seventh release attempt: one
+`make signoff SIGNOFF_ARGS=--record THREADS=14` of commit 8cf6129 in a clean
+clone beside the checkout, with an empty build folder and an empty home
+folder, which went from synthesis through the GDS, the whole `signoff run`
+and the own checks in 283.5 minutes (`runs/release-attempt.rst`, section
+"Seventh attempt"). It gave SIGNOFF FAIL with 27 checks passed and one
+failed:
 
-- `slack` and `clocks` fail only because `signoff/pending` still carried
-  their rows ("nothing fails under the pending row"): setup is met by
-  +9.4 ps at SS, hold by +3.7 ps at FF, and clock slew at TT reads 45.6 ps
-  against 60 ps. The swaps made on the database (commit 9c519c0) and the
-  ECO's leaf split (commit 128efe6) closed both classes. The rows are now
-  removed, and every other sign-off check passed, `lock` included.
-- The own checks pass but the views check, which misses at SS at one
-  comparison, `sg0_rtn_data[123]` setup rise, by 7.2 ps against 7 ps (ten
-  comparisons up to 7.8 ps on the fourth attempt). It is the one row left in
-  `signoff/pending`.
+- `clocks` fails on port skew: the return registers of port station 6 come
+  46.2 ps after the mean clock arrival at SS (limit 5% of the period,
+  44.45 ps; 47.5 ps at TT, 48.7 ps at FF). Below that station's return
+  clock gate, the wire from the gated tree's root buffer to one leaf buffer
+  adds 24.7 ps at TT, against 4.7 ps on the same branch at station 5. Every
+  other station is within 41.9 ps.
+- The own check `check-clocks` fails on the same register: skew of `clk`
+  89.6 ps at SS against 80 ps. Every other own check passes, the views
+  check included (largest difference 2.5 ps against 7 ps).
+- Setup is met by +4.1 ps at SS and hold by +8.8 ps, with no slew or
+  capacitance violation; the ECO converged, its second round routed
+  incrementally without DRT-1231. `runs/signoff.csv` holds this run's
+  figures.
 
 A release needs a clean `make signoff` of a commit whose pending list
-matches its result. The fifth run's figures are in `runs/signoff.csv`.
+matches its result; the next change is for the gated subtree's leaf
+buffers and for the ECO's last check to judge the port registers' spread.
 
-The sixth attempt, a clean run of commit 6300df0 (port buffers kept at their
-pins), stopped in the ECO stage. It failed on setup at SS, -9.7 ps at the
-enable of port station 0's return clock gate, after DRT-1231 had stopped
-both of its incremental routes. That enable read +32.6 ps at global route
-and -12.2 ps on the extracted route, the largest loss in the block. The
-fourth attempt had missed at the same endpoint. Commit aebeb9f times the
-data paths into every clock gate enable at a derate of 1.13 in the repairs
-before routing. A trial of it to detailed route in the main checkout read
-+9.3 ps at SS at global route and routed clean, with that enable at
-+43.3 ps on its extracted route (a probe session). It has not been run through
-the ECO or sign-off (`runs/release-attempt.rst`, section "Sixth attempt").
+The sixth attempt, a clean run of commit 6300df0, stopped in the ECO stage
+on setup at SS (-9.7 ps) at the enable of port station 0's return clock
+gate, after DRT-1231 had stopped both of its incremental routes. Commit
+aebeb9f times the data paths into every clock gate enable at a derate of
+1.13 before routing; on the seventh attempt's detailed route that enable
+read +43.3 ps (a probe session on the trial database, which is byte for byte
+the same). The fifth attempt, of commit 2b5b024, reached sign-off and
+failed only on two stale pending rows, with the views check missing by
+0.2 ps at one comparison.
 
 The fourth attempt, of commit 6f5a426, reached its GDS and gave SIGNOFF FAIL
 on clock slew (84.2 ps at TT), setup (-3.9 ps at SS) and a stale slew row.
@@ -91,22 +94,22 @@ uncertainty, scan flops and clock gates, unless a row says otherwise.
 
 | Target | Limit | Result | Made by |
 | --- | --- | --- | --- |
-| Core clock | 889 ps | met, worst setup slack +9.4 ps at SS over 52,898 timed endpoints | whole `make signoff SIGNOFF_ARGS=--record` of commit 2b5b024, fifth release attempt (runs/release-attempt.rst) (`slack`) |
-| Hold, SS, TT and FF | 8 ps uncertainty | met in both modes at every corner (worst +3.7 ps at FF) | same run (`slack`) |
+| Core clock | 889 ps | met, worst setup slack +4.1 ps at SS over 52,898 timed endpoints | whole `make signoff SIGNOFF_ARGS=--record` of commit 8cf6129, seventh release attempt (runs/release-attempt.rst) (`slack`) |
+| Hold, SS, TT and FF | 8 ps uncertainty | met in both modes at every corner (worst +8.8 ps) | same run (`slack`) |
 | Slew | Liberty's and the SDC's limits | met at every corner | same run (`electrical`) |
-| Clock slew and port registers | 60 ps at TT; 5% of the period from the mean | clock slew 45.6 ps, no pin over; port registers at most 37.1 ps from their mean (limit 44.45 ps) | same run (`clocks`) |
+| Clock slew and port registers | 60 ps at TT; 5% of the period from the mean | clock slew 40.2 ps, no pin over; port registers **missed**: port station 6's return registers up to 46.2 ps from the mean at SS (47.5 ps at TT, 48.7 ps at FF; limit 44.45 ps), every other station within 41.9 ps | same run (`clocks`) |
 | Sustained commit rate | at least 0.99 entries per cycle | 0.998 | same run (bench); also CI |
-| Cells | about 50,000, `N_INFLIGHT` 16 to 48 | 57,797 after synthesis by the command's count (57,813 by Yosys's, the macros included), RTL of commit 0c45a21; 71,278 logic cells routed | same run; `scripts/check_final.tcl` on its final database |
+| Cells | about 50,000, `N_INFLIGHT` 16 to 48 | 57,797 after synthesis by the command's count (57,813 by Yosys's, the macros included), RTL of commit 0c45a21; 71,104 logic cells routed | same run; `scripts/check_final.tcl` on its final database |
 | Starting utilization | 50% | 50% at the floorplan, 53.5% routed | `scripts/check_final.tcl`, same run |
 | Outline | three times as wide as tall | core 372.65 x 124.20 um, die 385.61 x 128.52 um | same run (`goals`) |
 | Staging read to farthest write port | at most 6 cycles | 5 cycles from the entry read, 6 from the header read | `scripts/check_latency.py` on the final netlist, same run (LATENCY PASS) |
 | Flip at all ports | same cycle, at most 5 cycles after the decision | same cycle at all eight ports, 4 cycles | same run |
-| Insertion delay | 350 ps (420 ps on `clk_axi`) | `clk` 264.6 to 326.5 ps at SS, 165.4 to 238.9 ps at FF; `clk_axi` 272.9 to 279.0 ps at SS | `scripts/check_clocks.tcl` with the final SPEF, same run |
-| Skew | 80 ps | 61.8 ps at SS, 74.6 ps at FF over both clocks | same run |
-| SLVT share | at most 35% of cells | 1.6% (1,162 of 71,278 logic cells) | `scripts/check_final.tcl`, same run |
-| Static IR drop | at most 3% per rail | 2.35% (16.4 mV), the worse rail | whole `make signoff SIGNOFF_ARGS=--record` of commit 2b5b024, fifth release attempt (runs/release-attempt.rst) (`ir`) |
+| Insertion delay | 350 ps (420 ps on `clk_axi`) | `clk` 241.2 to 330.8 ps at SS, 158.6 to 241.9 ps at FF; `clk_axi` 273.2 to 278.6 ps at SS | `scripts/check_clocks.tcl` with the final SPEF, same run |
+| Skew | 80 ps | **missed**: 89.6 ps at SS, 83.3 ps at FF, latest pin at port station 6's return registers | same run |
+| SLVT share | at most 35% of cells | 1.5% (1,097 of 71,104 logic cells) | `scripts/check_final.tcl`, same run |
+| Static IR drop | at most 3% per rail | 2.53% (17.7 mV), the worse rail (VDD) | whole `make signoff SIGNOFF_ARGS=--record` of commit 8cf6129, seventh release attempt (runs/release-attempt.rst) (`ir`) |
 | DRC, LVS, routing | no class of error beyond a stock block's | pass (DRC on 102 of 507 windows) | same run |
-| Power | | 134.18 mW on the workload at 889 ps | same run |
+| Power | | 134.36 mW on the workload at 889 ps | same run |
 | Coverage | 90% of lines and branches | 99.77% lines, 99.15% branches | same run |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (survivors argued in `runs/mutants.rst`) | same run |
 | Protocol models | no error | message model 18.9 million states, checker model 4.9 million (freeing IDs as the RTL does), no error; all ten planted faults caught | `make model THREADS=2` and `make model-faults THREADS=2`, commit b3885a2 |
@@ -217,27 +220,25 @@ the stations, layers and latency of each stage-group port are in the
 ## Open items and known weaknesses
 
 - The design is not signed off. `signoff/pending` lists every check that
-  has not passed, with its latest figure and cause; signoff keeps one list
-  of open items, so there is no `tb/pending`. It now holds one row, the
-  views at SS (`views`, 7.2 ps at `sg0_rtn_data[123]`), from the fifth
-  release attempt's whole run (commit 2b5b024). The slack and clock-slew
-  rows are gone: that run's sign-off found nothing under them.
-- The Liberty views check misses at SS on the fifth attempt's final
-  database at one comparison: `sg0_rtn_data[123]` setup rise, 957.7 ps flat
-  against 964.9 ps with the model. That port's buffer stood 88.8 um from
-  its pin, and the model holds the 17 fF of wire between them at the
-  driver's edge; global placement and `improve_placement` had drawn 19
-  input buffers more than 40 um toward their registers. From commit 9bbf272
-  each input's port buffer stays at its pin (all within 10.3 um at global
-  route on a trial); no final database has been built with it, so the views
-  check has not run on it. FF passes (largest 4.3 ps).
-- Release 1.0 has not been made. The sixth clean run (commit 6300df0)
-  stopped in its ECO on setup at a clock gate enable; see above. Of the five clean runs before it
+  has not passed and is not meant to pass on the next run, with its latest
+  figure and cause; signoff keeps one list of open items, so there is no
+  `tb/pending`. It holds no row now: the seventh attempt's one failure,
+  port skew at port station 6, is meant to be met by the next run, and a
+  row that nothing fails under fails a run. The views row is gone, since
+  the views check passed on that run.
+- Port skew and clock skew miss at port station 6's return registers
+  (46.2 ps against 44.45 ps at SS; skew 89.6 ps against 80 ps). The ECO's
+  clock pass makes the late registers' clock gates one size larger but
+  moves no buffer inside a gated subtree, and its last check does not judge
+  the port registers' spread.
+- Release 1.0 has not been made. Of the seven clean runs
   (`runs/release-attempt.rst`), the first three did not reach their GDS
-  within a session; the fourth (commit 6f5a426) and the fifth (commit
-  2b5b024) did, and gave SIGNOFF FAIL. The fifth failed only on the two
-  pending rows that its own fixes had closed. The next clean run is of a
-  commit that has them removed and the port buffers kept at their pins.
+  within a session, the sixth stopped in its ECO, and the fourth, fifth and
+  seventh reached sign-off and gave SIGNOFF FAIL.
+- DRT-1231 still stops the ECO's first incremental route, at a pin on a net
+  that the ECO did not change; the stage then routes the whole block
+  (54 minutes on the seventh attempt). Its cause inside the router is not
+  found.
 - The ECO stage's incremental detailed route stopped with DRT-1231 (a pin
   without an access point) in every release attempt and six sessions
   before, at a different pin each time, mostly on nets that the ECO had not
