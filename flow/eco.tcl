@@ -533,6 +533,61 @@ proc pull_late_registers {} {
         $::port_late_ps [dict size $gates]]
 }
 
+# Pull the leaf buffers of late gated subtrees toward their root
+# On the seventh release attempt's final database at TT, port station 6's return registers came up to 8 ps after
+# port station 5's. The root buffer below that station's return gate drove 16 leaf buffers spread over 47 um, and
+# its routed wire to the farthest leaf added 24.7 ps with a 78.5 ps slew, against 4.7 ps at station 5, whose leaves
+# lie within 24 um of one another. Where a register is later than the mean by more than port_late_ps, each leaf
+# buffer of the subtree root above it, when that root hangs on a clock gate, is moved clock_leaf_pull of the way to
+# the root if it lies farther than clock_leaf_pull_um from it. The root net then spans about half as much, and each
+# moved leaf's own net, which a BUFx16f drives to a few registers, grows by as much as the root net shrinks.
+set clock_leaf_pull 0.5
+set clock_leaf_pull_um 10
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc pull_late_leaves {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set mean [mean_clock_arrival clk]
+    set roots [dict create]
+    foreach pin [all_registers -clock_pins] {
+        set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+        if {$arrival - $mean <= $::port_late_ps} continue
+        set leaf [net_driver [sta::sta_to_db_net [get_nets -of_objects $pin]]]
+        if {![leaf_buffer $leaf]} continue
+        set root [net_driver [[$leaf findITerm A] getNet]]
+        if {![leaf_buffer $root]} continue
+        set gate [net_driver [[$root findITerm A] getNet]]
+        if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} continue
+        dict set roots [$root getName] 1
+    }
+    set moved 0
+    dict for {name flag} $roots {
+        set root [$block findInst $name]
+        lassign [centre $root] root_x root_y
+        foreach iterm [[[$root findITerm Y] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set leaf [$iterm getInst]
+            if {![leaf_buffer $leaf] || [dict exists $::leaf_targets [$leaf getName]]} continue
+            lassign [centre $leaf] x y
+            if {abs($x - $root_x) + abs($y - $root_y) <= $::clock_leaf_pull_um * $dbu} continue
+            lassign [$leaf getLocation] old_x old_y
+            set new_x [expr {$old_x + round($::clock_leaf_pull * ($root_x - $x))}]
+            set new_y [expr {$old_y + round($::clock_leaf_pull * ($root_y - $y))}]
+            $leaf setLocation $new_x $new_y
+            $leaf setPlacementStatus PLACED
+            dict set ::leaf_targets [$leaf getName] [list $new_x $new_y]
+            puts [format "ECO: leaf buffer %s moved %.1f um toward its root %s" [$leaf getName] \
+                [expr {double(abs($new_x - $old_x) + abs($new_y - $old_y)) / $dbu}] $name]
+            incr moved
+        }
+    }
+    puts [format "ECO: %d leaf buffers of %d gated subtrees above registers later than the mean (%.1f ps) by more than %d ps moved toward their root" \
+        $moved [dict size $roots] $mean $::port_late_ps]
+}
+
 # Extract the routed wires and read them for one corner
 proc extract {spef corner} {
     define_process_corner -ext_model_index 0 typical
@@ -772,6 +827,7 @@ switch $pass {
         report_clock_pins eco_clock_before
         repair_round {
             shorten_clock_leaves
+            pull_late_leaves
             pull_late_registers
         }
         report_leaf_targets
