@@ -970,6 +970,21 @@ has not been routed. The same run's final SPEF gave ``clk`` insertion 259.8
 to 329.0 ps at SS and 166.3 to 238.3 ps at FF, and skew over both clocks
 69.2 ps at SS and 74.2 ps at FF (``make check-clocks``).
 
+On the seventh release attempt (commit 8cf6129) sign-off's clocks check
+failed on port skew: the return registers of port station 6 came 46.2 ps
+after the mean clock arrival at SS (limit 44.45 ps). The root buffer below
+that station's return gate drove 16 leaf buffers spread over 47 um, and on
+the final SPEF at TT its wire to the farthest leaf added 24.7 ps with a
+78.5 ps slew, against 4.7 ps at station 5, whose leaves lie within 24 um.
+From commit b105d97 the ECO's clock pass also moves the leaf buffers of a
+gated subtree above registers more than 38 ps after the mean halfway toward
+the subtree's root buffer, where a leaf lies more than 10 um from it: the
+root net then spans about half as much, and each moved leaf's own net, which
+a BUFx16f drives to about nine registers, grows by as much. On a copy of that
+attempt's routed database the pass moved 32 leaf buffers of the return
+subtrees of port stations 5, 6 and 7 by 5.7 to 13.6 um, and legalization
+put them 0.1 to 7.4 um from those places.
+
 Repair margins
 ==============
 
