@@ -983,7 +983,15 @@ root net then spans about half as much, and each moved leaf's own net, which
 a BUFx16f drives to about nine registers, grows by as much. On a copy of that
 attempt's routed database the pass moved 32 leaf buffers of the return
 subtrees of port stations 5, 6 and 7 by 5.7 to 13.6 um, and legalization
-put them 0.1 to 7.4 um from those places.
+put them 0.1 to 7.4 um from those places. On the eighth release attempt,
+which ran that commit, the first whole-block ECO route read station 6's
+latest return register 8.4 ps earlier at TT than the seventh attempt's
+final database, and station 5's 8.6 ps later: station 5's root net, whose
+leaves had moved 5.9 to 7.3 um, was routed over 62.9 um instead of 45.6 um
+(release attempt record, section "Eighth attempt"). From the next commit
+the pass pulls only a subtree whose farthest leaf lies more than 20 um from
+its root; on the same copy of the seventh attempt's routed database that
+was station 6's alone (27 um; station 5's 14.6 um, station 7's 19.4 um).
 
 Repair margins
 ==============

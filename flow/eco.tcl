@@ -541,8 +541,15 @@ proc pull_late_registers {} {
 # buffer of the subtree root above it, when that root hangs on a clock gate, is moved clock_leaf_pull of the way to
 # the root if it lies farther than clock_leaf_pull_um from it. The root net then spans about half as much, and each
 # moved leaf's own net, which a BUFx16f drives to a few registers, grows by as much as the root net shrinks.
+# Only a subtree whose farthest leaf lies more than clock_leaf_span_um from its root is pulled. On the eighth release
+# attempt (commit b105d97), which pulled every late subtree, the first whole-block route read port station 6's
+# return registers at TT 8.4 ps earlier than the seventh attempt's final database, and station 5's 8.6 ps later:
+# station 5's leaves, at most 14.6 um from their root, moved 5.9 to 7.3 um, and its root net was routed over 62.9 um,
+# 19.3 um of it on M6 and M7, instead of 45.6 um. Station 6's farthest leaf lay 27 um from its root, station 7's
+# 19.4 um.
 set clock_leaf_pull 0.5
 set clock_leaf_pull_um 10
+set clock_leaf_span_um 20
 proc centre {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -564,9 +571,21 @@ proc pull_late_leaves {} {
         dict set roots [$root getName] 1
     }
     set moved 0
+    set pulled 0
     dict for {name flag} $roots {
         set root [$block findInst $name]
         lassign [centre $root] root_x root_y
+        set span 0
+        foreach iterm [[[$root findITerm Y] getNet] getITerms] {
+            if {[$iterm isOutputSignal] || ![leaf_buffer [$iterm getInst]]} continue
+            lassign [centre [$iterm getInst]] x y
+            set span [expr {max($span, abs($x - $root_x) + abs($y - $root_y))}]
+        }
+        if {$span <= $::clock_leaf_span_um * $dbu} {
+            puts [format "ECO: subtree of %s left, its farthest leaf %.1f um from it" $name [expr {double($span) / $dbu}]]
+            continue
+        }
+        incr pulled
         foreach iterm [[[$root findITerm Y] getNet] getITerms] {
             if {[$iterm isOutputSignal]} continue
             set leaf [$iterm getInst]
@@ -584,8 +603,8 @@ proc pull_late_leaves {} {
             incr moved
         }
     }
-    puts [format "ECO: %d leaf buffers of %d gated subtrees above registers later than the mean (%.1f ps) by more than %d ps moved toward their root" \
-        $moved [dict size $roots] $mean $::port_late_ps]
+    puts [format "ECO: %d leaf buffers of %d of the %d gated subtrees above registers later than the mean (%.1f ps) by more than %d ps moved toward their root" \
+        $moved $pulled [dict size $roots] $mean $::port_late_ps]
 }
 
 # Extract the routed wires and read them for one corner
