@@ -40,8 +40,17 @@ failed:
   figures.
 
 A release needs a clean `make signoff` of a commit whose pending list
-matches its result; the next change is for the gated subtree's leaf
-buffers and for the ECO's last check to judge the port registers' spread.
+matches its result. The eighth attempt, a clean run of commit b105d97,
+moves the leaf buffers of the late gated subtrees halfway toward their
+root in the ECO's clock pass. On its first whole-block ECO route, read at
+TT in a probe session, port station 6's latest return register came 8.4 ps
+earlier than on the seventh attempt's final database and station 5's 8.6 ps
+later, because station 5's root net was routed over 62.9 um instead of
+45.6 um (`runs/release-attempt.rst`, section "Eighth attempt"). From commit
+b97044b the pass pulls only a subtree whose farthest leaf lies more than
+20 um from its root, which on the seventh attempt's routed database is
+station 6's alone; that commit has not been run through routing. The ECO's
+last check still does not judge the port registers' spread.
 
 The sixth attempt, a clean run of commit 6300df0, stopped in the ECO stage
 on setup at SS (-9.7 ps) at the enable of port station 0's return clock
@@ -227,10 +236,12 @@ the stations, layers and latency of each stage-group port are in the
   row that nothing fails under fails a run. The views row is gone, since
   the views check passed on that run.
 - Port skew and clock skew miss at port station 6's return registers
-  (46.2 ps against 44.45 ps at SS; skew 89.6 ps against 80 ps). The ECO's
-  clock pass makes the late registers' clock gates one size larger but
-  moves no buffer inside a gated subtree, and its last check does not judge
-  the port registers' spread.
+  (46.2 ps against 44.45 ps at SS; skew 89.6 ps against 80 ps, seventh
+  attempt). The ECO's clock pass makes the late registers' clock gates one
+  size larger and, from commit b97044b, pulls the leaves of a widely spread
+  gated subtree toward its root; a leaf move changes how the router lays
+  the root net, which moved station 5 by 8.6 ps on the eighth attempt. The
+  stage's last check does not judge the port registers' spread.
 - Release 1.0 has not been made. Of the seven clean runs
   (`runs/release-attempt.rst`), the first three did not reach their GDS
   within a session, the sixth stopped in its ECO, and the fourth, fifth and
