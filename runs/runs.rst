@@ -375,3 +375,12 @@ with it.
      - not read
      - 0 in the router's report; sign-off's DRC, LVS and routing pass
      - 9,986 (cells, sign-off's count)
+   * - eighth release attempt, one clean ``make signoff SIGNOFF_ARGS=--record THREADS=14`` (release-attempt.rst, section "Eighth attempt"); the ECO stage stopped on 16 slew misses at FF, so no GDS, sign-off or own checks
+     - b105d97
+     - ECO (failed: 16 slew violations at FF, up to 323.0 ps against 320 ps, after its second whole-block route)
+     - +4.0
+     - 0.0
+     - met at SS and FF (+6.4 at FF)
+     - not read
+     - 0 in the router's report (detailed route and both whole-block routes)
+     - not read

@@ -41,8 +41,11 @@ failed:
 
 A release needs a clean `make signoff` of a commit whose pending list
 matches its result. The eighth attempt, a clean run of commit b105d97,
-moves the leaf buffers of the late gated subtrees halfway toward their
-root in the ECO's clock pass. On its first whole-block ECO route, read at
+stopped in its ECO stage on 16 slew violations at FF (up to 323.0 ps
+against 320 ps) left by its second whole-block route, so it made no GDS and
+no sign-off run. That commit moves the leaf buffers of the late gated
+subtrees halfway toward their root in the ECO's clock pass. On its first
+whole-block ECO route, read at
 TT in a probe session, port station 6's latest return register came 8.4 ps
 earlier than on the seventh attempt's final database and station 5's 8.6 ps
 later, because station 5's root net was routed over 62.9 um instead of
@@ -242,10 +245,16 @@ the stations, layers and latency of each stage-group port are in the
   gated subtree toward its root; a leaf move changes how the router lays
   the root net, which moved station 5 by 8.6 ps on the eighth attempt. The
   stage's last check does not judge the port registers' spread.
-- Release 1.0 has not been made. Of the seven clean runs
+- Release 1.0 has not been made. Of the eight clean runs
   (`runs/release-attempt.rst`), the first three did not reach their GDS
-  within a session, the sixth stopped in its ECO, and the fourth, fifth and
-  seventh reached sign-off and gave SIGNOFF FAIL.
+  within a session, the sixth and eighth stopped in their ECO, and the
+  fourth, fifth and seventh reached sign-off and gave SIGNOFF FAIL.
+- On the eighth attempt both incremental ECO routes stopped with DRT-1231,
+  the block was routed whole twice, and the second whole-block route left
+  16 slew violations at FF (up to 323.0 ps against 320 ps, with the scan
+  enable's case analysis lifted) on one net of 100 loads that the repair
+  before it had found clean. The stage repairs nothing after its last
+  route, so its last check stopped the run.
 - DRT-1231 still stops the ECO's first incremental route, at a pin on a net
   that the ECO did not change; the stage then routes the whole block
   (54 minutes on the seventh attempt). Its cause inside the router is not
