@@ -314,6 +314,7 @@ module tcu
   ) u_ingest (
     .clk              (clk),
     .rst_n            (unit_rst_n[UNIT_INGEST]),
+    .early_rst_n      (early_rst_n),
     .upd_valid        (upd_valid),
     .upd_ready        (upd_ready),
     .upd_data         (upd_data),

@@ -6,6 +6,7 @@ module tcu_ingest #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  early_rst_n,
 
   input  logic                  upd_valid,
   output logic                  upd_ready,
@@ -173,7 +174,9 @@ module tcu_ingest #(
         main_group_bit_q <= spare_valid_q ? spare_group_bit_q : incoming_group_bit;
       end
       spare_valid_q <= !advance && (spare_valid_q || accept);
-      upd_ready <= advance || !(spare_valid_q || accept);
+      // Fall from the first retimed reset stage, so that no record is taken at or after the
+      // edge at which this unit's own reset acts
+      upd_ready <= early_rst_n && (advance || !(spare_valid_q || accept));
     end
   end
 
