@@ -223,9 +223,10 @@ proc repair_misses {corner repairs} {
     uplevel #0 [list repair_round $repairs]
 }
 
-# Stop on a miss that signoff/pending does not list
-# A miss that the pending list already carries, with its figure and cause, lets the stage go on to the final
-# database, since the release then goes out with that item open. Any other miss stops the flow here.
+# Name the misses that signoff/pending does not list
+# The database is written either way, so that sign-off judges the whole layout and a last scripted ECO can start from
+# it. On the eighth release attempt this check stopped the stage on 16 slew violations at FF, and the run reached
+# neither a GDS nor sign-off.
 proc judge_misses {} {
     set channel [open signoff/pending]
     set pending [read $channel]
@@ -234,8 +235,7 @@ proc judge_misses {} {
     foreach corner {slow fast} {
         set file $::out/eco_misses_$corner.txt
         if {![file exists $file]} {
-            lappend errors "no record of the misses at $corner ($file)"
-            continue
+            error "ECO: no record of the misses at $corner ($file)"
         }
         set channel [open $file]
         lassign [string trim [read $channel]] setup hold slew capacitance
@@ -252,60 +252,60 @@ proc judge_misses {} {
             }
         }
     }
+    set channel [open $::out/reports/eco_unlisted_misses.txt w]
+    puts $channel [join $errors "\n"]
+    close $channel
     if {[llength $errors]} {
-        file delete -force $::out/eco.odb
-        error "ECO: [join $errors {, }]; the stage writes no database"
+        puts "ECO: [join $errors {, }], not in signoff/pending; sign-off will fail on them"
+    } else {
+        puts "ECO: no miss outside signoff/pending"
     }
 }
 
 # Run the passes, one corner each
 # The clock leaves are mended first, at TT, where sign-off judges clock slew, because they move clock arrivals.
 # Hold at FF is repaired next and slew, capacitance, setup and hold at SS after it, so that the last changes are
-# judged at the corner that binds them. Both passes change the database before one detailed route, because a
-# detailed route on this block costs as much as routing it afresh.
-# The route runs in sessions of its own. When the router stops with DRT-1231 (a pin without an access point, on a
-# net that the repair did not touch), a next session may destroy that net's wire too and route again, from the
-# database as the repair left it; a session whose route stopped is never written. When eco_route_sessions
-# sessions stop so, or a route ends with violations in the router's report, a session destroys every signal wire,
-# keeps the guides and routes the whole block. A second round then repairs on those wires and routes its changes
-# the same way: incrementally first, and with the whole block again when that stops. When the second whole-block
-# route does not end clean, the first one's database stands. Three last sessions extract and report one corner
-# each.
-# One session: on the third full pass and on the release run of commit b86f4ce, each of the four retries that
-# destroyed the named net's wire (and mirrored its cells) stopped again with DRT-1231 at another untouched pin,
-# after 10 to 25 minutes each, while the whole-block route on the guides ended with no violation.
-set eco_route_sessions 1
+# judged at the corner that binds them. Both passes change the database before one route.
+# Each round's changes are routed with the whole block on its guides, and the next round repairs on those new wires,
+# only where they miss a limit, until a round changes nothing or eco_rounds rounds have run. A whole-block route
+# moves every wire, so it can leave misses that the round before it did not see: on the eighth release attempt
+# (commit b105d97) the second one took FF hold from +10.0 to +6.4 ps and left 16 slew violations at FF on a net that
+# the round before had read within its limit. When a whole-block route does not end clean, the database before it
+# stands. Three last sessions extract and report one corner each.
+# The incremental route is not tried first (eco_route_sessions 0): it stopped with DRT-1231, at a pin on a net that
+# the repair had not changed, in every round of the third full pass and of the fifth to eighth release attempts, and
+# each stop cost 10 to 25 minutes before the whole-block route ran anyway.
+set eco_route_sessions 0
+set eco_rounds 3
 if {![info exists ::env(FLOW_PASS)]} {
     foreach pass {extract clock fast slow_swaps slow} {
         run_pass flow/eco.tcl $pass
     }
-    set status [route_sessions]
-    if {$status ne "clean"} {
-        run_pass flow/eco.tcl reroute
-        set status [read_status]
-        puts "ECO route of the whole block: $status"
-
-        # Repair on the whole block's new wires and route the changes
-        # The third full pass's whole-block route took setup from +3.2 ps to -7.0 ps with no repair after it.
-        file copy -force $out/eco_routed.odb $out/eco_rerouted.odb
-        set ::env(ECO_BASE) eco_rerouted
-        foreach pass {extract fast slow_swaps slow} {
-            run_pass flow/eco.tcl $pass
+    for {set round 1} {$round <= $eco_rounds} {incr round} {
+        if {$round > 1} {
+            # Repair on the last route's wires
+            file copy -force $out/eco_routed.odb $out/eco_rerouted.odb
+            set ::env(ECO_BASE) eco_rerouted
+            foreach pass {extract fast slow_swaps slow} {
+                run_pass flow/eco.tcl $pass
+            }
+            unset ::env(ECO_BASE)
         }
         set status [route_sessions]
-        unset ::env(ECO_BASE)
-        # The second repair's changes are routed with the whole block again when its incremental route stops: on the
-        # sixth release attempt that route stopped with DRT-1231, and the first whole-block route's database, which
-        # read -9.7 ps at SS, stood without the 90 cells that the second repair had changed.
-        if {$status ne "clean"} {
-            puts "ECO: the route after the second repair ended $status; the whole block is routed again"
+        if {$status ni {clean kept}} {
             run_pass flow/eco.tcl reroute
             set status [read_status]
-            puts "ECO second route of the whole block: $status"
+        }
+        puts "ECO round $round: route $status"
+        if {$status eq "kept"} {
+            break
         }
         if {$status ne "clean"} {
-            puts "ECO: the second whole-block route ended $status; the first whole-block route's database stands"
-            file copy -force $out/eco_rerouted.odb $out/eco_routed.odb
+            if {$round > 1} {
+                puts "ECO: the whole-block route of round $round ended $status; the database before it stands"
+                file copy -force $out/eco_rerouted.odb $out/eco_routed.odb
+            }
+            break
         }
     }
     foreach pass {final report report_typical} {
@@ -779,7 +779,7 @@ proc route_round {stage} {
     # Nothing changed: the routed wires stand, and the router, whose every pass visits the whole block, is not run
     if {!$unrouted && ![llength $listed]} {
         puts "$stage: no net to route, the router not run"
-        write_status clean
+        write_status kept
         return
     }
     set report $::out/reports/${stage}_drc.rpt
@@ -898,6 +898,12 @@ switch $pass {
     reroute {
         # Route the whole block again on its guides
         load_closure_stage eco_repaired
+        if {![unwired_nets]} {
+            puts "ECO: every net keeps its wire, the router not run"
+            write_status kept
+            write_stage eco_routed
+            exit
+        }
         set destroyed 0
         foreach net [[ord::get_db_block] getNets] {
             if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
