@@ -105,7 +105,7 @@ fault in ``tests/cases/model_faults`` is a deliberate error that
        after the first flips, which halves the rate.
      - serious
      - None in capacity, which the requirements fix at 1,024 slots. The plan
-       derives the largest transaction that keeps one entry per cycle (499
+       derives the largest transaction that keeps one entry per cycle (496
        records at ``RTN_LATENCY`` 4) and the rate above it.
      - ``+test=max_length`` (0.661 entries per cycle over two 1,024-record
        transactions and the gap between them), ``+test=exhaustion`` (staging,

@@ -307,7 +307,7 @@ reset controller must do the following:
 - hold ``rst_n`` for at least 8 cycles of ``clk`` and ``s_axi_aresetn`` for at
   least 2 rising edges of ``clk_axi``
 - empty the stage groups' pending sets while ``rst_n`` is asserted
-- apply ``rst_n`` after scan shift, before functional use
+- after scan shift, apply both resets as at power-on
 
 ``rst_n`` alone drops every open and staged transaction, drives every
 ``sg<g>_wr_op`` to idle and every ``sg<g>_version`` to 0 in the same cycle,

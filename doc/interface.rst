@@ -282,8 +282,8 @@ also wait for a staging bank. A held record is not an error.
 Protocol errors
 ---------------
 
-Ingest checks each record in the following order. The first failing check
-names the cause.
+Ingest checks each record as it leaves the input buffer, in the following
+order. The first failing check names the cause.
 
 .. list-table::
    :header-rows: 1
@@ -306,16 +306,22 @@ A protocol error discards the open transaction, if it has staged records. It
 closes with the protocol-error outcome and its cause, and none of its writes
 is issued. Ingest then enters discard mode. The erring record and all
 following records up to and including the next record with the last bit set
-are accepted and dropped. If the erring record has the last bit set, discard
-mode ends with it. An error on the first record of a transaction drops that
-record and creates no transaction, and it takes no tag, ID or slot. Records
-dropped in discard mode are not checked and are not held.
+are accepted and dropped. The erring record is dropped at once and does not
+wait for room. If the erring record has the last bit set, discard mode ends
+with it. An error on the first record of a transaction drops that record and
+creates no transaction, and it takes no tag, ID or slot. Records dropped in
+discard mode are not checked and are not held.
 
 Each error adds one to ``PROTOCOL_ERRORS``, writes the erring record's tag
-and the cause to ``ERROR_LOG`` and sets ``IRQ_STATUS.protocol``. After a
-``TAG_MISMATCH``, the intruding transaction is dropped as well, and its tag
-gets no descriptor. A stream that loses a last flag therefore loses the
-following transaction too, and never commits part of either.
+and the cause to ``ERROR_LOG`` and sets ``IRQ_STATUS.protocol``. While an
+earlier record is held in the input buffer, the check of the records behind
+it waits, and so does the report of their errors. After a ``TAG_MISMATCH``,
+the intruding transaction is dropped as well, and its tag gets no
+descriptor. When a stream loses a last flag and the following transaction
+has another tag, both transactions are therefore dropped, and no part of
+either commits. When the following transaction has the same tag, no check
+fails, and the records of both form one transaction. It commits whole, or is
+discarded whole as ``TOO_LONG`` when it passes 1,024 records.
 
 Stage-group ports
 =================
@@ -416,7 +422,9 @@ Rejection and rollback
 ----------------------
 
 When a stage rejects a WRITE of transaction T, the unit stops issuing and
-waits for all outstanding responses. It then drives one RESTORE for each
+waits for all outstanding responses. Operations already on their way still
+reach the ports, within 8 cycles of the rejected answer, and they are undone
+and reissued like the others. The unit then drives one RESTORE for each
 accepted write of T and of every transaction issued after T, in reverse issue
 order. A RESTORE carries the ``ver`` of the write it undoes, the
 ``rtn_data`` that the stage returned for that write, and a mask of all ones.
@@ -431,15 +439,16 @@ reissues. No version change reaches the ports between the first RESTORE and
 the last one.
 
 The unit then issues every transaction that was issued after T again, in its
-original order, into the open batch. When T lies in the closed batch, that
-batch flips without them. When T lies in the open batch, they follow T's
-RESTOREs in that batch. The result is the following.
+original order and before any other transaction, into the open batch. When T
+lies in the closed batch, that batch flips without them. When T lies in the
+open batch, they follow T's RESTOREs in that batch. The result is the
+following.
 
 - No write of T becomes visible.
 - Transactions issued before T in T's batch commit at that batch's version
   change.
-- Each transaction issued after T commits at a later change, unless it is
-  rejected itself on reissue, which starts a new rollback.
+- Each transaction issued after T commits at T's batch's change or a later
+  one, unless it is rejected itself on reissue, which starts a new rollback.
 - T retires at its batch's version change with the rejection outcome.
   ``ROLLBACKS`` counts one when the rollback starts, and ``REJECTED`` one and
   ``IRQ_STATUS.rejection`` is set when T retires.
@@ -462,8 +471,9 @@ Outcomes
 --------
 
 Each transaction's outcome is kept in its tag's descriptors A and B, which you
-read through the outcome window. Descriptor A is written when the transaction
-closes and B when it retires. Both are undefined for a tag until its first
+read through the outcome window. A transaction closes as its last record
+leaves the input buffer. Descriptor A is written when the transaction closes
+and B when it retires. Both are undefined for a tag until its first
 use after ``rst_n``.
 
 .. list-table:: Descriptor A
@@ -625,8 +635,10 @@ Unlisted bits read 0. All registers are reset by ``rst_n`` and none by
    * - 2
      - version register, which the ports follow three cycles later
    * - 3
-     - rollback in progress, from the rejection until the last transaction to
-       be reissued has been issued again
+     - rollback in progress, from 4 cycles after the stage's rejected answer
+       until 5 cycles before the first write of the last reissued
+       transaction is on its port, or 5 cycles before the last RESTORE when
+       none is reissued
    * - 31:16
      - free staging slots, 0 to 1,024
 
@@ -651,9 +663,10 @@ Writing 1 to bit 1 or 2 clears it. ``stat_irq`` is high while fatal is set or
 two ``clk`` cycles.
 
 ``RTN_LATENCY`` can be changed only while the unit is idle. A write to it
-while the unit is busy, or with a value outside 2 to 15 (strobed-off bytes
-counting as zero), is answered with SLVERR and changes nothing. ``FLIP_GAP``
-can be written at any time and applies from the next version change on.
+while the unit is busy, or a write whose 32-bit value lies outside 2 to 15
+(strobed-off bytes counting as zero, so 0x104 is refused), is answered with
+SLVERR and changes nothing. ``FLIP_GAP`` can be written at any time and
+applies from the next version change on.
 
 The counters are 32 bits and wrap. A write of any value clears a counter.
 
@@ -815,4 +828,6 @@ runs, and the 133 cycles from a trace of ``core_reset``.
 The phase of ``clk_axi`` is defined only from the release of ``rst_n``. At
 power-on, assert both resets, release ``rst_n`` first, and keep
 ``s_axi_aresetn`` asserted for at least two rising edges of ``clk_axi`` after
-that. After ``shift`` mode, apply ``rst_n`` before functional use.
+that. After ``shift`` mode, apply both resets as at power-on, because the
+AXI4-Lite slave's response flags and its held address and data flags are
+reset only by ``s_axi_aresetn`` and hold shifted data until then.

@@ -511,10 +511,11 @@ measure the rates, and the derived figures agree with them.
      - Value
      - Source
    * - a, last record accepted to the transaction's first write on the port
-     - 14 to 15 cycles
-     - traces of ``rollback`` (one record) and ``max_length`` (1,024
-       records), idle unit
-   * - Last write on the port to the version change at the ports
+     - 14 to 21 cycles
+     - ``tcu_header_pool``, traces of ``rollback`` (one record) and of the
+       20-record transaction below, idle unit
+   * - Last write on the port to the version change at the ports, when the
+       previous batch has flipped
      - ``RTN_LATENCY`` + 8
      - trace of ``max_length`` (12 cycles at 4), batch interval in
        ``short_transactions`` (23 cycles at 15)
@@ -528,6 +529,16 @@ measure the rates, and the derived figures agree with them.
    * - ``N_INFLIGHT``
      - 16
      - first synthesis, below
+
+On an idle unit, a is 14 cycles for a transaction whose records all lie in
+one group. It grows when the last records of several groups share a staging
+bank, because each group's last header is written only at close, through
+that bank's header macro, and the transaction is ready only when none of its
+headers waits. Right after ``rst_n``, a 20-record transaction with 4, 3, 2,
+1, 4, 3, 2 and 1 records in groups 0 to 7 has all eight last records in
+bank 0, and a is 21 cycles. Eight records in groups 0 to 7 in turn give 15
+right after ``rst_n``, and 21 right after that 20-record transaction, which
+leaves the rotation of every group at bank 0.
 
 Largest transaction at one entry per cycle
 ------------------------------------------
@@ -547,44 +558,39 @@ rate holds when
 
    * - ``RTN_LATENCY``
      - b
-     - Largest L at one entry per cycle (a = 15)
+     - Largest L at one entry per cycle (a = 21)
    * - 4
      - 15
-     - 499
+     - 496
    * - 15
      - 26
-     - 493
+     - 490
 
 The bank choice keeps the four banks within a few slots of each other, and
 any imbalance lowers the figure by about half of it. Above the limit, a
 transaction stages only 1,026 - L records before the previous one frees its
 slots, and the first writes of two transactions lie 3L - 1,028 + a + b
 cycles apart. The rate is then L / (3L - 1,028 + a + b), which at
-``RTN_LATENCY`` 4 is 0.75 at 600 records, 0.57 at 800 and 0.49 at 1,024.
-The ``max_length`` run shows 2,074 cycles between the first writes of its
-1,024-record transactions, the period that the formula gives. It reports
-0.661 entries per cycle over a window of two transactions with one gap
-between them.
+``RTN_LATENCY`` 4 and a = 21 is 0.74 at 600 records, 0.57 at 800 and 0.49
+at 1,024. The ``max_length`` run, whose 1,024-record transactions have
+a = 15, shows 2,074 cycles between their first writes, the period that the
+formula gives for that a. It reports 0.661 entries per cycle over a window
+of two transactions with one gap between them.
 
 Tags for one-record transactions
 --------------------------------
 
-Assume one-record transactions, one per cycle, with ``FLIP_GAP`` no longer
-than the batch interval. A batch closes when the previous one flips, so
-batches flip ``RTN_LATENCY`` + 8 cycles apart, and a transaction's version
-change comes at most that long after its write is on the port. The write is
-on the port 14 to 20 cycles after the record is accepted (trace of
-``short_transactions`` at ``RTN_LATENCY`` 15), and the tag is released about
-3 cycles after the version change, as the slots are. A tag is therefore in
-flight for at most about 20 + ``RTN_LATENCY`` + 11 cycles, 46 at
-``RTN_LATENCY`` 15. The trace shows at most 39 cycles from acceptance to the
-version change.
-
-With 64 tags in use round robin, a tag is offered again 64 cycles after its
-previous use, so the whole register range (2 to 15) is covered with margin.
-The ``short_transactions`` run measures 0.999 entries per cycle for
-one-record transactions at ``RTN_LATENCY`` 15. A ``FLIP_GAP`` longer than the
-batch interval lengthens each tag's life by about twice the difference.
+Assume one-record transactions, one per cycle, with 64 tags used round
+robin, ``RTN_LATENCY`` 15 and ``FLIP_GAP`` from 0 to 23. A batch closes only
+when the previous batch flips. A write early in the open batch therefore
+waits for the previous batch's flip, which closes its own batch, and then for
+its own batch's responses. Its version change comes up to 45 cycles after the
+write is on the port, about 2 × (``RTN_LATENCY`` + 8), and up to 63 cycles
+after the record is accepted. The tag is released about 3 cycles after the
+version change, as the slots are, so a tag is in flight for about 66 cycles
+while it comes round again after 64. The rate for these transactions is
+0.998 to 0.9995 entries per cycle. A ``FLIP_GAP`` longer than the batch
+interval lengthens each tag's life by about twice the difference.
 
 In-flight IDs
 -------------
@@ -1238,7 +1244,7 @@ in.
    * - Scan wire between flops (Manhattan estimate)
      - 27,700 um (stitch stage log)
 
-After scan, apply ``rst_n`` before functional use.
+After shift mode, apply both resets as at power-on.
 
 Floorplan
 =========
