@@ -125,6 +125,14 @@ module tcu_tb;
   bit reset_counts;
   int reset_age;
   int reset_length;
+  // Edges counted from E, the first that samples rst_n low. step_stream drives the inputs of edge
+  // E+reset_age, and check_ports sees the outputs of that edge at the same reset_age one cycle later.
+  int ready_edge;
+  int busy_edge;
+  int irq_edge;
+  int op_edge [8];
+  int version_edge [8];
+  int taken_edges[$];
   int release_cycle;
   bit first_after_release;
   bit current_version;
@@ -173,6 +181,13 @@ module tcu_tb;
     reset_counts = 1'b0;
     reset_age = 0;
     reset_length = 16;
+    ready_edge = -1;
+    busy_edge = -1;
+    irq_edge = -1;
+    for (int g = 0; g < 8; g++) begin
+      op_edge[g] = -1;
+      version_edge[g] = -1;
+    end
     release_cycle = 0;
     first_after_release = 1'b0;
     current_version = 1'b0;
@@ -264,6 +279,67 @@ module tcu_tb;
     current_version = to_version;
   endfunction
 
+  // Start the reset edges at assertion
+  function automatic void start_reset_edges();
+    ready_edge = upd_ready ? 0 : -1;
+    busy_edge = stat_busy ? 0 : -1;
+    irq_edge = stat_irq ? 0 : -1;
+    for (int g = 0; g < 8; g++) begin
+      op_edge[g] = wr_op[g] != OP_IDLE ? 0 : -1;
+      version_edge[g] = version[g] ? 0 : -1;
+    end
+    taken_edges.delete();
+  endfunction
+
+  // Move the reset edge past every edge that leaves an output off its reset value
+  function automatic void measure_reset_edges();
+    if (upd_ready) begin
+      ready_edge = reset_age + 1;
+    end
+    if (stat_busy) begin
+      busy_edge = reset_age + 1;
+    end
+    if (stat_irq) begin
+      irq_edge = reset_age + 1;
+    end
+    for (int g = 0; g < 8; g++) begin
+      if (wr_op[g] != OP_IDLE) begin
+        op_edge[g] = reset_age + 1;
+      end
+      if (version[g]) begin
+        version_edge[g] = reset_age + 1;
+      end
+    end
+  endfunction
+
+  function automatic string edge_text(int offset);
+    return offset < 0 ? "-" : $sformatf("E+%0d", offset);
+  endfunction
+
+  function automatic string group_edges_text(int offsets [8]);
+    string text;
+    text = edge_text(offsets[0]);
+    for (int g = 1; g < 8; g++) begin
+      text = {text, " ", edge_text(offsets[g])};
+    end
+    return text;
+  endfunction
+
+  // Report the reset edges
+  // A dash marks an output that already held its reset value before E.
+  function automatic void report_reset_edges();
+    string taken;
+    taken = taken_edges.size() == 0 ? " none" : "";
+    foreach (taken_edges[i]) begin
+      taken = {taken, " ", edge_text(taken_edges[i])};
+    end
+    $display("cycle %0d: reset values reached at edge: upd_ready %s, stat_busy %s, stat_irq %s", cycle,
+             edge_text(ready_edge), edge_text(busy_edge), edge_text(irq_edge));
+    $display("cycle %0d: reset values reached at edge, groups 0 to 7: sg_wr_op %s, sg_version %s", cycle,
+             group_edges_text(op_edge), group_edges_text(version_edge));
+    $display("cycle %0d: record held across rst_n accepted at edges%s, dropped by the reset", cycle, taken);
+  endfunction
+
   // Per-cycle port checks and the stage groups' side of each operation
   function automatic void check_ports();
     int active;
@@ -281,15 +357,17 @@ module tcu_tb;
       end
     end
     if (reset_active) begin
-      if (reset_age >= 8) begin
+      measure_reset_edges();
+
+      // Every unit's reset acts at edge E+3. Operations and a version change already on the trunk still reach
+      // the ports before it, and the stage groups drop them. upd_ready is checked where the stream offers
+      // its record.
+      if (reset_age >= 3) begin
         if (active != 0) begin
           bench_fail("operation on a port while rst_n is asserted");
         end
         if (version != 8'h00) begin
           bench_fail("version outputs not 0 while rst_n is asserted");
-        end
-        if (upd_ready) begin
-          bench_fail("upd_ready high while rst_n is asserted");
         end
         if (stat_irq) begin
           bench_fail("stat_irq high while rst_n is asserted");
@@ -365,10 +443,14 @@ module tcu_tb;
       packets.delete();
       fatal_seen = 1'b0;
       current_record = NONE;
+      start_reset_edges();
       $display("cycle %0d: rst_n asserted for %0d cycles", cycle, reset_length);
     end else if (reset_active) begin
       reset_age++;
       if (reset_age >= reset_length) begin
+        if (reset_counts) begin
+          report_reset_edges();
+        end
         rst_n = 1'b1;
         reset_active = 1'b0;
         release_cycle = cycle;
@@ -387,17 +469,26 @@ module tcu_tb;
     end
   endfunction
 
-  // Update stream: records in order with their gaps; poison while ready is low in reset
+  // Update stream: records in order with their gaps; poison held through reset
   function automatic void step_stream();
     record_t record;
     logic [31:0] word;
     word = next_noise();
     upd_valid = 1'b0;
     upd_data = {8{word}};
+
+    // Offer poison from the cycle rst_n falls
+    // Ingest's own reset clears its input buffer at edge E+3, so a record accepted at E or E+1 is dropped,
+    // and any write of it on a port would match no record. upd_ready falls with the first retimed reset
+    // stage and must be low from E+2.
     if (reset_active) begin
-      if (reset_age >= 4 && !upd_ready) begin
-        upd_valid = 1'b1;
-        upd_data = POISON;
+      upd_valid = 1'b1;
+      upd_data = POISON;
+      if (upd_ready) begin
+        taken_edges.push_back(reset_age);
+        if (reset_age >= 2) begin
+          bench_fail($sformatf("record accepted at edge E+%0d while rst_n is asserted", reset_age));
+        end
       end
       return;
     end
