@@ -766,8 +766,9 @@ applies.
 - The core's state is reset. Open and staged transactions are dropped, all
   tags, IDs and slots are free, and all registers return to their reset values,
   ``IRQ_STATUS.fatal`` included.
-- ``upd_ready``, ``stat_busy`` and ``stat_irq`` are low. All ``sg<g>_wr_op``
-  are 0, and all ``sg<g>_version`` go to 0 in the same cycle.
+- The outputs reach their reset values at the edges in the table below,
+  counted from edge E, the first rising edge of ``clk`` that samples
+  ``rst_n`` low, and keep them until the release.
 - A transaction is committed if its version change reached the ports before
   ``rst_n`` was asserted. All other writes stay in the stages' pending sets,
   which the contract empties, so no transaction is ever partly visible.
@@ -777,6 +778,29 @@ applies.
   the reset either takes effect before it, and is then cleared, or is answered
   with SLVERR and changes nothing. Rewrite the configuration after each
   ``rst_n``.
+
+.. list-table:: Outputs during ``rst_n``
+   :header-rows: 1
+
+   * - Output
+     - Reset value
+     - Held from
+   * - ``upd_ready``
+     - 0
+     - edge E+2. A record handshaken at edge E or E+1 is dropped.
+   * - ``stat_busy``, ``stat_irq``
+     - 0
+     - the cycle after edge E+3, the fifth cycle of ``rst_n``
+   * - every ``sg<g>_wr_op``
+     - idle (0)
+     - the cycle after edge E+3
+   * - every ``sg<g>_version``
+     - 0, on all eight ports in the same cycle
+     - the cycle after edge E+3
+
+In the first four cycles of ``rst_n`` an ordinary operation or version
+change can still reach the ports. The stages drop it under the stage-group
+contract, item 7.
 
 At release, the phase of ``clk_axi`` is set again, which can stretch one of
 its periods. The ready outputs rise after the counts below.
