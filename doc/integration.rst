@@ -311,7 +311,9 @@ reset controller must do the following:
 
 ``rst_n`` alone drops every open and staged transaction, drives every
 ``sg<g>_wr_op`` to idle and every ``sg<g>_version`` to 0 in the same cycle,
-and returns the registers to their reset values. ``clk_axi`` and
+and returns the registers to their reset values. The interface
+specification, section "Core reset alone", gives the edge from which each
+output holds its reset value. ``clk_axi`` and
 ``axi_phase`` keep running, and the AXI4-Lite ready outputs stay low until the
 core is out of reset. Rewrite the configuration after it. ``s_axi_aresetn``
 alone abandons the AXI4-Lite transfer in progress, while configuration,

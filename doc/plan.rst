@@ -1133,9 +1133,10 @@ Resets
 ``rst_n`` is synchronous to ``clk``. It is retimed by two flops and
 distributed with one further register stage per unit. The port-station
 registers of all eight ports take their reset from one tree stage, which
-makes the version outputs fall in the same cycle. The AXI4-Lite slave lowers
-its ready outputs from the first retimed stage, before the core enters reset,
-so that it accepts no transfer that the reset would lose. ``s_axi_aresetn``
+makes the version outputs fall in the same cycle. Ingest and the AXI4-Lite
+slave lower their ready outputs from the first retimed stage, before the core
+enters reset, so that they accept no record or transfer that the reset would
+lose. ``s_axi_aresetn``
 is synchronous to ``clk_axi``, is retimed by one flop on ``clk_axi`` and
 resets only the AXI4-Lite slave's state.
 
