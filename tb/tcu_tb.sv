@@ -20,6 +20,9 @@ module tcu_tb;
   // Operations already on the trunk when the rejected RESTORE's answer reaches the tracker may still appear:
   // 3 cycles back to the tracker, 1 to register the halt and 4 out to the ports
   localparam int FATAL_DRAIN = 8;
+  // From the release of rst_n to the first AXI4-Lite address, which is the third clk_axi edge after it
+  localparam int AXI_RELEASE_CYCLES = 6;
+  localparam int AXI_RELEASE_EDGES = 3;
   localparam logic [255:0] POISON = {84'd0, 1'b1, 6'd63, 3'd0, 3'd7, 15'h7EFF, 16'hFFFF,
                                      128'hDEAD_BEEF_0BAD_F00D_DEAD_BEEF_0BAD_F00D};
 
@@ -135,6 +138,9 @@ module tcu_tb;
   int taken_edges[$];
   int release_cycle;
   bit first_after_release;
+  bit phase_defined;
+  bit phase_before;
+  int release_edges;
   bit current_version;
   int flips;
   int flip_cycles[$];
@@ -190,6 +196,9 @@ module tcu_tb;
     end
     release_cycle = 0;
     first_after_release = 1'b0;
+    phase_defined = 1'b0;
+    phase_before = 1'b0;
+    release_edges = 0;
     current_version = 1'b0;
     flips = 0;
     last_flip_cycle = 0;
@@ -469,6 +478,45 @@ module tcu_tb;
     end
   endfunction
 
+  // Check axi_phase against clk divided by two
+  // The phase is defined only from the first release of rst_n. A release may stretch one clk_axi period, but
+  // the third edge after it must end the sixth clk cycle, and the phase alternates from there on.
+  function automatic void check_axi_phase();
+    bit phase;
+    bit settling;
+    int age;
+    phase = axi_phase === 1'b1;
+    age = cycle - release_cycle;
+    settling = !reset_active && age >= 1 && age <= AXI_RELEASE_CYCLES;
+    if (phase_defined && phase && phase_before) begin
+      bench_fail($sformatf("axi_phase high in two consecutive cycles, at clk cycle %0d after rst_n release, %s", age,
+                           "so clk_axi is not clk divided by two"));
+    end
+    if (phase_defined && !phase && !phase_before && !settling) begin
+      bench_fail($sformatf("axi_phase low in two consecutive cycles, at clk cycle %0d after rst_n release, %s", age,
+                           "so clk_axi is not clk divided by two"));
+    end
+    phase_before = phase;
+
+    // Count the edges after each release
+    if (!reset_active && age == 0) begin
+      phase_defined = 1'b1;
+      release_edges = 0;
+    end
+    if (settling && phase) begin
+      release_edges++;
+    end
+    if (settling && age == AXI_RELEASE_CYCLES) begin
+      if (!phase || release_edges != AXI_RELEASE_EDGES) begin
+        bench_fail($sformatf("%0d clk_axi edges in the %0d cycles after rst_n release, axi_phase %0d in the last; %s",
+                             release_edges, age, phase, "the third edge must end the sixth cycle"));
+      end
+      if (reset_counts) begin
+        $display("cycle %0d: third clk_axi edge %0d clk cycles after rst_n release", cycle, age);
+      end
+    end
+  endfunction
+
   // Update stream: records in order with their gaps; poison held through reset
   function automatic void step_stream();
     record_t record;
@@ -575,6 +623,7 @@ module tcu_tb;
       u_score.note_response(cycle);
     end
     step_reset();
+    check_axi_phase();
     step_stream();
     if (axi_phase === 1'b1) begin
       u_axi.step(cycle);
@@ -940,6 +989,10 @@ module tcu_tb;
         end
         $display("cycle %0d: read address accepted %0d clk cycles after rst_n release", cycle,
                  u_axi.address_cycle - release_cycle);
+        if (u_axi.address_cycle - release_cycle != AXI_RELEASE_CYCLES) begin
+          bench_fail($sformatf("read address accepted %0d clk cycles after rst_n release, the interface specifies %0d",
+                               u_axi.address_cycle - release_cycle, AXI_RELEASE_CYCLES));
+        end
       end
       CMD_RESET_AXI: begin
         waiting_for = "AXI4-Lite reset";
