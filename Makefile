@@ -75,7 +75,8 @@ $(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.odb scripts/gds.sh
 gds: $(FLOW_OUT)/final.gds
 
 # Own checks on the final design
-.PHONY: check-final check-final-cases xcheck check-clocks check-clocks-tree check-scan check-latency check-bumps own-checks signoff
+.PHONY: check-final check-final-cases xcheck check-clocks check-clocks-tree check-scan-enable check-scan check-latency check-bumps \
+	own-checks signoff
 check-final: $(FLOW_OUT)/final.odb
 	CHECK_FINAL_DB=$(FLOW_OUT)/final.odb $(OPENROAD) scripts/check_final.tcl
 
@@ -103,6 +104,20 @@ check-clocks-tree: $(FLOW_OUT)/clock_tree.odb
 	done; \
 	exit $$status
 
+# Scan enable window at both corners, then the window common to both
+# CHECK_SPEF= in the environment times placement estimates instead of the SPEF. Old results are removed first, so
+# that a corner which stops early leaves nothing for the combining step to read.
+CHECKS_OUT ?= build/checks
+check-scan-enable: $(FLOW_OUT)/final.odb
+	rm -f $(CHECKS_OUT)/scan_enable_slow.txt $(CHECKS_OUT)/scan_enable_fast.txt
+	status=0; \
+	for corner in slow fast; do \
+		CHECK_CORNER=$$corner CHECK_DB=$(FLOW_OUT)/final.odb CHECK_SPEF=$${CHECK_SPEF-$(FLOW_OUT)/final.spef} \
+			CHECK_RESULT=$(CHECKS_OUT)/scan_enable_$$corner.txt $(OPENROAD) scripts/check_scan_enable.tcl || status=1; \
+	done; \
+	tclsh scripts/scan_enable_window.tcl $(CHECKS_OUT)/scan_enable_slow.txt $(CHECKS_OUT)/scan_enable_fast.txt || status=1; \
+	exit $$status
+
 check-scan: $(FLOW_OUT)/final.odb
 	python3 scripts/scan_shift.py $(FLOW_OUT)/final.v --out build/scansim --threads $(THREADS)
 
@@ -114,7 +129,8 @@ check-bumps: $(FLOW_OUT)/final.odb
 	BUMPS_DB=$(FLOW_OUT)/final.odb BUMPS_OUT=build/checks/bumps.toml $(OPENROAD) scripts/bumps.tcl
 	scripts/compare_bumps.sh build/checks/bumps.toml signoff/tcu.bumps.toml
 
-own-checks: check-final xcheck check-clocks check-scan check-latency check-bumps check-views check-final-cases check-views-cases
+own-checks: check-final xcheck check-clocks check-scan-enable check-scan check-latency check-bumps check-views check-final-cases \
+	check-views-cases
 
 # Whole sign-off from a clean checkout, outside CI; SIGNOFF_ARGS=--record writes the figures to runs/signoff.csv
 # Every own check runs even when the command or another check fails, and the target fails if any did.

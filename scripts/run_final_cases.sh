@@ -60,6 +60,17 @@ edit_database "$work/unrouted_clock/final.odb" "$cases/unrouted_clock.tcl"
 expect_rejection unrouted_clock "holds no global routes" env CHECK_DB="$work/unrouted_clock/final.odb" CHECK_CORNER=fast \
     CHECK_GLOBAL_ROUTE=1 FLOW_OUT="$out" FUNC_SDC=constraints/func.sdc openroad -no_init -exit scripts/check_clocks.tcl
 
+# Scan enable timing with the divider gate's test enable tied low, and with a shift clock too short for any window
+# Placement estimates serve here, because neither fault depends on the wires.
+edit_database "$work/unreached_gate_enable/final.odb" "$cases/unreached_gate_enable.tcl"
+expect_rejection unreached_gate_enable "clock gate SE pins not timed from scan_en" \
+    env CHECK_DB="$work/unreached_gate_enable/final.odb" CHECK_SPEF= CHECK_CORNER=fast \
+    CHECK_RESULT="$work/unreached_gate_enable/scan_enable.txt" FLOW_OUT="$out" SHIFT_SDC=constraints/shift.sdc \
+    openroad -no_init -exit scripts/check_scan_enable.tcl
+expect_rejection short_shift_clock "FAIL window empty" env CHECK_DB="$database" CHECK_SPEF= CHECK_CORNER=fast \
+    CHECK_RESULT="$work/short_shift_clock/scan_enable.txt" FLOW_OUT="$out" SHIFT_SDC="$cases/short_shift_clock.sdc" \
+    openroad -no_init -exit scripts/check_scan_enable.tcl
+
 # Bump points against a table with one point moved
 BUMPS_DB="$database" BUMPS_OUT="$work/bumps.toml" openroad -no_init -exit scripts/bumps.tcl > "$work/bumps.log" 2>&1 ||
     { echo "cannot find the bump points, see $work/bumps.log"; exit 1; }
