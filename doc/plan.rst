@@ -1204,8 +1204,12 @@ centre. A station's output registers to its stage group are named after
 their ports (``sg7_wr_data`` and the rest of the group's outputs) and belong
 to that station. The block's other enable pins are grouped under 512 leaf
 buffers the same way, and ``repair_design`` builds only the tree from the
-pin buffer to those leaves. The enable is constant in both modes, so its
-delay does not matter, only its slew. Buffers and nets are named apart
+pin buffer to those leaves. Both modes hold the enable constant, so
+neither times its delay. That delay matters when the enable changes between
+shift and capture, so ``scripts/check_scan_enable.tcl`` times every path from
+``scan_en`` at SS and FF on the routed database, in the shift mode with the
+case analysis lifted, and gives the window after a ``clk`` edge in which the
+chip may change the enable (integration notes, section "Scan"). Buffers and nets are named apart
 (``scan_en_buffer_<n>`` on ``scan_en_station_<n>``, and so on): with one name
 for both, the netlist declared the name twice, which both simulators refuse,
 and the SPEF's nodes of the net read as pins of the buffer.
