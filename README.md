@@ -142,6 +142,7 @@ The project needs these installed tools:
 | Icarus Verilog (Debian package `iverilog`) | the four-state simulation of the final netlist |
 | KLayout with its Python module (`$PYTHON_EXE`) | streaming the GDS |
 | Python 3 | the reference model and case generator |
+| `tclsh` (Tcl 8.6) | combining the scan enable check's corners |
 | rumur (Debian package) | the protocol models, outside CI |
 | The ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`) | cells, macros and their views |
 
@@ -192,6 +193,7 @@ a bad input in `tests/cases/` by `make check-final-cases`.
 | Latency | staging read to every write port at most 6 cycles, the flip at all eight ports in one cycle and at most 5 cycles after the decision, on the final netlist | `scripts/check_latency.py` |
 | Clock tree | insertion at most 350 ps (420 ps on `clk_axi`) and skew at most 80 ps, register and SRAM clock pins, one corner per session, on the routed SPEF (`make check-clocks`) or on a stage's global routes (`make check-clocks-tree`) | `scripts/check_clocks.tcl` |
 | Final layout | outline and legal density, SLVT share at most 35% of cells, north pin order and even spacing | `scripts/check_final.tcl` |
+| Scan enable | every scan flop's `SE` pin and every clock gate's test enable timed from `scan_en` at SS and FF in the shift mode with the case analysis lifted, and the window after a `clk` edge in which the chip may change the enable (`make check-scan-enable`) | `scripts/check_scan_enable.tcl`, `scripts/scan_enable_window.tcl` |
 | Bump points | the supply sources in `signoff/tcu.bumps.toml` equal those that `scripts/bumps.tcl` finds on the final grid | `scripts/compare_bumps.sh` (`make check-bumps`) |
 | Floorplan and scan targets in CI | utilization, keep-outs, pin sides and order, macro orientation, scan flops, routing layers | `scripts/check_floorplan.tcl` |
 | Hand-off views | every port slack of each Liberty model within 7 ps of flat timing on the routed netlist and SPEF at its corner, with the median within 1 ps; the LEF's pins where the database has them, the north edge in the floorplan's order, supply pins on M8 and M9 (`make check-views`, bad inputs by `make check-views-cases`) | `scripts/check_views.py` |
