@@ -20,9 +20,13 @@ module tcu_tb;
   // Operations already on the trunk when the rejected RESTORE's answer reaches the tracker may still appear:
   // 3 cycles back to the tracker, 1 to register the halt and 4 out to the ports
   localparam int FATAL_DRAIN = 8;
+  // Release counts, from the first edge that samples the reset high to the edge of the first transfer
+  localparam int RECORD_RELEASE_CYCLES = 4;
   // From the release of rst_n to the first AXI4-Lite address, which is the third clk_axi edge after it
   localparam int AXI_RELEASE_CYCLES = 6;
   localparam int AXI_RELEASE_EDGES = 3;
+  // From the release of s_axi_aresetn, in clk_axi cycles
+  localparam int AXI_RESET_RELEASE_CYCLES = 2;
   localparam logic [255:0] POISON = {84'd0, 1'b1, 6'd63, 3'd0, 3'd7, 15'h7EFF, 16'hFFFF,
                                      128'hDEAD_BEEF_0BAD_F00D_DEAD_BEEF_0BAD_F00D};
 
@@ -141,6 +145,10 @@ module tcu_tb;
   bit phase_defined;
   bit phase_before;
   int release_edges;
+  int offer_cycle;
+  int axi_edges;
+  int axi_release_edge;
+  int axi_address_edge;
   bit current_version;
   int flips;
   int flip_cycles[$];
@@ -199,6 +207,10 @@ module tcu_tb;
     phase_defined = 1'b0;
     phase_before = 1'b0;
     release_edges = 0;
+    offer_cycle = 0;
+    axi_edges = 0;
+    axi_release_edge = 0;
+    axi_address_edge = 0;
     current_version = 1'b0;
     flips = 0;
     last_flip_cycle = 0;
@@ -544,6 +556,7 @@ module tcu_tb;
       current_record = stream_queue.pop_front();
       record = u_score.record_at(current_record);
       gap_left = first_after_release ? 0 : int'(record.gap);
+      offer_cycle = cycle + gap_left;
     end
     if (current_record == NONE) begin
       return;
@@ -565,9 +578,14 @@ module tcu_tb;
       accepted++;
       u_score.note_accept(current_record, flips, cycle);
       last_progress = cycle;
-      // Records are offered from the release only after a reset in a run, not at power-on
-      if (first_after_release && reset_counts) begin
+      // Records are offered from the release only after a reset in a run, not at power-on. The count holds
+      // only for upd_valid high from the release.
+      if (first_after_release && reset_counts && offer_cycle == release_cycle) begin
         $display("cycle %0d: first record accepted %0d clk cycles after rst_n release", cycle, cycle - release_cycle);
+        if (cycle - release_cycle != RECORD_RELEASE_CYCLES) begin
+          bench_fail($sformatf("first record accepted %0d clk cycles after rst_n release, the interface specifies %0d",
+                               cycle - release_cycle, RECORD_RELEASE_CYCLES));
+        end
       end
       first_after_release = 1'b0;
       current_record = NONE;
@@ -626,9 +644,18 @@ module tcu_tb;
     check_axi_phase();
     step_stream();
     if (axi_phase === 1'b1) begin
+      axi_edges++;
       u_axi.step(cycle);
       if (u_axi.error != "") begin
         bench_fail(u_axi.error);
+      end
+
+      // Number the clk_axi edges of the last release and address handshake
+      if (u_axi.release_cycle == cycle) begin
+        axi_release_edge = axi_edges;
+      end
+      if (u_axi.address_cycle == cycle) begin
+        axi_address_edge = axi_edges;
       end
     end
     step_packets();
@@ -995,6 +1022,7 @@ module tcu_tb;
         end
       end
       CMD_RESET_AXI: begin
+        int release_count;
         waiting_for = "AXI4-Lite reset";
         u_axi.start_reset(command[63:32], command[75:64], command[171:160], command[223:192]);
         $display("cycle %0d: s_axi_aresetn asserted for %0d clk_axi cycles", cycle, command[63:32]);
@@ -1003,8 +1031,13 @@ module tcu_tb;
           bench_fail($sformatf("read of %h after s_axi_aresetn gives %h (response %0d), expected %h",
                                command[75:64], u_axi.read_data, u_axi.response, command[127:96]));
         end
+        release_count = axi_address_edge - axi_release_edge;
         $display("cycle %0d: read address accepted %0d clk_axi cycles after s_axi_aresetn release", cycle,
-                 (u_axi.address_cycle - u_axi.release_cycle) / 2);
+                 release_count);
+        if (release_count != AXI_RESET_RELEASE_CYCLES) begin
+          bench_fail($sformatf("read address accepted %0d clk_axi cycles after s_axi_aresetn release, %s %0d",
+                               release_count, "the interface specifies", AXI_RESET_RELEASE_CYCLES));
+        end
       end
       CMD_CHECK_IMAGE: begin
         check_image();
