@@ -384,3 +384,12 @@ with it.
      - not read
      - 0 in the router's report (detailed route and both whole-block routes)
      - not read
+   * - ninth release attempt, one clean ``make signoff SIGNOFF_ARGS=--record THREADS=14`` (release-attempt.rst, section "Ninth attempt"); the machine was shut down during the ECO's third whole-block route, so no GDS, sign-off or own checks
+     - a0496e7 (ECO of bd1a003)
+     - ECO, third round (cut off)
+     - +3.9
+     - 0.0
+     - met at SS (+16.0); FF -0.4 before the third round's repair
+     - not read
+     - 0 in the router's report (detailed route and two whole-block routes)
+     - not read
