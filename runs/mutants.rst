@@ -240,7 +240,7 @@ started 2 to 20 cycles into bursts of 64 one-record transactions, passed on the
 run's mutant bench with ``+signoff_mutant=6`` and were dropped again. The
 ``registers``, ``axi_reset`` and ``workload`` runs pass on that bench too.
 
-Signoff set mutant 6 aside in every run recorded here. Where its analysis does
+Signoff set mutant 6 aside in the runs above until commit a0496e7. Where its analysis does
 not finish in time, the mutant stays a survivor, and the argument above then
 answers it.
 
@@ -431,3 +431,30 @@ every run, and another ``--seed`` was not run. The local copies of the pick
 and the header pool and the monitors were scratch builds and are not in the
 repository. ``gatesim``, the flow and the rest of sign-off were not run for
 these commits, since no RTL changed.
+
+Results on the RTL of commit a0496e7
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit a0496e7 clears ``upd_ready`` from the first retimed stage of
+``rst_n``, which moves mutant 94 from line 474 to line 477 of
+``rtl/tcu_ingest.sv``. The testbench of commit 3e530ee checks ``axi_phase``
+against ``clk`` divided by two and counts the first AXI4-Lite read after
+``rst_n`` in ``clk`` cycles, which catches mutant 20 (the divider's enable
+register inverted, so ``clk_axi`` runs at the ``clk`` rate).
+``make mutants THREADS=2`` with the testbench of commit 3352401 gave:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 437 s
+   all: 96.667 % (at least 85), 29 of 30 caught
+   control: 90 % (at least 70), 18 of 20 caught
+   survivor 6 (all): rtl/tcu_descriptors.sv:99: u_descriptors.sw_fetch_valid stuck at 0 as the condition of
+     'if (sw_fetch_valid) begin', in the logic of u_descriptors.sw_b_have_q
+   survivor 93 (control): rtl/tcu_trunk.sv:180: '|port_valid' stuck at 1, in the logic of
+     u_trunk.g_quarter[1].rtn_valid_q
+   survivor 94 (control): rtl/tcu_ingest.sv:477: u_ingest.abandon inverted as the condition of
+     'end else if (abandon) begin', in the logic of u_ingest.close_head
+
+Signoff simulated mutant 6 in this run instead of setting it aside, and the
+argument in section "Mutant 6: a fetch that never meets another" answers it.
+Mutants 93 and 94 are those argued above. No other seed was run.
