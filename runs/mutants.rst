@@ -240,7 +240,7 @@ started 2 to 20 cycles into bursts of 64 one-record transactions, passed on the
 run's mutant bench with ``+signoff_mutant=6`` and were dropped again. The
 ``registers``, ``axi_reset`` and ``workload`` runs pass on that bench too.
 
-Signoff set mutant 6 aside in the runs above until commit a0496e7. Where its analysis does
+Signoff set mutant 6 aside in every run before that on commit a0496e7. Where its analysis does
 not finish in time, the mutant stays a survivor, and the argument above then
 answers it.
 
