@@ -582,15 +582,25 @@ Tags for one-record transactions
 
 Assume one-record transactions, one per cycle, with 64 tags used round
 robin, ``RTN_LATENCY`` 15 and ``FLIP_GAP`` from 0 to 23. A batch closes only
-when the previous batch flips. A write early in the open batch therefore
-waits for the previous batch's flip, which closes its own batch, and then for
-its own batch's responses. Its version change comes up to 45 cycles after the
-write is on the port, about 2 × (``RTN_LATENCY`` + 8), and up to 63 cycles
-after the record is accepted. The tag is released about 3 cycles after the
-version change, as the slots are, so a tag is in flight for about 66 cycles
-while it comes round again after 64. The rate for these transactions is
-0.998 to 0.9995 entries per cycle. A ``FLIP_GAP`` longer than the batch
-interval lengthens each tag's life by about twice the difference.
+when the previous batch flips, and the version then changes every 22 or 23
+cycles, so a ``FLIP_GAP`` in this range holds a change back by one cycle at
+most. A write early in the open batch therefore waits for the previous
+batch's flip, which closes its own batch, and then for its own batch's
+responses. Its version change comes up to 45 cycles after the write is on the
+port, about 2 × (``RTN_LATENCY`` + 8), and up to 66 cycles after the record
+is accepted. After the flip the batch's transactions retire one per cycle,
+and their tags are released in arrival order 0 to 30 cycles after the version
+change. A tag is therefore in flight for up to 68 cycles from acceptance
+while it comes round again after 64, and the record that reuses it sometimes
+waits. The rate for these transactions is 0.998 to 1.000 entries per cycle. A
+``FLIP_GAP`` longer than the batch interval lengthens each tag's life by about
+twice the difference, and the rate falls to about 0.93 at ``FLIP_GAP`` 28 and
+0.85 at 32.
+
+These figures come from ``scripts/tag_probe.py`` at commit 3285402. It runs
+the testbench on the RTL with 3,000 such transactions for each ``FLIP_GAP``
+and each of 8 key sets, and prints the worst figures for each ``FLIP_GAP``.
+The longer gaps were run with ``--gaps 24,28,32``.
 
 In-flight IDs
 -------------
