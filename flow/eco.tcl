@@ -277,6 +277,11 @@ proc judge_misses {} {
 # each stop cost 10 to 25 minutes before the whole-block route ran anyway.
 set eco_route_sessions 0
 set eco_rounds 3
+
+# Repair hold at FF to a wider margin on a whole-block route's wires
+# Each whole-block route moved the worst FF hold by 3.6 to 16.0 ps (eighth and ninth release attempts), so a round
+# that repaired to 10 ps was followed by another round and another route of 46 minutes.
+set eco_rerouted_hold_margin_ps 15
 if {![info exists ::env(FLOW_PASS)]} {
     foreach pass {extract clock fast slow_swaps slow} {
         run_pass flow/eco.tcl $pass
@@ -861,11 +866,12 @@ switch $pass {
         report_eco ${prefix}_before_fast
         # Hold is repaired, to its margin, only where it misses: on the routed database of commit ca5fc4e the
         # margin repair added 120 cells where slew alone had missed.
+        set fast_hold_margin_ps [expr {$base eq "routed" ? $eco_hold_margin_ps : $eco_rerouted_hold_margin_ps}]
         repair_misses FF {
             repair_electrical $eco_slew_margin_percent
             repair_wire_slew
             if {[sta::worst_slack -min] < 0} {
-                repair_hold -hold_margin $eco_hold_margin_ps -setup_margin $fast_hold_setup_margin_ps
+                repair_hold -hold_margin $fast_hold_margin_ps -setup_margin $fast_hold_setup_margin_ps
             }
         }
         report_eco ${prefix}_fast_repaired
