@@ -278,10 +278,10 @@ proc judge_misses {} {
 set eco_route_sessions 0
 set eco_rounds 3
 
-# Repair hold at FF to a wider margin on a whole-block route's wires
+# Repair hold at FF to a wider margin than the other passes
 # Each whole-block route moved the worst FF hold by 3.6 to 16.0 ps (eighth and ninth release attempts), so a round
-# that repaired to 10 ps was followed by another round and another route of 46 minutes.
-set eco_rerouted_hold_margin_ps 15
+# that repaired to 10 ps was followed by another round and another route of 46 to 70 minutes.
+set eco_fast_hold_margin_ps 20
 if {![info exists ::env(FLOW_PASS)]} {
     foreach pass {extract clock fast slow_swaps slow} {
         run_pass flow/eco.tcl $pass
@@ -866,12 +866,11 @@ switch $pass {
         report_eco ${prefix}_before_fast
         # Hold is repaired, to its margin, only where it misses: on the routed database of commit ca5fc4e the
         # margin repair added 120 cells where slew alone had missed.
-        set fast_hold_margin_ps [expr {$base eq "routed" ? $eco_hold_margin_ps : $eco_rerouted_hold_margin_ps}]
         repair_misses FF {
             repair_electrical $eco_slew_margin_percent
             repair_wire_slew
             if {[sta::worst_slack -min] < 0} {
-                repair_hold -hold_margin $fast_hold_margin_ps -setup_margin $fast_hold_setup_margin_ps
+                repair_hold -hold_margin $eco_fast_hold_margin_ps -setup_margin $fast_hold_setup_margin_ps
             }
         }
         report_eco ${prefix}_fast_repaired
