@@ -15,6 +15,28 @@ proc write_status {status} {
     close $channel
 }
 
+# Record of a finished round: the stage's input digest, the digest of its routed database, and the route's status
+proc round_digest {file} {
+    return [lindex [exec sha256sum $file] 0]
+}
+
+proc read_round {round} {
+    set file $::out/eco_round_$round.txt
+    if {![file exists $file]} {
+        return {}
+    }
+    set channel [open $file]
+    set record [string trim [read $channel]]
+    close $channel
+    return $record
+}
+
+proc write_round {round record} {
+    set channel [open $::out/eco_round_$round.txt w]
+    puts $channel $record
+    close $channel
+}
+
 # Route the repairs incrementally, in up to eco_route_sessions sessions
 proc route_sessions {} {
     file delete -force $::out/eco_route_nets.txt $::out/eco_route_status.txt
@@ -283,10 +305,28 @@ set eco_rounds 3
 # that repaired to 10 ps was followed by another round and another route of 46 to 70 minutes.
 set eco_fast_hold_margin_ps 20
 if {![info exists ::env(FLOW_PASS)]} {
-    foreach pass {extract clock fast slow_swaps slow} {
-        run_pass flow/eco.tcl $pass
+    # Resume after the last round that an earlier run of the same inputs finished
+    # A whole-block route takes 46 to 110 minutes, and a run cut off in a later round would otherwise repeat them.
+    set first_round 1
+    set status clean
+    set inputs_digest [round_digest $out/eco.inputs]
+    for {set round $eco_rounds} {$round >= 1} {incr round -1} {
+        set record [read_round $round]
+        if {[llength $record] == 3 && [lindex $record 0] eq $inputs_digest && [file exists $out/eco_routed.odb] &&
+                [lindex $record 1] eq [round_digest $out/eco_routed.odb]} {
+            set first_round [expr {$round + 1}]
+            set status [lindex $record 2]
+            puts "ECO: rounds 1 to $round were finished by an earlier run of the same inputs, route $status"
+            break
+        }
     }
-    for {set round 1} {$round <= $eco_rounds} {incr round} {
+    if {$first_round == 1} {
+        file delete -force {*}[glob -nocomplain $out/eco_round_*.txt]
+        foreach pass {extract clock fast slow_swaps slow} {
+            run_pass flow/eco.tcl $pass
+        }
+    }
+    for {set round $first_round} {$round <= $eco_rounds && $status ne "kept"} {incr round} {
         if {$round > 1} {
             # Repair on the last route's wires
             file copy -force $out/eco_routed.odb $out/eco_rerouted.odb
@@ -302,6 +342,9 @@ if {![info exists ::env(FLOW_PASS)]} {
             set status [read_status]
         }
         puts "ECO round $round: route $status"
+        if {$status in {clean kept}} {
+            write_round $round [list $inputs_digest [round_digest $out/eco_routed.odb] $status]
+        }
         if {$status eq "kept"} {
             break
         }
