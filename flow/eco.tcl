@@ -299,11 +299,6 @@ proc judge_misses {} {
 # each stop cost 10 to 25 minutes before the whole-block route ran anyway.
 set eco_route_sessions 0
 set eco_rounds 3
-
-# Repair hold at FF to a wider margin than the other passes
-# Each whole-block route moved the worst FF hold by 3.6 to 16.0 ps (eighth and ninth release attempts), so a round
-# that repaired to 10 ps was followed by another round and another route of 46 to 70 minutes.
-set eco_fast_hold_margin_ps 20
 if {![info exists ::env(FLOW_PASS)]} {
     # Resume after the last round that an earlier run of the same inputs finished
     # A whole-block route takes 46 to 110 minutes, and a run cut off in a later round would otherwise repeat them.
@@ -913,7 +908,7 @@ switch $pass {
             repair_electrical $eco_slew_margin_percent
             repair_wire_slew
             if {[sta::worst_slack -min] < 0} {
-                repair_hold -hold_margin $eco_fast_hold_margin_ps -setup_margin $fast_hold_setup_margin_ps
+                repair_hold -hold_margin $eco_hold_margin_ps -setup_margin $fast_hold_setup_margin_ps
             }
         }
         report_eco ${prefix}_fast_repaired
