@@ -332,6 +332,31 @@ of odd length delivers the complement of its input. Tie ``scan_en`` and
 Shift mode is timed from ``tcu_shift.sdc``, with 1,600 ps of each 4 ns
 period left to the chip on every port.
 
+Change ``scan_en`` between shift and capture only inside the window below,
+counted from a rising edge of ``clk`` at the block's pin. Inside it every
+scan flop's ``SE`` pin and every clock gate's test enable meets setup before
+the next edge and hold after this one at SS and FF. ``make check-scan-enable``
+times ``scan_en`` to those 11,769 pins in shift mode with its case analysis
+lifted and a 0 ps input delay. The window was measured on the database of
+the tenth release attempt after the tree repair, with wires estimated from
+placement, and has not been measured on routed wires.
+
+.. list-table:: Window for changing ``scan_en`` (``scripts/check_scan_enable.tcl``, tenth release attempt, before routing)
+   :header-rows: 1
+
+   * - Corner
+     - Earliest change
+     - Latest change
+   * - SS
+     - 193.2 ps
+     - 3,154.8 ps
+   * - FF
+     - 120.2 ps
+     - 3,399.0 ps
+   * - both
+     - 193.2 ps
+     - 3,154.8 ps
+
 .. list-table:: Shift-mode port slack, worst bit (``scripts/shift_port_table.py``, fifth release attempt, commit 2b5b024)
    :header-rows: 1
 
@@ -386,14 +411,15 @@ by side, and the check about 2.
 What was not verified
 =====================
 
-- The block is not signed off. Setup (-7.0 ps at SS) and slew (15 pins at
-  SS, 25 at FF) fail, each with its row in ``signoff/pending``, and the views
-  carry those misses with them. The models' ``scan_out`` arcs miss the views
-  check by up to 3 ps.
+- The block is not signed off. On the fifth release attempt sign-off
+  failed only on two rows of ``signoff/pending`` that nothing failed under,
+  and the views check missed at SS at one comparison (7.2 ps against 7 ps).
+  The RTL has changed since that run (``upd_ready`` falls from the first
+  retimed stage of ``rst_n``, commit a0496e7), and no layout of the present
+  RTL has been handed off.
 - The views were not used in a chip-level flow. The LEF and the SS models
   were read by OpenROAD without an error, and both SDC files by ``sta`` with
-  the netlist and SPEF (``tcu_shift.sdc`` gives setup 2,145.3 ps and hold
-  -104.0 ps at FF). The GDS was not compared with the LEF beyond what the
+  the netlist and SPEF. The GDS was not compared with the LEF beyond what the
   whole sign-off run's LVS and DRC did on the block.
 - The timing models cover the functional mode only. Shift mode has no
   model, so time it flat.
