@@ -393,3 +393,12 @@ with it.
      - not read
      - 0 in the router's report (detailed route and two whole-block routes)
      - not read
+   * - tenth release attempt, one clean ``make signoff SIGNOFF_ARGS=--record THREADS=14`` (release-attempt.rst, section "Tenth attempt"); stopped in the second ECO round, so no GDS, sign-off or own checks
+     - 3352401 (ECO of 46ed1b5)
+     - ECO, first round and its whole-block route
+     - -7.4 (after the whole-block route)
+     - -7.4
+     - -7.2 at SS and -6.0 at FF after the whole-block route
+     - not read
+     - 0 in the router's report (detailed route and whole-block route)
+     - not read

@@ -17,85 +17,35 @@ data-flow order, the logic and the clock and hold buffers above it, and the
 stage-group pins along the north edge.
 
 The design is **not signed off**, and release 1.0 has not been made. The
-last whole sign-off run is that of the seventh release attempt: one
-`make signoff SIGNOFF_ARGS=--record THREADS=14` of commit 8cf6129 in a clean
-clone beside the checkout, with an empty build folder and an empty home
-folder, which went from synthesis through the GDS, the whole `signoff run`
-and the own checks in 283.5 minutes (`runs/release-attempt.rst`, section
-"Seventh attempt"). It gave SIGNOFF FAIL with 27 checks passed and one
-failed:
+last whole sign-off run is that of the seventh release attempt, one
+`make signoff SIGNOFF_ARGS=--record THREADS=14` of commit 8cf6129 in a
+clean clone. It gave SIGNOFF FAIL on `clocks` alone, and the own check
+`check-clocks` failed on skew (see "Open items" below). Its layout is of the
+RTL before commit a0496e7, so the targets table below gives that layout's
+figures and the function figures of the present RTL. No layout of the
+present RTL has reached sign-off yet: the ninth attempt was cut off in its
+ECO when its machine was shut down, and the tenth, a clean run of commit
+3352401 whose ECO runs the flow of commit 46ed1b5, was stopped after the
+first of its ECO rounds, because each whole-block route takes about 105
+minutes on this machine. Its build folder lets a later run resume the ECO
+at its second round.
+`runs/release-attempt.rst` records every attempt, and `runs/runs.rst`
+tabulates every run.
 
-- `clocks` fails on port skew: the return registers of port station 6 come
-  46.2 ps after the mean clock arrival at SS (limit 5% of the period,
-  44.45 ps; 47.5 ps at TT, 48.7 ps at FF). Below that station's return
-  clock gate, the wire from the gated tree's root buffer to one leaf buffer
-  adds 24.7 ps at TT, against 4.7 ps on the same branch at station 5. Every
-  other station is within 41.9 ps.
-- The own check `check-clocks` fails on the same register: skew of `clk`
-  89.6 ps at SS against 80 ps. Every other own check passes, the views
-  check included (largest difference 2.5 ps against 7 ps).
-- Setup is met by +4.1 ps at SS and hold by +8.8 ps, with no slew or
-  capacitance violation; the ECO converged, its second round routed
-  incrementally without DRT-1231. `runs/signoff.csv` holds this run's
-  figures.
-
-A release needs a clean `make signoff` of a commit whose pending list
-matches its result. The eighth attempt, a clean run of commit b105d97,
-stopped in its ECO stage on 16 slew violations at FF (up to 323.0 ps
-against 320 ps) left by its second whole-block route, so it made no GDS and
-no sign-off run. That commit moves the leaf buffers of the late gated
-subtrees halfway toward their root in the ECO's clock pass. On its first
-whole-block ECO route, read at
-TT in a probe session, port station 6's latest return register came 8.4 ps
-earlier than on the seventh attempt's final database and station 5's 8.6 ps
-later, because station 5's root net was routed over 62.9 um instead of
-45.6 um (`runs/release-attempt.rst`, section "Eighth attempt"). From commit
-b97044b the pass pulls only a subtree whose farthest leaf lies more than
-20 um from its root, which on the seventh attempt's routed database is
-station 6's alone; that commit has not been run through routing. The ECO's
-last check still does not judge the port registers' spread.
-
-The sixth attempt, a clean run of commit 6300df0, stopped in the ECO stage
-on setup at SS (-9.7 ps) at the enable of port station 0's return clock
-gate, after DRT-1231 had stopped both of its incremental routes. Commit
-aebeb9f times the data paths into every clock gate enable at a derate of
-1.13 before routing; on the seventh attempt's detailed route that enable
-read +43.3 ps (a probe session on the trial database, which is byte for byte
-the same). The fifth attempt, of commit 2b5b024, reached sign-off and
-failed only on two stale pending rows, with the views check missing by
-0.2 ps at one comparison.
-
-The fourth attempt, of commit 6f5a426, reached its GDS and gave SIGNOFF FAIL
-on clock slew (84.2 ps at TT), setup (-3.9 ps at SS) and a stale slew row.
-The three attempts before it did not reach their GDS. The flow of commit
-b86f4ce closed setup and slew on its routed database before any ECO, but its
-ECO fell back to the whole-block route after DRT-1231 and the machine
-stopped. The second attempt, of commit 2f7fab7, and the third, of commit
-ca5fc4e, were stopped in their ECOs on a slower machine (detailed route 175
-and 137 minutes, against 44.7 on the fourth attempt's machine).
-
-Three full passes took the RTL from synthesis to the GDS
-(`runs/first-full-pass.rst`, `runs/second-full-pass.rst`,
-`runs/third-full-pass.rst`). Between them the clock distribution was built
-three ways (the tree builder's tree, a trunk with four taps, and the trunk
-with ribs routed alone on M6 and M7, `runs/clock-tree.rst` and
-`runs/clock-trunk.rst`), the supply grid was rebuilt
-(`runs/supply-grid.rst`), hold repair was moved to one corner a session,
-repair was added on the global routes and an ECO stage on the routed
-database, and the flow was made to read the port references after each
-session's parasitics, which brought its slack to that of sign-off.
-
-RTL freeze: the RTL was frozen at commit d66842a and changed after the
+RTL freeze: the RTL was frozen at commit d66842a. It changed after the
 freeze at commits 742475d, a662427 and 0aa42fd, which put the walk's
 addresses into the staging macros on registers beside them, register the
 header pool's room, decode the chain at each header bank and copy the free
 slot count beside the register read multiplexer, because those paths missed
-setup on routed or globally routed databases (`runs/walk-address.rst`), and
-at commit 0c45a21, which gives the undo log one read-select register per
-bank beside its macro, because the shared select missed setup on the global
-routes (`runs/global-route-repair.rst`). At commit 0c45a21, with
-`N_INFLIGHT` 16, synthesis gives 57,813 cells (the 16 macros included) and
-21,903 um2 of area by Yosys's count, and the core stays 372.65 x 124.20 um
+setup on routed or globally routed databases (`runs/walk-address.rst`). It
+changed at commit 0c45a21, which gives the undo log one read-select register
+per bank beside its macro, because the shared select missed setup on the
+global routes (`runs/global-route-repair.rst`), and at commit a0496e7, which
+lowers `upd_ready` from the first retimed stage of `rst_n`, because the input
+buffer took a record at the very edge at which its own reset acted (the
+`core_reset` run fails on the RTL before it). At commit a0496e7, with
+`N_INFLIGHT` 16, synthesis gives 58,145 cells (the 16 macros included) and
+21,906 um2 of area by Yosys's count, and the core stays 372.65 x 124.20 um
 at 50% utilization and 3:1 (die 385.61 x 128.52 um). A later RTL change
 needs a reason from a report, a review finding or a failing test.
 
@@ -110,8 +60,8 @@ uncertainty, scan flops and clock gates, unless a row says otherwise.
 | Hold, SS, TT and FF | 8 ps uncertainty | met in both modes at every corner (worst +8.8 ps) | same run (`slack`) |
 | Slew | Liberty's and the SDC's limits | met at every corner | same run (`electrical`) |
 | Clock slew and port registers | 60 ps at TT; 5% of the period from the mean | clock slew 40.2 ps, no pin over; port registers **missed**: port station 6's return registers up to 46.2 ps from the mean at SS (47.5 ps at TT, 48.7 ps at FF; limit 44.45 ps), every other station within 41.9 ps | same run (`clocks`) |
-| Sustained commit rate | at least 0.99 entries per cycle | 0.998 | same run (bench); also CI |
-| Cells | about 50,000, `N_INFLIGHT` 16 to 48 | 57,797 after synthesis by the command's count (57,813 by Yosys's, the macros included), RTL of commit 0c45a21; 71,104 logic cells routed | same run; `scripts/check_final.tcl` on its final database |
+| Sustained commit rate | at least 0.99 entries per cycle | 0.998 on the RTL of commit a0496e7 | `make ci` of commit 4890d32 (`bench`) |
+| Cells | about 50,000, `N_INFLIGHT` 16 to 48 | 58,145 after synthesis by Yosys's count, the macros included, RTL of commit a0496e7 (tenth release attempt); 71,104 logic cells routed on the seventh attempt (RTL of commit 0c45a21) | `scripts/check_final.tcl` on the seventh attempt's final database |
 | Starting utilization | 50% | 50% at the floorplan, 53.5% routed | `scripts/check_final.tcl`, same run |
 | Outline | three times as wide as tall | core 372.65 x 124.20 um, die 385.61 x 128.52 um | same run (`goals`) |
 | Staging read to farthest write port | at most 6 cycles | 5 cycles from the entry read, 6 from the header read | `scripts/check_latency.py` on the final netlist, same run (LATENCY PASS) |
@@ -122,8 +72,8 @@ uncertainty, scan flops and clock gates, unless a row says otherwise.
 | Static IR drop | at most 3% per rail | 2.53% (17.7 mV), the worse rail (VDD) | whole `make signoff SIGNOFF_ARGS=--record` of commit 8cf6129, seventh release attempt (runs/release-attempt.rst) (`ir`) |
 | DRC, LVS, routing | no class of error beyond a stock block's | pass (DRC on 102 of 507 windows) | same run |
 | Power | | 134.36 mW on the workload at 889 ps | same run |
-| Coverage | 90% of lines and branches | 99.77% lines, 99.15% branches | same run |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (survivors argued in `runs/mutants.rst`) | same run |
+| Coverage | 90% of lines and branches | 99.77% lines (1,324 of 1,327), 99.15% branches (584 of 589) on the RTL of commit a0496e7 | `make ci` of commit 4890d32 (`coverage`) |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 on the RTL of commit a0496e7 (survivors argued in `runs/mutants.rst`) | `make ci` of commit 4890d32 (`mutants`) |
 | Protocol models | no error | message model 18.9 million states, checker model 4.9 million (freeing IDs as the RTL does), no error; all ten planted faults caught | `make model THREADS=2` and `make model-faults THREADS=2`, commit b3885a2 |
 
 The runs behind these figures are described in `runs/`, with the table of
@@ -236,93 +186,62 @@ the stations, layers and latency of each stage-group port are in the
 - The design is not signed off. `signoff/pending` lists every check that
   has not passed and is not meant to pass on the next run, with its latest
   figure and cause; signoff keeps one list of open items, so there is no
-  `tb/pending`. It holds no row now: the seventh attempt's one failure,
-  port skew at port station 6, is meant to be met by the next run, and a
-  row that nothing fails under fails a run. The views row is gone, since
-  the views check passed on that run.
-- Port skew and clock skew miss at port station 6's return registers
-  (46.2 ps against 44.45 ps at SS; skew 89.6 ps against 80 ps, seventh
-  attempt). The ECO's clock pass makes the late registers' clock gates one
-  size larger and, from commit b97044b, pulls the leaves of a widely spread
-  gated subtree toward its root; a leaf move changes how the router lays
-  the root net, which moved station 5 by 8.6 ps on the eighth attempt. The
-  stage's last check does not judge the port registers' spread.
-- Release 1.0 has not been made. Of the eight clean runs
-  (`runs/release-attempt.rst`), the first three did not reach their GDS
-  within a session, the sixth and eighth stopped in their ECO, and the
-  fourth, fifth and seventh reached sign-off and gave SIGNOFF FAIL.
-- On the eighth attempt both incremental ECO routes stopped with DRT-1231,
-  the block was routed whole twice, and the second whole-block route left
-  16 slew violations at FF (up to 323.0 ps against 320 ps, with the scan
-  enable's case analysis lifted) on one net of 100 loads that the repair
-  before it had found clean. The stage repairs nothing after its last
-  route, so its last check stopped the run.
-- DRT-1231 still stops the ECO's first incremental route, at a pin on a net
-  that the ECO did not change; the stage then routes the whole block
-  (54 minutes on the seventh attempt). Its cause inside the router is not
-  found.
-- The ECO stage's incremental detailed route stopped with DRT-1231 (a pin
-  without an access point) in every release attempt and six sessions
-  before, at a different pin each time, mostly on nets that the ECO had not
-  changed: the `SI` pin of an untouched `SDFHx1` register twice on the
-  fourth attempt, and an `SE` pin on a scan-enable leaf net on the fifth. In
-  the router's public source the message comes where a worker collects a
-  pin because a routed wire of its net ends on it inside the worker's box,
-  and finds none of the pin's access points inside that box. The kit's scan
-  flops have their `D`, `SE` and `SI` pins on M2 as well as M1, and on the
-  fourth attempt the wire at the first stop touches the `SI` shape 72 nm and
-  more from its access point, so a worker box between the two would give
-  the message; the router's boxes were not read, so this candidate cause is
-  not shown. The stage therefore routes once incrementally, then the whole
-  block on its guides (clean on both attempts that reached it), and repairs
-  once more; on the fifth attempt that last repair was 17 threshold swaps
-  made on the database, which needed no route.
-- The tree builder leaves some leaf buffers far from some of their
-  registers, which breaks the clock slew limit at TT once routed (104.1 ps
-  at 66 pins on the first release attempt, 84.2 ps at 4 pins on the
-  fourth). The clock tree stage moves leaf buffers to the centre of their
-  registers before legalizing the tree, and the ECO's clock pass splits a
-  leaf whose registers lie in two groups (from commit 128efe6): on the
-  fifth attempt it read 70.9 ps at 4 pins before the ECO and 45.6 ps after.
-- The clock distribution meets its limits with a small margin at FF: on the
-  fifth attempt's final SPEF the skew over both clocks is 61.8 ps at SS and
-  74.6 ps at FF (limit 80 ps), and the latest `clk` pin 326.5 ps at SS
-  (limit 350 ps). The port stations at the east end are the latest sinks,
-  because their clock gates hang on a 165 um gate feed; the ECO made the
-  return gates of port stations 6 and 7 ICGx2 to bring their registers
-  nearer the mean.
-- Hold at FF moves far between global route and the routed wires: on the
-  fifth attempt from +2.0 ps to -27.2 ps, so that the ECO's FF pass changed
-  818 cells and left 1,801 nets to route (124 cells from +8.1 ps on the
-  fourth). The hold repair at global route ended below its margin at FF
-  there; why was not read.
-- On the third full pass 7,222 hold buffers (about 10% of the logic cells)
-  were added, 6,977 before routing and 245 in the ECO; on the fourth
-  attempt 7,380 before routing (6,801 in the tree repair and 579 on the
-  global routes), and 124 cells new or changed in the ECO's FF pass; on the
-  fifth 7,366 before routing (6,906 and 460) and 818 cells in the ECO's FF
-  pass. Most serve the return-bus port registers, whose inputs
-  have a minimum delay of 0 at the mean clock arrival while their clocks
-  arrive up to 45 ps after it, and scan links between clock leaves (2,193 of
-  11,746 links).
+  `tb/pending`. It holds no row now, because a row that nothing fails under
+  fails a run, and the next run of the present RTL is meant to meet the
+  seventh attempt's one failure.
+- Port skew and clock skew miss at port station 6's return registers on
+  the seventh attempt: 46.2 ps from the mean clock arrival at SS against
+  44.45 ps, and skew of `clk` 89.6 ps at SS against 80 ps. The ECO's clock
+  pass makes the late registers' clock gates one size larger and pulls the
+  leaves of a gated subtree whose farthest leaf lies more than 20 um from
+  its root toward that root (station 6 alone on the ninth attempt). Its
+  effect on the port skew has not been judged by sign-off. The ECO's last
+  check does not judge the port registers' spread.
+- The ECO routes each round's changes with the whole block on its guides
+  (the incremental route is not tried, because DRT-1231 stopped it in every
+  attempt, at pins on nets the ECO had not changed, and its cause inside
+  the router was not found). A whole-block route moved the worst FF hold by
+  3.6 to 16.0 ps on the eighth and ninth attempts, so the ECO repairs and
+  routes up to three rounds. On this machine a whole-block route takes
+  about as long as the detailed route (104.9 minutes on the tenth attempt),
+  so a clean run needs more than one session. From commit 9b3a278 the ECO
+  resumes after the last round that a run of the same inputs finished.
+- Repairing FF hold to 20 ps instead of 10 ps in the ECO's first round
+  inserted 7,848 hold buffers on the tenth attempt's routed database, so the
+  margin stays 10 ps (commit 46ed1b5).
+- A scan chain can end on a register far from its port: on the ninth and
+  tenth attempts chain 10 ends on `u_ingest.u_reclaim.close_seq_q[5]`, about
+  380 um of wire from its port buffer, and the stitch stage misses setup in
+  shift mode by 148.1 ps until the slew repair at global route buffers that
+  wire.
+- The scan enable window has been measured only before routing:
+  `make check-scan-enable` with placement estimates (`CHECK_SPEF=`) on the
+  tenth attempt's database after the tree repair (`cts.odb`) gives 193.2 to
+  3,154.8 ps after a rising `clk` edge at the pin, at SS and FF together,
+  for all 11,746 scan flops and 23 clock gates. It has not been measured on
+  routed wires.
+- The tree builder leaves some leaf buffers far from their registers, which
+  broke the clock slew limit at TT on the first and fourth attempts. The
+  clock tree stage moves leaf buffers to the centre of their registers, and
+  the ECO's clock pass splits a leaf whose registers lie in two groups.
+- About 7,000 hold buffers (about 10% of the logic cells) are added before
+  routing. Most serve the return-bus port registers, whose inputs have a
+  minimum delay of 0 at the mean clock arrival while their clocks arrive up
+  to 45 ps after it, and scan links between clock leaves.
 - The header read reaches `wr_op`, `wr_table`, `wr_index`, `wr_mask` and
   `wr_ver` in exactly 6 cycles, the limit, counted from the cycle in which the
   read address is at the macro.
-- Two mutants survive the testbench on the RTL of commit 0aa42fd, a return
-  clock-gate enable held open and the head slot of a discarded transaction,
-  and a third, the descriptor unit's fetch flag, is set aside by signoff.
-  `runs/mutants.rst` argues that none of them can change a port. The runs that
-  catch the recency-filter bit and the pick's hold on each in-flight ID (the
-  "pending writer after rst_n" phase of `dependency_ordering`), a full header
-  pool (its "header pool full after rst_n" phase) and a false dependency
-  between disjoint transactions (its "disjoint issue after rst_n" phase) rest
-  on the RTL's timing. The first shows nothing at the ports when a change
-  moves its window out of the sweep. The other two require ingest to stop
-  and a follower to overtake its writer, so they fail when their window
-  leaves entirely, but the pool phase loses a header in one trial only. The
-  false-dependency check allows one idle port cycle, so in one of its eight
-  trials only the missing overtake shows a false dependency, and in another
-  the margin is one cycle.
+- Three mutants survive the testbench on the RTL of commit a0496e7: the
+  descriptor unit's fetch flag, a return clock-gate enable held open and the
+  head slot of a discarded transaction. `runs/mutants.rst` argues that none
+  of them can change a port. The runs that catch the recency-filter bit and
+  the pick's hold on each in-flight ID, a full header pool and a false
+  dependency between disjoint transactions rest on the RTL's timing, and
+  some of their trials have a margin of one cycle (`runs/mutants.rst`).
+- The `core_reset` check of a late `upd_ready` catches one only while the
+  input buffer is not full, and only groups 1, 3, 4 and 5 have operations
+  in flight at the assertion of `rst_n`; `stat_irq` at reset is checked by
+  the `fatal_restore` run alone.
 - `max_length` commits 0.661 entries per cycle over its window (about 0.49 in
   steady state), as the specification derives for transactions above about
   500 records.
