@@ -26,7 +26,7 @@ FLOW_COMMON := flow/settings.tcl flow/common.tcl
 OPENROAD := openroad -no_init -exit
 STAMP := scripts/stamp.sh
 
-.PHONY: all synth floorplan pdn scan global_place place stitch clock_tree cts global_route detail_route eco fill finish gds image flow-ci check-floorplan check-cases signoff-early clean-flow FORCE
+.PHONY: all synth floorplan pdn scan global_place place stitch clock_tree cts global_route detail_route eco trim fill finish gds image flow-ci check-floorplan check-cases signoff-early clean-flow FORCE
 FORCE:
 
 all: place
@@ -65,7 +65,8 @@ $(eval $(call stage,cts,$(FLOW_OUT)/clock_tree.odb,flow/closure.tcl $(FUNC_SDC) 
 $(eval $(call stage,global_route,$(FLOW_OUT)/cts.odb,flow/closure.tcl $(FUNC_SDC) $(SHIFT_SDC),global_route))
 $(eval $(call stage,detail_route,$(FLOW_OUT)/global_route.odb,flow/closure.tcl $(FUNC_SDC),routed))
 $(eval $(call stage,eco,$(FLOW_OUT)/routed.odb,flow/closure.tcl $(FUNC_SDC),eco))
-$(eval $(call stage,fill,$(FLOW_OUT)/eco.odb,flow/closure.tcl $(FUNC_SDC),filled))
+$(eval $(call stage,trim,$(FLOW_OUT)/eco.odb,$(FLOW_OUT)/eco.spef flow/closure.tcl $(FUNC_SDC),trimmed))
+$(eval $(call stage,fill,$(FLOW_OUT)/trimmed.odb,flow/closure.tcl $(FUNC_SDC),filled))
 $(eval $(call stage,finish,$(FLOW_OUT)/filled.odb,flow/closure.tcl $(FUNC_SDC),final))
 
 # GDS with the SRAMs as black boxes

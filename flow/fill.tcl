@@ -1,6 +1,6 @@
 # Filler cells
 source flow/closure.tcl
-load_closure_stage eco
+load_closure_stage trimmed
 
 # Fill the rows with fillers of every threshold flavour
 # Each flavour has its own implant, so a gap beside an SLVT cell takes an SLVT filler. Decap cells are left out
