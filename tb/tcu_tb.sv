@@ -177,6 +177,7 @@ module tcu_tb;
   int packets_checked;
   bit finished;
   bit trace;
+  bit clock_rose;
 
   event cycle_done;
 
@@ -632,7 +633,14 @@ module tcu_tb;
     end
   endfunction
 
-  always @(negedge clk) begin
+  // Step on falling edges from the first rising one
+  // Random initial values can start the clock high, so that it falls at time 0 before the design has seen an
+  // edge. The bench would then count one reset edge more than the design and misjudge the edges after E.
+  always @(posedge clk) begin
+    clock_rose = 1'b1;
+  end
+
+  always @(negedge clk iff clock_rose) begin
     int group;
     cycle++;
     bench_cycle = cycle;
