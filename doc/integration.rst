@@ -11,14 +11,19 @@ in the Ivinghoe-TCU interface specification, the floorplan and clocking in
 the Ivinghoe-TCU design plan, and the trunk to the stage-group ports as
 routed in the Ivinghoe-TCU bus plan.
 
-The block is not signed off (``signoff/pending``): the SS timing model
-differs from flat timing by 7.2 ps against 7 ps at one comparison,
-``sg0_rtn_data[123]`` setup rise. On that run every sign-off check passed
-but for two pending rows that nothing failed under. Every figure in these
-notes comes from the final database of the fifth release attempt (one clean
-``make signoff`` of commit 2b5b024) and the command named with it, unless it
-names another run; that run is not a release, and the release run will
-restate them.
+The block is not signed off. On the sign-off run of the tenth release
+attempt, commit aafae33 (``signoff run signoff/tcu.toml -j 14 --record``),
+the gate-level simulation check (``gatesim``) failed all 24 of its items.
+Every test fails on both netlists when the flops start at 1, and on the
+synthesized netlist also from one of the three random starts. In each
+failure the testbench reports a record accepted at the second clock edge
+while ``rst_n`` is asserted. The run was stopped before the ``clocks``, ``sdc``,
+``constrained``, ``exceptions``, ``levels``, ``goals``, ``faults`` and
+``record`` checks reported, so it gave no verdict. Every other check that
+reported passed, and so did every one of the project's own checks on the
+same database (``make -k own-checks``). Every figure in these notes comes
+from the final database of the tenth release attempt, commit aafae33, and
+the command named with it.
 
 Hand-off views
 ==============
@@ -89,7 +94,7 @@ insertion delay and skew below are the latest arrival at the register and
 SRAM clock pins, with 5% late derate and the routed SPEF, one corner per
 session.
 
-.. list-table:: Clock insertion and skew (``scripts/check_clocks.tcl``, ``make check-clocks``, fifth release attempt)
+.. list-table:: Clock insertion and skew (``scripts/check_clocks.tcl``, ``make check-clocks``, tenth release attempt, commit aafae33)
    :header-rows: 1
 
    * - Clock figure
@@ -98,22 +103,24 @@ session.
      - FF
    * - ``clk`` insertion, earliest to latest
      - 350 ps
-     - 264.6 to 326.5 ps
-     - 165.4 to 238.9 ps
+     - 265.3 to 333.8 ps
+     - 164.0 to 243.2 ps
    * - ``clk_axi`` insertion, latest
      - 420 ps
-     - 279.0 ps
-     - 170.7 ps
+     - 277.4 ps
+     - 167.8 ps
    * - skew over both clocks
      - 80 ps
-     - 61.8 ps
-     - 74.6 ps
+     - 68.5 ps
+     - 79.9 ps
 
-Every figure is within its limit. Sign-off's clocks check passes the port
-registers' distance from their mean at every corner (at most 37.1 ps,
-limit 44.45 ps) and clock slew at TT (45.6 ps, limit 60 ps). The timing models carry the insertion as minimum and
-maximum clock-tree arcs on ``clk``; balance the chip's tree to them and time
-the ports from the models or flat.
+Every figure is within its limit, and note that the skew at FF is only
+0.1 ps inside it. Sign-off's clocks check, which holds the port registers'
+clock arrival within 44.45 ps of their mean and the clock slew at TT within
+60 ps, did not report on the sign-off run of the tenth release attempt, so
+neither figure has been measured on this database. The timing models carry
+the insertion as minimum and maximum clock-tree arcs on ``clk``. Balance the
+chip's tree to them and time the ports from the models or flat.
 
 Timing at the ports
 ===================
@@ -163,8 +170,8 @@ on every port, and hold is checked at both corners.
      - 1,600 ps
 
 The measured slack of each stage-group port at SS and FF is in the bus plan,
-section "Port slack". On the fifth release attempt every stage-group port
-meets its budgets at SS and FF.
+section "Port slack". On the tenth release attempt, commit aafae33, every
+stage-group port meets its budgets at SS and FF.
 
 Timing models
 -------------
@@ -179,8 +186,9 @@ your OCV to the model as to a cell.
 
 ``write_timing_model`` keeps one clock-to-output delay for each output, the
 latest, and the kit's smaller minimum pin capacitances make the earliest
-arrival up to 37.7 ps sooner at SS and 18.9 ps at FF (fifth release attempt). The ``_min`` companion
-holds the earliest. Read both, so that hold at the stage groups uses it:
+arrival up to 47.0 ps sooner at SS and 23.6 ps at FF (``make views``, tenth
+release attempt, commit aafae33). The ``_min`` companion holds the
+earliest. Read both, so that hold at the stage groups uses it:
 
 .. code-block:: tcl
 
@@ -198,21 +206,10 @@ and of each model with its companion in ``sta``, under the same conditions,
 and fails when one port slack is more than 7 ps apart or the median more than
 1 ps.
 
-On the views of the fifth release attempt the check passes at FF and fails
-at SS at one comparison: ``sg0_rtn_data[123]`` setup rise, 957.7 ps flat
-against 964.9 ps with the model. On the fourth attempt ten comparisons at
-five ``sg0_rtn_data`` ports missed, by up to 7.8 ps, each port driving a
-hold buffer (``BUFx2``) as its only load. From commit 2b5b024 the hold
-repair keeps its buffers off the wire between each data input and its port
-buffer, so every input drives its ``BUFx4``. The remaining difference
-comes from the wire before that buffer: ``sg0_rtn_data[123]`` carries
-17 fF to a port buffer 88.8 um from its pin, which the model holds at the
-driver's edge. The flow after that run keeps each port buffer at its pin;
-no views have been written from it yet. The ``scan_out`` arcs, which differed by up to 10.0 ps on the
-third full pass, are within 7 ps, since each ``scan_out`` is driven from a
-buffer beside its pin. Time ``sg0_rtn_data`` flat at SS.
+On the views of the tenth release attempt, commit aafae33, the check passes
+at both corners.
 
-.. list-table:: Model against flat timing (``scripts/check_views.py``, fifth release attempt)
+.. list-table:: Model against flat timing (``scripts/check_views.py``, ``make check-views``, tenth release attempt, commit aafae33)
    :header-rows: 1
 
    * - Corner
@@ -221,30 +218,32 @@ buffer beside its pin. Time ``sg0_rtn_data`` flat at SS.
      - Largest difference
    * - SS
      - 11,020
-     - fail: 1 comparison over 7 ps
-     - +7.2 ps at ``sg0_rtn_data[123]`` setup rise
+     - pass, median +0.4 ps setup and -0.3 ps hold
+     - +4.0 ps and -4.0 ps at ``sg1_wr_op[0]``
    * - FF
      - 11,020
-     - pass; median +0.3 ps setup, -0.3 ps hold
-     - +4.2 ps and -4.3 ps at ``sg0_wr_op[0]``
+     - pass, median +0.3 ps setup and -0.3 ps hold
+     - +4.5 ps and -4.4 ps at ``sg1_wr_op[0]``
 
 The model was written with a sharp edge at ``clk``, so a slow edge from the
 chip's spine delays the block's clock a little more than the model shows.
 For sign-off of the chip, time the block flat from ``tcu.v``, ``tcu.spef``
-and ``tcu_func.sdc``. Read into ``sta`` with one corner's Liberty, these
-three give the whole sign-off run's figures: setup met by 9.4 ps at SS,
-hold met at every corner (worst +3.7 ps at FF).
+and ``tcu_func.sdc``. On the sign-off run of the tenth release attempt,
+commit aafae33, the slack check found setup met by 4.0 ps at SS and hold met
+at every corner (worst 2.4 ps at FF). The worst setup path ends at the
+address of an undo SRAM (``u_undo.g_bank[2]``), so its figure is an
+estimate.
 
 Supply grid
 ===========
 
 ``VDD`` and ``VSS`` are pins on the block's M8 and M9 straps, which follow
 the chip grid's pattern. The straps below are read from the database by
-``scripts/views_lef.tcl`` (in ``build/views/logs/lef.log``) on the fifth
-release attempt's final database. Offsets run from the block's lower-left
+``scripts/views_lef.tcl`` (in ``build/views/logs/lef.log``) on the final
+database of the tenth release attempt, commit aafae33. Offsets run from the block's lower-left
 corner to the near edge of the first strap.
 
-.. list-table:: Chip-grid straps (fifth release attempt)
+.. list-table:: Chip-grid straps (``make views``, tenth release attempt, commit aafae33)
    :header-rows: 1
 
    * - Layer
@@ -287,10 +286,11 @@ Your grid must continue these straps over the block and reach them at the
 bump points of section "Bump plan". The block's static IR drop is held to 3%
 per rail from those points, and the drops of the levels add, so the chip's
 grid must deliver the supply there within the chip's share of the budget. On
-the fifth release attempt the block's own drop is 2.28% (16.0 mV) on
-``VDD`` and 2.35% (16.4 mV) on ``VSS``, at
-``u_checker.g_way[1].u_way.u_macro`` (whole ``signoff run``), within the
-limit. The SRAM power that the analysis assumes is given in the design plan,
+the sign-off run of the tenth release attempt, commit aafae33, the ``ir``
+check gives the block's own drop as 2.29% (16.0 mV) on ``VDD`` and 2.35%
+(16.5 mV) on ``VSS``, within the limit, both largest at
+``u_checker.g_way[1].u_way.u_macro``. The analysis took the block's power
+as 135 mW at 0.70 V, SRAMs included. The SRAM power that the analysis assumes is given in the design plan,
 section "Trunk and power".
 
 Resets
@@ -330,34 +330,34 @@ shifted at 250 MHz with ``scan_en`` and ``scan_mode`` at 1. One load takes
 of odd length delivers the complement of its input. Tie ``scan_en`` and
 ``scan_mode`` to 0 in functional operation. The SRAMs are not on the chains.
 Shift mode is timed from ``tcu_shift.sdc``, with 1,600 ps of each 4 ns
-period left to the chip on every port.
+period left to the chip on every port. On the tenth release attempt, commit
+aafae33, ``make check-scan`` traced all 16 chains in the routed netlist and
+shifted 1,728 cycles through them with no mismatch.
 
 Change ``scan_en`` between shift and capture only inside the window below,
 counted from a rising edge of ``clk`` at the block's pin. Inside it every
 scan flop's ``SE`` pin and every clock gate's test enable meets setup before
 the next edge and hold after this one at SS and FF. ``make check-scan-enable``
 times ``scan_en`` to those 11,769 pins in shift mode with its case analysis
-lifted and a 0 ps input delay. The window was measured on the database of
-the tenth release attempt after the tree repair, with wires estimated from
-placement, and has not been measured on routed wires.
+lifted, a 0 ps input delay and the routed SPEF.
 
-.. list-table:: Window for changing ``scan_en`` (``scripts/check_scan_enable.tcl``, tenth release attempt, before routing)
+.. list-table:: Window for changing ``scan_en`` (``scripts/check_scan_enable.tcl``, tenth release attempt, commit aafae33)
    :header-rows: 1
 
    * - Corner
      - Earliest change
      - Latest change
    * - SS
-     - 193.2 ps
-     - 3,154.8 ps
+     - 194.9 ps
+     - 2,937.7 ps
    * - FF
-     - 120.2 ps
-     - 3,399.0 ps
+     - 124.6 ps
+     - 3,179.4 ps
    * - both
-     - 193.2 ps
-     - 3,154.8 ps
+     - 194.9 ps
+     - 2,937.7 ps
 
-.. list-table:: Shift-mode port slack, worst bit (``scripts/shift_port_table.py``, fifth release attempt, commit 2b5b024)
+.. list-table:: Shift-mode port slack, worst bit (``scripts/shift_port_table.py``, tenth release attempt, commit aafae33)
    :header-rows: 1
 
    * - Ports
@@ -366,31 +366,30 @@ placement, and has not been measured on routed wires.
      - Hold SS
      - Hold FF
    * - ``scan_in``
-     - 2,174.7 ps
-     - 2,251.9 ps
-     - 15.9 ps
-     - 10.6 ps
+     - 2,173.5 ps
+     - 2,257.0 ps
+     - 7.5 ps
+     - 1.1 ps
    * - ``scan_out``
-     - 2,100.9 ps
-     - 2,231.5 ps
-     - 141.1 ps
-     - 67.6 ps
+     - 1,932.6 ps
+     - 2,093.6 ps
+     - 128.7 ps
+     - 57.5 ps
    * - every other port but ``scan_en`` and ``scan_mode``
-     - 2,005.2 ps
-     - 2,155.7 ps
-     - 21.8 ps
-     - 8.4 ps
+     - 1,993.5 ps
+     - 2,162.3 ps
+     - 17.0 ps
+     - 6.9 ps
 
-Every shift-mode port meets setup and hold at SS and FF on the fifth
-release attempt's routed SPEF. On the first full pass ``scan_in`` missed
-hold by up to 20.4 ps at FF.
+Every shift-mode port meets setup and hold at SS and FF on the routed SPEF.
+Note that ``scan_in`` keeps only 1.1 ps of hold slack at FF.
 
 Blockages and keep-outs
 =======================
 
-The LEF obstructs M1 to M9 from the block's west edge to x = 379.68 um and
-over its whole height, so the chip routes no signal across the block, and
-places nothing inside its outline. The strip east of x = 379.68 um is the
+The LEF obstructs M1 to M9 over the rectangle from (0, 0.037) to
+(379.134, 128.52) um, so the chip routes no signal across the block, and
+places nothing inside its outline. The strip east of x = 379.134 um is the
 block's own margin and holds no shape. Leave a routing channel north of the
 block for the 2,360 stage-group pins on M5 and M7, at about 0.158 um pitch,
 and one west of it for the 410 pins on M4 and M6. Place the stage tables'
@@ -405,26 +404,30 @@ SDC files and one model per corner, each in its own session, and copies the
 GDS, netlist and SPEF. On a database copied from another build folder, add
 ``-o build/flow/final.odb`` so that make takes it as it is. Then run
 ``make check-views``, and ``make check-views-cases`` to see the check refuse
-its three bad inputs. On this machine the five sessions took 8 minutes side
-by side, and the check about 2.
+its three bad inputs. On the tenth release attempt, commit aafae33, the five
+sessions ran one after another in 9.4 minutes (``make -k own-checks
+THREADS=2``), and the check took 103 s.
 
 What was not verified
 =====================
 
-- The block is not signed off. On the fifth release attempt sign-off
-  failed only on two rows of ``signoff/pending`` that nothing failed under,
-  and the views check missed at SS at one comparison (7.2 ps against 7 ps).
-  The RTL has changed since that run (``upd_ready`` falls from the first
-  retimed stage of ``rst_n``, commit a0496e7), and no layout of the present
-  RTL has been handed off.
-- The views were not used in a chip-level flow. The LEF and the SS models
-  were read by OpenROAD without an error, and both SDC files by ``sta`` with
-  the netlist and SPEF. The GDS was not compared with the LEF beyond what the
-  whole sign-off run's LVS and DRC did on the block.
+- The block is not signed off. On the sign-off run of the tenth release
+  attempt, commit aafae33, ``gatesim`` failed all 24 items (a record
+  accepted at the second clock edge while ``rst_n`` is asserted), and the
+  run was stopped before ``clocks``, ``sdc``, ``constrained``,
+  ``exceptions``, ``levels``, ``goals``, ``faults`` and ``record`` reported.
+  The port registers' distance from their mean clock arrival and the clock
+  slew at TT have therefore not been measured on this database.
+- The views were not used in a chip-level flow. ``make check-views`` read
+  the LEF against the database and timed both models and the routed
+  netlist with its SPEF in ``sta``, and ``tcu_shift.sdc`` was read by
+  ``sta`` for the shift-mode port table. ``tcu_func.sdc`` was written but
+  not read back. The GDS was not compared with the LEF beyond what the
+  sign-off run's LVS and DRC did on the block.
 - The timing models cover the functional mode only. Shift mode has no
   model, so time it flat.
 - The SRAMs have typical views only, so every figure of a path through one
-  is an estimate.
+  is an estimate, the worst setup path at SS included.
 - The model's arcs do not depend on the input slope, and its clock-to-output
   tables depend on the load alone, so a driver much slower than a BUFx4 moves
   the flat figures away from the model's.
@@ -466,9 +469,9 @@ block's drop must be computed again with the chip's bumps
        nets 5.4 um apart; VDD M9 straps centred at x = 13.88 + 10.8 k
 
 The IR analysis holds each net's supply ideal at points spaced one strap
-width (1.6 um) along the strap under each pad, 10 points a pad. With these
-bumps the block's static drop is 2.30% on VDD and 2.36% on VSS (limit 3%)
-at 134 mW and 0.70 V, measured with the grid of the design plan, section
-"Supply grid", on the routed database of the first full pass; on the fifth
-release attempt 2.28% and 2.35% at 134.18 mW (whole ``signoff run``), and
-the bump comparison of the own checks matches the grid (502 points).
+width (1.6 um) along the strap under each pad, 10 points a pad, which gives
+270 points for ``VDD`` and 232 for ``VSS``. The drops in section "Supply
+grid" were computed from these points by the sign-off run of the tenth
+release attempt, commit aafae33. On the same database ``make check-bumps``
+found that the 502 points that ``scripts/bumps.tcl`` writes match those of
+the sign-off configuration.
