@@ -11,18 +11,13 @@ in the Ivinghoe-TCU interface specification, the floorplan and clocking in
 the Ivinghoe-TCU design plan, and the trunk to the stage-group ports as
 routed in the Ivinghoe-TCU bus plan.
 
-The block is not signed off. On the sign-off run of the tenth release
-attempt, commit aafae33 (``signoff run signoff/tcu.toml -j 14 --record``),
-the gate-level simulation check (``gatesim``) failed all 24 of its items.
-Every test fails on both netlists when the flops start at 1, and on the
-synthesized netlist also from one of the three random starts. In each
-failure the testbench reports a record accepted at the second clock edge
-while ``rst_n`` is asserted. The run was stopped before the ``clocks``, ``sdc``,
-``constrained``, ``exceptions``, ``levels``, ``goals``, ``faults`` and
-``record`` checks reported, so it gave no verdict. Every other check that
-reported passed, and so did every one of the project's own checks on the
-same database (``make -k own-checks``). Every figure in these notes comes
-from the final database of the tenth release attempt, commit aafae33, and
+The block is not signed off (``signoff/pending``). The whole sign-off run
+of the tenth release attempt (``make signoff`` of commit 79f4725) passed
+every check but ``clocks``, where the return registers of port station 6
+come 45.9 ps after the port registers' mean clock arrival at FF, against a
+limit of 44.45 ps. Every one of the project's own checks passed on the same
+database. Every figure in these notes comes from the final database of the
+tenth release attempt (flow of commit aafae33, RTL of commit a0496e7) and
 the command named with it.
 
 Hand-off views
@@ -115,12 +110,13 @@ session.
      - 79.9 ps
 
 Every figure is within its limit, and note that the skew at FF is only
-0.1 ps inside it. Sign-off's clocks check, which holds the port registers'
-clock arrival within 44.45 ps of their mean and the clock slew at TT within
-60 ps, did not report on the sign-off run of the tenth release attempt, so
-neither figure has been measured on this database. The timing models carry
-the insertion as minimum and maximum clock-tree arcs on ``clk``. Balance the
-chip's tree to them and time the ports from the models or flat.
+0.1 ps inside it. Sign-off's clocks check holds the port registers' clock
+arrival within 44.45 ps of their mean, and it fails at FF (45.9 ps at
+``u_trunk.g_port[6].u_station.out_data[115]``, 11 of 2,892 registers over).
+It passes at SS (42.7 ps) and TT (44.4 ps), and clock slew at TT is 50.2 ps
+against 60 ps. The timing models carry the insertion as minimum and maximum
+clock-tree arcs on ``clk``. Balance the chip's tree to them and time the
+ports from the models or flat.
 
 Timing at the ports
 ===================
@@ -229,7 +225,7 @@ The model was written with a sharp edge at ``clk``, so a slow edge from the
 chip's spine delays the block's clock a little more than the model shows.
 For sign-off of the chip, time the block flat from ``tcu.v``, ``tcu.spef``
 and ``tcu_func.sdc``. On the sign-off run of the tenth release attempt,
-commit aafae33, the slack check found setup met by 4.0 ps at SS and hold met
+commit 79f4725, the slack check found setup met by 4.0 ps at SS and hold met
 at every corner (worst 2.4 ps at FF). The worst setup path ends at the
 address of an undo SRAM (``u_undo.g_bank[2]``), so its figure is an
 estimate.
@@ -286,7 +282,7 @@ Your grid must continue these straps over the block and reach them at the
 bump points of section "Bump plan". The block's static IR drop is held to 3%
 per rail from those points, and the drops of the levels add, so the chip's
 grid must deliver the supply there within the chip's share of the budget. On
-the sign-off run of the tenth release attempt, commit aafae33, the ``ir``
+the sign-off run of the tenth release attempt, commit 79f4725, the ``ir``
 check gives the block's own drop as 2.29% (16.0 mV) on ``VDD`` and 2.35%
 (16.5 mV) on ``VSS``, within the limit, both largest at
 ``u_checker.g_way[1].u_way.u_macro``. The analysis took the block's power
@@ -411,13 +407,10 @@ THREADS=2``), and the check took 103 s.
 What was not verified
 =====================
 
-- The block is not signed off. On the sign-off run of the tenth release
-  attempt, commit aafae33, ``gatesim`` failed all 24 items (a record
-  accepted at the second clock edge while ``rst_n`` is asserted), and the
-  run was stopped before ``clocks``, ``sdc``, ``constrained``,
-  ``exceptions``, ``levels``, ``goals``, ``faults`` and ``record`` reported.
-  The port registers' distance from their mean clock arrival and the clock
-  slew at TT have therefore not been measured on this database.
+- The block is not signed off. The port registers of port station 6 miss
+  their spread at FF by 1.5 ps (sign-off's ``clocks`` check, commit
+  79f4725), and the clock skew over both clocks is 79.9 ps at FF against
+  80 ps.
 - The views were not used in a chip-level flow. ``make check-views`` read
   the LEF against the database and timed both models and the routed
   netlist with its SPEF in ``sta``, and ``tcu_shift.sdc`` was read by
@@ -472,6 +465,6 @@ The IR analysis holds each net's supply ideal at points spaced one strap
 width (1.6 um) along the strap under each pad, 10 points a pad, which gives
 270 points for ``VDD`` and 232 for ``VSS``. The drops in section "Supply
 grid" were computed from these points by the sign-off run of the tenth
-release attempt, commit aafae33. On the same database ``make check-bumps``
+release attempt, commit 79f4725. On the same database ``make check-bumps``
 found that the 502 points that ``scripts/bumps.tcl`` writes match those of
 the sign-off configuration.

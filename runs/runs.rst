@@ -402,3 +402,12 @@ with it.
      - not read
      - 0 in the router's report (detailed route and whole-block route)
      - not read
+   * - tenth release attempt resumed, ``make signoff SIGNOFF_ARGS=--record THREADS=14`` in the clone's build folder (release-attempt.rst, section "Tenth attempt resumed"); SIGNOFF FAIL on ``clocks`` alone (port registers 45.9 ps from the mean at FF, limit 44.45 ps); own checks pass
+     - 79f4725 (ECO of 46ed1b5 and 10c2d9e, trim of aafae33)
+     - sign-off
+     - +4.0
+     - 0.0
+     - met, +2.4 at FF (sign-off)
+     - not read
+     - 0 in the router's report (detailed route and three whole-block routes); sign-off DRC passes on 102 of 507 windows
+     - 10,062 cells, 46,284 core (sign-off)

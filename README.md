@@ -11,26 +11,25 @@ SystemVerilog and built by the project's own Yosys and OpenROAD Tcl flow.
 
 ![The routed block, macros along the south edge](runs/final.png)
 
-The picture shows the final database of the seventh release attempt
-(commit 8cf6129, RTL of commit 0c45a21): the macro row on the south edge in
+The picture shows the final database of the tenth release attempt (RTL of
+commit a0496e7, flow of commit aafae33): the macro row on the south edge in
 data-flow order, the logic and the clock and hold buffers above it, and the
 stage-group pins along the north edge.
 
 The design is **not signed off**, and release 1.0 has not been made. The
-last whole sign-off run is that of the seventh release attempt, one
-`make signoff SIGNOFF_ARGS=--record THREADS=14` of commit 8cf6129 in a
-clean clone. It gave SIGNOFF FAIL on `clocks` alone, and the own check
-`check-clocks` failed on skew (see "Open items" below). Its layout is of the
-RTL before commit a0496e7, so the targets table below gives that layout's
-figures and the function figures of the present RTL. No layout of the
-present RTL has reached sign-off yet: the ninth attempt was cut off in its
-ECO when its machine was shut down, and the tenth, a clean run of commit
-3352401 whose ECO runs the flow of commit 46ed1b5, was stopped after the
-first of its ECO rounds, because each whole-block route takes about 105
-minutes on this machine. Its build folder lets a later run resume the ECO
-at its second round.
-`runs/release-attempt.rst` records every attempt, and `runs/runs.rst`
-tabulates every run.
+last whole sign-off run is `make signoff SIGNOFF_ARGS=--record THREADS=14`
+of commit 79f4725, the tenth release attempt. It gave SIGNOFF FAIL on
+`clocks` alone: the port registers of port station 6 come 45.9 ps after
+the mean clock arrival at FF, against 44.45 ps (SS and TT pass). Every
+other check passed, and every own check passed on the same final database
+(`make -k own-checks` of commit aafae33). The run was made in a clone whose
+build folder held the attempt's earlier stages, each taken from its content
+stamp: the stages up to the detailed route of commit 3352401, the ECO of
+commits 46ed1b5 and 10c2d9e, and the trim stage, fill and finish of commit
+aafae33. Every later commit left those stages' inputs unchanged. A build of
+commit 79f4725 from an empty folder, about 9 hours on this machine, has not
+been run. `runs/release-attempt.rst` records every attempt, and
+`runs/runs.rst` tabulates every run.
 
 RTL freeze: the RTL was frozen at commit d66842a. It changed after the
 freeze at commits 742475d, a662427 and 0aa42fd, which put the walk's
@@ -56,22 +55,22 @@ uncertainty, scan flops and clock gates, unless a row says otherwise.
 
 | Target | Limit | Result | Made by |
 | --- | --- | --- | --- |
-| Core clock | 889 ps | met, worst setup slack +4.1 ps at SS over 52,898 timed endpoints | whole `make signoff SIGNOFF_ARGS=--record` of commit 8cf6129, seventh release attempt (runs/release-attempt.rst) (`slack`) |
-| Hold, SS, TT and FF | 8 ps uncertainty | met in both modes at every corner (worst +8.8 ps) | same run (`slack`) |
+| Core clock | 889 ps | met, worst setup slack +4.0 ps at SS over 52,898 timed endpoints (the path ends at an undo SRAM's address, so the figure is an estimate) | whole `make signoff SIGNOFF_ARGS=--record` of commit 79f4725, tenth release attempt (runs/release-attempt.rst) (`slack`) |
+| Hold, SS, TT and FF | 8 ps uncertainty | met in both modes at every corner (worst +2.4 ps at FF) | same run (`slack`) |
 | Slew | Liberty's and the SDC's limits | met at every corner | same run (`electrical`) |
-| Clock slew and port registers | 60 ps at TT; 5% of the period from the mean | clock slew 40.2 ps, no pin over; port registers **missed**: port station 6's return registers up to 46.2 ps from the mean at SS (47.5 ps at TT, 48.7 ps at FF; limit 44.45 ps), every other station within 41.9 ps | same run (`clocks`) |
+| Clock slew and port registers | 60 ps at TT; 5% of the period from the mean | clock slew 50.2 ps, no pin over; port registers **missed** at FF: port station 6's return registers up to 45.9 ps from the mean (limit 44.45 ps, 11 of 2,892 registers over); 42.7 ps at SS and 44.4 ps at TT pass | same run (`clocks`) |
 | Sustained commit rate | at least 0.99 entries per cycle | 0.998 on the RTL of commit a0496e7 | `make ci` of commit 4890d32 (`bench`) |
-| Cells | about 50,000, `N_INFLIGHT` 16 to 48 | 58,145 after synthesis by Yosys's count, the macros included, RTL of commit a0496e7 (tenth release attempt); 71,104 logic cells routed on the seventh attempt (RTL of commit 0c45a21) | `scripts/check_final.tcl` on the seventh attempt's final database |
-| Starting utilization | 50% | 50% at the floorplan, 53.5% routed | `scripts/check_final.tcl`, same run |
-| Outline | three times as wide as tall | core 372.65 x 124.20 um, die 385.61 x 128.52 um | same run (`goals`) |
-| Staging read to farthest write port | at most 6 cycles | 5 cycles from the entry read, 6 from the header read | `scripts/check_latency.py` on the final netlist, same run (LATENCY PASS) |
-| Flip at all ports | same cycle, at most 5 cycles after the decision | same cycle at all eight ports, 4 cycles | same run |
-| Insertion delay | 350 ps (420 ps on `clk_axi`) | `clk` 241.2 to 330.8 ps at SS, 158.6 to 241.9 ps at FF; `clk_axi` 273.2 to 278.6 ps at SS | `scripts/check_clocks.tcl` with the final SPEF, same run |
-| Skew | 80 ps | **missed**: 89.6 ps at SS, 83.3 ps at FF, latest pin at port station 6's return registers | same run |
-| SLVT share | at most 35% of cells | 1.5% (1,097 of 71,104 logic cells) | `scripts/check_final.tcl`, same run |
-| Static IR drop | at most 3% per rail | 2.53% (17.7 mV), the worse rail (VDD) | whole `make signoff SIGNOFF_ARGS=--record` of commit 8cf6129, seventh release attempt (runs/release-attempt.rst) (`ir`) |
+| Cells | about 50,000, `N_INFLIGHT` 16 to 48 | 58,145 after synthesis by Yosys's count, the macros included (58,129 by sign-off's count); 72,578 logic cells routed | `scripts/check_final.tcl` (`make -k own-checks` of commit aafae33 on the same final database) |
+| Starting utilization | 50% | 50% at the floorplan, 53.7% routed | `scripts/check_final.tcl`, same checks |
+| Outline | three times as wide as tall | core 372.65 x 124.20 um, die 385.61 x 128.52 um | sign-off run of commit 79f4725 (`goals`) |
+| Staging read to farthest write port | at most 6 cycles | 5 cycles from the entry read, 6 from the header read | `scripts/check_latency.py` on the final netlist (`make -k own-checks` of commit aafae33 on the same final database, LATENCY PASS) |
+| Flip at all ports | same cycle, at most 5 cycles after the decision | same cycle at all eight ports, 4 cycles | same checks |
+| Insertion delay | 350 ps (420 ps on `clk_axi`) | `clk` 265.3 to 333.8 ps at SS, 164.0 to 243.2 ps at FF; `clk_axi` 272.6 to 277.4 ps at SS | `scripts/check_clocks.tcl` with the final SPEF, same checks |
+| Skew | 80 ps | met: 68.5 ps at SS, 79.9 ps at FF over both clocks | same checks |
+| SLVT share | at most 35% of cells | 1.7% (1,266 of 72,578 logic cells) | `scripts/check_final.tcl`, same checks |
+| Static IR drop | at most 3% per rail | 2.35% (16.5 mV) on VSS, the worse rail; 2.29% (16.0 mV) on VDD | whole `make signoff SIGNOFF_ARGS=--record` of commit 79f4725, tenth release attempt (runs/release-attempt.rst) (`ir`) |
 | DRC, LVS, routing | no class of error beyond a stock block's | pass (DRC on 102 of 507 windows) | same run |
-| Power | | 134.36 mW on the workload at 889 ps | same run |
+| Power | | 134.72 mW on the workload at 889 ps | same run |
 | Coverage | 90% of lines and branches | 99.77% lines (1,324 of 1,327), 99.15% branches (584 of 589) on the RTL of commit a0496e7 | `make ci` of commit 4890d32 (`coverage`) |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 on the RTL of commit a0496e7 (survivors argued in `runs/mutants.rst`) | `make ci` of commit 4890d32 (`mutants`) |
 | Protocol models | no error | message model 18.9 million states, checker model 4.9 million (freeing IDs as the RTL does), no error; all ten planted faults caught | `make model THREADS=2` and `make model-faults THREADS=2`, commit b3885a2 |
@@ -184,28 +183,31 @@ the stations, layers and latency of each stage-group port are in the
 ## Open items and known weaknesses
 
 - The design is not signed off. `signoff/pending` lists every check that
-  has not passed and is not meant to pass on the next run, with its latest
-  figure and cause; signoff keeps one list of open items, so there is no
-  `tb/pending`. It holds no row now, because a row that nothing fails under
-  fails a run, and the next run of the present RTL is meant to meet the
-  seventh attempt's one failure.
-- Port skew and clock skew miss at port station 6's return registers on
-  the seventh attempt: 46.2 ps from the mean clock arrival at SS against
-  44.45 ps, and skew of `clk` 89.6 ps at SS against 80 ps. The ECO's clock
-  pass makes the late registers' clock gates one size larger and pulls the
-  leaves of a gated subtree whose farthest leaf lies more than 20 um from
-  its root toward that root (station 6 alone on the ninth attempt). Its
-  effect on the port skew has not been judged by sign-off. The ECO's last
-  check does not judge the port registers' spread.
+  has not passed, with its latest figure: one row, the port registers'
+  spread at FF.
+- Port station 6's return registers come 45.9 ps after the mean clock
+  arrival of the port registers at FF, against 44.45 ps (42.7 ps at SS and
+  44.4 ps at TT pass). The ECO's clock pass makes the late registers' clock
+  gates one size larger and pulls the leaves of station 6's gated subtree
+  toward its root, which took the spread from 48.7 ps on the seventh
+  attempt to 45.9 ps at FF. The cause on the tenth attempt's database has
+  not been read, and the ECO's last check does not judge the spread.
+- The clock skew over both clocks is 79.9 ps at FF against 80 ps, and
+  `scan_in` keeps 1.1 ps of hold slack at FF in shift mode, on the tenth
+  attempt's final database.
 - The ECO routes each round's changes with the whole block on its guides
   (the incremental route is not tried, because DRT-1231 stopped it in every
   attempt, at pins on nets the ECO had not changed, and its cause inside
-  the router was not found). A whole-block route moved the worst FF hold by
-  3.6 to 16.0 ps on the eighth and ninth attempts, so the ECO repairs and
-  routes up to three rounds. On this machine a whole-block route takes
-  about as long as the detailed route (104.9 minutes on the tenth attempt),
-  so a clean run needs more than one session. From commit 9b3a278 the ECO
-  resumes after the last round that a run of the same inputs finished.
+  the router was not found). A whole-block route moves hold and setup at
+  single endpoints by up to 16 ps, so the ECO repairs and routes up to
+  three rounds, and the trim stage repairs what the last route leaves by
+  threshold swaps in place (one swap on the tenth attempt, FF hold -0.8 to
+  +2.4 ps). On this machine a whole-block route takes 95 to 105 minutes,
+  so a clean run needs more than one session. The ECO resumes after the
+  last round that a run of the same inputs finished.
+- The trim stage can only slow a cell that is not already of the slowest
+  flavour, and registers and clock cells are left alone, so a miss on a
+  path of such cells stays.
 - Repairing FF hold to 20 ps instead of 10 ps in the ECO's first round
   inserted 7,848 hold buffers on the tenth attempt's routed database, so the
   margin stays 10 ps (commit 46ed1b5).
@@ -214,12 +216,6 @@ the stations, layers and latency of each stage-group port are in the
   380 um of wire from its port buffer, and the stitch stage misses setup in
   shift mode by 148.1 ps until the slew repair at global route buffers that
   wire.
-- The scan enable window has been measured only before routing:
-  `make check-scan-enable` with placement estimates (`CHECK_SPEF=`) on the
-  tenth attempt's database after the tree repair (`cts.odb`) gives 193.2 to
-  3,154.8 ps after a rising `clk` edge at the pin, at SS and FF together,
-  for all 11,746 scan flops and 23 clock gates. It has not been measured on
-  routed wires.
 - The tree builder leaves some leaf buffers far from their registers, which
   broke the clock slew limit at TT on the first and fourth attempts. The
   clock tree stage moves leaf buffers to the centre of their registers, and
