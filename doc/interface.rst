@@ -638,7 +638,8 @@ Unlisted bits read 0. All registers are reset by ``rst_n`` and none by
      - rollback in progress, from 4 cycles after the stage's rejected answer
        until 5 cycles before the first write of the last reissued
        transaction is on its port, or 5 cycles before the last RESTORE when
-       none is reissued
+       none is reissued. It can instead stay set until 5 cycles before the
+       first write of one of the next two transactions.
    * - 31:16
      - free staging slots, 0 to 1,024
 
