@@ -21,7 +21,7 @@ mkdir -p "$work" build/xcheck
 
 # Generate cell models from the slow-corner Liberty
 # The clock gates have no function in Liberty, so read_liberty drops them and
-# tests/xcheck holds a model of the one that the design uses.
+# tests/xcheck holds a model of one, which the other clock gates wrap.
 cells=build/xcheck/cells.v
 if [ ! -s "$cells" ]; then
     echo "xcheck: generating cell models in $cells"
@@ -43,12 +43,23 @@ for master in $masters; do
         TAPCELL*|FILLER*|DECAP*) echo "module $master(); endmodule" >> "$stubs" ;;
     esac
 done
-echo "xcheck: $netlist, $(echo "$masters" | wc -l) masters, $(wc -l < "$stubs") physical-only stubs"
+
+# Wrap the clock gate model for every other size and threshold flavour in the netlist
+gates=$work/$name.gates.v
+: > "$gates"
+for master in $masters; do
+    case $master in
+        ICGx1_ASAP7_75t_R) ;;
+        ICG*) printf 'module %s (input CLK, input ENA, input SE, output GCLK);\n  ICGx1_ASAP7_75t_R gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));\nendmodule\n' \
+            "$master" >> "$gates" ;;
+    esac
+done
+echo "xcheck: $netlist, $(echo "$masters" | wc -l) masters, $(wc -l < "$stubs") physical-only stubs, $(grep -c ^module "$gates") clock gate wrappers"
 
 # Compile the testbench with the netlist
 echo "xcheck: compiling"
-iverilog -g2012 -o "$work/$name.vvp" -s tcu_xcheck_tb tests/xcheck/tcu_xcheck_tb.v tests/xcheck/ICGx*_ASAP7_75t_R.v \
-    "$cells" "$stubs" rtl/macros/*.sv "$netlist" > "$work/$name.compile.log" 2>&1 ||
+iverilog -g2012 -o "$work/$name.vvp" -s tcu_xcheck_tb tests/xcheck/tcu_xcheck_tb.v tests/xcheck/ICGx1_ASAP7_75t_R.v \
+    "$cells" "$stubs" "$gates" rtl/macros/*.sv "$netlist" > "$work/$name.compile.log" 2>&1 ||
     { tail -5 "$work/$name.compile.log"; fail "iverilog could not compile $netlist, see $work/$name.compile.log"; }
 echo "xcheck: compiled in $((SECONDS - started)) s"
 
