@@ -956,7 +956,9 @@ run is recorded in the third full pass run record.
      - 44.45 ps (5% of the period)
      - half the skew budget
      - 45.1 ps at SS on the routed database before the ECO, at the return
-       registers of port station 7; met at every corner after the ECO (sign-off command's clocks check)
+       registers of port station 7; met at every corner after the ECO (sign-off command's clocks check);
+       on the tenth release attempt 37.1 ps at SS, 37.0 ps at TT and 39.3 ps at FF after the trim stage of
+       commit ce6e89d
    * - SLVT share of cells
      - 35%
      - a few hundred clock buffers
@@ -1008,6 +1010,19 @@ leaves had moved 5.9 to 7.3 um, was routed over 62.9 um instead of 45.6 um
 the pass pulls only a subtree whose farthest leaf lies more than 20 um from
 its root; on the same copy of the seventh attempt's routed database that
 was station 6's alone (27 um; station 5's 14.6 um, station 7's 19.4 um).
+
+On the tenth release attempt (commit 79f4725) the ECO's clock pass left
+station 6's return registers 45.9 ps after the mean at FF. Their clock
+reaches the station's return gate, an ``ICGx2_ASAP7_75t_R``, over a gate
+feed whose wire adds 33.7 ps at FF, and every buffer on the path is already
+an SLVT ``BUFx16f``. From commit ce6e89d the trim stage, which runs on the
+routed wires after the ECO, gives the gate above the farthest port register
+the next faster threshold flavour (R to L, L to SL) while a port register
+lies more than 40 ps from the mean at SS or FF. The flavours share one
+layout, so no wire changes. On that attempt's database it made station 6's
+return gate SL and station 7's operation and return gates L, and sign-off
+then read the port registers at most 39.3 ps from the mean, at FF (release
+attempt record, section "Tenth attempt, port registers").
 
 Repair margins
 ==============

@@ -411,3 +411,21 @@ with it.
      - not read
      - 0 in the router's report (detailed route and three whole-block routes); sign-off DRC passes on 102 of 507 windows
      - 10,062 cells, 46,284 core (sign-off)
+   * - tenth release attempt, trim stage with clock gate swaps, ``make signoff SIGNOFF_ARGS=--record THREADS=14`` in the clone's build folder (release-attempt.rst, section "Tenth attempt, port registers"); SIGNOFF FAIL on the pending row ``tcu:clocks`` alone, under which nothing failed (port registers 39.3 ps from the mean at FF); ``xcheck`` failed for want of a model of the new clock gate flavours
+     - ce6e89d (ECO of 46ed1b5 and 10c2d9e)
+     - sign-off
+     - +4.0
+     - 0.0
+     - met, +2.3 at FF (sign-off)
+     - not read
+     - 0 in the router's report; sign-off DRC passes on 102 of 507 windows
+     - 10,062 cells, 46,284 core (sign-off)
+   * - the same database, ``make signoff SIGNOFF_ARGS=--record THREADS=14`` with the pending row removed and the four-state check's models widened (release-attempt.rst, section "Tenth attempt, port registers"); SIGNOFF PASS; own checks pass
+     - 4df05d6 (ECO of 46ed1b5 and 10c2d9e, trim of ce6e89d)
+     - sign-off
+     - +4.0
+     - 0.0
+     - met, +2.3 at FF (sign-off)
+     - not read
+     - 0 in the router's report; sign-off DRC passes on 102 of 507 windows
+     - 10,062 cells, 46,284 core (sign-off)

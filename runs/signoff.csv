@@ -8,9 +8,9 @@ tcu,core_area_um2,46283.6
 tcu,die_area_um2,49559.1
 tcu,excepted_endpoints,0
 tcu,exceptions,2
-tcu,hold_slack_ns,0.002438
+tcu,hold_slack_ns,0.002275
 tcu,period_ns,0.889
-tcu,power_mw,134.715
+tcu,power_mw,134.716
 tcu,setup_slack_ns,0.004001
 tcu,synth_cells,58129
 tcu,timed_endpoints,52898

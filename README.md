@@ -14,22 +14,25 @@ SystemVerilog and built by the project's own Yosys and OpenROAD Tcl flow.
 The picture shows the final database of the tenth release attempt (RTL of
 commit a0496e7, flow of commit aafae33): the macro row on the south edge in
 data-flow order, the logic and the clock and hold buffers above it, and the
-stage-group pins along the north edge.
+stage-group pins along the north edge. The trim stage of commit ce6e89d
+changed only the threshold flavours of three clock gates, which the picture
+does not show.
 
-The design is **not signed off**, and release 1.0 has not been made. The
-last whole sign-off run is `make signoff SIGNOFF_ARGS=--record THREADS=14`
-of commit 79f4725, the tenth release attempt. It gave SIGNOFF FAIL on
-`clocks` alone: the port registers of port station 6 come 45.9 ps after
-the mean clock arrival at FF, against 44.45 ps (SS and TT pass). Every
-other check passed, and every own check passed on the same final database
-(`make -k own-checks` of commit aafae33). The run was made in a clone whose
-build folder held the attempt's earlier stages, each taken from its content
-stamp: the stages up to the detailed route of commit 3352401, the ECO of
-commits 46ed1b5 and 10c2d9e, and the trim stage, fill and finish of commit
-aafae33. Every later commit left those stages' inputs unchanged. A build of
-commit 79f4725 from an empty folder, about 9 hours on this machine, has not
-been run. `runs/release-attempt.rst` records every attempt, and
-`runs/runs.rst` tabulates every run.
+The last whole sign-off run is `make signoff SIGNOFF_ARGS=--record
+THREADS=14` of commit 4df05d6, the tenth release attempt with the trim stage
+of commit ce6e89d. It gave **SIGNOFF PASS** at `tcu`, in both modes at SS,
+TT and FF, and every own check passed on the same final database
+(`make -k own-checks`, run by the same `make`). The run was made in a clone
+whose build folder held the attempt's earlier stages, each taken from its
+content stamp: the stages up to the detailed route of commit 3352401, the
+ECO of commits 46ed1b5 and 10c2d9e, and the trim stage, fill and finish of
+commit ce6e89d. Every later
+commit left those stages' inputs unchanged. The design counts as signed off
+when one `make signoff` from an empty build folder gives SIGNOFF PASS and
+the own checks pass. That build, about 9 hours on this machine, has not been
+run, so the block is not yet signed off and release 1.0 has not been made.
+`runs/release-attempt.rst` records every attempt, and `runs/runs.rst`
+tabulates every run.
 
 RTL freeze: the RTL was frozen at commit d66842a. It changed after the
 freeze at commits 742475d, a662427 and 0aa42fd, which put the walk's
@@ -55,20 +58,20 @@ uncertainty, scan flops and clock gates, unless a row says otherwise.
 
 | Target | Limit | Result | Made by |
 | --- | --- | --- | --- |
-| Core clock | 889 ps | met, worst setup slack +4.0 ps at SS over 52,898 timed endpoints (the path ends at an undo SRAM's address, so the figure is an estimate) | whole `make signoff SIGNOFF_ARGS=--record` of commit 79f4725, tenth release attempt (runs/release-attempt.rst) (`slack`) |
-| Hold, SS, TT and FF | 8 ps uncertainty | met in both modes at every corner (worst +2.4 ps at FF) | same run (`slack`) |
+| Core clock | 889 ps | met, worst setup slack +4.0 ps at SS over 52,898 timed endpoints (the path ends at an undo SRAM's address, so the figure is an estimate) | whole `make signoff SIGNOFF_ARGS=--record` of commit 4df05d6, tenth release attempt with the trim stage of commit ce6e89d (runs/release-attempt.rst) (`slack`) |
+| Hold, SS, TT and FF | 8 ps uncertainty | met in both modes at every corner (worst +2.3 ps at FF) | same run (`slack`) |
 | Slew | Liberty's and the SDC's limits | met at every corner | same run (`electrical`) |
-| Clock slew and port registers | 60 ps at TT; 5% of the period from the mean | clock slew 50.2 ps, no pin over; port registers **missed** at FF: port station 6's return registers up to 45.9 ps from the mean (limit 44.45 ps, 11 of 2,892 registers over); 42.7 ps at SS and 44.4 ps at TT pass | same run (`clocks`) |
+| Clock slew and port registers | 60 ps at TT; 5% of the period from the mean | met: clock slew 50.2 ps, no pin over; port registers at most 37.1 ps from the mean at SS, 37.0 ps at TT and 39.3 ps at FF (limit 44.45 ps) | same run (`clocks`) |
 | Sustained commit rate | at least 0.99 entries per cycle | 0.998 on the RTL of commit a0496e7 | `make ci` of commit 4890d32 (`bench`) |
-| Cells | about 50,000, `N_INFLIGHT` 16 to 48 | 58,145 after synthesis by Yosys's count, the macros included (58,129 by sign-off's count); 72,578 logic cells routed | `scripts/check_final.tcl` (`make -k own-checks` of commit aafae33 on the same final database) |
+| Cells | about 50,000, `N_INFLIGHT` 16 to 48 | 58,145 after synthesis by Yosys's count, the macros included (58,129 by sign-off's count); 72,578 logic cells routed | `scripts/check_final.tcl` (the own checks of the same run) |
 | Starting utilization | 50% | 50% at the floorplan, 53.7% routed | `scripts/check_final.tcl`, same checks |
-| Outline | three times as wide as tall | core 372.65 x 124.20 um, die 385.61 x 128.52 um | sign-off run of commit 79f4725 (`goals`) |
-| Staging read to farthest write port | at most 6 cycles | 5 cycles from the entry read, 6 from the header read | `scripts/check_latency.py` on the final netlist (`make -k own-checks` of commit aafae33 on the same final database, LATENCY PASS) |
+| Outline | three times as wide as tall | core 372.65 x 124.20 um, die 385.61 x 128.52 um | sign-off run of commit 4df05d6 (`goals`) |
+| Staging read to farthest write port | at most 6 cycles | 5 cycles from the entry read, 6 from the header read | `scripts/check_latency.py` on the final netlist (the own checks of the sign-off run of commit 4df05d6, LATENCY PASS) |
 | Flip at all ports | same cycle, at most 5 cycles after the decision | same cycle at all eight ports, 4 cycles | same checks |
-| Insertion delay | 350 ps (420 ps on `clk_axi`) | `clk` 265.3 to 333.8 ps at SS, 164.0 to 243.2 ps at FF; `clk_axi` 272.6 to 277.4 ps at SS | `scripts/check_clocks.tcl` with the final SPEF, same checks |
-| Skew | 80 ps | met: 68.5 ps at SS, 79.9 ps at FF over both clocks | same checks |
-| SLVT share | at most 35% of cells | 1.7% (1,266 of 72,578 logic cells) | `scripts/check_final.tcl`, same checks |
-| Static IR drop | at most 3% per rail | 2.35% (16.5 mV) on VSS, the worse rail; 2.29% (16.0 mV) on VDD | whole `make signoff SIGNOFF_ARGS=--record` of commit 79f4725, tenth release attempt (runs/release-attempt.rst) (`ir`) |
+| Insertion delay | 350 ps (420 ps on `clk_axi`) | `clk` 265.3 to 326.7 ps at SS, 164.0 to 235.7 ps at FF; `clk_axi` 272.6 to 277.4 ps at SS | `scripts/check_clocks.tcl` with the final SPEF, same checks |
+| Skew | 80 ps | met: 61.3 ps at SS, 72.4 ps at FF over both clocks | same checks |
+| SLVT share | at most 35% of cells | 1.7% (1,267 of 72,578 logic cells) | `scripts/check_final.tcl`, same checks |
+| Static IR drop | at most 3% per rail | 2.35% (16.5 mV) on VSS, the worse rail; 2.29% (16.0 mV) on VDD | whole `make signoff SIGNOFF_ARGS=--record` of commit 4df05d6 (runs/release-attempt.rst) (`ir`) |
 | DRC, LVS, routing | no class of error beyond a stock block's | pass (DRC on 102 of 507 windows) | same run |
 | Power | | 134.72 mW on the workload at 889 ps | same run |
 | Coverage | 90% of lines and branches | 99.77% lines (1,324 of 1,327), 99.15% branches (584 of 589) on the RTL of commit a0496e7 | `make ci` of commit 4890d32 (`coverage`) |
@@ -182,31 +185,30 @@ the stations, layers and latency of each stage-group port are in the
 
 ## Open items and known weaknesses
 
-- The design is not signed off. `signoff/pending` lists every check that
-  has not passed, with its latest figure: one row, the port registers'
-  spread at FF.
-- Port station 6's return registers come 45.9 ps after the mean clock
-  arrival of the port registers at FF, against 44.45 ps (42.7 ps at SS and
-  44.4 ps at TT pass). The ECO's clock pass makes the late registers' clock
-  gates one size larger and pulls the leaves of station 6's gated subtree
-  toward its root, which took the spread from 48.7 ps on the seventh
-  attempt to 45.9 ps at FF. The cause on the tenth attempt's database has
-  not been read, and the ECO's last check does not judge the spread.
-- The clock skew over both clocks is 79.9 ps at FF against 80 ps, and
-  `scan_in` keeps 1.1 ps of hold slack at FF in shift mode, on the tenth
-  attempt's final database.
+- The design is not signed off until one `make signoff` from an empty build
+  folder gives SIGNOFF PASS; the passing run of commit 4df05d6 resumed from
+  content-stamped stages. `signoff/pending` holds no row.
+- The port registers' spread is met with little room: 39.3 ps from the mean
+  at FF against 44.45 ps, at port station 6's return registers, whose clock
+  gate already has the fastest flavour. Their clock comes over a gate feed
+  whose wire adds 33.7 ps at FF, and the next step is a shorter feed, which
+  needs a route.
+- `scan_in` keeps 2.3 ps of hold slack at FF in the functional mode and
+  3.9 ps in shift mode (sign-off run of commit 4df05d6).
 - The ECO routes each round's changes with the whole block on its guides
   (the incremental route is not tried, because DRT-1231 stopped it in every
   attempt, at pins on nets the ECO had not changed, and its cause inside
   the router was not found). A whole-block route moves hold and setup at
   single endpoints by up to 16 ps, so the ECO repairs and routes up to
   three rounds, and the trim stage repairs what the last route leaves by
-  threshold swaps in place (one swap on the tenth attempt, FF hold -0.8 to
-  +2.4 ps). On this machine a whole-block route takes 95 to 105 minutes,
-  so a clean run needs more than one session. The ECO resumes after the
-  last round that a run of the same inputs finished.
-- The trim stage can only slow a cell that is not already of the slowest
-  flavour, and registers and clock cells are left alone, so a miss on a
+  threshold swaps in place (on the tenth attempt one hold swap, FF hold
+  -0.8 to +2.4 ps, and four clock gate swaps). On this machine a
+  whole-block route takes 95 to 105 minutes, so a clean run takes about
+  9 hours. The ECO resumes after the last round that a run of the same
+  inputs finished.
+- The trim stage can only slow a data cell that is not already of the
+  slowest flavour, or speed a clock gate that is not already of the
+  fastest, and registers and clock buffers are left alone, so a miss on a
   path of such cells stays.
 - Repairing FF hold to 20 ps instead of 10 ps in the ECO's first round
   inserted 7,848 hold buffers on the tenth attempt's routed database, so the
