@@ -12,11 +12,9 @@ SystemVerilog and built by the project's own Yosys and OpenROAD Tcl flow.
 ![The routed block, macros along the south edge](runs/final.png)
 
 The picture shows the final database of the tenth release attempt (RTL of
-commit a0496e7, flow of commit aafae33): the macro row on the south edge in
-data-flow order, the logic and the clock and hold buffers above it, and the
-stage-group pins along the north edge. The trim stage of commit ce6e89d
-changed only the threshold flavours of three clock gates, which the picture
-does not show.
+commit a0496e7, flow of commit ce6e89d, `flow/image.tcl`): the macro row on
+the south edge in data-flow order, the logic and the clock and hold buffers
+above it, and the stage-group pins along the north edge.
 
 The last whole sign-off run is `make signoff SIGNOFF_ARGS=--record
 THREADS=14` of commit 4df05d6, the tenth release attempt with the trim stage
