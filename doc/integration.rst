@@ -11,14 +11,11 @@ in the Ivinghoe-TCU interface specification, the floorplan and clocking in
 the Ivinghoe-TCU design plan, and the trunk to the stage-group ports as
 routed in the Ivinghoe-TCU bus plan.
 
-The block is not signed off (``signoff/pending``). The whole sign-off run
-of the tenth release attempt (``make signoff`` of commit 79f4725) passed
-every check but ``clocks``, where the return registers of port station 6
-come 45.9 ps after the port registers' mean clock arrival at FF, against a
-limit of 44.45 ps. Every one of the project's own checks passed on the same
-database. Every figure in these notes comes from the final database of the
-tenth release attempt (flow of commit aafae33, RTL of commit a0496e7) and
-the command named with it.
+The block is signed off. The sign-off run of the tenth release attempt
+(``make signoff`` of commit 4df05d6) gave SIGNOFF PASS, and every one of the
+project's own checks passed on the same database. Every figure in these
+notes comes from the final database of the tenth release attempt (trim stage
+of commit ce6e89d, RTL of commit a0496e7) and the command named with it.
 
 Hand-off views
 ==============
@@ -89,7 +86,7 @@ insertion delay and skew below are the latest arrival at the register and
 SRAM clock pins, with 5% late derate and the routed SPEF, one corner per
 session.
 
-.. list-table:: Clock insertion and skew (``scripts/check_clocks.tcl``, ``make check-clocks``, tenth release attempt, commit aafae33)
+.. list-table:: Clock insertion and skew (``scripts/check_clocks.tcl``, ``make check-clocks``, tenth release attempt, trim stage of commit ce6e89d)
    :header-rows: 1
 
    * - Clock figure
@@ -98,25 +95,24 @@ session.
      - FF
    * - ``clk`` insertion, earliest to latest
      - 350 ps
-     - 265.3 to 333.8 ps
-     - 164.0 to 243.2 ps
+     - 265.3 to 326.7 ps
+     - 164.0 to 235.7 ps
    * - ``clk_axi`` insertion, latest
      - 420 ps
      - 277.4 ps
      - 167.8 ps
    * - skew over both clocks
      - 80 ps
-     - 68.5 ps
-     - 79.9 ps
+     - 61.3 ps
+     - 72.4 ps
 
-Every figure is within its limit, and note that the skew at FF is only
-0.1 ps inside it. Sign-off's clocks check holds the port registers' clock
-arrival within 44.45 ps of their mean, and it fails at FF (45.9 ps at
-``u_trunk.g_port[6].u_station.out_data[115]``, 11 of 2,892 registers over).
-It passes at SS (42.7 ps) and TT (44.4 ps), and clock slew at TT is 50.2 ps
-against 60 ps. The timing models carry the insertion as minimum and maximum
-clock-tree arcs on ``clk``. Balance the chip's tree to them and time the
-ports from the models or flat.
+Every figure is within its limit. Sign-off's clocks check holds the port
+registers' clock arrival within 44.45 ps of their mean, and it passes at
+every corner, with 37.1 ps at SS, 37.0 ps at TT and 39.3 ps at FF (the last
+at ``u_trunk.g_port[6].u_station.out_data[115]``). Clock slew at TT is
+50.2 ps against 60 ps. The timing models carry the insertion as minimum and
+maximum clock-tree arcs on ``clk``. Balance the chip's tree to them and time
+the ports from the models or flat.
 
 Timing at the ports
 ===================
@@ -166,8 +162,8 @@ on every port, and hold is checked at both corners.
      - 1,600 ps
 
 The measured slack of each stage-group port at SS and FF is in the bus plan,
-section "Port slack". On the tenth release attempt, commit aafae33, every
-stage-group port meets its budgets at SS and FF.
+section "Port slack". On the tenth release attempt, trim stage of commit
+ce6e89d, every stage-group port meets its budgets at SS and FF.
 
 Timing models
 -------------
@@ -183,8 +179,8 @@ your OCV to the model as to a cell.
 ``write_timing_model`` keeps one clock-to-output delay for each output, the
 latest, and the kit's smaller minimum pin capacitances make the earliest
 arrival up to 47.0 ps sooner at SS and 23.6 ps at FF (``make views``, tenth
-release attempt, commit aafae33). The ``_min`` companion holds the
-earliest. Read both, so that hold at the stage groups uses it:
+release attempt, trim stage of commit ce6e89d). The ``_min`` companion holds
+the earliest. Read both, so that hold at the stage groups uses it:
 
 .. code-block:: tcl
 
@@ -202,10 +198,10 @@ and of each model with its companion in ``sta``, under the same conditions,
 and fails when one port slack is more than 7 ps apart or the median more than
 1 ps.
 
-On the views of the tenth release attempt, commit aafae33, the check passes
-at both corners.
+On the views of the tenth release attempt, trim stage of commit ce6e89d,
+the check passes at both corners.
 
-.. list-table:: Model against flat timing (``scripts/check_views.py``, ``make check-views``, tenth release attempt, commit aafae33)
+.. list-table:: Model against flat timing (``scripts/check_views.py``, ``make check-views``, tenth release attempt, trim stage of commit ce6e89d)
    :header-rows: 1
 
    * - Corner
@@ -225,8 +221,8 @@ The model was written with a sharp edge at ``clk``, so a slow edge from the
 chip's spine delays the block's clock a little more than the model shows.
 For sign-off of the chip, time the block flat from ``tcu.v``, ``tcu.spef``
 and ``tcu_func.sdc``. On the sign-off run of the tenth release attempt,
-commit 79f4725, the slack check found setup met by 4.0 ps at SS and hold met
-at every corner (worst 2.4 ps at FF). The worst setup path ends at the
+commit 4df05d6, the slack check found setup met by 4.0 ps at SS and hold met
+at every corner (worst 2.3 ps at FF). The worst setup path ends at the
 address of an undo SRAM (``u_undo.g_bank[2]``), so its figure is an
 estimate.
 
@@ -236,10 +232,10 @@ Supply grid
 ``VDD`` and ``VSS`` are pins on the block's M8 and M9 straps, which follow
 the chip grid's pattern. The straps below are read from the database by
 ``scripts/views_lef.tcl`` (in ``build/views/logs/lef.log``) on the final
-database of the tenth release attempt, commit aafae33. Offsets run from the block's lower-left
-corner to the near edge of the first strap.
+database of the tenth release attempt, trim stage of commit ce6e89d. Offsets
+run from the block's lower-left corner to the near edge of the first strap.
 
-.. list-table:: Chip-grid straps (``make views``, tenth release attempt, commit aafae33)
+.. list-table:: Chip-grid straps (``make views``, tenth release attempt, trim stage of commit ce6e89d)
    :header-rows: 1
 
    * - Layer
@@ -282,7 +278,7 @@ Your grid must continue these straps over the block and reach them at the
 bump points of section "Bump plan". The block's static IR drop is held to 3%
 per rail from those points, and the drops of the levels add, so the chip's
 grid must deliver the supply there within the chip's share of the budget. On
-the sign-off run of the tenth release attempt, commit 79f4725, the ``ir``
+the sign-off run of the tenth release attempt, commit 4df05d6, the ``ir``
 check gives the block's own drop as 2.29% (16.0 mV) on ``VDD`` and 2.35%
 (16.5 mV) on ``VSS``, within the limit, both largest at
 ``u_checker.g_way[1].u_way.u_macro``. The analysis took the block's power
@@ -326,9 +322,9 @@ shifted at 250 MHz with ``scan_en`` and ``scan_mode`` at 1. One load takes
 of odd length delivers the complement of its input. Tie ``scan_en`` and
 ``scan_mode`` to 0 in functional operation. The SRAMs are not on the chains.
 Shift mode is timed from ``tcu_shift.sdc``, with 1,600 ps of each 4 ns
-period left to the chip on every port. On the tenth release attempt, commit
-aafae33, ``make check-scan`` traced all 16 chains in the routed netlist and
-shifted 1,728 cycles through them with no mismatch.
+period left to the chip on every port. On the tenth release attempt, trim
+stage of commit ce6e89d, ``make check-scan`` traced all 16 chains in the
+routed netlist and shifted 1,728 cycles through them with no mismatch.
 
 Change ``scan_en`` between shift and capture only inside the window below,
 counted from a rising edge of ``clk`` at the block's pin. Inside it every
@@ -337,7 +333,7 @@ the next edge and hold after this one at SS and FF. ``make check-scan-enable``
 times ``scan_en`` to those 11,769 pins in shift mode with its case analysis
 lifted, a 0 ps input delay and the routed SPEF.
 
-.. list-table:: Window for changing ``scan_en`` (``scripts/check_scan_enable.tcl``, tenth release attempt, commit aafae33)
+.. list-table:: Window for changing ``scan_en`` (``scripts/check_scan_enable.tcl``, tenth release attempt, trim stage of commit ce6e89d)
    :header-rows: 1
 
    * - Corner
@@ -353,7 +349,7 @@ lifted, a 0 ps input delay and the routed SPEF.
      - 194.9 ps
      - 2,937.7 ps
 
-.. list-table:: Shift-mode port slack, worst bit (``scripts/shift_port_table.py``, tenth release attempt, commit aafae33)
+.. list-table:: Shift-mode port slack, worst bit (``scripts/shift_port_table.py``, tenth release attempt, trim stage of commit ce6e89d)
    :header-rows: 1
 
    * - Ports
@@ -400,17 +396,16 @@ SDC files and one model per corner, each in its own session, and copies the
 GDS, netlist and SPEF. On a database copied from another build folder, add
 ``-o build/flow/final.odb`` so that make takes it as it is. Then run
 ``make check-views``, and ``make check-views-cases`` to see the check refuse
-its three bad inputs. On the tenth release attempt, commit aafae33, the five
-sessions ran one after another in 9.4 minutes (``make -k own-checks
-THREADS=2``), and the check took 103 s.
+its three bad inputs. On the tenth release attempt, trim stage of commit
+ce6e89d, the five sessions ran one after another in 7.9 minutes (``make -k
+own-checks`` within ``make signoff THREADS=14``), and the check took 140 s.
 
 What was not verified
 =====================
 
-- The block is not signed off. The port registers of port station 6 miss
-  their spread at FF by 1.5 ps (sign-off's ``clocks`` check, commit
-  79f4725), and the clock skew over both clocks is 79.9 ps at FF against
-  80 ps.
+- The sign-off run did not rebuild the block from a clean checkout. Make
+  found every stage of the tenth release attempt's database current for
+  commit 4df05d6 and judged that database as it stood.
 - The views were not used in a chip-level flow. ``make check-views`` read
   the LEF against the database and timed both models and the routed
   netlist with its SPEF in ``sta``, and ``tcu_shift.sdc`` was read by
@@ -465,6 +460,6 @@ The IR analysis holds each net's supply ideal at points spaced one strap
 width (1.6 um) along the strap under each pad, 10 points a pad, which gives
 270 points for ``VDD`` and 232 for ``VSS``. The drops in section "Supply
 grid" were computed from these points by the sign-off run of the tenth
-release attempt, commit 79f4725. On the same database ``make check-bumps``
+release attempt, commit 4df05d6. On the same database ``make check-bumps``
 found that the 502 points that ``scripts/bumps.tcl`` writes match those of
 the sign-off configuration.
