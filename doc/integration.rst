@@ -11,9 +11,11 @@ in the Ivinghoe-TCU interface specification, the floorplan and clocking in
 the Ivinghoe-TCU design plan, and the trunk to the stage-group ports as
 routed in the Ivinghoe-TCU bus plan.
 
-The block is signed off. The sign-off run of the tenth release attempt
-(``make signoff`` of commit 4df05d6) gave SIGNOFF PASS, and every one of the
-project's own checks passed on the same database. Every figure in these
+The sign-off run of the tenth release attempt (``make signoff`` of commit
+4df05d6) gave SIGNOFF PASS, and every one of the project's own checks passed
+on the same database. That run judged stages built earlier and kept by their
+content stamps. The block counts as signed off once one ``make signoff``
+from an empty build folder gives the same, and that build has not been run. Every figure in these
 notes comes from the final database of the tenth release attempt (trim stage
 of commit ce6e89d, RTL of commit a0496e7) and the command named with it.
 
@@ -403,9 +405,10 @@ own-checks`` within ``make signoff THREADS=14``), and the check took 140 s.
 What was not verified
 =====================
 
-- The sign-off run did not rebuild the block from a clean checkout. Make
-  found every stage of the tenth release attempt's database current for
-  commit 4df05d6 and judged that database as it stood.
+- The sign-off run did not rebuild the block from an empty build folder.
+  Make found every stage of the tenth release attempt's database current
+  for commit 4df05d6 by its content stamp and judged that database as it
+  stood.
 - The views were not used in a chip-level flow. ``make check-views`` read
   the LEF against the database and timed both models and the routed
   netlist with its SPEF in ``sta``, and ``tcu_shift.sdc`` was read by
